@@ -1,0 +1,861 @@
+..
+   =====================================================================
+   plan.rst             Tupungato-WSI design, floorplan and clocking
+   =====================================================================
+
+######################################
+Tupungato-WSI design specification
+######################################
+
+1 Design
+========
+
+Tupungato-WSI is the weight-streaming ingress tile of the wafer-scale
+training engine. It terminates eight edge links on its west edge, checks
+the CRC of each flit, stamps a sequence number for its stream, stages it,
+and sends it on one of eight fabric rows on its east edge. Each link runs
+at one flit a cycle, which is 2 Tb/s of payload for the tile at 1.0 GHz.
+The tile is built in ASAP7. Its ports, registers and the outcome of
+requests that meet are given in the Tupungato-WSI interface specification,
+and this document gives the design behind them.
+
+1.1 Levels
+----------
+
+The tile has two levels. The slice is a hardened partition placed eight
+times. The tile top holds the eight slices and the spine, whose logic is
+placed flat at the top level. The levels are given in the following table.
+
+===========  ==========  ============  ==========================================
+Level        Module      Sign-off      Contents
+===========  ==========  ============  ==========================================
+Slice        wsi_slice   slice         One link, its staging buffer and one row
+Tile top     wsi_tile    tile          Eight slices, the spine and port buffers
+Spine        wsi_spine   (in tile)     Release merge, memory test, register port
+===========  ==========  ============  ==========================================
+
+1.2 Units
+---------
+
+The units of both levels are given in the following table. Macros, clock
+gates and synchronizers are each reached only through their wrapper.
+
+====================  =======  ================================================
+Unit                  Level    Function
+====================  =======  ================================================
+link_receiver         slice    Link input register at the west pins
+crc_checker           slice    CRC-32 of the payload in two stages
+sequence_stamper      slice    Stream counters, drop decision, write register
+staging_buffer        slice    Pointers, occupancy count and read rule
+staging_ram           slice    Wrapper of one fakeregfile_128x64 macro
+memory_collar         slice    Test multiplexers, read register, compare
+elastic_buffer        slice    EB_DEPTH entries between the macros and row
+output_station        slice    First and second output stations
+credit_return         slice    Pending link credits, one pulse a cycle
+slice_registers       slice    Register decode and read data
+clock_gate            slice    Wrapper of ICGx1_ASAP7_75t_R
+backpressure_merge    spine    Row counts, group map and release registers
+bist_controller       spine    March C- sequence for all 40 macros
+register_port         spine    cfg_clk side of the register handshake
+register_bridge       spine    core_clk side, drives the csr bus
+spine_registers       spine    Group map and status registers
+synchronizer          spine    Two-flop synchronizer wrapper
+reset_synchronizer    spine    Reset synchronizer wrapper
+====================  =======  ================================================
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks are given in the following table. The two clocks are
+asynchronous, and only the register handshake crosses between them.
+
+==========  ==================  ==================  ===========================
+Clock       func, mbist         shift               Drives
+==========  ==================  ==================  ===========================
+core_clk    1,000 ps (1.0 GHz)  10,000 ps           Slices, spine, all macros
+cfg_clk     10,000 ps           10,000 ps           cfg side of register port
+==========  ==================  ==================  ===========================
+
+2.2 Modes
+---------
+
+Each timing mode holds the static inputs at the values in the following
+table. The static inputs change only while the core domain is in reset.
+
+=======  ===========  =========  =========  ==================================
+Mode     scan_enable  scan_mode  bist_mode  Use
+=======  ===========  =========  =========  ==================================
+func     0            0          0          Link and row traffic
+mbist    0            0          1          March C- test of all 40 macros
+shift    1            1          0          Scan shift, both clocks in phase
+=======  ===========  =========  =========  ==================================
+
+2.3 Timing conditions
+---------------------
+
+Setup is met at the slow corner and hold at the fast corner, under the
+conditions in the following table.
+
+======================  ===================================================
+Condition               Value
+======================  ===================================================
+Setup corner            SS, 0.63 V, 100 C
+Hold corner             FF
+Uncertainty             30 ps setup, 8 ps hold
+Derates                 5% early and late on cells and nets
+Macro derate            10% on fakeregfile_128x64, which has a typical view only
+======================  ===================================================
+
+3 Slice pipeline
+================
+
+3.1 Stages
+----------
+
+A slice accepts one flit a cycle. Its stages are given in the following
+table, counted in clock edges from the edge that samples the link pins.
+
+====  ===================================================  ==================
+Edge  Stage                                                Unit
+====  ===================================================  ==================
+1     Link input register at the west pins                 link_receiver
+2     CRC partial sums of the payload                      crc_checker
+3     CRC combine and compare, header decode               crc_checker
+4     Drop or accept, stream counter update, write         sequence_stamper
+      register
+5     Macros sample the write                              staging_buffer
+6     Macros sample the read, announce register loads      staging_buffer
+7     Read register beside the macros, spine's release     memory_collar
+      register loads
+8     First output station, loaded on release              output_station
+9     Second output station at the east pins               output_station
+====  ===================================================  ==================
+
+A flit that meets an empty staging buffer and a group with credit
+therefore reaches the east pins nine cycles after the west pins, three
+cycles inside the 12-cycle bound. ``link_valid`` is taken at edge 1 only
+while ``link_ready`` is high.
+
+3.2 CRC check
+-------------
+
+The CRC-32 of the 256-bit payload is too deep for one cycle at the slow
+corner. Because the CRC is linear in the payload bits, edge 2 registers
+partial sums over groups of payload bits, and edge 3 combines them and
+compares the result with the CRC field. The header is decoded at edge 3
+for the stamper.
+
+3.3 Stamping and drops
+----------------------
+
+Each slice holds a 16-bit counter for each of the 16 streams. At edge 4
+the counter of the flit's stream is read, the flit's sequence field is
+replaced by that value, and the counter is written back incremented. This
+is done for each flit, dropped or accepted. A drop therefore leaves a gap
+of one in its stream's numbers, which the receiver can see. Because flits
+of one stream can arrive back to back, the incremented value is forwarded
+to the next flit in the same cycle.
+
+A flit whose CRC fails is not written to the staging buffer. It increments
+``DROP_COUNT``, which saturates, and asks ``credit_return`` for one link
+credit. A register write that meets a stamp or a drop at one edge wins, as
+the Tupungato-WSI interface specification, section 4.3, states.
+
+3.4 Staging buffer and macros
+-----------------------------
+
+The staging buffer holds 128 flits in five macros written and read in
+parallel, macro k holding flit bits 64k+63:64k. The macro's figures are
+given in the following table.
+
+====================  ===================================================
+Item                  Value
+====================  ===================================================
+Macro                 fakeregfile_128x64, 1R1W, 128 x 64
+Size                  8.36 x 33.6 um, pins on the west edge on M4
+Count                 5 a slice, 40 in the tile
+Clocks                rclk and wclk, both on core_clk
+Read access           218 ps (typical view, an estimate at SS)
+Setup and hold        50 ps on each input pin (typical view)
+Write mask            Tied to all ones
+====================  ===================================================
+
+The write and read pointers are 7 bits. An occupancy count from 0 to 128
+decides reads, because equal pointers mean either an empty or a full
+buffer. A flit counts from the edge at which the macros sample its write,
+so it can be read at the next edge and an empty buffer costs no cycle.
+
+The same address is not read and written at one edge. The pointers are
+equal only when the buffer is empty or full. An empty buffer issues no
+read, and a full one receives no write because the sender has no credit
+left.
+
+The kit's simulation model of this macro has a single port and ORs each
+write into memory, and it cannot stand in for the macro. The project's
+model is written from the macro's LEF and Liberty pins. Its read data is
+registered on ``rclk``, and it returns unknown data for a read and a write
+of one address at one edge, or for an unknown enable or address.
+
+4 Credits and release
+=====================
+
+4.1 Link credits
+----------------
+
+The link sender holds 128 credits once the core domain has left reset. The
+slice returns a credit for each flit whose read the macros sample and for
+each dropped flit. Both can happen in one cycle, and ``credit_return``
+therefore counts pending credits and sends at most one ``link_credit``
+pulse a cycle. The pending count cannot exceed 128, since no more credits
+exist.
+
+4.2 Release
+-----------
+
+Release is decided in the spine. For each row r, ``backpressure_merge``
+keeps a credit count and a count of flits announced and not yet released.
+The announce register of a slice loads at the edge at which the macros
+sample a read. The east register of a slice samples each ``row_credit``
+pulse and forwards it as ``merge_credit``.
+
+``GROUP_MAP`` assigns each row to one of eight broadcast groups. In each
+cycle, group g is released when every row mapped to it has a credit,
+counting a ``merge_credit`` pulse of the same cycle. Each row of a
+released group whose announced count, including a ``merge_announce``
+pulse of the same cycle, is not zero gets ``merge_release`` high from the
+next edge, and both of its counts decrement. A row without credit holds
+its whole group, and a row without a flit holds nobody. The decision uses
+the pulses of the same cycle, because a spine that counts them a cycle
+before deciding loses rate at depth 2 (Tupungato-WSI design review, row
+R7). Nothing is released in memory test mode.
+
+4.3 Read rule and elastic buffer
+--------------------------------
+
+Let O be the number of flits whose read the macros have sampled and that
+are not yet in the first output station, and P be 1 when ``merge_release``
+pops a flit at the coming edge. The macros sample a read at an edge only
+when the occupancy is above zero and O - P + 1 is at most ``EB_DEPTH``. O
+therefore never exceeds ``EB_DEPTH``. The read enable depends on
+``merge_release`` within the cycle and is a short combinational path
+from the slice pin to the macros' ``ren_in`` pins.
+
+On a release, the first output station loads from the head of the elastic
+buffer, or straight from the read register when the buffer is empty. A
+flit in the read register that is not popped at the next edge moves into
+the elastic buffer. The steady state at depth 2 is given in
+the following table for a flit A and the flit B behind it.
+
+====  ======================================================================
+Edge  Event
+====  ======================================================================
+k     Macros sample A's read and the announce register loads, O = 1
+k+1   Spine releases A, A is in the read register, B is sampled, O = 2
+k+2   A enters the first station from the read register, C is sampled, O = 2
+====  ======================================================================
+
+Two flits are outstanding in steady state, so depth 2 sustains one flit a
+cycle. Deeper buffers absorb the credit stalls of a group.
+``EB_DEPTH`` is a parameter of the slice, accepted from 2 to 6 and planned
+at 4. It is chosen for size, as section 12 describes.
+
+4.4 Row credit loop
+-------------------
+
+The spine starts with no credit for any row, and each row grants its
+buffer space by pulses once ``row_ready`` is high. The loop of one credit
+is given in the following table, where t is the number of cycles the row
+adds between sampling a flit and driving its credit pulse.
+
+=========  =================================================================
+Edge       Event
+=========  =================================================================
+k          Spine release register loads and spends the row's credit
+k+1        First output station loads
+k+2        Second output station loads, the flit is on the east pins
+k+3        The row samples the flit
+k+4+t      The slice's east register samples the returned credit
+k+5+t      The spine's decision can spend the credit again
+=========  =================================================================
+
+A credit therefore returns 5 + t cycles after it is spent. Four of these
+cycles are tile registers (the release register, two output stations and
+the east register) and one is the row's input register. A row must grant
+at least 5 + t credits to receive one flit a cycle, and with four credits
+and t = 0 it receives four flits in five cycles.
+
+4.5 Count widths
+----------------
+
+The widths of the spine's counts are given in the following table.
+
+=================  =====  ====================================================
+Count              Bits   Bound
+=================  =====  ====================================================
+Row credits        8      A row holds at most 255 credits granted and unused
+Announced flits    3      At most EB_DEPTH, which is at most 6
+=================  =====  ====================================================
+
+A flit is announced at the edge at which its read is sampled, and it
+leaves the announced count at its release, one edge before it leaves O.
+The announced count of a row is therefore at most O, which is at most
+``EB_DEPTH``. Three bits hold up to 7 and serve at each accepted
+depth.
+
+5 Spine
+=======
+
+The spine holds the release merge of section 4.2, the memory test
+controller, the register port and the reset synchronizers. Its logic is
+placed flat in the strip between slices 3 and 4.
+
+5.1 Memory test controller
+--------------------------
+
+``bist_controller`` runs March C- on all 40 macros in parallel, only in
+memory test mode and only when no test is running. ``bist_start`` passes
+a two-flop synchronizer and its rising edge starts the test. The
+controller drives one registered broadcast bus (``bist_run``,
+``bist_write``, ``bist_read``, ``bist_addr``, ``bist_data``,
+``bist_check``, ``bist_expect``) to all slices, which register it at their
+pins. ``bist_run`` rising clears the collars' fail flags.
+
+Each read and each write takes a cycle of its own, and both operations on
+an address finish before the next address is read. The elements of the
+test are given in the following table, for the 128 addresses.
+
+=======  =========  ===========  ========
+Element  Order      Operations   Cycles
+=======  =========  ===========  ========
+M0       either     w0           128
+M1       up         r0, w1       256
+M2       up         r1, w0       256
+M3       down       r0, w1       256
+M4       down       r1, w0       256
+M5       either     r0           128
+Total                            1,280
+=======  =========  ===========  ========
+
+Within an element an address is read at one edge and written at the next,
+and the next address is read at the edge after. At the change from M2 to
+M3, address 127 is written at one edge and read at the next. No address is
+therefore read and written at one edge, and no idle cycle is needed. The
+write to an address and the read of its neighbour take separate edges, so
+a coupling fault between adjacent addresses is read after the aggressor's
+write.
+
+Each collar compares the read data with a 64-bit copy of ``bist_expect``
+when ``bist_check`` accompanies the read, and a mismatch sets its sticky
+fail flag. The flag reaches the slice's ``bist_fail`` pin at most 8 cycles
+after the read is issued at the slice pins. The controller waits 16 cycles
+after its last operation before it registers ``bist_done``. The planned
+count from the sampled rising edge of ``bist_start`` to ``bist_done`` is
+given in the following table.
+
+==================================  ======
+Step                                Cycles
+==================================  ======
+Synchronizer and edge detection     3
+Operations                          1,280
+Wait for the last compare           16
+bist_done register                  1
+Total (limit 3,000)                 1,300
+==================================  ======
+
+With a solid background (``bist_data`` copied to all 64 bits) the test
+finds stuck, transition and address faults and coupling between
+addresses, but not coupling between bits of one word.
+
+5.2 Register port and bridge
+----------------------------
+
+The register port is split at the clock crossing. ``register_port`` is
+the ``cfg_clk`` side and ``register_bridge`` the ``core_clk`` side. They
+exchange two levels, a request level and an acknowledge level, each
+through a two-flop synchronizer. The address, write data and read data
+cross as held data, qualified by the synchronized levels. The steps of
+one access are given in the following table.
+
+====  ===========  ==============================================================
+Step  Side         Action
+====  ===========  ==============================================================
+1     cfg          With ``reg_req`` high and the acknowledge level low, capture
+                   ``reg_write``, ``reg_addr`` and ``reg_wdata``, raise the
+                   request level
+2     core         Decode ``reg_addr`` bits 15:12 and perform the access on a
+                   slice's csr bus, on ``spine_registers`` or on nothing
+3     core         Load the read data register, raise the acknowledge level
+4     cfg          Capture the read data into ``reg_rdata``, raise ``reg_ack``,
+                   lower the request level
+5     core         Lower the acknowledge level when the request level is low
+6     cfg          Lower ``reg_ack`` when ``reg_req`` and the acknowledge level
+                   are low
+====  ===========  ==============================================================
+
+A slice access is a one-cycle ``csr_valid`` with ``csr_write``,
+``csr_addr`` (``reg_addr`` bits 11:2) and ``csr_wdata``, and completes on
+the slice's registered ``csr_ready``. An access takes about five
+``cfg_clk`` cycles from ``reg_req`` to ``reg_ack``, inside the 8 cycles
+of the Tupungato-WSI interface specification, section 4.1.
+
+The bridge's read data register has no reset. Its acknowledge level is
+not cleared by a core reset outright. During the reset it falls only when
+the synchronized request level is low, and otherwise it follows the
+handshake. The access state machine is reset by core reset. With this
+scheme an acknowledge already sent survives a core reset with the data
+read before it, a request not yet acknowledged is performed after the
+reset ends, and a request made during the reset waits. A core reset that
+clears the read data while the acknowledge is in its synchronizer would
+return zero for a read (Tupungato-WSI design review, row R6).
+
+5.3 Ready outputs
+-----------------
+
+Each slice drives ``link_ready`` and ``row_ready`` from registers. They
+are low while the slice's logic is in reset or in memory test mode and
+high otherwise, and the slice ignores ``link_valid`` and ``row_credit``
+while they are low. Without them a partner cannot tell when the internal
+reset has ended, and a flit or credit sent in the first cycles after
+``core_rst_n`` rises is lost.
+
+6 Resets and mode changes
+=========================
+
+6.1 Reset distribution
+----------------------
+
+``core_rst_n`` and ``cfg_rst_n`` each pass a ``reset_synchronizer`` of two
+flops that assert asynchronously and release on the clock. The core flops
+use synchronous reset because no ASAP7 scan flop has an asynchronous one,
+and ``core_clk`` must therefore run during a core reset. Data-path
+registers carry no reset, and control registers do.
+
+The synchronized core reset reaches each slice through one spine register
+for that slice and the slice's pin register, and it reaches the spine's
+logic through the same number of stages. All core logic therefore leaves
+reset at one edge. The release sequence is given in the following table.
+
+====  ===================================================================
+Edge  Event
+====  ===================================================================
+1     The first synchronizer stage samples ``core_rst_n`` high
+2     The second stage releases the synchronized reset
+3     The spine's register for each slice releases
+4     The slice's pin register releases ``core_rst``, spine logic released
+5     ``link_ready`` and ``row_ready`` load high
+====  ===================================================================
+
+The ready outputs are high in the cycle after edge 5, four cycles after
+``core_rst_n`` is sampled high, inside the bound of 6 cycles.
+
+6.2 Mode changes
+----------------
+
+``bist_mode`` changes only while the core domain is in reset. The spine
+registers it once for each slice, and the slice registers it again at its
+pin. In memory test mode a slice ignores ``link_valid`` and
+``row_credit``, returns no credit, holds its ready outputs low and loses
+its staged flits, and the spine releases nothing. The tile returns to
+functional operation through a core reset with ``bist_mode`` low.
+``scan_mode`` high connects both reset pins to the logic around their
+synchronizers.
+
+7 Test
+======
+
+7.1 Scan chains
+---------------
+
+All core and ``cfg_clk`` flops are scanned except the reset synchronizer
+flops, which reset asynchronously, and the first stage of each other
+synchronizer. Scan flops are swapped in after the floorplan, and the
+chains are stitched by location after a first global placement. ASAP7's
+scan flop has only an inverting output, and a chain can therefore invert
+its data.
+
+A chain stays within one slice or within the spine, holds at most 600
+flops, and is within 10% of the length of the longest chain in the tile.
+One chain length L is chosen from the measured flop counts of the slice
+and the spine once ``EB_DEPTH`` is set. The slice then has ceil(F_slice /
+L) chains and the spine ceil(F_spine / L), and L is moved until all chains
+meet the 10% rule. The planned counts are given in the following table.
+They are replaced by the measured ones at RTL freeze, together with
+``SLICE_CHAINS`` and ``SPINE_CHAINS`` in the shared package.
+
+===========  ============  ============  ==============  ============
+EB_DEPTH     Slice flops   Slice chains  Chain length    Tile chains
+===========  ============  ============  ==============  ============
+2            3,560         7             509             57
+4 (planned)  4,200         8             525             65
+6            4,840         9             538             73
+===========  ============  ============  ==============  ============
+
+The table assumes a spine of about 500 flops in one chain, within 10% of
+each slice chain. A spine of 700 flops would need two chains of 350, and
+L would then move to about 350 for the whole tile.
+
+The ``cfg_clk`` flops sit at the end of a spine chain behind a lockup latch
+(DLLx1_ASAP7_75t_R), because the trees of the two clocks are not balanced
+to each other. In shift both clocks run at 100 MHz in phase.
+
+7.2 Clock gates
+---------------
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind the ``clock_gate`` wrapper.
+The test enable of each is on ``scan_enable``, which makes the gate pass
+the clock during shift. The gated groups are given in the following table.
+
+==========================  ===========================================
+Gated group                 Enable
+==========================  ===========================================
+CRC stage registers         A valid flit in the stage
+Stream counters             An update of the counter
+Read register               A read sampled by the macros
+Elastic buffer entries      A load of the entry, one gate an entry
+Output stations             A load of the station
+Collar test logic           Memory test mode
+==========================  ===========================================
+
+8 Floorplan
+===========
+
+8.1 Slice outline
+-----------------
+
+The slice is a slab of about 3:1, wide from west to east, and its outline
+is fixed at RTL freeze for 53% utilization of cells and macros over its
+core. The core fills the outline, since the slice has no ring. The planned
+derivation is given in the following table. The cell area is replaced by
+the placed area of the first scan netlist at RTL freeze.
+
+=============================  ===============  ===========================
+Item                           Value            Basis
+=============================  ===============  ===========================
+Scan flops                     1,531 um2        4,200 x 1.35 x 0.27 um
+Other cells                    1,711 um2        19,800 x 0.32 x 0.27 um
+Macros                         1,405 um2        5 x 8.36 x 33.6 um
+Cells and macros               4,647 um2
+Core at 53%                    8,768 um2        4,647 / 0.53
+Height                         54 um            sqrt(8,768 / 3), 200 rows
+Width                          162 um           8,768 / 54, 3,000 sites
+Utilization                    53.1%            4,647 / (162 x 54)
+=============================  ===============  ===========================
+
+The mean width of 0.32 um for the logic cells, hold buffers included, is
+an estimate for a mix of gates, XOR trees and buffers at the 0.27 um row
+height.
+
+8.2 Slice placement
+-------------------
+
+The data flow runs west to east. In its upright orientation the slice's
+south edge faces the spine. The regions of the slice are given in the
+following table. They guide placement and are not fences.
+
+======================  ================  ==================================
+Region                  x (um)            Contents
+======================  ================  ==================================
+West band               0 to 30           Link register, CRC, stamper
+Macro row               30 to 105         Five macros and their channels
+South band              30 to 105         Flit path past the macros, y below
+                                          20.4 um
+East band               105 to 162        Elastic buffer, output stations
+======================  ================  ==================================
+
+The five macros stand upright in flit column order, westmost first, flush
+with the north edge, with their pins facing west. Each takes a slot of 15
+um: a 6 um channel on its pin side, the 8.36 um macro and a halo of 0.64
+um on its east side. Five slots fill x 30 to 105 um. A channel contains
+the macro's collar, write register and read register and about five hold
+buffers for each macro input. These fill about half of its 202 um2. Flush
+placement leaves no thin strip of rows between a macro and the north edge,
+where rows would get no tap cell. The macros are 33.6 um tall and leave a
+south band of 20.4 um. Because the macros block M1 to M4 only, the flit
+also crosses the macro row on M5 and M6.
+
+Mirroring the slice about the x axis (MX) keeps the pins of each macro on
+the west, facing its channel.
+
+8.3 Slice pins
+--------------
+
+Link and row pins sit in bit order on the horizontal layers M4 and M6.
+The other pins sit on the south edge on M5, with the merge pins towards
+the east near the output stations, the scan pins at the west end and
+``core_clk`` at the middle. The north edge has no pins. The pin counts
+against the tracks of each edge are given in the following table, at the
+track pitches of 0.048 um on M4 and M5 and 0.064 um on M6.
+
+======  ======  ======  ===================  =======  ====================
+Edge    Length  Layers  Tracks               Pins     Use of the tracks
+======  ======  ======  ===================  =======  ====================
+West    54 um   M4, M6  1,125 + 843          323      16%
+East    54 um   M4, M6  1,125 + 843          323      16%
+South   162 um  M5      3,375                118      3.5%
+======  ======  ======  ===================  =======  ====================
+
+The west edge holds ``link_flit`` (320), ``link_valid``, ``link_credit``
+and ``link_ready``, and the east edge the matching row pins. The south edge
+holds the merge pins (3), the csr bus (77), the bist pins (19),
+``core_clk``, ``core_rst``, ``scan_enable`` and 16 scan pins at 8 chains.
+
+8.4 Tile outline
+----------------
+
+The tile is a column with the spine across its middle. Slices 0 to 3 are
+placed upright from the north edge down to the spine, and slices 4 to 7
+mirrored (MX) below it. The slices' pin edges then face the spine, and
+slice order runs north to south on both edges. The outline is derived in the
+following table.
+
+=========================  ======  ========================================
+Item                       um      Basis
+=========================  ======  ========================================
+West and east margins      12      2 x 6, the tile's port buffers
+Slice width                162     Section 8.1
+Tile width                 174
+Slices                     432     8 x 54
+Channels between slices    60      6 x 10
+Channels beside the spine  20      2 x 10
+Spine strip                24      West-edge pins of the spine
+North and south margins    8       2 x 4
+Tile height                544
+=========================  ======  ========================================
+
+The channels are 10 um wide, inside the limit of 12 um. Each holds the
+south-edge pin escapes of one slice, the repeaters of the spine buses that
+cross it and the clock trunk buffers. The channel nearest the spine
+carries the most, about 400 buffers (an estimate), which fill under 3% of
+its area. The width is therefore set by the pin escapes and by a 1 um halo
+on each slice edge rather than by cells. The north and south margins hold
+no pins.
+
+The spine strip holds about 4,000 cells at under 20% utilization. Its
+height is set by the tile's west-edge pins at the spine, and the free rows
+take the buffers of the release and csr fanout. The port buffers fill
+about 10% of the 6 um margins.
+
+8.5 Tile pins
+-------------
+
+Link pins sit on the west edge and row pins on the east edge, each within
+the height of its slice and in bit order. The register, scan, BIST, clock
+and reset pins sit on the west edge at the spine. The counts are given in
+the following table, with C = 65 chains as planned.
+
+=================  ======  ======  ==============  ======  ==================
+Group              Edge    Length  Tracks          Pins    Use of the tracks
+=================  ======  ======  ==============  ======  ==================
+Link, each slice   West    54 um   1,125 + 843     323     16%
+Row, each slice    East    54 um   1,125 + 843     323     16%
+Spine              West    24 um   500 + 375       223     25%
+=================  ======  ======  ==============  ======  ==================
+
+The spine's 223 pins are the register port (83), the four bist pins,
+``scan_enable``, ``scan_mode``, 2C scan pins and the four clock and reset
+pins. At one pin in every third track, the strip's edge offers 291 places,
+which leaves room for more chains if the measured flop counts call for
+them. Spine buses reach the farther slices on M7 over the nearer ones.
+
+9 Clock tree
+============
+
+``core_clk`` enters at the spine on the west edge. A trunk runs from the
+spine to the clock pin at the middle of each slice's pin edge, on M7 over
+the nearer slices with its buffers in the channels it crosses. The trunk
+legs are given in the following table, measured from the middle of the
+spine strip.
+
+=====================  ========
+Slices                 Leg (um)
+=====================  ========
+3 and 4                22
+2 and 5                86
+1 and 6                150
+0 and 7                214
+=====================  ========
+
+The trunk is balanced to the longest leg and gives all eight slice clock
+pins one arrival. The tree of the spine's registers is balanced to that
+arrival plus the slice's internal insertion delay, taken from the slice's
+timing view, so the registers on both sides of a slice boundary see the
+same mean arrival. The port budgets of section 11 count from that mean
+arrival.
+
+The macros' ``rclk`` and ``wclk`` pins hang on the slice's register tree,
+not on a separate macro tree. A separate macro tree clocks the macros well
+before the flops around them and costs many hold buffers on the macro
+inputs. ``cfg_clk`` has a separate small tree in the spine.
+
+10 Power grid and IR drop
+=========================
+
+10.1 Grid
+---------
+
+The grid layers of both levels are given in the following table.
+
+=======  ===========  =======================================================
+Level    Layers       Use
+=======  ===========  =======================================================
+Slice    M1, M2       Rails along the rows
+Slice    M5           Straps, and straps over each macro joined to its M4
+                      supply stripes
+Slice    M6           Straps, which are the slice's supply pins
+Tile     M7           Straps joined to the slices' M6 pins and the spine grid
+Tile     M8, M9       Straps over the whole die
+=======  ===========  =======================================================
+
+The tile's supply is modelled as area-array pads of 10 um, VDD and VSS
+alternating on a 40 um grid. Each pad feeds the grid at the points where
+the M9 straps of its net run under it.
+
+10.2 IR-drop shares
+-------------------
+
+The static drop limit is 3% of the supply on each rail. A cell in a slice
+sees the drop from the pads to the slice's M6 pins plus the drop inside
+the slice. The two levels therefore share the limit as given in the
+following table, at the typical supply of 0.7 V at which the drop is
+judged.
+
+=======  ======  ========  ==============================================
+Level    Share   Drop      Path
+=======  ======  ========  ==============================================
+Slice    0.5%    3.5 mV    From the slice's M6 pins to its cells
+Tile     2.5%    17.5 mV   From the pads to the slice pins and spine cells
+Total    3.0%    21 mV
+=======  ======  ========  ==============================================
+
+The drop inside a slice is expected near 0.2%. At the planned density of
+about 2.6 W/mm2, single feed points 40 um apart were estimated at about
+2.8%, over the tile's share, which is why each pad feeds several points
+(Tupungato-WSI design review, row R5).
+
+10.3 Macro power
+----------------
+
+Each macro is counted at 3 mW, which gives 15 mW of macro power in a slice
+and 120 mW in the tile. The macro's Liberty view carries internal power
+of 1.345 pJ a clock edge on two clocks and its leakage, about 5.5 mW at
+1 GHz, which sign-off would add to the 3 mW. The sign-off configuration
+therefore names a copy of the view without its power groups, which a
+project script writes at run time. The copy is for the typical corner only, as
+the original is. Timing and its 10% derate are then unchanged.
+
+11 Timing budgets
+=================
+
+11.1 Port budgets
+-----------------
+
+The slice's port budgets count from the mean clock arrival at the
+registers and are given in the following table as the delay outside the
+slice. For the link and row ports, each budget is the tile's port delay
+plus 50 ps for the tile's port buffer and the wire across the 6 um margin.
+The other ports face the spine, whose part of each path is the outside
+budget. Flat timing of both levels confirms the sums.
+
+======================================  =======  ==================================
+Slice port                              Outside  Made up of
+======================================  =======  ==================================
+link_flit, link_valid (in)              450 ps   Tile input delay 400 ps, tile 50 ps
+link_credit, link_ready (out)           500 ps   Tile output delay 450 ps, tile 50 ps
+row_flit, row_valid, row_ready (out)    600 ps   Tile output delay 550 ps, tile 50 ps
+row_credit (in)                         550 ps   Tile input delay 500 ps, tile 50 ps
+merge_release (in)                      350 ps   Spine register and wire
+merge_announce, merge_credit (out)      600 ps   Wire, release decision and setup
+csr\_ and bist\_ inputs                 400 ps   Spine register and wire
+csr\_ and bist\_ outputs                400 ps   Wire and spine register
+core_rst (in)                           400 ps   Spine register and wire
+======================================  =======  ==================================
+
+``core_rst`` is registered at the slice pin and fanned out from there to
+about 4,200 synchronous resets. ``csr_ready`` and ``csr_rdata`` come from
+registers, and no csr path passes through a slice.
+
+11.2 Critical paths
+-------------------
+
+The paths that set the slice and spine budgets are given in the following
+table. Figures resting on the macro's typical-only view are estimates.
+
+==============  ===================================================================
+Path            Content
+==============  ===================================================================
+Release         Spine release register, up to 250 um of repeated wire, then about
+                321 enables a slice through the output stations' clock gates, in
+                one cycle to about 2,600 enables in the tile
+Announce        Slice register at the south edge, wire to the spine, the release
+                decision and the release register
+Read enable     ``merge_release`` at the slice pin, the read rule, and the ``ren_in``
+                pins of five macros with 55 ps of setup (estimate)
+Macro read      218 ps of access, 240 ps with the 10% derate (estimate), and the
+                channel wire into the read register, with no logic between
+Macro inputs    50 ps of hold at each corner (estimate), about five hold buffers
+                on each input
+==============  ===================================================================
+
+The read enable has 620 ps inside the slice after the 350 ps outside and
+30 ps of uncertainty. The macro read path leaves about 650 ps of slack
+(estimate). Release and announce must close at the slow corner with scan
+flops, clock gates, the derates and the setup uncertainty.
+
+12 Sizes
+========
+
+The planned sizes are given in the following table. Cells are counted at
+the first synthesis and again as placed, and the measured counts replace
+these at RTL freeze.
+
+===============================  =============  ================================
+Quantity                         Planned        Basis
+===============================  =============  ================================
+Slice cells as placed            24,000         Hold buffers included
+Slice flops at EB_DEPTH 4        4,200          Pipeline, counters, buffers
+One elastic buffer entry         320 flops      About 700 cells
+Slice hold buffers               2,000          About five on each macro input
+Spine cells                      4,000          Placed at the tile level
+Spine flops                      About 500      420 to 700 by estimate
+Tile port buffers                5,200          One at each switching port
+Repeaters and trunk buffers      2,800          Remainder of the tile level
+Tile level cells                 12,000         Spine, port buffers, repeaters
+All levels                       204,000        8 x 24,000 + 12,000
+===============================  =============  ================================
+
+``EB_DEPTH`` is set within 2 to 6 at the first synthesis to bring the
+placed slice nearest 24,000 cells, each entry moving the count by about
+700. The outline and the chain length then follow from the measured area
+and flop counts. The sign-off cell ceilings are 48,000 for the slice and
+24,000 for the tile level, twice each estimate, because synthesis settings
+alone can move a count by half.
+
+Flops and clock buffers are RVT and logic is LVT. SLVT is used on critical
+paths only, at most 35% of the cells. RVT stays among the flavours,
+because the port driver assumed at all ports is BUFx4_ASAP7_75t_R.
+
+13 Verification
+===============
+
+The reference model and the self-checking tile testbench are written from
+this specification and the interface specification. The bench's figures,
+which the sign-off goals judge, are given in the following table.
+
+====================  =========  ==============================================
+Figure                Limit      Definition
+====================  =========  ==============================================
+flits_per_kcycle      >= 1,000   Fewest flits any slice delivers in 1,000
+                                 consecutive cycles of the sustained workload
+latency_cycles        <= 12      Longest west-to-east latency in that workload,
+                                 with credit on all rows
+bist_cycles           <= 3,000   From the sampled rising edge of bist_start to
+                                 bist_done
+====================  =========  ==============================================
+
+Because the bench cannot override parameters, a project script runs the
+workload at ``EB_DEPTH`` 2, 4 and 6 and holds each depth to the first two
+limits. The link and release rules are model-checked, and the covering
+test of each review finding is given in the Tupungato-WSI design review.
