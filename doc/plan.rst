@@ -527,9 +527,9 @@ Collar test logic           Memory test mode
 
 The slice is a slab of about 3:1, wide from west to east, and its outline
 is fixed at RTL freeze for 53% utilization of cells and macros over its
-core. The core fills the outline, since the slice has no ring. The planned
-derivation is given in the following table. The cell area is replaced by
-the placed area of the first scan netlist at RTL freeze.
+core. The planned derivation is given in the following table. The cell
+area is replaced by the area of the first scan netlist at RTL freeze, and
+the outline is then fixed.
 
 =============================  ===============  ===========================
 Item                           Value            Basis
@@ -539,14 +539,19 @@ Other cells                    1,711 um2        19,800 x 0.32 x 0.27 um
 Macros                         1,405 um2        5 x 8.36 x 33.6 um
 Cells and macros               4,647 um2
 Core at 53%                    8,768 um2        4,647 / 0.53
-Height                         54 um            sqrt(8,768 / 3), 200 rows
-Width                          162 um           8,768 / 54, 3,000 sites
+Core height                    54 um            sqrt(8,768 / 3), 200 rows
+Core width                     162 um           8,768 / 54, 3,000 sites
 Utilization                    53.1%            4,647 / (162 x 54)
+Outline width                  163.7 um         Core and 2 x 0.864 um
+Outline height                 56.2 um          Core and 2 x 1.08 um
 =============================  ===============  ===========================
 
 The mean width of 0.32 um for the logic cells, hold buffers included, is
 an estimate for a mix of gates, XOR trees and buffers at the 0.27 um row
-height.
+height. The core is inset from the outline by 0.864 um on the west and
+east and by four rows on the north and south, which keeps the pins and
+their buffers clear of the edge. Positions below are given from the
+core's south-west corner.
 
 8.2 Slice placement
 -------------------
@@ -559,22 +564,24 @@ following table. They guide placement and are not fences.
 Region                  x (um)            Contents
 ======================  ================  ==================================
 West band               0 to 30           Link register, CRC, stamper
-Macro row               30 to 105         Five macros and their channels
-South band              30 to 105         Flit path past the macros, y below
+Macro row               30 to 102         Five macros and their channels
+South band              30 to 102         Flit path past the macros, y below
                                           20.4 um
-East band               105 to 162        Elastic buffer, output stations
+East band               102 to 162        Elastic buffer, output stations
 ======================  ================  ==================================
 
 The five macros stand upright in flit column order, westmost first, flush
-with the north edge, with their pins facing west. Each takes a slot of 15
-um: a 6 um channel on its pin side, the 8.36 um macro and a halo of 0.64
-um on its east side. Five slots fill x 30 to 105 um. A channel contains
-the macro's collar, write register and read register and about five hold
-buffers for each macro input. These fill about half of its 202 um2. Flush
-placement leaves no thin strip of rows between a macro and the north edge,
-where rows would get no tap cell. The macros are 33.6 um tall and leave a
-south band of 20.4 um. Because the macros block M1 to M4 only, the flit
-also crosses the macro row on M5 and M6.
+with the north edge of the core, with their pins facing west. Each macro
+follows its 6 um channel, a slot of 14.36 um, and five slots fill x 30 to
+about 102 um. A channel contains the macro's collar, write register, read
+register and about five hold buffers for each macro input, about 100 um2
+of cells in all. The 1 um keep-out around each macro leaves 134 um2 of
+rows in a channel, which these cells fill to about three quarters, so the
+compare logic can spill into the south band. Flush placement leaves no
+thin strip of rows between a macro and the core edge, where rows would get
+no tap cell. The macros are 33.6 um tall and leave a south band of
+20.4 um. Because the macros block M1 to M4 only, the flit also crosses the
+macro row on M5 and M6.
 
 Mirroring the slice about the x axis (MX) keeps the pins of each macro on
 the west, facing its channel.
@@ -608,29 +615,30 @@ holds the merge pins (3), the csr bus (77), the bist pins (19),
 The tile is a column with the spine across its middle. Slices 0 to 3 are
 placed upright from the north edge down to the spine, and slices 4 to 7
 mirrored (MX) below it. The slices' pin edges then face the spine, and
-slice order runs north to south on both edges. The outline is derived in the
-following table.
+slice order runs north to south on both edges. The outline is derived in
+the following table from the planned slice outline, and it follows the
+frozen slice outline by the same sums.
 
 =========================  ======  ========================================
 Item                       um      Basis
 =========================  ======  ========================================
-West and east margins      12      2 x 6, the tile's port buffers
-Slice width                162     Section 8.1
-Tile width                 174
-Slices                     432     8 x 54
-Channels between slices    60      6 x 10
-Channels beside the spine  20      2 x 10
-Spine strip                24      West-edge pins of the spine
-North and south margins    8       2 x 4
-Tile height                544
+West and east margins      12.0    2 x 6, the tile's port buffers
+Slice width                163.7   Section 8.1
+Tile width                 175.7
+Slices                     449.3   8 x 56.16
+Channels between slices    60.0    6 x 10
+Channels beside the spine  20.0    2 x 10
+Spine strip                24.0    West-edge pins of the spine
+North and south margins    8.0     2 x 4
+Tile height                561.3
 =========================  ======  ========================================
 
 The channels are 10 um wide, inside the limit of 12 um. Each holds the
 south-edge pin escapes of one slice, the repeaters of the spine buses that
 cross it and the clock trunk buffers. The channel nearest the spine
 carries the most, about 400 buffers (an estimate), which fill under 3% of
-its area. The width is therefore set by the pin escapes and by a 1 um halo
-on each slice edge rather than by cells. The north and south margins hold
+its area. The width is therefore set by the pin escapes rather than by
+cells. The north and south margins hold
 no pins.
 
 The spine strip holds about 4,000 cells at under 20% utilization. Its
@@ -673,9 +681,9 @@ spine strip.
 Slices                 Leg (um)
 =====================  ========
 3 and 4                22
-2 and 5                86
-1 and 6                150
-0 and 7                214
+2 and 5                88
+1 and 6                154
+0 and 7                221
 =====================  ========
 
 The trunk is balanced to the longest leg and gives all eight slice clock
@@ -786,7 +794,7 @@ table. Figures resting on the macro's typical-only view are estimates.
 ==============  ===================================================================
 Path            Content
 ==============  ===================================================================
-Release         Spine release register, up to 250 um of repeated wire, then about
+Release         Spine release register, up to 221 um of repeated wire, then about
                 321 enables a slice through the output stations' clock gates, in
                 one cycle to about 2,600 enables in the tile
 Announce        Slice register at the south edge, wire to the spine, the release
