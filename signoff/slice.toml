@@ -4,3 +4,92 @@
 
 include = "signoff/slice.limits.toml"
 design  = "designs/slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+def   = "build/slice/3_place.def"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wsi_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wsi_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wsi_slice.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets outside the slice
+# ---------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["link_flit*", "link_valid"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["link_credit", "link_ready"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["row_flit*", "row_valid", "row_ready"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name     = ["row_credit"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = ["merge_release"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["merge_announce", "merge_credit"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name      = ["csr_*", "bist_*", "core_rst"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name       = "*"
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ---------------------------------------------------------------------
+# Staging macro
+# ---------------------------------------------------------------------
+
+# A copy of the kit's view without power groups, written by make, so
+# that each macro counts at the specified power alone
+[[macro]]
+name = "fakeregfile_128x64"
+lef  = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib  = { typical = "build/slice/macros/fakeregfile_128x64_typical.lib" }
+model = ["model/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
