@@ -72,7 +72,13 @@ if {[llength $clock_gates]} {
 # Synthesis
 # ---------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# Port budgets count from the registers' mean clock arrival, so the
+# tree depth is not charged to port paths. The extra 5% on paths
+# between registers leaves room for the scan multiplexers and the
+# placement to come.
+set_layout_estimate -figures {latency 0 derate 0.05}
+
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/1_synth.v
 
