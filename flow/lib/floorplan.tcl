@@ -1,0 +1,154 @@
+# =====================================================================
+# floorplan.tcl       Pin rows, macro queries and outline sums
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Queries
+# ---------------------------------------------------------------------
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc instances_of {master_pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match $master_pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    string compare -nocase [natural_key [$a getName]] [natural_key [$b getName]]
+}
+
+proc natural_key {name} {
+    set key ""
+    foreach part [regexp -all -inline {\d+|\D+} $name] {
+        if {[string is digit $part]} {
+            append key [format %08d [scan $part %d]]
+        } else {
+            append key $part
+        }
+    }
+    return $key
+}
+
+proc master_area {master} {
+    set dbu [[block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc cell_area {master_pattern} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match $master_pattern [$master getName]]} {
+            set area [expr {$area + [master_area $master]}]
+        }
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set area [expr {$area + [master_area [$inst getMaster]]}]
+        }
+    }
+    return $area
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
+# ---------------------------------------------------------------------
+# Pin rows
+# ---------------------------------------------------------------------
+
+proc track_grid {layer_name direction} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    set dbu [[block] getDbUnitsPerMicron]
+    if {$direction eq "y"} {
+        set origin [lindex [$grid getGridPatternY 0] 0]
+        set step   [lindex [$grid getGridPatternY 0] 2]
+    } else {
+        set origin [lindex [$grid getGridPatternX 0] 0]
+        set step   [lindex [$grid getGridPatternX 0] 2]
+    }
+    list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]
+}
+
+proc on_track {position layer_name direction} {
+    lassign [track_grid $layer_name $direction] origin step
+    expr {$origin + round(($position - $origin) / $step) * $step}
+}
+
+# Spread the ports evenly from begin to end along one die edge, in list
+# order, taking the layers in turn.
+proc place_port_row {ports edge begin end layers} {
+    set die [[block] getDieArea]
+    set dbu [[block] getDbUnitsPerMicron]
+    set count [llength $ports]
+    set pitch [expr {$count > 1 ? ($end - $begin) / ($count - 1) : 0.0}]
+    set along [expr {$edge in {west east} ? "y" : "x"}]
+    switch $edge {
+        west  { set fixed [expr {double([$die xMin]) / $dbu}] }
+        east  { set fixed [expr {double([$die xMax]) / $dbu}] }
+        south { set fixed [expr {double([$die yMin]) / $dbu}] }
+        north { set fixed [expr {double([$die yMax]) / $dbu}] }
+    }
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set position [on_track [expr {$begin + $index * $pitch}] $layer $along]
+        if {$along eq "y"} {
+            set location [list $fixed $position]
+        } else {
+            set location [list $position $fixed]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc bus_ports {name} {
+    set found {}
+    foreach bterm [[block] getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $name} {
+            lappend found [list -1 $port]
+        } elseif {[string first "$name\[" $port] == 0 && [regexp {\[(\d+)\]$} $port -> bit]} {
+            lappend found [list $bit $port]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# ---------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------
+
+# Inputs under case analysis in one mode still switch in another, but
+# buffer_ports leaves them alone, so they get their buffer here.
+proc buffer_held_inputs {clocks} {
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+            -buffer_name "[$bterm getName]_port_buffer" -net_name "[$bterm getName]_buffered"
+    }
+}

@@ -1,0 +1,60 @@
+# =====================================================================
+# kit.tcl             ASAP7 views and stage files
+# =====================================================================
+
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+
+proc liberty_files {corner} {
+    set lib $::platform/lib/NLDM
+    set files {}
+    foreach flavor {R L SL} {
+        lappend files $lib/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
+        lappend files $lib/asap7sc7p5t_INVBUF_${flavor}VT_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend files $lib/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_211120.lib.gz
+        }
+    }
+    lappend files $lib/fakeregfile_128x64.lib
+    return $files
+}
+
+proc read_kit {corner args} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor {R L SL} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    read_lef $::platform/lef/fakeregfile_128x64.lef
+    foreach lef [dict get [dict merge {lef {}} $args] lef] {
+        read_lef $lef
+    }
+    foreach lib [concat [liberty_files $corner] [dict get [dict merge {lib {}} $args] lib]] {
+        read_liberty $lib
+    }
+}
+
+proc read_parasitics_model {} {
+    source $::platform/setRC.tcl
+}
+
+# ---------------------------------------------------------------------
+# Stage files
+# ---------------------------------------------------------------------
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+proc read_mode_constraints {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(SDC_FILE)
+}

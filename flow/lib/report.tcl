@@ -1,0 +1,85 @@
+# =====================================================================
+# report.tcl          Placed counts, utilization and path groups
+# =====================================================================
+
+proc is_physical_only {master} {
+    string match TAPCELL* [$master getName]
+}
+
+proc report_placed {} {
+    set block [block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set taps 0
+    set tap_area 0.0
+    set macros 0
+    set macro_area 0.0
+    set flavors {R 0 L 0 SL 0}
+    set flops 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [master_area $master]
+        if {[$master isBlock]} {
+            incr macros
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[is_physical_only $master]} {
+            incr taps
+            set tap_area [expr {$tap_area + $area}]
+        } else {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+                dict incr flavors $flavor
+            }
+            if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+                incr flops
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set with_taps [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+    puts "---------------------------------------------------------------------"
+    puts [format "placed cells          %8d" $cells]
+    puts [format "  flops               %8d" $flops]
+    puts [format "  RVT / LVT / SLVT    %8d %8d %8d (SLVT %.1f%%)" \
+        [dict get $flavors R] [dict get $flavors L] [dict get $flavors SL] \
+        [expr {100.0 * [dict get $flavors SL] / max($cells, 1)}]]
+    puts [format "taps                  %8d" $taps]
+    puts [format "macros                %8d" $macros]
+    puts [format "cell area             %10.1f um2" $cell_area]
+    puts [format "macro area            %10.1f um2" $macro_area]
+    puts [format "core area             %10.1f um2 (%.3f x %.3f um)" $core_area \
+        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+    puts [format "utilization           %8.1f %% (%.1f %% with taps)" $utilization $with_taps]
+    puts "---------------------------------------------------------------------"
+}
+
+# Each group is a name and the arguments of find_timing_paths that select
+# its paths.
+proc report_path_groups {groups} {
+    foreach {name selection} $groups {
+        set paths [eval find_timing_paths -path_delay max $selection]
+        if {![llength $paths]} {
+            puts [format "path: %-14s %10s  %s" $name "--" "no path"]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "path: %-14s %8.1f ps  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    foreach {name selection} $groups {
+        puts "\n$name"
+        eval report_checks -path_delay max -format full -digits 1 $selection
+    }
+}
+
+proc report_mode_timing {mode} {
+    set setup_wns [sta::worst_slack_cmd max]
+    set setup_tns [sta::total_negative_slack_cmd max]
+    set hold_wns  [sta::worst_slack_cmd min]
+    puts [format "timing: %-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $mode \
+        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns]]
+}
