@@ -1,0 +1,111 @@
+# =====================================================================
+# floorplan.tcl       Slice outline, macros, pins, taps and scan swap
+# =====================================================================
+
+source flow/slice/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design $top
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+
+set scan_keep        {}
+set synth_cell_area  [cell_area *]
+set scan_swap_growth [scan_growth $scan_keep]
+set staging_area     [macro_area]
+set utilization      0.53
+set aspect_ratio     3.0
+set core_area        [expr {($synth_cell_area + $scan_swap_growth + $staging_area) / $utilization}]
+set row_height       0.27
+set height_step      2.16
+set width_step       0.432
+set core_bottom      [expr {4 * $row_height}]
+set core_top         [expr {round(($core_bottom + sqrt($core_area / $aspect_ratio)) / $height_step) * $height_step}]
+set core_height      [expr {$core_top - $core_bottom}]
+set core_width       [snap_up [expr {$core_area / $core_height}] $width_step]
+set core_left        0.864
+set die_width        [expr {$core_width + 2 * $core_left}]
+set die_height       [expr {$core_top + $core_bottom}]
+
+puts [format "outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" \
+    $synth_cell_area $scan_swap_growth $staging_area]
+puts [format "outline: core %.1f um2 at %.0f%%, %.3f x %.3f um, die %.3f x %.3f um" \
+    $core_area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+    -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$die_width - $core_left}] $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------
+# Staging macros
+# ---------------------------------------------------------------------
+
+set west_band     30.0
+set channel_width 6.0
+set column 0
+foreach macro [instances_of fakeregfile_128x64] {
+    set master [$macro getMaster]
+    set width  [expr {double([$master getWidth]) / [[block] getDbUnitsPerMicron]}]
+    set height [expr {double([$master getHeight]) / [[block] getDbUnitsPerMicron]}]
+    set x [snap_down [expr {$core_left + $west_band + $channel_width + $column * ($width + $channel_width)}] 0.054]
+    set y [expr {$core_top - $height}]
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0 -exact
+    $macro setPlacementStatus FIRM
+    puts [format "macro: column %d %s at %.3f %.3f R0" $column [$macro getName] $x $y]
+    incr column
+}
+
+# ---------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------
+
+set pin_inset 0.5
+set north [expr {$core_top - $pin_inset}]
+set south [expr {$core_bottom + $pin_inset}]
+
+set link_ports [concat [bus_ports link_flit] link_valid link_credit link_ready]
+set row_ports  [concat [bus_ports row_flit] row_valid row_credit row_ready]
+place_port_row $link_ports west $north $south {M4 M6}
+place_port_row $row_ports  east $north $south {M4 M6}
+
+set scan_ports {scan_enable}
+foreach input [bus_ports scan_in] output [bus_ports scan_out] {
+    lappend scan_ports $input $output
+}
+set csr_ports [concat csr_valid csr_write [bus_ports csr_addr] [bus_ports csr_wdata] csr_ready [bus_ports csr_rdata]]
+set bist_ports [concat bist_mode bist_run bist_write bist_read [bus_ports bist_addr] \
+    bist_data bist_check bist_expect [bus_ports bist_fail]]
+set merge_ports {merge_announce merge_release merge_credit}
+
+place_port_row $scan_ports  south [expr {0.01 * $die_width}] [expr {0.05 * $die_width}] {M5}
+place_port_row $csr_ports   south [expr {0.07 * $die_width}] [expr {0.30 * $die_width}] {M5}
+place_port_row $bist_ports  south [expr {0.33 * $die_width}] [expr {0.45 * $die_width}] {M5}
+place_port_row {core_clk}   south [expr {0.50 * $die_width}] [expr {0.50 * $die_width}] {M5}
+place_port_row {core_rst}   south [expr {0.52 * $die_width}] [expr {0.52 * $die_width}] {M5}
+place_port_row $merge_ports south [expr {0.85 * $die_width}] [expr {0.87 * $die_width}] {M5}
+
+# ---------------------------------------------------------------------
+# Taps and keep-outs
+# ---------------------------------------------------------------------
+
+set macro_halo 1.0
+tapcell \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master  TAPCELL_ASAP7_75t_R \
+    -distance       25 \
+    -halo_width_x   $macro_halo \
+    -halo_width_y   $macro_halo
+
+# ---------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------
+
+swap_scan_flops scan_enable $scan_keep
+
+source flow/slice/pdn.tcl
+
+save_stage 2_floorplan
