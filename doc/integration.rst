@@ -1,0 +1,322 @@
+..
+   =====================================================================
+   integration.rst      Tupungato-WSI notes for chip integration
+   =====================================================================
+
+########################################
+Tupungato-WSI integration notes
+########################################
+
+1 Block
+=======
+
+Tupungato-WSI is the weight-streaming ingress tile of the wafer-scale
+training engine. It takes eight edge links on its west edge and drives
+eight fabric rows on its east edge, at one 320-bit flit a cycle on each
+link. The wafer holds 12 tiles, one for each reticle row along its west
+edge. The block is built in ASAP7 for 1.0 GHz at the slow corner and
+contains eight copies of a hardened slice, the spine logic and 40 staging
+macros. Its main figures are given in the following table.
+
+=======================  ====================================================
+Item                     Value
+=======================  ====================================================
+Top module               wsi_tile
+Hardened partition       wsi_slice, placed eight times (four mirrored)
+Macros                   40 x fakeregfile_128x64
+Outline                  About 176 x 561 um (planned, fixed at RTL freeze)
+Routing layers           M1 to M7, with M8 and M9 for power
+Supplies                 VDD and VSS
+Cells                    About 204,000 over both levels (planned)
+=======================  ====================================================
+
+Ports, registers and the outcome of requests that meet are given in the
+Tupungato-WSI interface specification. The design, floorplan and clocking
+are given in the Tupungato-WSI design specification.
+
+2 Views
+=======
+
+The hand-off views are given in the following table. They are built by
+``make handoff`` into ``build/handoff/``, one folder for each level
+(``tile`` and ``slice``). This target is planned and is not in the
+Makefile yet. The netlists of the first synthesis are built today by
+``make synth-slice`` and ``make synth-tile`` into
+``build/slice/1_synth.v`` and ``build/tile/1_synth.v``.
+
+==============  ==============================  ==============================
+View            Corners or modes                File in each level's folder
+==============  ==============================  ==============================
+Layout          None                            TOP.gds
+Abstract        None                            TOP.lef
+Timing          SS, TT and FF                   TOP_ss.lib, TOP_tt.lib,
+                                                TOP_ff.lib
+Netlist         None, routed                    TOP.v
+Parasitics      One set of extraction rules     TOP.spef
+Constraints     func, shift and mbist           TOP_func.sdc, TOP_shift.sdc,
+                                                TOP_mbist.sdc
+Pin list        None                            TOP_pins.csv
+Test map        None                            TOP_test_map.csv
+==============  ==============================  ==============================
+
+TOP is ``wsi_tile`` or ``wsi_slice``. Each timing view is written in a
+session with one corner alone, because a view written with several corners
+loaded takes the slow clock-to-output at the fast corner and hides hold
+misses. The timing views are written without driving cells on the inputs.
+The staging macro has only a typical view, so paths through it carry a 10%
+derate at each corner, and figures resting on it are estimates.
+
+3 Pins
+======
+
+3.1 Sides
+---------
+
+The pin sides are given in the following table. The north and south
+edges have no pins.
+
+========  ============================================================
+Edge      Pins
+========  ============================================================
+West      Link pins of slices 0 to 7 from north to south, each group
+          within the height of its slice
+West      Register, scan, BIST, clock and reset pins, in the 24 um of
+          edge at the spine between slices 3 and 4
+East      Row pins of slices 0 to 7 from north to south, each group
+          within the height of its slice
+========  ============================================================
+
+3.2 Order
+---------
+
+Link and row pins alternate between M4 and M6. Within the height of a
+slice they follow the slice's pin order, which the mirrored slices
+reverse. The order of one slice's link group is given in the following
+table, and its row group is ordered the same way.
+
+==========  ==============================================================
+Slices      Order from north to south
+==========  ==============================================================
+0 to 3      link_flit bits 320s to 320s+319, link_valid[s],
+            link_credit[s], link_ready[s]
+4 to 7      link_ready[s], link_credit[s], link_valid[s], link_flit bits
+            320s+319 down to 320s
+==========  ==============================================================
+
+The pin list of the hand-off gives the position and layer of each pin as
+routed.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to
+each other.
+
+==========  ============  ================  =================================
+Clock       func, mbist   shift             Notes
+==========  ============  ================  =================================
+core_clk    1.0 GHz       100 MHz           Must run during a core reset
+cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
+==========  ============  ================  =================================
+
+``core_clk`` enters at the spine on the west edge. The tile's tree brings
+the spine's registers and all eight slices to one mean arrival, from which
+the port budgets of section 5.2 count. The tile's clock latency is given
+in its timing views.
+
+4.2 Sequencing
+--------------
+
+The core flops use synchronous reset, so ``core_clk`` must run whenever
+``core_rst_n`` is low. The sequences that the chip can apply are given in
+the following table.
+
+=================  ===================================================
+Sequence           Steps
+=================  ===================================================
+Power-up           Assert both resets with both clocks running for at
+                   least 16 core_clk cycles. Release them, and wait for
+                   link_ready and row_ready before any link or row
+                   traffic.
+Core reset alone   Assert core_rst_n for at least 16 core_clk cycles
+                   and reset the link partners and rows with it,
+                   because their credits are lost. All staged flits are
+                   discarded. After the release, wait for link_ready
+                   and row_ready.
+cfg reset alone    Hold reg_req low while cfg_rst_n is asserted. A
+                   request in flight is performed once and its
+                   acknowledge is discarded. Core traffic continues.
+Memory test entry  Assert core_rst_n, set bist_mode high, release the
+                   reset, then raise bist_start for at least 3 core_clk
+                   cycles. link_ready and row_ready stay low.
+Memory test exit   Assert core_rst_n, set bist_mode low and release the
+                   reset. Functional traffic starts once the ready
+                   outputs rise.
+=================  ===================================================
+
+The ready outputs rise at most 6 cycles after ``core_rst_n`` is sampled
+high. The minimum of 16 cycles for a core reset alone is a recommendation
+of these notes, taken from the power-up rule of the interface
+specification.
+
+5 Link and row partners
+=======================
+
+5.1 Rules
+---------
+
+The partners must follow the rules in the following table, which the
+tile does not check.
+
+===================  =====================================================
+Partner              Rule
+===================  =====================================================
+Link sender          Holds link_valid low until it samples link_ready
+                     high, then starts with 128 credits and sends one
+                     flit for each credit
+Link sender          Adds one credit for each cycle with link_credit high
+Row                  Grants credits by row_credit pulses once row_ready is
+                     high, at least five plus its turnaround in cycles
+                     for full rate
+Row                  Holds at most 255 credits granted and unused
+Row                  Accepts every flit delivered with row_valid high
+===================  =====================================================
+
+A flit sent without credit can overwrite a staged flit, and a row that
+grants fewer credits than its loop needs receives fewer than one flit a
+cycle. The Tupungato-WSI interface specification, sections 2 and 3,
+gives the full rules.
+
+5.2 Port timing
+---------------
+
+The port budgets of the tile count from the mean clock arrival at its
+registers and are given in the following table as the time outside the
+tile. The chip's wiring to the partners must fit in these budgets.
+
+============================================  =========  ========  =======
+Ports                                         Direction  Clock     Outside
+============================================  =========  ========  =======
+link_flit, link_valid                         in         core_clk  400 ps
+link_credit, link_ready                       out        core_clk  450 ps
+row_credit                                    in         core_clk  500 ps
+row_flit, row_valid, row_ready                out        core_clk  550 ps
+bist_mode, scan_enable, scan_mode, scan_in    in         core_clk  400 ps
+bist_done, bist_fail, scan_out                out        core_clk  400 ps
+reg_req, reg_write, reg_addr, reg_wdata       in         cfg_clk   4 ns
+reg_ack, reg_rdata                            out        cfg_clk   4 ns
+============================================  =========  ========  =======
+
+The row budget of 550 ps leaves room for the first hop, which crosses a
+reticle stitch. ``bist_start``, ``core_rst_n`` and ``cfg_rst_n`` are
+asynchronous and pass synchronizers inside the tile. In scan shift each
+core_clk port has 4 ns outside. Each port is timed with a BUFx4_ASAP7_75t_R
+driver and a 5 fF load.
+
+6 Register port
+===============
+
+The register port is a four-phase handshake on ``cfg_clk``. The requester
+drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req``
+only while ``reg_ack`` is low, and holds them until ``reg_ack`` rises. It
+then lowers ``reg_req``, and the tile lowers ``reg_ack``. Read data is
+valid on ``reg_rdata`` while ``reg_ack`` is high. While the core domain is
+out of reset, ``reg_ack`` rises at most 8 ``cfg_clk`` cycles after
+``reg_req`` is sampled high. The address map and register fields are in
+the Tupungato-WSI interface specification, section 4.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+In scan shift, ``scan_enable`` and ``scan_mode`` are high and both clocks
+run at 100 MHz in phase. Each chain shifts from ``scan_in[c]`` to
+``scan_out[c]`` on the rising edge of ``core_clk``, and all clock gates
+pass the clock. ``scan_mode`` high connects both reset pins to the
+logic around their synchronizers. The planned chains are given in the
+following table. The measured counts replace them at RTL freeze.
+
+===========  ==================  ==================  ====================
+Chains       Owner               Flops a chain       Notes
+===========  ==================  ==================  ====================
+8s to 8s+7   Slice s             About 525           Within the slice
+64           Spine               About 500           cfg_clk flops last,
+                                                     behind a lockup latch
+===========  ==================  ==================  ====================
+
+A chain can invert its data, because the kit's scan flop has only an
+inverting output. The test map of the hand-off gives the length and
+polarity of each chain.
+
+7.2 Memory test
+---------------
+
+The memory test runs March C- on all 40 macros in parallel and finishes
+within 3,000 ``core_clk`` cycles of the sampled rising edge of
+``bist_start``, about 1,300 as planned. ``bist_done`` then stays high
+until the next start or a core reset, and ``bist_fail`` is valid while
+``bist_done`` is high. The map from fail flags to macros is given in the
+following table.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Fail flag                BIST_FAIL[s] bit k, at 0x8020 + 4s
+Macro                    Column k of the staging buffer in slice s
+Flit bits held           64k to 64k+63
+Macro instance           g_slice[s].u_slice.staging.column[k].collar.ram.macro
+Position in the slice    k-th macro from the west, in the macro row
+=======================  ==================================================
+
+8 Supply and IR drop
+====================
+
+The tile has the supply nets VDD and VSS, carried on M8 and M9 straps over
+the whole die. Its supply is modelled as area-array pads of 10 um, VDD and
+VSS alternating on a 40 um grid, and each pad feeds the grid where the M9
+straps of its net run under it. The chip must deliver the supply at these
+pads. The static drop shares are given in the following table.
+
+=======  ======  =================================================
+Level    Share   Path
+=======  ======  =================================================
+Tile     2.5%    From the pads to the slice pins and spine cells
+Slice    0.5%    From the slice's M6 pins to its cells
+Total    3.0%    Of the supply on each rail
+=======  ======  =================================================
+
+Each macro is counted at 3 mW, 120 mW for the tile. The tile's power is
+planned at about 2.6 W/mm2 and is replaced by the power of the sustained
+workload once it has been measured.
+
+9 Status
+========
+
+Each item of the hand-off is given in the following table with its
+status. Figures are entered from the runs as they are made.
+
+==========================================  ===========  =================
+Item                                        Status       Figure
+==========================================  ===========  =================
+Testbench runs on RTL                       Open
+Throughput and latency (workload)           Open
+Elastic buffer depths 2, 4 and 6            Open
+Four-state reset check                      Open
+Protocol models                             Open
+Slice synthesis and placement               Open
+Tile synthesis and placement                Open
+Equivalence of the slice                    Open
+Routing of both levels                      Open
+Sign-off of the slice                       Open
+Sign-off of the tile                        Open
+Flat timing of both levels                  Open
+Static IR drop                              Open
+Scan shift through every chain              Open
+Memory test on all 40 macros                Open
+Hand-off views (make handoff)               Not built
+==========================================  ===========  =================
