@@ -1,0 +1,148 @@
+..
+   =====================================================================
+   design_review.rst    Tupungato-WSI review findings and their tests
+   =====================================================================
+
+##############################
+Tupungato-WSI design review
+##############################
+
+1 Review
+========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+two levels and the corners, the clock and power plans, and the design's
+own hazards. Only faults that could be shown with a failing case were
+kept. Rows R1 to R18 come from that review. Rows S1 to S4 come from a
+second review of the plan, and the design now takes them up as well. The
+fixes are part of the Tupungato-WSI design specification and the
+Tupungato-WSI interface specification.
+
+1.1 Severity
+------------
+
+The grades of severity are given in the following table.
+
+===========  ================================================================
+Severity     Meaning
+===========  ================================================================
+Serious      Data is lost or corrupted, a port hangs, or a limit is missed
+Minor        A corner case or a loose interface that testing would have met
+Not changed  The case was examined and the plan stands, for the reason given
+===========  ================================================================
+
+1.2 Findings
+------------
+
+The findings are given in the following table. The last column names the
+run of the tile testbench, the script or the flow run that covers each
+one. A run marked planned has not been made yet.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+R1    A row held without credit for     Serious   An occupancy count from 0 to 128    backpressure
+      about 130 cycles under full                 decides reads.
+      traffic fills all 128 entries.
+      The 7-bit pointers then look
+      equal, no read is issued and the
+      link hangs.
+R2    Rows 0 and 1 are in one group     Serious   A group is released on credit       groups, make model
+      and link 1 is idle. A release               alone, and each of its rows with
+      that waited for a flit in each              an announced flit sends it.
+      row stopped link 0 for good.
+R3    The kit's macro model has one     Serious   The project's model is written      bist, planted stuck
+      port and ORs each write into                from the LEF and Liberty pins,      bit (planned)
+      memory. March C- fails, and                 with unknown data on a read and a
+      staged flits are corrupted once             write of one address at one edge.
+      the addresses wrap.
+R4    Sign-off counts each macro at     Serious   A run-time copy of the macro's      Slice power report
+      about 8.5 mW, the Liberty's 5.5             view without power groups, for the  with 15 mW of macros
+      mW plus the 3 mW assumed.                   typical corner only.                (planned)
+R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check
+      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (planned)
+      over a tile share of 2.25%.                 on a 40 um grid that feed several
+                                                  points.
+R6    A core reset near an acknowledge  Serious   The read data register has no       core_reset
+      clears the read data while the              reset, and a request whose
+      acknowledge is in its                       acknowledge was not sent is
+      synchronizer, and the read                  performed after the reset.
+      returns zero.
+R7    At depth 2 a spine that counts    Serious   The spine decides on the same       eb_depth_check.sh,
+      announces a cycle before                    cycle's announce and credit, and a  make model
+      deciding, or a read rule that               script runs the workload at depths
+      ignores the present pop, gives              2, 4 and 6.
+      666 flits in 1,000 cycles. The
+      planned depth of 4 hides it.
+R8    With ``reg_req`` still high       Minor     The requester holds ``reg_req``     cfg_reset
+      after a cfg reset, the port                 low during a cfg reset.
+      repeats a write.
+R9    Overlapped March C- read and      Minor     Operations are sequential (S3),     bist
+      wrote address 127 at one edge at            and ``bist_done`` waits 16 cycles
+      the change of order, and                    after the last operation.
+      ``bist_done`` could rise before
+      the last compare.
+R10   At depth 6 a slice has about      Minor     One chain length is chosen from     Chain report after
+      4,840 flops, 605 a chain over               the measured flop counts once       stitching, scan shift
+      eight chains. A spine of 420 to             ``EB_DEPTH`` is set.                simulation (planned)
+      700 flops cannot match 525-flop
+      chains within 10%.
+R11   A slice that loads 128 credits    Minor     The sender starts with 128          All runs, make model
+      by pulses at reset gives the                credits, and credits return only
+      sender 256, and a staged flit is            for flits read or dropped.
+      overwritten.
+R12   The slice had no test-mode input  Minor     ``bist_mode`` reaches each slice    bist
+      and took link traffic during the            as a registered bit, and the slice
+      memory test.                                then ignores the link and the row
+                                                  credits.
+R13   The row credit loop was not       Minor     A row grants at least five credits  backpressure,
+      sized. A row with four credits              plus its turnaround, with 8-bit     workload, make model
+      receives 800 flits in 1,000                 credit counts and 3-bit announced
+      cycles.                                     counts.
+R14   ``core_rst`` fans out to about    Minor     ``core_rst`` is registered at the   Flat timing of both
+      4,200 resets with no budget, and            slice pin with 400 ps outside, and  levels (planned)
+      a combinational ``csr_ready``               the csr outputs are registered.
+      would be a 0.8 ns feedthrough.
+R15   The stamped value, and a          Minor     The counter's value before the      registers
+      register write meeting a stamp,             increment is stamped, and each
+      a drop or a release, had no                 meeting has a stated outcome.
+      stated outcome.
+R16   Each macro input needs about      Minor     They are counted in the 24,000      Placed count and FF
+      five hold buffers at the fast               cells of the slice and placed in    hold after the first
+      corner, about 2,000 a slice.                the macro channels.                 route (planned)
+R17   The cell ceilings of 48,000 and   Not       The counts are estimates that       Placed count against
+      24,000 were read as three times   changed   synthesis settings alone move by    the estimate with each
+      the planned sizes.                          half, and the ceilings stay at      run (planned)
+                                                  twice each estimate.
+R18   ``EB_DEPTH`` is chosen for size   Not       The requirements name the depth as  eb_depth_check.sh
+      rather than for function.         changed   the parameter that moves size, and
+                                                  full rate holds at each depth from
+                                                  2 to 6.
+S1    A dropped flit left no gap in     Serious   Every flit, dropped or accepted,    crc
+      its stream's numbers, and the               advances its stream counter.
+      receiver could not see the loss.
+S2    Flits and credits sent just       Serious   Registered ``link_ready`` and       core_reset,
+      after a core reset ended were               ``row_ready`` outputs, low while    xprop_check.sh
+      lost, because the partners could            the slice is in reset or in memory
+      not tell when the internal reset            test mode.
+      had ended.
+S3    Overlapped March C- reads and     Serious   Each operation takes a cycle of     bist, planted coupling
+      writes missed coupling faults               its own, and both operations on an  fault (planned)
+      between adjacent addresses.                 address finish before the next
+                                                  read.
+S4    A register write meeting a stamp  Minor     The write wins. The flit keeps the  registers
+      of its stream had no defined                old value and its increment is
+      outcome.                                    discarded.
+====  ================================  ========  ==================================  ======================
+
+1.3 Status
+----------
+
+The names in the last column are runs of the tile testbench, except for
+two scripts and the protocol models. ``scripts/eb_depth_check.sh`` runs
+the workload at depths 2, 4 and 6, ``scripts/xprop_check.sh`` is a
+four-state simulation in which no control output may be unknown after
+reset, and ``make model`` runs the protocol models. No result of these is
+recorded in the project yet, so the table marks no finding as closed. A
+row marked planned names a run that has not been made.
