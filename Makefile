@@ -1,0 +1,157 @@
+# =====================================================================
+# Makefile            Build, check and sign-off targets
+# =====================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+TCLSH  ?= tclsh
+PYTHON ?= python3
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice synth-tile macro-view lec-slice early-slice early-tile \
+        bench model place-slice depth-check ci FORCE
+
+all: synth-slice synth-tile
+
+# ---------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------
+
+# The package goes first, the order of the other modules is free
+RTL := rtl/wsi_pkg.sv $(filter-out rtl/wsi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SLICE_SDC := constraints/wsi_slice.sdc
+TILE_SDC  := constraints/wsi_tile.sdc
+KIT_MACRO := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# ---------------------------------------------------------------------
+# Input hashes
+# ---------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates: its hash file is rewritten only when the hash moves.
+# Words: input files, command that prints a tool version
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+
+SYNTH_FILES := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl
+
+build/slice/synth.sha256: FORCE
+	$(call hash_inputs,$(RTL) $(SLICE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+
+build/slice/1_synth.v: build/slice/synth.sha256
+	$(call synthesize,slice,wsi_slice,build/slice,$(SLICE_SDC),$(RTL))
+
+build/tile/synth.sha256: FORCE
+	$(call hash_inputs,$(RTL) $(TILE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+
+build/tile/1_synth.v: build/tile/synth.sha256
+	$(call synthesize,tile,wsi_tile,build/tile,$(TILE_SDC),$(RTL))
+
+synth-slice: build/slice/1_synth.v
+	@cat build/slice/reports/synth_counts.txt
+
+synth-tile: build/tile/1_synth.v
+	@cat build/tile/reports/synth_counts.txt
+
+# ---------------------------------------------------------------------
+# Staging macro view
+# ---------------------------------------------------------------------
+
+# Sign-off adds the specified macro power to the view's own, so it
+# reads a copy without power groups.
+MACRO_VIEW := build/slice/macros/fakeregfile_128x64_typical.lib
+
+build/slice/macros/view.sha256: FORCE
+	$(call hash_inputs,$(KIT_MACRO) scripts/liberty_no_power.tcl,true)
+
+$(MACRO_VIEW): build/slice/macros/view.sha256
+	$(TCLSH) scripts/liberty_no_power.tcl $(KIT_MACRO) $@
+
+macro-view: $(MACRO_VIEW)
+
+# ---------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------
+
+# The last netlist of the slice flow, scan outputs taken off
+LEC_SLICE_NETLIST ?= build/slice/1_synth.v
+LEC_SLICE := build/lec/slice
+
+$(LEC_SLICE)/reference.sha256: FORCE
+	$(call hash_inputs,$(RTL) tools/tools.mk,$(SYNTH_VERSION))
+
+$(LEC_SLICE)/in/ref.v: $(LEC_SLICE)/reference.sha256
+	@mkdir -p $(@D)
+	@echo "reference $@"
+	@$(call lec_reference,wsi_slice,$@,$(RTL))
+
+$(LEC_SLICE)/in/net.v: $(LEC_SLICE_NETLIST) scripts/drop_ports.tcl
+	@mkdir -p $(@D)
+	$(TCLSH) scripts/drop_ports.tcl $< $@ wsi_slice scan_out
+	rm -rf $(@D)/stages
+	cp -r build/slice/stages $(@D)/stages
+
+lec-slice: $(LEC_SLICE)/in/ref.v $(LEC_SLICE)/in/net.v $(LEC_JOB)
+	@$(call lec_job,wsi_slice,$(LEC_SLICE),'core_clk')
+	@echo "equivalence of $(LEC_SLICE_NETLIST) in $(realpath $(LEC_SLICE))"
+	@$(call lec_run,$(realpath $(LEC_SLICE)))
+
+# ---------------------------------------------------------------------
+# Sign-off checks
+# ---------------------------------------------------------------------
+
+SLICE_EARLY_INPUT ?= build/slice/3_place.def
+TILE_EARLY_INPUT  ?= build/tile/1_synth.v
+
+early-slice: $(SLICE_EARLY_INPUT) $(MACRO_VIEW)
+	$(SIGNOFF) run signoff/slice.toml --early $<
+
+early-tile: $(TILE_EARLY_INPUT) $(MACRO_VIEW)
+	$(SIGNOFF) run signoff/tile.toml --early $<
+
+bench: $(MACRO_VIEW)
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench
+
+model:
+	bash formal/run_models.sh
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+
+place-slice: build/slice/3_place.def
+
+depth-check:
+	bash scripts/eb_depth_check.sh
+
+# Every step runs, and the summary counts the misses
+CI_STEPS := bench synth-slice place-slice lec-slice early-slice synth-tile early-tile \
+            depth-check floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step failed"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
