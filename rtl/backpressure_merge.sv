@@ -29,6 +29,8 @@ module backpressure_merge
   logic [SLICES-1:0][ROW_CREDIT_W-1:0]       credit_count_q;
   logic [SLICES-1:0][ANNOUNCE_W-1:0]         announce_count_q;
   logic [SLICES-1:0]                         merge_release_q;
+  logic [SLICES-1:0]                         credit_nonzero_q;
+  logic [SLICES-1:0]                         announce_nonzero_q;
 
   logic [SLICES-1:0]                         has_credit;
   logic [SLICES-1:0]                         has_flit;
@@ -41,14 +43,10 @@ module backpressure_merge
   // ===================================================================
 
   // Pulses of this cycle count towards the decision. The map and the
-  // stored counts are settled early, so only the pulses from the
-  // slices travel the full depth of the decision.
-  always_comb begin
-    for (int row = 0; row < SLICES; row++) begin
-      has_credit[row] = merge_credit[row] | (credit_count_q[row] != '0);
-      has_flit[row]   = merge_announce[row] | (announce_count_q[row] != '0);
-    end
-  end
+  // nonzero flags are registers, so only the pulses from the slices
+  // travel the full depth of the decision.
+  assign has_credit = merge_credit | credit_nonzero_q;
+  assign has_flit   = merge_announce | announce_nonzero_q;
 
   always_comb begin
     for (int row = 0; row < SLICES; row++) begin
@@ -70,23 +68,31 @@ module backpressure_merge
   // Counts and release registers
   // ===================================================================
 
+  // Each count keeps a flag of being nonzero, so that the decision
+  // does not wait for a wide OR of the count.
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_count_q   <= '0;
-      announce_count_q <= '0;
-      merge_release_q  <= '0;
+      credit_count_q     <= '0;
+      credit_nonzero_q   <= '0;
+      announce_count_q   <= '0;
+      announce_nonzero_q <= '0;
+      merge_release_q    <= '0;
     end else begin
       for (int row = 0; row < SLICES; row++) begin
         if (merge_credit[row] && !release_next[row]) begin
-          credit_count_q[row] <= credit_count_q[row] + 1'b1;
+          credit_count_q[row]   <= credit_count_q[row] + 1'b1;
+          credit_nonzero_q[row] <= 1'b1;
         end else if (!merge_credit[row] && release_next[row]) begin
-          credit_count_q[row] <= credit_count_q[row] - 1'b1;
+          credit_count_q[row]   <= credit_count_q[row] - 1'b1;
+          credit_nonzero_q[row] <= |credit_count_q[row][ROW_CREDIT_W-1:1];
         end
 
         if (merge_announce[row] && !release_next[row]) begin
-          announce_count_q[row] <= announce_count_q[row] + 1'b1;
+          announce_count_q[row]   <= announce_count_q[row] + 1'b1;
+          announce_nonzero_q[row] <= 1'b1;
         end else if (!merge_announce[row] && release_next[row]) begin
-          announce_count_q[row] <= announce_count_q[row] - 1'b1;
+          announce_count_q[row]   <= announce_count_q[row] - 1'b1;
+          announce_nonzero_q[row] <= |announce_count_q[row][ANNOUNCE_W-1:1];
         end
       end
       merge_release_q <= release_next;
