@@ -8,6 +8,7 @@ design  = "designs/slice.json"
 [files]
 synth = "build/slice/1_synth.v"
 def   = "build/slice/3_place.def"
+gds   = "build/slice/6_final.gds"
 
 # ---------------------------------------------------------------------
 # Modes

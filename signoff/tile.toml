@@ -8,6 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/tile/1_synth.v"
 def   = "build/tile/3_place.def"
+gds   = "build/tile/6_final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -31,9 +32,9 @@ sdc  = ["constraints/wsi_tile.sdc"]
 
 [[macro]]
 name = "wsi_slice"
-lef  = "build/slice/wsi_slice.lef"
+lef  = "build/slice/abstract/wsi_slice.lef"
 gds  = "build/slice/6_final.gds"
-lib  = { slow = "build/slice/wsi_slice_slow.lib", typical = "build/slice/wsi_slice_typical.lib", fast = "build/slice/wsi_slice_fast.lib" }
+lib  = { slow = "build/slice/abstract/wsi_slice_SS.lib", typical = "build/slice/abstract/wsi_slice_TT.lib", fast = "build/slice/abstract/wsi_slice_FF.lib" }
 
 # A copy of the kit's view without power groups, written by make, so
 # that each macro counts at the specified power alone
