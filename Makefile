@@ -88,7 +88,7 @@ macro-view: $(MACRO_VIEW)
 # ---------------------------------------------------------------------
 
 # The last netlist of the slice flow, scan outputs taken off
-LEC_SLICE_NETLIST ?= build/slice/1_synth.v
+LEC_SLICE_NETLIST ?= build/slice/3_place.v
 LEC_SLICE := build/lec/slice
 
 $(LEC_SLICE)/reference.sha256: FORCE
