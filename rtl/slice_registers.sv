@@ -31,43 +31,47 @@ module slice_registers
   localparam logic [9:0] STATUS_WORD     = 10'd1;
   localparam logic [5:0] SEQ_BLOCK       = 6'd1;
 
-  logic        request;
-  logic        request_write;
-  logic [9:0]  request_address;
-  logic        sequence_hit;
-  logic [31:0] read_value;
+  logic               request;
+  logic               read_request;
+  logic [9:0]         request_address;
+  logic               write_request;
+  logic [STREAMS-1:0] sequence_select;
+  logic               sequence_hit;
+  logic [31:0]        read_value;
 
   // =================================================================
   // Pin registers
   // =================================================================
 
+  // Write strobes are decoded ahead of the pin registers, so that each
+  // counter write leaves a register before its fanout.
+  assign write_request   = csr_valid & csr_write;
+  assign sequence_select = STREAMS'(1) << csr_addr[3:0];
+
   always_ff @(posedge clock) begin
-    if (reset)
-      request <= 1'b0;
-    else
-      request <= csr_valid;
+    if (reset) begin
+      request          <= 1'b0;
+      read_request     <= 1'b0;
+      drop_count_write <= 1'b0;
+      sequence_write   <= '0;
+    end else begin
+      request          <= csr_valid;
+      read_request     <= csr_valid & ~csr_write;
+      drop_count_write <= write_request & (csr_addr == DROP_COUNT_WORD);
+      sequence_write   <= {STREAMS{write_request & (csr_addr[9:4] == SEQ_BLOCK)}} & sequence_select;
+    end
   end
 
   always_ff @(posedge clock) begin
-    request_write   <= csr_write;
     request_address <= csr_addr;
     write_data      <= csr_wdata;
   end
 
   // =================================================================
-  // Writes
-  // =================================================================
-
-  assign sequence_hit     = request_address[9:4] == SEQ_BLOCK;
-  assign drop_count_write = request & request_write & (request_address == DROP_COUNT_WORD);
-
-  for (genvar n = 0; n < STREAMS; n++) begin : stream
-    assign sequence_write[n] = request & request_write & sequence_hit & (request_address[3:0] == 4'(n));
-  end
-
-  // =================================================================
   // Reads
   // =================================================================
+
+  assign sequence_hit = request_address[9:4] == SEQ_BLOCK;
 
   always_comb begin
     read_value = '0;
@@ -81,7 +85,7 @@ module slice_registers
 
   // Read data is zero outside a read response
   always_ff @(posedge clock) begin
-    if (request & ~request_write)
+    if (read_request)
       csr_rdata <= read_value;
     else
       csr_rdata <= '0;
