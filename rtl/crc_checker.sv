@@ -21,6 +21,8 @@ module crc_checker
   localparam int          CRC_W      = 32;
   localparam int          PARTS      = 4;
   localparam int          PART_W     = PAYLOAD_W / PARTS;
+
+  // IEEE 802.3 polynomial, bit-reversed
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
   typedef logic [CRC_W-1:0][PAYLOAD_W-1:0] crc_matrix_t;
@@ -34,6 +36,7 @@ module crc_checker
   function automatic crc_matrix_t crc_rows();
     crc_matrix_t          state;
     logic [PAYLOAD_W-1:0] feedback;
+
     state = '0;
     for (int i = 0; i < PAYLOAD_W; i++) begin
       feedback    = state[0];
@@ -54,6 +57,7 @@ module crc_checker
   function automatic logic [CRC_W-1:0] zero_payload_crc();
     logic [CRC_W-1:0] state;
     logic             feedback;
+
     state = '1;
     for (int i = 0; i < PAYLOAD_W; i++) begin
       feedback = state[0];
@@ -64,8 +68,8 @@ module crc_checker
     return ~state;
   endfunction
 
-  localparam crc_matrix_t      ROWS      = crc_rows();
-  localparam logic [CRC_W-1:0] ZERO_CRC  = zero_payload_crc();
+  localparam crc_matrix_t      ROWS     = crc_rows();
+  localparam logic [CRC_W-1:0] ZERO_CRC = zero_payload_crc();
 
   // =================================================================
   // Stage 2: partial sums

@@ -5,25 +5,25 @@
 module sequence_stamper
   import wsi_pkg::*;
 (
-  input  logic                           clock,
-  input  logic                           reset,
-  input  logic                           scan_enable,
+  input  logic                          clock,
+  input  logic                          reset,
+  input  logic                          scan_enable,
 
-  input  logic [FLIT_W-1:0]              flit,
-  input  logic                           valid,
-  input  logic                           crc_match,
-  input  logic [STREAMS-1:0]             stream_select,
+  input  logic [FLIT_W-1:0]             flit,
+  input  logic                          valid,
+  input  logic                          crc_match,
+  input  logic [STREAMS-1:0]            stream_select,
 
-  input  logic [STREAMS-1:0]             sequence_write,
-  input  logic                           drop_count_write,
-  input  logic [31:0]                    write_data,
+  input  logic [STREAMS-1:0]            sequence_write,
+  input  logic                          drop_count_write,
+  input  logic [31:0]                   write_data,
 
-  output logic [FLIT_W-1:0]              stamped_flit,
-  output logic                           write_enable,
-  output logic                           drop,
+  output logic [FLIT_W-1:0]             stamped_flit,
+  output logic                          write_enable,
+  output logic                          drop,
 
-  output logic [STREAMS-1:0][SEQ_W-1:0]  sequence_count,
-  output logic [31:0]                    drop_count
+  output logic [STREAMS-1:0][SEQ_W-1:0] sequence_count,
+  output logic [31:0]                   drop_count
 );
 
   logic             accept;
@@ -46,8 +46,8 @@ module sequence_stamper
 
   // Stamp
   always_comb begin
-    stamped_flit                     = flit;
-    stamped_flit[SEQ_LSB +: SEQ_W]   = current;
+    stamped_flit                   = flit;
+    stamped_flit[SEQ_LSB +: SEQ_W] = current;
   end
 
   // =================================================================
