@@ -88,7 +88,7 @@ module bist_controller
   assign single_op        = (element_q == ELEMENT_W0) | (element_q == ELEMENT_R0);
   assign address_end      = descending ? (address_q == '0) : (address_q == ADDRESS_LAST);
   assign address_complete = single_op | write_q;
-  assign drain_complete   = (element_q == ELEMENT_DRAIN) & (drain_q == '1);
+  assign drain_complete   = running_q & (element_q == ELEMENT_DRAIN) & (drain_q == '1);
 
   // Next operation on the bus. The write of an address follows its
   // read with the opposite background.
@@ -102,9 +102,6 @@ module bist_controller
     if (address_complete) begin
       if (address_end) begin
         element_next = element_q + 3'd1;
-      end
-
-      if (address_end) begin
         address_next = (element_next == ELEMENT_DOWN_R0_W1 || element_next == ELEMENT_DOWN_R1_W0) ? ADDRESS_LAST : '0;
       end else if (descending) begin
         address_next = address_q - 1'b1;
@@ -135,7 +132,8 @@ module bist_controller
     end
   end
 
-  // Address, background and drain count only matter while running
+  // Sequence state has no reset, since it is loaded at the start and
+  // read only while running.
   always_ff @(posedge clk) begin
     if (start) begin
       element_q <= ELEMENT_W0;
