@@ -152,3 +152,16 @@ proc buffer_held_inputs {clocks} {
             -buffer_name "[$bterm getName]_port_buffer" -net_name "[$bterm getName]_buffered"
     }
 }
+
+proc pin_center_y {iterm} {
+    set box [$iterm getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2.0 / [[block] getDbUnitsPerMicron]}
+}
+
+proc scan_pairs {first last} {
+    set pairs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend pairs "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $pairs
+}

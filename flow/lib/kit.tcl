@@ -39,6 +39,9 @@ proc read_kit {corner args} {
 
 proc read_parasitics_model {} {
     source $::platform/setRC.tcl
+    if {[info exists ::signal_wire_layers]} {
+        set_wire_rc -signal -layers $::signal_wire_layers
+    }
 }
 
 # ---------------------------------------------------------------------

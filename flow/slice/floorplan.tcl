@@ -69,8 +69,10 @@ set south [expr {$core_bottom + $pin_inset}]
 
 set link_ports [concat [bus_ports link_flit] link_valid link_credit link_ready]
 set row_ports  [concat [bus_ports row_flit] row_valid row_credit row_ready]
-place_port_row $link_ports west $north $south {M4 M6}
-place_port_row $row_ports  east $north $south {M4 M6}
+# M4 alone, because the mirrored copies at the tile can keep pins on the
+# track grid of one horizontal layer but not of both M4 and M6.
+place_port_row $link_ports west $north $south {M4}
+place_port_row $row_ports  east $north $south {M4}
 
 set scan_ports {scan_enable}
 foreach input [bus_ports scan_in] output [bus_ports scan_out] {
