@@ -1,0 +1,25 @@
+# =====================================================================
+# setup.tcl           Tile views and shared procedures
+# =====================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+
+set_thread_count $::env(PNR_THREADS)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set slice_views build/slice/abstract
+read_kit $corner lef $slice_views/wsi_slice.lef lib $slice_views/wsi_slice_$corner.lib
+
+set top wsi_tile
+
+# Tile nets cross the slices on M7 alone and turn in the channels, so
+# vertical wire is priced as M7 and horizontal wire as M4.
+set signal_wire_layers {M4 M7}
+
+set path_groups {
+    announce       {-from [get_pins -hierarchical */merge_announce] -to [get_pins -hierarchical u_spine.*/D]}
+    release        {-from [get_pins -hierarchical u_spine.*/CLK] -to [get_pins -hierarchical */merge_release]}
+    credit         {-from [get_pins -hierarchical */merge_credit]}
+    slice_inputs   {-to [get_pins -hierarchical g_slice*/*]}
+}
