@@ -284,7 +284,10 @@ has these effects:
   credit counts, the group map and the memory test status return to their
   reset values.
 - ``link_credit``, ``link_ready``, ``row_valid``, ``row_ready``,
-  ``bist_done`` and ``bist_fail`` are low while it lasts.
+  ``bist_done`` and ``bist_fail`` are low from the third rising edge of
+  ``core_clk`` after ``core_rst_n`` falls until the logic leaves reset,
+  since the reset reaches every core register through the synchronizer
+  and two register stages.
 - ``link_valid`` and ``row_credit`` are ignored until the ready outputs
   rise. The link partners and the rows must be reset with the core domain,
   since their credits are lost.

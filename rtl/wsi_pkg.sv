@@ -34,7 +34,7 @@ package wsi_pkg;
   localparam int GROUP_W      = 3;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 8;
+  localparam int SLICE_CHAINS = 12;
   localparam int SPINE_CHAINS = 1;
   localparam int TILE_CHAINS  = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
