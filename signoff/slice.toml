@@ -86,6 +86,20 @@ lib  = { typical = "build/slice/macros/fakeregfile_128x64_typical.lib" }
 model = ["model/fakeregfile_128x64.sv"]
 
 # ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["link_flit[288]", "link_flit[289]", "link_flit[290]",
+          "link_flit[291]", "link_flit[292]", "link_flit[293]",
+          "link_flit[294]", "link_flit[295]", "link_flit[296]",
+          "link_flit[297]", "link_flit[298]", "link_flit[299]",
+          "link_flit[300]", "link_flit[301]", "link_flit[302]",
+          "link_flit[303]"]
+reason = "the slice replaces the sequence field, bits 303:288, with its own stamp"
+
+# ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
 
