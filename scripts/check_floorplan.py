@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+# =====================================================================
+# check_floorplan.py  Placed slice and tile against floorplan targets
+# =====================================================================
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 4.0
+MACRO_HALO_UM = 1.0
+CHANNEL_MAX_UM = 12.0
+CHAIN_MAX_FLOPS = 600
+CHAIN_BALANCE = 0.10
+SLICE_TOP_LAYER = "M6"
+TILE_TOP_LAYER = "M7"
+STAGING_MACRO = "fakeregfile_128x64"
+SLICE_MASTER = "wsi_slice"
+SLICES = 8
+ROW_HEIGHT_UM = 0.27
+
+
+# ---------------------------------------------------------------------
+# LEF and DEF reading
+# ---------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS" and words[1] in ("BLOCK", "BLOCK;"):
+                    blocks.add(macro)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, blocks
+
+
+def statements(text):
+    return [s.split() for s in re.split(r"\s;\s", " " + text + " ") if s.strip()]
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+class Design:
+    def __init__(self, path, sizes, blocks):
+        with open(path) as handle:
+            text = handle.read()
+        self.path = path
+        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                         text).groups()]
+        self.die = [v / self.dbu for v in die]
+        self.rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                                 text, re.M):
+            site, x, y, nx, ny, sx, sy = match.groups()
+            x0, y0 = int(x) / self.dbu, int(y) / self.dbu
+            self.rows.append((x0, y0, x0 + int(nx) * int(sx) / self.dbu, y0 + ROW_HEIGHT_UM))
+        self.components = {}
+        for words in statements(section(text, "COMPONENTS")):
+            if words[0] != "-":
+                continue
+            name, master = words[1], words[2]
+            status, location, orient = None, None, None
+            for i, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    status = word
+                    location = (int(words[i + 2]) / self.dbu, int(words[i + 3]) / self.dbu)
+                    orient = words[i + 5]
+            self.components[name] = {"master": master, "status": status, "at": location, "orient": orient}
+        self.pins = {}
+        for words in statements(section(text, "PINS")):
+            if words[0] != "-":
+                continue
+            pin = {"layer": None, "at": None, "use": "SIGNAL", "direction": None}
+            for i, word in enumerate(words):
+                if word == "LAYER" and pin["layer"] is None:
+                    pin["layer"] = words[i + 1]
+                elif word in ("PLACED", "FIXED") and pin["at"] is None:
+                    pin["at"] = (int(words[i + 2]) / self.dbu, int(words[i + 3]) / self.dbu)
+                elif word == "USE":
+                    pin["use"] = words[i + 1]
+                elif word == "DIRECTION":
+                    pin["direction"] = words[i + 1]
+            self.pins[words[1]] = pin
+        self.nets = {}
+        self.net_of = {}
+        for words in statements(section(text, "NETS")):
+            if words[0] != "-":
+                continue
+            net = words[1]
+            members = []
+            for match in re.finditer(r"\(\s+(\S+)\s+(\S+)\s+\)", " ".join(words[2:])):
+                members.append((match.group(1), match.group(2)))
+                self.net_of[(match.group(1), match.group(2))] = net
+            self.nets[net] = members
+        self.sizes = sizes
+        self.blocks = blocks
+
+    def box(self, name):
+        component = self.components[name]
+        width, height = self.sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["at"]
+        return (x, y, x + width, y + height)
+
+    def core(self):
+        return (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+
+    def of_master(self, master):
+        found = [n for n, c in self.components.items() if c["master"] == master]
+        return sorted(found, key=natural_key)
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bus(design, name):
+    found = []
+    for pin in design.pins:
+        match = re.fullmatch(re.escape(name) + r"\[(\d+)\]", pin)
+        if match:
+            found.append((int(match.group(1)), pin))
+    return [pin for _, pin in sorted(found)]
+
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def expect(self, condition, text):
+        if condition:
+            self.passed += 1
+            print("pass  " + text)
+        else:
+            self.failed += 1
+            print("FAIL  " + text)
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match.group(1)) if match else 99
+
+
+def flow_setting(path, pattern):
+    with open(path) as handle:
+        match = re.search(pattern, handle.read())
+    return match.group(1) if match else None
+
+
+def package_value(name):
+    with open("rtl/wsi_pkg.sv") as handle:
+        return int(re.search(r"localparam int %s\s*=\s*(\d+)" % name, handle.read()).group(1))
+
+
+def check_layers(checks, design, level, top):
+    signal_layers = {p["layer"] for p in design.pins.values() if p["use"] not in ("POWER", "GROUND")}
+    highest = max(signal_layers, key=layer_number)
+    checks.expect(layer_number(highest) <= layer_number(top),
+                  "%s: signal pins up to %s, limit %s" % (level, highest, top))
+    routing = flow_setting("flow/%s/place.tcl" % level, r"set_routing_layers\s+-signal\s+\S+-(M\d+)")
+    checks.expect(routing == top, "%s: router signal layers end at %s, target %s" % (level, routing, top))
+
+
+def check_pin_column(checks, design, level, ports, edge, layers):
+    positions = []
+    for port in ports:
+        pin = design.pins[port]
+        x, y = pin["at"]
+        on_edge = abs(x - (design.die[0] if edge == "west" else design.die[2])) < 0.5
+        if not on_edge or pin["layer"] not in layers:
+            checks.expect(False, "%s: %s at (%.2f, %.2f) on %s, expected %s edge on %s"
+                          % (level, port, x, y, pin["layer"], edge, "/".join(layers)))
+            return
+        positions.append(y)
+    descending = all(a > b for a, b in zip(positions, positions[1:]))
+    checks.expect(descending, "%s: %d %s pins on the %s edge in bit order" % (level, len(ports), ports[0].split("[")[0], edge))
+
+
+def check_slice(checks, design):
+    level = "slice"
+    x0, y0, x1, y1 = design.core()
+    core_area = (x1 - x0) * (y1 - y0)
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, component in design.components.items():
+        width, height = design.sizes[component["master"]]
+        if component["master"] in design.blocks:
+            macro_area += width * height
+        elif not component["master"].startswith("TAPCELL"):
+            cell_area += width * height
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    checks.expect(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                  "slice: utilization %.1f%%, target %.0f%% within %.0f points"
+                  % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    unplaced = [n for n, c in design.components.items() if c["status"] is None]
+    checks.expect(not unplaced, "slice: %d instances unplaced" % len(unplaced))
+
+    # Macros
+    macros = design.of_master(STAGING_MACRO)
+    checks.expect(len(macros) == 5, "slice: %d staging macros" % len(macros))
+    boxes = [design.box(m) for m in macros]
+    checks.expect(all(design.components[m]["orient"] == "N" for m in macros),
+                  "slice: macro orientations %s, all R0 with pins west"
+                  % " ".join(design.components[m]["orient"] for m in macros))
+    checks.expect(all(abs(b[3] - y1) < 0.01 for b in boxes),
+                  "slice: macro tops %s flush with the core top %.3f"
+                  % (" ".join("%.3f" % b[3] for b in boxes), y1))
+    checks.expect(all(a[0] < b[0] for a, b in zip(boxes, boxes[1:])),
+                  "slice: macros west to east in column order")
+    intruders = []
+    for name, component in design.components.items():
+        if component["master"] in design.blocks:
+            continue
+        cx0, cy0, cx1, cy1 = design.box(name)
+        for bx0, by0, bx1, by1 in boxes:
+            if (cx1 > bx0 - MACRO_HALO_UM + 1e-3 and cx0 < bx1 + MACRO_HALO_UM - 1e-3 and
+                    cy1 > by0 - MACRO_HALO_UM + 1e-3 and cy0 < by1 + MACRO_HALO_UM - 1e-3):
+                intruders.append(name)
+    checks.expect(not intruders, "slice: %d cells inside the %.1f um macro keep-outs%s"
+                  % (len(intruders), MACRO_HALO_UM, (" (" + intruders[0] + ")") if intruders else ""))
+
+    # Pins
+    check_pin_column(checks, design, level, bus(design, "link_flit") + ["link_valid", "link_credit", "link_ready"],
+                     "west", ("M4",))
+    check_pin_column(checks, design, level, bus(design, "row_flit") + ["row_valid", "row_credit", "row_ready"],
+                     "east", ("M4",))
+    south = {}
+    for port, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        group = port.split("_")[0] if not port.startswith("core_") else port.split("[")[0]
+        if group in ("merge", "csr", "bist", "scan", "core_clk", "core_rst"):
+            if abs(pin["at"][1] - design.die[1]) < 0.5:
+                south.setdefault(group, []).append(pin["at"][0])
+            else:
+                checks.expect(False, "slice: %s on the south edge" % port)
+    width = design.die[2] - design.die[0]
+    checks.expect(set(south) == {"merge", "csr", "bist", "scan", "core_clk", "core_rst"},
+                  "slice: merge, csr, bist, scan, clock and reset pins on the south edge")
+    others = [x for g, xs in south.items() if g not in ("scan",) for x in xs]
+    checks.expect(max(south["scan"]) < min(others), "slice: scan pins at the west end of the south edge")
+    checks.expect(min(south["merge"]) > max(south["csr"] + south["bist"]),
+                  "slice: merge pins east of the csr and bist pins")
+    checks.expect(abs(south["core_clk"][0] - (design.die[0] + width / 2)) < 0.05 * width,
+                  "slice: core_clk at %.2f um, middle %.2f um" % (south["core_clk"][0], width / 2))
+    check_layers(checks, design, level, SLICE_TOP_LAYER)
+    supply_layers = {p["layer"] for p in design.pins.values() if p["use"] in ("POWER", "GROUND")}
+    checks.expect(supply_layers == {SLICE_TOP_LAYER}, "slice: supply pins on %s" % " ".join(sorted(supply_layers)))
+
+
+def check_tile(checks, design):
+    level = "tile"
+    slices = design.of_master(SLICE_MASTER)
+    checks.expect(len(slices) == SLICES, "tile: %d slices" % len(slices))
+    boxes = [design.box(s) for s in slices]
+    orients = [design.components[s]["orient"] for s in slices]
+    checks.expect(orients == ["N"] * (SLICES // 2) + ["FS"] * (SLICES // 2),
+                  "tile: orientations %s, upright above the spine and mirrored below" % " ".join(orients))
+    checks.expect(all(a[1] > b[1] for a, b in zip(boxes, boxes[1:])), "tile: slices north to south in slice order")
+    gaps = [a[1] - b[3] for a, b in zip(boxes, boxes[1:])]
+    spine = gaps[SLICES // 2 - 1]
+    channels = gaps[:SLICES // 2 - 1] + gaps[SLICES // 2:]
+    checks.expect(max(channels) <= CHANNEL_MAX_UM and min(channels) > 0,
+                  "tile: channels %s um, limit %.0f um" % (" ".join("%.2f" % c for c in channels), CHANNEL_MAX_UM))
+    checks.expect(spine > max(channels), "tile: spine strip %.2f um between slices 3 and 4" % spine)
+    west = bus(design, "link_flit")
+    east = bus(design, "row_flit")
+    for name, ports, edge in (("link", west, "west"), ("row", east, "east")):
+        bad = [p for p in ports if abs(design.pins[p]["at"][0] - (design.die[0] if edge == "west" else design.die[2])) > 0.5]
+        checks.expect(not bad and len(ports) == 320 * SLICES, "tile: %d %s_flit pins on the %s edge" % (len(ports), name, edge))
+        order = True
+        for s in range(SLICES):
+            ys = [design.pins[p]["at"][1] for p in ports[320 * s:320 * (s + 1)]]
+            inside = all(boxes[s][1] - 0.5 <= y <= boxes[s][3] + 0.5 for y in ys)
+            order = order and inside and (all(a > b for a, b in zip(ys, ys[1:])) if s < SLICES // 2
+                                          else all(a < b for a, b in zip(ys, ys[1:])))
+        checks.expect(order, "tile: %s_flit pins beside their slice in bit order" % name)
+    spine_pins = [p for p in design.pins if p.split("_")[0] in ("reg", "bist") or p.startswith("scan_")
+                  or p in ("core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n")]
+    low, high = boxes[SLICES // 2][3], boxes[SLICES // 2 - 1][1]
+    bad = [p for p in spine_pins
+           if abs(design.pins[p]["at"][0] - design.die[0]) > 0.5 or not low - 0.5 <= design.pins[p]["at"][1] <= high + 0.5]
+    checks.expect(not bad, "tile: %d register, scan, BIST, clock and reset pins on the west edge at the spine%s"
+                  % (len(spine_pins), (" (" + bad[0] + " is not)") if bad else ""))
+    check_layers(checks, design, level, TILE_TOP_LAYER)
+
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+
+def trace_chain(design, start, end_port):
+    net = design.net_of.get(("PIN", start))
+    length = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        following = None
+        frontier = [net]
+        while frontier and following is None:
+            current = frontier.pop()
+            for inst, pin in design.nets[current]:
+                if inst == "PIN":
+                    if pin == end_port:
+                        return length
+                    continue
+                master = design.components[inst]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    following = design.net_of.get((inst, "QN"))
+                    length += 1
+                    break
+                if (pin == "A" and master.startswith(("BUF", "HB", "INV"))) or (pin == "D" and master.startswith("DLL")):
+                    output = design.net_of.get((inst, "Y" if pin == "A" else "Q"))
+                    if output and output not in seen:
+                        seen.add(output)
+                        frontier.append(output)
+        net = following
+    return None
+
+
+def check_chains(checks, design, level, count):
+    inputs, outputs = bus(design, "scan_in"), bus(design, "scan_out")
+    lengths = []
+    for port_in, port_out in zip(inputs, outputs):
+        length = trace_chain(design, port_in, port_out)
+        checks.expect(length is not None, "%s: chain %s to %s traced%s" % (level, port_in, port_out,
+                      "" if length is None else ", %d flops" % length))
+        lengths.append(length or 0)
+    checks.expect(len(inputs) == count, "%s: %d chains, %d planned" % (level, len(inputs), count))
+    flops = sum(1 for c in design.components.values() if c["master"].startswith("SDFH"))
+    checks.expect(sum(lengths) == flops, "%s: %d of %d scan flops on chains" % (level, sum(lengths), flops))
+    return lengths
+
+
+# ---------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds placed DEFs to the floorplan and scan targets.")
+    parser.add_argument("--slice", required=True, help="placed slice DEF")
+    parser.add_argument("--tile", help="placed tile DEF")
+    parser.add_argument("--slice-lef", default="build/slice/abstract/wsi_slice.lef")
+    arguments = parser.parse_args()
+
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    lefs = [os.path.join(platform, "lef", name) for name in (
+        "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", STAGING_MACRO + ".lef")]
+    checks = Checks()
+
+    sizes, blocks = read_lef_sizes(lefs)
+    slice_design = Design(arguments.slice, sizes, blocks)
+    check_slice(checks, slice_design)
+    slice_chains = check_chains(checks, slice_design, "slice", package_value("SLICE_CHAINS"))
+    all_chains = list(slice_chains)
+
+    if arguments.tile:
+        tile_sizes, tile_blocks = read_lef_sizes(lefs + [arguments.slice_lef])
+        tile_design = Design(arguments.tile, tile_sizes, tile_blocks)
+        check_tile(checks, tile_design)
+        spine_in = bus(tile_design, "scan_in")[-package_value("SPINE_CHAINS"):]
+        spine_out = bus(tile_design, "scan_out")[-package_value("SPINE_CHAINS"):]
+        for port_in, port_out in zip(spine_in, spine_out):
+            length = trace_chain(tile_design, port_in, port_out)
+            checks.expect(length is not None, "tile: spine chain %s to %s traced%s" % (port_in, port_out,
+                          "" if length is None else ", %d flops" % length))
+            all_chains.append(length or 0)
+        flops = sum(1 for c in tile_design.components.values() if c["master"].startswith("SDFH"))
+        checks.expect(sum(all_chains[len(slice_chains):]) == flops,
+                      "tile: %d of %d spine scan flops on chains" % (sum(all_chains[len(slice_chains):]), flops))
+
+    longest, shortest = max(all_chains), min(all_chains)
+    checks.expect(longest <= CHAIN_MAX_FLOPS, "chains: longest %d flops, limit %d" % (longest, CHAIN_MAX_FLOPS))
+    checks.expect(shortest > 0 and longest <= (1 + CHAIN_BALANCE) * shortest,
+                  "chains: %d to %d flops, balanced within %.0f%%" % (shortest, longest, 100 * CHAIN_BALANCE))
+
+    print("%d passed, %d failed" % (checks.passed, checks.failed))
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
