@@ -35,7 +35,7 @@ build/slice/place.sha256: build/slice/floorplan.sha256 FORCE
 
 build/slice/3_place.odb build/slice/3_place.def build/slice/3_place.v &: build/slice/place.sha256 build/slice/2_floorplan.odb
 	$(call run_stage,slice,$(SLICE_SDC),place)
-	@sed -n '/^placed cells/,/^utilization/p' build/slice/logs/place.log
+	@sed -n '/^placed cells/,/^row area/p' build/slice/logs/place.log
 
 floorplan-slice: build/slice/2_floorplan.odb
 
@@ -87,7 +87,7 @@ build/tile/place.sha256: build/tile/floorplan.sha256 FORCE
 
 build/tile/3_place.odb build/tile/3_place.def build/tile/3_place.v &: build/tile/place.sha256 build/tile/2_floorplan.odb
 	$(call run_stage,tile,$(TILE_SDC),place)
-	@sed -n '/^placed cells/,/^utilization/p' build/tile/logs/place.log
+	@sed -n '/^placed cells/,/^row area/p' build/tile/logs/place.log
 
 floorplan-tile: build/tile/2_floorplan.odb
 

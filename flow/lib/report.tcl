@@ -39,6 +39,11 @@ proc report_placed {} {
     }
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set with_taps [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
     puts "---------------------------------------------------------------------"
@@ -54,6 +59,8 @@ proc report_placed {} {
     puts [format "core area             %10.1f um2 (%.3f x %.3f um)" $core_area \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
     puts [format "utilization           %8.1f %% (%.1f %% with taps)" $utilization $with_taps]
+    puts [format "row area              %10.1f um2, %.1f %% filled with cells and taps" $row_area \
+        [expr {100.0 * ($cell_area + $tap_area) / $row_area}]]
     puts "---------------------------------------------------------------------"
 }
 

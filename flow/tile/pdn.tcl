@@ -11,6 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------
 
+# The M7 straps start over the slices to leave the port margins to the
+# buffers and the vertical runs of the scan and register wires.
+
 # Each 10 um pad of the 40 um array sits over one M9 pair, so both nets
 # run under every pad, and the M8 pairs follow the same pitch.
 set pad_pitch   40.0
@@ -22,7 +25,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.800 \
+    -offset [expr {$port_margin - $core_left + 2.0}]
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch $strap_pitch \
     -offset [expr {$pair_offset - $core_bottom}]
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch $strap_pitch \
