@@ -6,6 +6,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_THREADS  ?= 6
 export PLATFORM_DIR PNR_THREADS
 
+# Prerequisites expand as this file is read, ahead of the Makefile's own
+SLICE_SDC ?= constraints/wsi_slice.sdc
+TILE_SDC  ?= constraints/wsi_tile.sdc
+PYTHON    ?= python3
+
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_MODES := func mbist
 
