@@ -451,6 +451,11 @@ Edge  Event
 The ready outputs are high in the cycle after edge 5, four cycles after
 ``core_rst_n`` is sampled high, inside the bound of 6 cycles.
 
+The synchronizer asserts its output as soon as ``core_rst_n`` falls, and
+the two register stages behind it pass the reset on at the next two
+edges. The slice outputs are therefore low from the third rising edge of
+``core_clk`` after ``core_rst_n`` falls.
+
 6.2 Mode changes
 ----------------
 
@@ -488,14 +493,14 @@ They are replaced by the measured ones at RTL freeze, together with
 ===========  ============  ============  ==============  ============
 EB_DEPTH     Slice flops   Slice chains  Chain length    Tile chains
 ===========  ============  ============  ==============  ============
-2            3,560         7             509             57
-4 (planned)  4,200         8             525             65
-6            4,840         9             538             73
+2            3,560         10            356             81
+4 (planned)  4,200         12            350             97
+6            4,840         14            346             113
 ===========  ============  ============  ==============  ============
 
-The table assumes a spine of about 500 flops in one chain, within 10% of
-each slice chain. A spine of 700 flops would need two chains of 350, and
-L would then move to about 350 for the whole tile.
+The spine is planned at about 350 flops in one chain, which sets L near
+350 for the whole tile. The shared package holds the planned counts of 12
+chains a slice and one in the spine.
 
 The ``cfg_clk`` flops sit at the end of a spine chain behind a lockup latch
 (DLLx1_ASAP7_75t_R), because the trees of the two clocks are not balanced
@@ -589,25 +594,27 @@ the west, facing its channel.
 8.3 Slice pins
 --------------
 
-Link and row pins sit in bit order on the horizontal layers M4 and M6.
-The other pins sit on the south edge on M5, with the merge pins towards
-the east near the output stations, the scan pins at the west end and
-``core_clk`` at the middle. The north edge has no pins. The pin counts
-against the tracks of each edge are given in the following table, at the
-track pitches of 0.048 um on M4 and M5 and 0.064 um on M6.
+Link and row pins sit in bit order on M4 alone, because a mirrored copy at
+the tile can keep the pins of one horizontal layer on its track grid but
+not those of both M4 and M6. The other pins sit on the south edge on M5,
+with the merge pins towards the east near the output stations, the scan
+pins at the west end and ``core_clk`` at the middle. The north edge has no
+pins. The pin counts against the tracks of each edge of the core are given
+in the following table, at the track pitch of 0.048 um on M4 and M5.
 
-======  ======  ======  ===================  =======  ====================
-Edge    Length  Layers  Tracks               Pins     Use of the tracks
-======  ======  ======  ===================  =======  ====================
-West    54 um   M4, M6  1,125 + 843          323      16%
-East    54 um   M4, M6  1,125 + 843          323      16%
-South   162 um  M5      3,375                118      3.5%
-======  ======  ======  ===================  =======  ====================
+======  ======  ======  ========  =======  ====================
+Edge    Length  Layer   Tracks    Pins     Use of the tracks
+======  ======  ======  ========  =======  ====================
+West    54 um   M4      1,125     323      29%
+East    54 um   M4      1,125     323      29%
+South   162 um  M5      3,375     126      3.7%
+======  ======  ======  ========  =======  ====================
 
 The west edge holds ``link_flit`` (320), ``link_valid``, ``link_credit``
 and ``link_ready``, and the east edge the matching row pins. The south edge
 holds the merge pins (3), the csr bus (77), the bist pins (19),
-``core_clk``, ``core_rst``, ``scan_enable`` and 16 scan pins at 8 chains.
+``core_clk``, ``core_rst``, ``scan_enable`` and 24 scan pins at 12
+chains.
 
 8.4 Tile outline
 ----------------
@@ -622,51 +629,51 @@ frozen slice outline by the same sums.
 =========================  ======  ========================================
 Item                       um      Basis
 =========================  ======  ========================================
-West and east margins      12.0    2 x 6, the tile's port buffers
+West and east margins      12.1    2 x 6.048, the tile's port buffers
 Slice width                163.7   Section 8.1
-Tile width                 175.7
+Tile width                 175.8
 Slices                     449.3   8 x 56.16
-Channels between slices    60.0    6 x 10
-Channels beside the spine  20.0    2 x 10
-Spine strip                24.0    West-edge pins of the spine
-North and south margins    8.0     2 x 4
-Tile height                561.3
+Channels between slices    64.8    6 x 10.8 (40 rows each)
+Spine strip                23.8    23.76 (88 rows), between slices 3 and 4
+Core inset                 2.2     2 x 1.08, north and south
+Tile height                540.0
 =========================  ======  ========================================
 
-The channels are 10 um wide, inside the limit of 12 um. Each holds the
+The channels are 10.8 um wide, inside the limit of 12 um. Each holds the
 south-edge pin escapes of one slice, the repeaters of the spine buses that
 cross it and the clock trunk buffers. The channel nearest the spine
 carries the most, about 400 buffers (an estimate), which fill under 3% of
 its area. The width is therefore set by the pin escapes rather than by
-cells. The north and south margins hold
-no pins.
+cells.
 
-The spine strip holds about 4,000 cells at under 20% utilization. Its
-height is set by the tile's west-edge pins at the spine, and the free rows
-take the buffers of the release and csr fanout. The port buffers fill
-about 10% of the 6 um margins.
+The spine strip lies directly between the pin edges of slices 3 and 4. Its
+logic is fenced in the strip, 1 um clear of the slices, and holds about
+4,000 cells at under 20% utilization. The strip's height is set by the
+tile's west-edge pins at the spine, and the free rows take the buffers of
+the release and csr fanout. The port buffers fill about 10% of the 6 um
+margins.
 
 8.5 Tile pins
 -------------
 
-Link pins sit on the west edge and row pins on the east edge, each within
-the height of its slice and in bit order. The register, scan, BIST, clock
-and reset pins sit on the west edge at the spine. The counts are given in
-the following table, with C = 65 chains as planned.
+Link pins sit on the west edge and row pins on the east edge on M4, each
+facing the slice pin it feeds, so the bit order follows each copy. The
+register, scan, BIST, clock and reset pins sit on the west edge at the
+spine on M4 and M6. The counts are given in the following table, with
+C = 97 chains as planned.
 
-=================  ======  ======  ==============  ======  ==================
-Group              Edge    Length  Tracks          Pins    Use of the tracks
-=================  ======  ======  ==============  ======  ==================
-Link, each slice   West    54 um   1,125 + 843     323     16%
-Row, each slice    East    54 um   1,125 + 843     323     16%
-Spine              West    24 um   500 + 375       223     25%
-=================  ======  ======  ==============  ======  ==================
+=================  ======  ========  ==============  ======  ==================
+Group              Edge    Length    Tracks          Pins    Use of the tracks
+=================  ======  ========  ==============  ======  ==================
+Link, each slice   West    54 um     1,125           323     29%
+Row, each slice    East    54 um     1,125           323     29%
+Spine              West    23.76 um  495 + 371       287     33%
+=================  ======  ========  ==============  ======  ==================
 
-The spine's 223 pins are the register port (83), the four bist pins,
-``scan_enable``, ``scan_mode``, 2C scan pins and the four clock and reset
-pins. At one pin in every third track, the strip's edge offers 291 places,
-which leaves room for more chains if the measured flop counts call for
-them. Spine buses reach the farther slices on M7 over the nearer ones.
+The spine's 287 pins are the register port (83), the four bist pins,
+``scan_enable``, ``scan_mode``, the four clock and reset pins and 2C scan
+pins. At ``EB_DEPTH`` 6 the 113 chains raise this to 319 pins, 37% of the
+tracks. Spine buses reach the farther slices on M7 over the nearer ones.
 
 9 Clock tree
 ============
@@ -680,10 +687,10 @@ spine strip.
 =====================  ========
 Slices                 Leg (um)
 =====================  ========
-3 and 4                22
-2 and 5                88
-1 and 6                154
-0 and 7                221
+3 and 4                12
+2 and 5                79
+1 and 6                146
+0 and 7                213
 =====================  ========
 
 The trunk is balanced to the longest leg and gives all eight slice clock
@@ -747,12 +754,12 @@ about 2.6 W/mm2, single feed points 40 um apart were estimated at about
 ----------------
 
 Each macro is counted at 3 mW, which gives 15 mW of macro power in a slice
-and 120 mW in the tile. The macro's Liberty view carries internal power
-of 1.345 pJ a clock edge on two clocks and its leakage, about 5.5 mW at
-1 GHz, which sign-off would add to the 3 mW. The sign-off configuration
+and 120 mW in the tile. The macro's Liberty view carries internal power of
+1.345 pJ a clock edge on two clocks and its leakage, about 5.5 mW at 1
+GHz, which sign-off would add to the 3 mW. The sign-off configuration
 therefore names a copy of the view without its power groups, which a
-project script writes at run time. The copy is for the typical corner only, as
-the original is. Timing and its 10% derate are then unchanged.
+project script writes at run time. The copy is for the typical corner
+only, as the original is. Timing and its 10% derate are then unchanged.
 
 11 Timing budgets
 =================
@@ -794,7 +801,7 @@ table. Figures resting on the macro's typical-only view are estimates.
 ==============  ===================================================================
 Path            Content
 ==============  ===================================================================
-Release         Spine release register, up to 221 um of repeated wire, then about
+Release         Spine release register, up to 213 um of repeated wire, then about
                 321 enables a slice through the output stations' clock gates, in
                 one cycle to about 2,600 enables in the tile
 Announce        Slice register at the south edge, wire to the spine, the release
@@ -827,7 +834,7 @@ Slice flops at EB_DEPTH 4        4,200          Pipeline, counters, buffers
 One elastic buffer entry         320 flops      About 700 cells
 Slice hold buffers               2,000          About five on each macro input
 Spine cells                      4,000          Placed at the tile level
-Spine flops                      About 500      420 to 700 by estimate
+Spine flops                      About 350      One scan chain
 Tile port buffers                5,200          One at each switching port
 Repeaters and trunk buffers      2,800          Remainder of the tile level
 Tile level cells                 12,000         Spine, port buffers, repeaters
