@@ -24,7 +24,7 @@ Item                     Value
 Top module               wsi_tile
 Hardened partition       wsi_slice, placed eight times (four mirrored)
 Macros                   40 x fakeregfile_128x64
-Outline                  About 176 x 561 um (planned, fixed at RTL freeze)
+Outline                  About 176 x 540 um (planned, fixed at RTL freeze)
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
 Cells                    About 204,000 over both levels (planned)
@@ -89,10 +89,10 @@ East      Row pins of slices 0 to 7 from north to south, each group
 3.2 Order
 ---------
 
-Link and row pins alternate between M4 and M6. Within the height of a
-slice they follow the slice's pin order, which the mirrored slices
-reverse. The order of one slice's link group is given in the following
-table, and its row group is ordered the same way.
+Link and row pins are on M4. Each faces the slice pin it feeds, so within
+the height of a slice they follow the slice's pin order, which the
+mirrored slices reverse. The order of one slice's link group is given in
+the following table, and its row group is ordered the same way.
 
 ==========  ==============================================================
 Slices      Order from north to south
@@ -103,8 +103,11 @@ Slices      Order from north to south
             320s+319 down to 320s
 ==========  ==============================================================
 
-The pin list of the hand-off gives the position and layer of each pin as
-routed.
+The pins at the spine alternate between M4 and M6. From north to south
+they are the scan pairs of slices 0 to 3, the register port, the clock
+and reset pins, the bist pins, ``scan_enable`` and ``scan_mode``, the
+spine's scan pair and the scan pairs of slices 4 to 7. The pin list of
+the hand-off gives the position and layer of each pin as routed.
 
 4 Clocks and resets
 ===================
@@ -241,13 +244,13 @@ pass the clock. ``scan_mode`` high connects both reset pins to the
 logic around their synchronizers. The planned chains are given in the
 following table. The measured counts replace them at RTL freeze.
 
-===========  ==================  ==================  ====================
-Chains       Owner               Flops a chain       Notes
-===========  ==================  ==================  ====================
-8s to 8s+7   Slice s             About 525           Within the slice
-64           Spine               About 500           cfg_clk flops last,
-                                                     behind a lockup latch
-===========  ==================  ==================  ====================
+=============  ==================  ==================  ====================
+Chains         Owner               Flops a chain       Notes
+=============  ==================  ==================  ====================
+12s to 12s+11  Slice s             About 350           Within the slice
+96             Spine               About 350           cfg_clk flops last,
+                                                       behind a lockup latch
+=============  ==================  ==================  ====================
 
 A chain can invert its data, because the kit's scan flop has only an
 inverting output. The test map of the hand-off gives the length and
