@@ -52,8 +52,8 @@ R2    Rows 0 and 1 are in one group     Serious   A group is released on credit 
       and link 1 is idle. A release               alone, and each of its rows with
       that waited for a flit in each              an announced flit sends it.
       row stopped link 0 for good.
-R3    The kit's macro model has one     Serious   The project's model is written      bist, planted stuck
-      port and ORs each write into                from the LEF and Liberty pins,      bit (planned)
+R3    The kit's macro model has one     Serious   The project's model is written      memory_test, planted
+      port and ORs each write into                from the LEF and Liberty pins,      stuck bit (planned)
       memory. March C- fails, and                 with unknown data on a read and a
       staged flits are corrupted once             write of one address at one edge.
       the addresses wrap.
@@ -78,7 +78,7 @@ R7    At depth 2 a spine that counts    Serious   The spine decides on the same 
 R8    With ``reg_req`` still high       Minor     The requester holds ``reg_req``     cfg_reset
       after a cfg reset, the port                 low during a cfg reset.
       repeats a write.
-R9    Overlapped March C- read and      Minor     Operations are sequential (S3),     bist
+R9    Overlapped March C- read and      Minor     Operations are sequential (S3),     memory_test
       wrote address 127 at one edge at            and ``bist_done`` waits 16 cycles
       the change of order, and                    after the last operation.
       ``bist_done`` could rise before
@@ -92,7 +92,7 @@ R11   A slice that loads 128 credits    Minor     The sender starts with 128    
       by pulses at reset gives the                credits, and credits return only
       sender 256, and a staged flit is            for flits read or dropped.
       overwritten.
-R12   The slice had no test-mode input  Minor     ``bist_mode`` reaches each slice    bist
+R12   The slice had no test-mode input  Minor     ``bist_mode`` reaches each slice    memory_test
       and took link traffic during the            as a registered bit, and the slice
       memory test.                                then ignores the link and the row
                                                   credits.
@@ -127,9 +127,9 @@ S2    Flits and credits sent just       Serious   Registered ``link_ready`` and 
       lost, because the partners could            the slice is in reset or in memory
       not tell when the internal reset            test mode.
       had ended.
-S3    Overlapped March C- reads and     Serious   Each operation takes a cycle of     bist, planted coupling
-      writes missed coupling faults               its own, and both operations on an  fault (planned)
-      between adjacent addresses.                 address finish before the next
+S3    Overlapped March C- reads and     Serious   Each operation takes a cycle of     memory_test, planted
+      writes missed coupling faults               its own, and both operations on an  coupling fault
+      between adjacent addresses.                 address finish before the next      (planned)
                                                   read.
 S4    A register write meeting a stamp  Minor     The write wins. The flit keeps the  registers
       of its stream had no defined                old value and its increment is
@@ -139,10 +139,11 @@ S4    A register write meeting a stamp  Minor     The write wins. The flit keeps
 1.3 Status
 ----------
 
-The names in the last column are runs of the tile testbench, except for
-two scripts and the protocol models. ``scripts/eb_depth_check.sh`` runs
-the workload at depths 2, 4 and 6, ``scripts/xprop_check.sh`` is a
-four-state simulation in which no control output may be unknown after
-reset, and ``make model`` runs the protocol models. No result of these is
-recorded in the project yet, so the table marks no finding as closed. A
-row marked planned names a run that has not been made.
+The names in the last column are runs of the tile testbench (selected by
+``+test=NAME``), except for two scripts and the protocol models.
+``scripts/eb_depth_check.sh`` runs the workload at depths 2, 4 and 6,
+``scripts/xprop_check.sh`` is a four-state simulation in which no control
+output may be unknown after reset, and ``make model`` runs the protocol
+models. No result of these is recorded in the project yet, so the table
+marks no finding as closed. A row marked planned names a run that has not
+been made.
