@@ -4,6 +4,7 @@
 # =====================================================================
 
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -13,6 +14,7 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 4.0
 MACRO_HALO_UM = 1.0
 CHANNEL_MAX_UM = 12.0
+TAP_DISTANCE_UM = 30.0
 CHAIN_MAX_FLOPS = 600
 CHAIN_BALANCE = 0.10
 SLICE_TOP_LAYER = "M6"
@@ -177,6 +179,29 @@ def package_value(name):
         return int(re.search(r"localparam int %s\s*=\s*(\d+)" % name, handle.read()).group(1))
 
 
+def check_taps(checks, design, level):
+    taps = defaultdict(list)
+    for name, component in design.components.items():
+        if component["master"].startswith("TAPCELL"):
+            x0, y0, x1, y1 = design.box(name)
+            taps[round(y0, 3)].append((x0 + x1) / 2)
+    for row in taps.values():
+        row.sort()
+    farthest, worst = 0.0, None
+    for name, component in design.components.items():
+        if component["master"] in design.blocks or component["master"].startswith("TAPCELL"):
+            continue
+        x0, y0, x1, y1 = design.box(name)
+        row = taps.get(round(y0, 3), [])
+        center = (x0 + x1) / 2
+        at = bisect.bisect_left(row, center)
+        nearest = min((abs(center - row[i]) for i in (at - 1, at) if 0 <= i < len(row)), default=float("inf"))
+        if nearest > farthest:
+            farthest, worst = nearest, name
+    checks.expect(farthest <= TAP_DISTANCE_UM, "%s: every cell within %.1f um of a tap in its row, limit %.0f um%s"
+                  % (level, farthest, TAP_DISTANCE_UM, "" if farthest <= TAP_DISTANCE_UM else " (" + worst + ")"))
+
+
 def check_layers(checks, design, level, top):
     signal_layers = {p["layer"] for p in design.pins.values() if p["use"] not in ("POWER", "GROUND")}
     highest = max(signal_layers, key=layer_number)
@@ -219,6 +244,7 @@ def check_slice(checks, design):
                   % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
     unplaced = [n for n, c in design.components.items() if c["status"] is None]
     checks.expect(not unplaced, "slice: %d instances unplaced" % len(unplaced))
+    check_taps(checks, design, level)
 
     # Macros
     macros = design.of_master(STAGING_MACRO)
@@ -307,6 +333,7 @@ def check_tile(checks, design):
            if abs(design.pins[p]["at"][0] - design.die[0]) > 0.5 or not low - 0.5 <= design.pins[p]["at"][1] <= high + 0.5]
     checks.expect(not bad, "tile: %d register, scan, BIST, clock and reset pins on the west edge at the spine%s"
                   % (len(spine_pins), (" (" + bad[0] + " is not)") if bad else ""))
+    check_taps(checks, design, level)
     check_layers(checks, design, level, TILE_TOP_LAYER)
 
 
