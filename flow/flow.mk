@@ -85,7 +85,7 @@ build/tile/floorplan.sha256: build/tile/1_synth.v $(SLICE_VIEWS) FORCE
 
 build/tile/2_floorplan.odb build/tile/2_floorplan.def &: build/tile/floorplan.sha256
 	$(call run_stage,tile,$(TILE_SDC),floorplan)
-	@grep -E '^(outline|slice|scan):' build/tile/logs/floorplan.log
+	@grep -E '^(outline|slice|spine|scan):' build/tile/logs/floorplan.log
 
 build/tile/place.sha256: build/tile/floorplan.sha256 FORCE
 	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/place.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)

@@ -139,7 +139,9 @@ proc bus_ports {name} {
 # ---------------------------------------------------------------------
 
 # Inputs under case analysis in one mode still switch in another, but
-# buffer_ports leaves them alone, so they get their buffer here.
+# buffer_ports leaves them alone, so they get their buffer here. The net
+# from the port is held, or timing-driven placement moves loads back
+# onto it.
 proc buffer_held_inputs {clocks} {
     foreach bterm [[block] getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks} continue
@@ -150,6 +152,7 @@ proc buffer_held_inputs {clocks} {
         if {![llength $loads]} continue
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
             -buffer_name "[$bterm getName]_port_buffer" -net_name "[$bterm getName]_buffered"
+        set_dont_touch [get_nets [$net getName]]
     }
 }
 

@@ -102,21 +102,24 @@ swap_scan_flops scan_enable $scan_keep
 # Spine fence
 # ---------------------------------------------------------------------
 
+# Every standard cell of the synthesized tile is spine logic, whatever its
+# name. The fence is inclusive, so that port, repair and clock buffers can
+# still stand in the spine where its nets need them.
 set slice_halo 1.0
 set fence [odb::dbRegion_create [block] spine]
 odb::dbBox_create $fence \
-    [expr {round(($port_margin) * $dbu)}] [expr {round(($spine_bottom + $slice_halo) * $dbu)}] \
+    [expr {round($port_margin * $dbu)}] [expr {round(($spine_bottom + $slice_halo) * $dbu)}] \
     [expr {round(($die_width - $port_margin) * $dbu)}] [expr {round(($spine_top - $slice_halo) * $dbu)}]
-$fence setRegionType EXCLUSIVE
+$fence setRegionType INCLUSIVE
 set spine_group [odb::dbGroup_create $fence spine]
 set fenced 0
 foreach inst [[block] getInsts] {
-    if {[string match u_spine.* [$inst getName]]} {
+    if {![[$inst getMaster] isBlock]} {
         $spine_group addInst $inst
         incr fenced
     }
 }
-puts "spine: $fenced instances fenced between [format %.3f $spine_bottom] and [format %.3f $spine_top] um"
+puts "spine: $fenced cells fenced between [format %.3f $spine_bottom] and [format %.3f $spine_top] um"
 
 # ---------------------------------------------------------------------
 # Taps and keep-outs
