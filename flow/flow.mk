@@ -115,7 +115,7 @@ floorplan-check: build/slice/3_place.def build/tile/3_place.def
 
 build/%/placed.png: build/%/3_place.def scripts/layout_picture.tcl
 	@mkdir -p build/$*/logs
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1200 \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(if $(filter tile,$*),300,800) \
 	    PICTURE_LEFS="$(if $(filter tile,$*),build/slice/abstract/wsi_slice.lef)" \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1
 
