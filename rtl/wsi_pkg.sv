@@ -24,8 +24,9 @@ package wsi_pkg;
   localparam int MACRO_W      = 64;
   localparam int LINK_CREDITS = 128;
 
-  // Elastic buffer, accepted from 2 to 6
-  localparam int EB_DEPTH_PLANNED = 4;
+  // Elastic buffer depth, 2 to 6 accepted. The deepest brings the
+  // placed slice nearest its planned 24,000 cells.
+  localparam int EB_DEPTH_PLANNED = 6;
 
   // Spine counts
   localparam int ROW_CREDIT_W = 8;
@@ -34,7 +35,7 @@ package wsi_pkg;
   localparam int GROUP_W      = 3;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 14;
   localparam int SPINE_CHAINS = 1;
   localparam int TILE_CHAINS  = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
