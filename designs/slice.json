@@ -1,0 +1,80 @@
+{
+  "top": "wsi_slice",
+  "files": [
+    "rtl/wsi_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/staging_ram.sv",
+    "rtl/memory_collar.sv",
+    "rtl/staging_buffer.sv",
+    "rtl/link_receiver.sv",
+    "rtl/crc_checker.sv",
+    "rtl/sequence_stamper.sv",
+    "rtl/credit_return.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/output_station.sv",
+    "rtl/slice_registers.sv",
+    "rtl/wsi_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_tile",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/register_port.sv",
+      "rtl/register_bridge.sv",
+      "rtl/bist_controller.sv",
+      "rtl/backpressure_merge.sv",
+      "rtl/spine_registers.sv",
+      "rtl/wsi_spine.sv",
+      "rtl/wsi_tile.sv",
+      "model/wsi_reference.sv",
+      "tb/tb_tile.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 8,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=crc +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=groups +seed=4",
+      "+test=registers +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=cfg_reset +seed=7",
+      "+test=memory_test +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wsi_reference.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wsi_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
