@@ -79,13 +79,16 @@ class Design:
             if words[0] != "-":
                 continue
             name, master = words[1], words[2]
-            status, location, orient = None, None, None
+            status, location, orient, halo = None, None, None, None
             for i, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                     status = word
                     location = (int(words[i + 2]) / self.dbu, int(words[i + 3]) / self.dbu)
                     orient = words[i + 5]
-            self.components[name] = {"master": master, "status": status, "at": location, "orient": orient}
+                elif word == "HALO":
+                    halo = [int(v) / self.dbu for v in words[i + 1:i + 5]]
+            self.components[name] = {"master": master, "status": status, "at": location, "orient": orient,
+                                     "halo": halo}
         self.pins = {}
         for words in statements(section(text, "PINS")):
             if words[0] != "-":
@@ -179,6 +182,28 @@ def package_value(name):
         return int(re.search(r"localparam int %s\s*=\s*(\d+)" % name, handle.read()).group(1))
 
 
+def check_keep_outs(checks, design, level, blocks):
+    halos = [design.components[b]["halo"] for b in blocks]
+    checks.expect(all(h is not None and min(h) >= MACRO_HALO_UM - 1e-3 for h in halos),
+                  "%s: every %s has a keep-out of at least %.1f um" % (level, design.components[blocks[0]]["master"],
+                                                                     MACRO_HALO_UM))
+    zones = []
+    for block, halo in zip(blocks, halos):
+        x0, y0, x1, y1 = design.box(block)
+        left, bottom, right, top = halo or [MACRO_HALO_UM] * 4
+        zones.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
+    intruders = []
+    for name, component in design.components.items():
+        if component["master"] in design.blocks:
+            continue
+        cx0, cy0, cx1, cy1 = design.box(name)
+        for zx0, zy0, zx1, zy1 in zones:
+            if cx1 > zx0 + 1e-3 and cx0 < zx1 - 1e-3 and cy1 > zy0 + 1e-3 and cy0 < zy1 - 1e-3:
+                intruders.append(name)
+    checks.expect(not intruders, "%s: %d cells inside the keep-outs%s"
+                  % (level, len(intruders), (" (" + intruders[0] + ")") if intruders else ""))
+
+
 def check_taps(checks, design, level):
     taps = defaultdict(list)
     for name, component in design.components.items():
@@ -258,17 +283,7 @@ def check_slice(checks, design):
                   % (" ".join("%.3f" % b[3] for b in boxes), y1))
     checks.expect(all(a[0] < b[0] for a, b in zip(boxes, boxes[1:])),
                   "slice: macros west to east in column order")
-    intruders = []
-    for name, component in design.components.items():
-        if component["master"] in design.blocks:
-            continue
-        cx0, cy0, cx1, cy1 = design.box(name)
-        for bx0, by0, bx1, by1 in boxes:
-            if (cx1 > bx0 - MACRO_HALO_UM + 1e-3 and cx0 < bx1 + MACRO_HALO_UM - 1e-3 and
-                    cy1 > by0 - MACRO_HALO_UM + 1e-3 and cy0 < by1 + MACRO_HALO_UM - 1e-3):
-                intruders.append(name)
-    checks.expect(not intruders, "slice: %d cells inside the %.1f um macro keep-outs%s"
-                  % (len(intruders), MACRO_HALO_UM, (" (" + intruders[0] + ")") if intruders else ""))
+    check_keep_outs(checks, design, level, macros)
 
     # Pins
     check_pin_column(checks, design, level, bus(design, "link_flit") + ["link_valid", "link_credit", "link_ready"],
@@ -314,6 +329,7 @@ def check_tile(checks, design):
     checks.expect(max(channels) <= CHANNEL_MAX_UM and min(channels) > 0,
                   "tile: channels %s um, limit %.0f um" % (" ".join("%.2f" % c for c in channels), CHANNEL_MAX_UM))
     checks.expect(spine > max(channels), "tile: spine strip %.2f um between slices 3 and 4" % spine)
+    check_keep_outs(checks, design, level, slices)
     west = bus(design, "link_flit")
     east = bus(design, "row_flit")
     for name, ports, edge in (("link", west, "west"), ("row", east, "east")):

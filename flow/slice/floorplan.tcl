@@ -46,6 +46,7 @@ source $platform/openRoad/make_tracks.tcl
 
 set west_band     30.0
 set channel_width 6.0
+set macro_halo    1.0
 set column 0
 foreach macro [instances_of fakeregfile_128x64] {
     set master [$macro getMaster]
@@ -55,6 +56,8 @@ foreach macro [instances_of fakeregfile_128x64] {
     set y [expr {$core_top - $height}]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0 -exact
     $macro setPlacementStatus FIRM
+    set keep_out [expr {round($macro_halo * [[block] getDbUnitsPerMicron])}]
+    odb::dbBox_create $macro $keep_out $keep_out $keep_out $keep_out
     puts [format "macro: column %d %s at %.3f %.3f R0" $column [$macro getName] $x $y]
     incr column
 }
@@ -94,7 +97,6 @@ place_port_row $merge_ports south [expr {0.85 * $die_width}] [expr {0.87 * $die_
 # Taps and keep-outs
 # ---------------------------------------------------------------------
 
-set macro_halo 1.0
 tapcell \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master  TAPCELL_ASAP7_75t_R \

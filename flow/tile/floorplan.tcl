@@ -40,12 +40,15 @@ source $platform/openRoad/make_tracks.tcl
 # Slices above the spine stand upright, those below are mirrored, so
 # every south edge faces the spine. The placer moves each copy by a few
 # nanometres at most to keep its pins on the track grid.
+set slice_halo 1.0
 set top_edge [expr {$die_height - $core_bottom}]
 set index 0
 foreach slice $slices {
     set orientation [expr {$index < $slice_count / 2 ? "R0" : "MX"}]
     set y [expr {$top_edge - $slice_height}]
     place_macro -macro_name [$slice getName] -location [list $port_margin $y] -orientation $orientation
+    set keep_out [expr {round($slice_halo * $dbu)}]
+    odb::dbBox_create $slice $keep_out $keep_out $keep_out $keep_out
     set box [$slice getBBox]
     puts [format "slice: %d %s at %.3f %.3f %s" $index [$slice getName] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orientation]
@@ -105,7 +108,6 @@ swap_scan_flops scan_enable $scan_keep
 # Every standard cell of the synthesized tile is spine logic, whatever its
 # name. The fence is inclusive, so that port, repair and clock buffers can
 # still stand in the spine where its nets need them.
-set slice_halo 1.0
 set fence [odb::dbRegion_create [block] spine]
 odb::dbBox_create $fence \
     [expr {round($port_margin * $dbu)}] [expr {round(($spine_bottom + $slice_halo) * $dbu)}] \
