@@ -77,6 +77,20 @@ from   = ["u_spine.u_register_port.hold_write_q*", "u_spine.u_register_port.hold
 reason = "held request and read data, sampled only behind the synchronized level of the other side"
 
 # ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock to the next"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte select bits, which the word-wide register map ignores"
+
+# ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
 
