@@ -115,7 +115,7 @@ lec-slice: $(LEC_SLICE)/in/ref.v $(LEC_SLICE)/in/net.v $(LEC_JOB)
 # ---------------------------------------------------------------------
 
 SLICE_EARLY_INPUT ?= build/slice/3_place.def
-TILE_EARLY_INPUT  ?= build/tile/1_synth.v
+TILE_EARLY_INPUT  ?= build/tile/3_place.def
 
 early-slice: $(SLICE_EARLY_INPUT) $(MACRO_VIEW)
 	$(SIGNOFF) run signoff/slice.toml --early $<
