@@ -260,7 +260,7 @@ k+2   A enters the first station from the read register, C is sampled, O = 2
 Two flits are outstanding in steady state, so depth 2 sustains one flit a
 cycle. Deeper buffers absorb the credit stalls of a group.
 ``EB_DEPTH`` is a parameter of the slice, accepted from 2 to 6 and planned
-at 4. It is chosen for size, as section 12 describes.
+at 4. It is chosen for size, as section 12 describes, and is set at 6.
 
 4.4 Row credit loop
 -------------------
@@ -494,13 +494,13 @@ They are replaced by the measured ones at RTL freeze, together with
 EB_DEPTH     Slice flops   Slice chains  Chain length    Tile chains
 ===========  ============  ============  ==============  ============
 2            3,560         10            356             81
-4 (planned)  4,200         12            350             97
-6            4,840         14            346             113
+4            4,200         12            350             97
+6 (set)      4,840         14            346             113
 ===========  ============  ============  ==============  ============
 
 The spine is planned at about 350 flops in one chain, which sets L near
-350 for the whole tile. The shared package holds the planned counts of 12
-chains a slice and one in the spine.
+350 for the whole tile. The shared package holds the counts for
+``EB_DEPTH`` 6, 14 chains a slice and one in the spine.
 
 The ``cfg_clk`` flops sit at the end of a spine chain behind a lockup latch
 (DLLx1_ASAP7_75t_R), because the trees of the two clocks are not balanced
@@ -539,16 +539,16 @@ the outline is then fixed.
 =============================  ===============  ===========================
 Item                           Value            Basis
 =============================  ===============  ===========================
-Scan flops                     1,531 um2        4,200 x 1.35 x 0.27 um
-Other cells                    1,711 um2        19,800 x 0.32 x 0.27 um
+Scan flops                     1,764 um2        4,840 x 1.35 x 0.27 um
+Other cells                    1,655 um2        19,160 x 0.32 x 0.27 um
 Macros                         1,405 um2        5 x 8.36 x 33.6 um
-Cells and macros               4,647 um2
-Core at 53%                    8,768 um2        4,647 / 0.53
-Core height                    54 um            sqrt(8,768 / 3), 200 rows
-Core width                     162 um           8,768 / 54, 3,000 sites
-Utilization                    53.1%            4,647 / (162 x 54)
-Outline width                  163.7 um         Core and 2 x 0.864 um
-Outline height                 56.2 um          Core and 2 x 1.08 um
+Cells and macros               4,824 um2
+Core at 53%                    9,102 um2        4,824 / 0.53
+Core height                    55.08 um         sqrt(9,102 / 3), 204 rows
+Core width                     165.24 um        9,102 / 55.08, 3,060 sites
+Utilization                    53.0%            4,824 / (165.24 x 55.08)
+Outline width                  167.0 um         Core and 2 x 0.864 um
+Outline height                 57.2 um          Core and 2 x 1.08 um
 =============================  ===============  ===========================
 
 The mean width of 0.32 um for the logic cells, hold buffers included, is
@@ -572,7 +572,7 @@ West band               0 to 30           Link register, CRC, stamper
 Macro row               30 to 102         Five macros and their channels
 South band              30 to 102         Flit path past the macros, y below
                                           20.4 um
-East band               102 to 162        Elastic buffer, output stations
+East band               102 to 165        Elastic buffer, output stations
 ======================  ================  ==================================
 
 The five macros stand upright in flit column order, westmost first, flush
@@ -605,15 +605,15 @@ in the following table, at the track pitch of 0.048 um on M4 and M5.
 ======  ======  ======  ========  =======  ====================
 Edge    Length  Layer   Tracks    Pins     Use of the tracks
 ======  ======  ======  ========  =======  ====================
-West    54 um   M4      1,125     323      29%
-East    54 um   M4      1,125     323      29%
-South   162 um  M5      3,375     126      3.7%
+West    55 um   M4      1,147     323      28%
+East    55 um   M4      1,147     323      28%
+South   165 um  M5      3,442     130      3.8%
 ======  ======  ======  ========  =======  ====================
 
 The west edge holds ``link_flit`` (320), ``link_valid``, ``link_credit``
 and ``link_ready``, and the east edge the matching row pins. The south edge
 holds the merge pins (3), the csr bus (77), the bist pins (19),
-``core_clk``, ``core_rst``, ``scan_enable`` and 24 scan pins at 12
+``core_clk``, ``core_rst``, ``scan_enable`` and 28 scan pins at 14
 chains.
 
 8.4 Tile outline
@@ -630,13 +630,13 @@ frozen slice outline by the same sums.
 Item                       um      Basis
 =========================  ======  ========================================
 West and east margins      12.1    2 x 6.048, the tile's port buffers
-Slice width                163.7   Section 8.1
-Tile width                 175.8
-Slices                     449.3   8 x 56.16
+Slice width                167.0   Section 8.1
+Tile width                 179.1
+Slices                     457.9   8 x 57.24
 Channels between slices    64.8    6 x 10.8 (40 rows each)
 Spine strip                23.8    23.76 (88 rows), between slices 3 and 4
 Core inset                 2.2     2 x 1.08, north and south
-Tile height                540.0
+Tile height                548.6
 =========================  ======  ========================================
 
 The channels are 10.8 um wide, inside the limit of 12 um. Each holds the
@@ -660,20 +660,19 @@ Link pins sit on the west edge and row pins on the east edge on M4, each
 facing the slice pin it feeds, so the bit order follows each copy. The
 register, scan, BIST, clock and reset pins sit on the west edge at the
 spine on M4 and M6. The counts are given in the following table, with
-C = 97 chains as planned.
+C = 113 chains at ``EB_DEPTH`` 6.
 
 =================  ======  ========  ==============  ======  ==================
 Group              Edge    Length    Tracks          Pins    Use of the tracks
 =================  ======  ========  ==============  ======  ==================
-Link, each slice   West    54 um     1,125           323     29%
-Row, each slice    East    54 um     1,125           323     29%
-Spine              West    23.76 um  495 + 371       287     33%
+Link, each slice   West    55 um     1,147           323     28%
+Row, each slice    East    55 um     1,147           323     28%
+Spine              West    23.76 um  495 + 371       319     37%
 =================  ======  ========  ==============  ======  ==================
 
-The spine's 287 pins are the register port (83), the four bist pins,
+The spine's 319 pins are the register port (83), the four bist pins,
 ``scan_enable``, ``scan_mode``, the four clock and reset pins and 2C scan
-pins. At ``EB_DEPTH`` 6 the 113 chains raise this to 319 pins, 37% of the
-tracks. Spine buses reach the farther slices on M7 over the nearer ones.
+pins. Spine buses reach the farther slices on M7 over the nearer ones.
 
 9 Clock tree
 ============
@@ -688,9 +687,9 @@ spine strip.
 Slices                 Leg (um)
 =====================  ========
 3 and 4                12
-2 and 5                79
-1 and 6                146
-0 and 7                213
+2 and 5                80
+1 and 6                148
+0 and 7                216
 =====================  ========
 
 The trunk is balanced to the longest leg and gives all eight slice clock
@@ -789,7 +788,7 @@ core_rst (in)                           400 ps   Spine register and wire
 ======================================  =======  ==================================
 
 ``core_rst`` is registered at the slice pin and fanned out from there to
-about 4,200 synchronous resets. ``csr_ready`` and ``csr_rdata`` come from
+about 4,800 synchronous resets. ``csr_ready`` and ``csr_rdata`` come from
 registers, and no csr path passes through a slice.
 
 11.2 Critical paths
@@ -801,7 +800,7 @@ table. Figures resting on the macro's typical-only view are estimates.
 ==============  ===================================================================
 Path            Content
 ==============  ===================================================================
-Release         Spine release register, up to 213 um of repeated wire, then about
+Release         Spine release register, up to 216 um of repeated wire, then about
                 321 enables a slice through the output stations' clock gates, in
                 one cycle to about 2,600 enables in the tile
 Announce        Slice register at the south edge, wire to the spine, the release
@@ -830,7 +829,7 @@ these at RTL freeze.
 Quantity                         Planned        Basis
 ===============================  =============  ================================
 Slice cells as placed            24,000         Hold buffers included
-Slice flops at EB_DEPTH 4        4,200          Pipeline, counters, buffers
+Slice flops at EB_DEPTH 6        4,840          4,200 at depth 4
 One elastic buffer entry         320 flops      About 700 cells
 Slice hold buffers               2,000          About five on each macro input
 Spine cells                      4,000          Placed at the tile level
@@ -843,8 +842,10 @@ All levels                       204,000        8 x 24,000 + 12,000
 
 ``EB_DEPTH`` is set within 2 to 6 at the first synthesis to bring the
 placed slice nearest 24,000 cells, each entry moving the count by about
-700. The outline and the chain length then follow from the measured area
-and flop counts. The sign-off cell ceilings are 48,000 for the slice and
+700. The first placement gave about 12,100 cells at depth 4, half the
+planned count, so the depth is set at 6, the deepest accepted, and the
+slice remains well under its planned size. The outline and the chain
+length then follow from the measured area and flop counts. The sign-off cell ceilings are 48,000 for the slice and
 24,000 for the tile level, twice each estimate, because synthesis settings
 alone can move a count by half.
 
