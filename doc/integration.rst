@@ -24,7 +24,7 @@ Item                     Value
 Top module               wsi_tile
 Hardened partition       wsi_slice, placed eight times (four mirrored)
 Macros                   40 x fakeregfile_128x64
-Outline                  About 176 x 540 um (planned, fixed at RTL freeze)
+Outline                  About 179 x 549 um (planned, fixed at RTL freeze)
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
 Cells                    About 204,000 over both levels (planned)
@@ -247,8 +247,8 @@ following table. The measured counts replace them at RTL freeze.
 =============  ==================  ==================  ====================
 Chains         Owner               Flops a chain       Notes
 =============  ==================  ==================  ====================
-12s to 12s+11  Slice s             About 350           Within the slice
-96             Spine               About 350           cfg_clk flops last,
+14s to 14s+13  Slice s             About 345           Within the slice
+112            Spine               About 350           cfg_clk flops last,
                                                        behind a lockup latch
 =============  ==================  ==================  ====================
 
