@@ -277,7 +277,9 @@ Both resets are asserted together at power-up, with both clocks running,
 for at least 16 ``core_clk`` cycles.
 
 ``core_rst_n`` is asserted asynchronously and released through a
-synchronizer. All core logic leaves reset on one edge. A core reset alone
+synchronizer. It must stay low for at least 4 ``core_clk`` cycles with the
+clock running, since the core registers reset synchronously. All core
+logic leaves reset on one edge. A core reset alone
 has these effects:
 
 - Every flit in the tile is discarded. Sequence counters, drop counters,
