@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# =====================================================================
+# eb_depth_check.sh   Sustained workload at elastic buffer depths
+# =====================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# Verilator command from the make include unless the Makefile exported it
+if [ -z "${VERILATOR:-}" ]; then
+    VERILATOR=$(printf 'print:\n\t@echo $(VERILATOR)\n' | make -s -f tools/tools.mk -f - print)
+fi
+if [ -z "${FLOW_HOME:-}" ]; then
+    echo "eb_depth_check: FLOW_HOME is not set" >&2
+    exit 2
+fi
+
+# Depths as arguments, and another RTL folder through RTL_DIR
+rtl_dir=${RTL_DIR:-rtl}
+bench_dir=${BENCH_DIR:-build/bench/depth}
+depths=("$@")
+if [ ${#depths[@]} -eq 0 ]; then
+    depths=(2 4 6)
+fi
+icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+for needed in "$icg_model" model/fakeregfile_128x64.sv design.json; do
+    if [ ! -f "$needed" ]; then
+        echo "eb_depth_check: $needed is missing" >&2
+        exit 2
+    fi
+done
+
+# Sources in the order of design.json, the RTL taken from rtl_dir
+mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+
+misses=0
+summary=()
+for depth in "${depths[@]}"; do
+    folder=$bench_dir/depth_$depth
+    rm -rf "$folder"
+    mkdir -p "$folder/rtl"
+
+    # RTL copy with the planned depth changed in the package
+    sources=()
+    for file in "${rtl_files[@]}"; do
+        cp "$rtl_dir/$(basename "$file")" "$folder/rtl/"
+        sources+=("$folder/rtl/$(basename "$file")")
+    done
+    sed -i -E "s/(localparam int EB_DEPTH_PLANNED *= *)[0-9]+;/\1$depth;/" "$folder/rtl/wsi_pkg.sv"
+    if ! grep -qE "EB_DEPTH_PLANNED *= *$depth;" "$folder/rtl/wsi_pkg.sv"; then
+        echo "eb_depth_check: could not set EB_DEPTH_PLANNED to $depth" >&2
+        exit 2
+    fi
+
+    # Bench build
+    if ! $VERILATOR --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            --top-module tb_tile --Mdir "$folder/obj" -o bench \
+            "${sources[@]}" model/fakeregfile_128x64.sv "$icg_model" "${bench_files[@]}" \
+            > "$folder/build.log" 2>&1; then
+        echo "depth $depth: the bench did not build, see $folder/build.log"
+        misses=$((misses + 1))
+        summary+=("$depth build failed")
+        continue
+    fi
+
+    # Workload figures, and the backpressure run that reads the depth back
+    for run in "workload 1" "backpressure 3"; do
+        set -- $run
+        log=$folder/run.$1.log
+        "$folder/obj/bench" +test="$1" +seed="$2" +period_ns=1 > "$log" 2>&1 || true
+        if ! grep -qx "BENCH PASS" "$log"; then
+            echo "depth $depth: run $1 failed, see $log"
+            grep -m 5 "ERROR" "$log" || true
+            misses=$((misses + 1))
+        fi
+    done
+    rate=$(sed -n 's/^FIGURE flits_per_kcycle \([0-9]*\)$/\1/p' "$folder/run.workload.log")
+    latency=$(sed -n 's/^FIGURE latency_cycles \([0-9]*\)$/\1/p' "$folder/run.workload.log")
+    if [ -z "$rate" ] || [ -z "$latency" ]; then
+        echo "depth $depth: the workload printed no figures"
+        misses=$((misses + 1))
+        summary+=("$depth no figures")
+        continue
+    fi
+    if [ "$rate" -lt 1000 ] || [ "$latency" -gt 12 ]; then
+        echo "depth $depth: $rate flits in 1,000 cycles and $latency cycles of latency miss 1000 and 12"
+        misses=$((misses + 1))
+    fi
+    summary+=("$depth $rate $latency")
+done
+
+# Results
+printf '%-6s %-16s %s\n' depth flits_per_kcycle latency_cycles
+for line in "${summary[@]}"; do
+    set -- $line
+    printf '%-6s %-16s %s\n' "$1" "$2" "${3:-}"
+done
+if [ $misses -gt 0 ]; then
+    echo "eb_depth_check: $misses misses"
+    exit 1
+fi
+echo "eb_depth_check: every depth holds one flit a cycle within 12 cycles"

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# =====================================================================
+# xprop_check.sh      Four-state run for unknown tile control outputs
+# =====================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# Simulator command from the make include unless the Makefile exported it
+if [ -z "${SIM:-}" ]; then
+    SIM=$(printf 'print:\n\t@echo $(SIM)\n' | make -s -f tools/tools.mk -f - print)
+fi
+if [ -z "$SIM" ] || [ -z "${FLOW_HOME:-}" ]; then
+    echo "xprop_check: the simulator command or FLOW_HOME is not set" >&2
+    exit 2
+fi
+
+# Another RTL folder can be checked through RTL_DIR
+rtl_dir=${RTL_DIR:-rtl}
+folder=${BENCH_DIR:-build/bench/xprop}
+icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+for needed in "$icg_model" model/fakeregfile_128x64.sv design.json; do
+    if [ ! -f "$needed" ]; then
+        echo "xprop_check: $needed is missing" >&2
+        exit 2
+    fi
+done
+rm -rf "$folder"
+mkdir -p "$folder"
+
+# Sources in the order of design.json
+{
+    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]' |
+        while read -r file; do echo "$rtl_dir/$(basename "$file")"; done
+    echo model/fakeregfile_128x64.sv
+    echo "$icg_model"
+    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]'
+} > "$folder/sources.f"
+
+# Short run: power-up reset, traffic, register reads and a core reset
+log=$folder/run.log
+status=0
+$SIM -f "$folder/sources.f" --top tb_tile --timescale 1ns/1ps +test=xprop +seed=1 > "$log" 2>&1 || status=$?
+
+unknown=$(grep -c "unknown" "$log" || true)
+if [ "$status" -ne 0 ] || [ "$unknown" -ne 0 ] || ! grep -qx "BENCH PASS" "$log"; then
+    grep -m 10 "ERROR\|rror" "$log" || tail -n 5 "$log"
+    echo "xprop_check: failed with $unknown reports of unknown values, exit status $status, see $log"
+    exit 1
+fi
+echo "xprop_check: no control output unknown after reset"
