@@ -466,7 +466,7 @@ package wsi_reference;
     // Credits granted and not yet used, as ROW_STATE reports them at rest
     function longint outstanding(int row);
       longint total = usable[row];
-      foreach (credit_line[row][index])
+      for (int index = 0; index < credit_line[row].size(); index++)
         total += credit_line[row][index];
       return total - delivered[row];
     endfunction

@@ -315,7 +315,7 @@ module tb_tile;
   endfunction
 
   function automatic void check_quiet_outputs();
-    logic [5*SLICES+1:0] controls;
+    logic [4*SLICES+1:0] controls;
     controls = {link_credit, link_ready, row_valid, row_ready, bist_done, bist_fail};
     if ($isunknown(controls))
       fail($sformatf("control outputs unknown during core reset: %b", controls));
@@ -325,7 +325,7 @@ module tb_tile;
   endfunction
 
   function automatic void check_known_outputs();
-    logic [5*SLICES+1:0] controls;
+    logic [4*SLICES+1:0] controls;
     controls = {link_credit, link_ready, row_valid, row_ready, bist_done, bist_fail};
     if ($isunknown(controls))
       fail($sformatf("control outputs unknown: %b", controls));
@@ -568,6 +568,30 @@ module tb_tile;
     cfg_reset_active   = 0;
   end
 
+  // reg_ack known once the power-up cfg reset has acted, and low in a cfg reset
+  int cfg_reset_edges;
+  bit cfg_reset_done;
+
+  initial begin
+    cfg_reset_edges = 0;
+    cfg_reset_done  = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_reset_edges++;
+      if (cfg_reset_edges >= 4) begin
+        cfg_reset_done = 1;
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b during a cfg reset", reg_ack));
+      end
+    end else begin
+      cfg_reset_edges = 0;
+      if (cfg_reset_done && $isunknown(reg_ack))
+        fail("reg_ack unknown");
+    end
+  end
+
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int     waited;
@@ -784,7 +808,7 @@ module tb_tile;
 
   function automatic int deliveries_between(int row, longint first, longint last);
     int count = 0;
-    foreach (delivery_log[row][index])
+    for (int index = 0; index < delivery_log[row].size(); index++)
       if (delivery_log[row][index] >= first && delivery_log[row][index] <= last)
         count++;
     return count;
@@ -1267,6 +1291,13 @@ module tb_tile;
     expect_read(spine_address(SPINE_GROUP_MAP), GROUP_MAP_RESET, "read in the first cfg_clk cycle after a core reset");
     wait_running();
 
+    // The shortest core reset, in mid-traffic
+    set_traffic(100, 10, 3);
+    wait_cycles(100);
+    core_reset(4);
+    wait_running();
+    wait_cycles(200);
+
     // One credit and one flit in the first permitted cycle
     drain();
     set_traffic(0, 0, 1);
@@ -1550,8 +1581,8 @@ module tb_tile;
     if (test_name == "registers")
       set_rows(0, 1);
 
-    // Both resets together at power-up
-    wait_cycles(20 + random_below(5));
+    // Both resets together at power-up, over several cfg_clk cycles
+    wait_cycles(50 + random_below(5));
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge core_clk);
@@ -1573,6 +1604,10 @@ module tb_tile;
         set_traffic(100, 10, 2);
         wait_cycles(200);
         expect_read(spine_address(SPINE_GROUP_MAP), GROUP_MAP_RESET, "GROUP_MAP");
+        core_reset(16);
+        wait_running();
+        wait_cycles(100);
+        expect_read(spine_address(SPINE_GROUP_MAP), GROUP_MAP_RESET, "GROUP_MAP after a core reset");
         drain();
       end
       default: fail($sformatf("unknown test %s", test_name));
