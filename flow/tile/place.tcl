@@ -23,8 +23,11 @@ set slice_count  [llength [instances_of wsi_slice]]
 set spine_chains [expr {$chains - $slice_count * ($chains / $slice_count)}]
 set first_spine  [expr {$chains - $spine_chains}]
 set scan_band    2.16
+
+# The cfg_clk flops lead and the core_clk flops follow the lockup latch,
+# so the chain ends on the clock of the scan_out delay.
 stitch_scan_chains [lrange [bus_ports scan_in] $first_spine end] [lrange [bus_ports scan_out] $first_spine end] \
-    {core_clk cfg_clk} $scan_band
+    {cfg_clk core_clk} $scan_band
 
 # ---------------------------------------------------------------------
 # Port buffers and timing-driven placement
