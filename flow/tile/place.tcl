@@ -30,7 +30,7 @@ stitch_scan_chains [lrange [bus_ports scan_in] $first_spine end] [lrange [bus_po
     {cfg_clk core_clk} $scan_band
 
 # ---------------------------------------------------------------------
-# Port buffers and timing-driven placement
+# Port buffers, timing-driven placement and repair
 # ---------------------------------------------------------------------
 
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
@@ -40,6 +40,14 @@ buffer_held_inputs {core_clk cfg_clk}
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design -case_ports
+detailed_placement
+
+# The nets that cross the slices to the farther copies, scan outputs and
+# csr and bist buses, come out of repair_design as chains of small
+# buffers, which cost more than their wire. Without a margin the repair
+# stops at its first pass and sizes those chains down again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 

@@ -22,4 +22,5 @@ set path_groups {
     release        {-from [get_pins -hierarchical u_spine.*/CLK] -to [get_pins -hierarchical */merge_release]}
     credit         {-from [get_pins -hierarchical */merge_credit]}
     slice_inputs   {-to [get_pins -hierarchical g_slice*/*]}
+    scan_outputs   {-to [get_ports scan_out*]}
 }
