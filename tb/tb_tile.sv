@@ -1042,6 +1042,24 @@ module tb_tile;
     end
   endtask
 
+  // Empty offsets one address bit away from a register must read zero
+  // while the registers hold nonzero values, or a stuck address bit
+  // could pass unseen.
+  task automatic check_neighbours(input int target);
+    bit checked [int];
+    for (int offset = 0; offset < 'h1000; offset += 4) begin
+      if (decode(16'((target << 12) | offset)).kind == REG_NONE)
+        continue;
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        int other = offset ^ (1 << bit_index);
+        if (decode(16'((target << 12) | other)).kind != REG_NONE || checked.exists(other))
+          continue;
+        checked[other] = 1;
+        expect_read(16'((target << 12) | other), 32'h0, "empty offset next to a register");
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] value;
@@ -1103,6 +1121,7 @@ module tb_tile;
       expect_read(slice_address(slice, SLICE_DROP_COUNT), slice_model[slice].drop_count_low(), "DROP_COUNT kept");
     check_sequence_registers(0);
     check_sequence_registers(SLICES - 1);
+    check_neighbours(0);
 
     // Traffic, and SEQ wrapping past 65,535
     set_rows(8, 1);
@@ -1180,6 +1199,7 @@ module tb_tile;
     write_group_map(24'o76543210);
     drain();
     check_rest_registers();
+    check_neighbours(SPINE_TARGET);
   endtask
 
   // =====================================================================
