@@ -23,7 +23,9 @@ proc liberty_files {corner} {
     return $files
 }
 
-proc read_kit {corner args} {
+# With more than one corner, each corner reads its own libraries, the
+# macro's typical view among them.
+proc read_kit {corners args} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach flavor {R L SL} {
         read_lef $::platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -32,8 +34,18 @@ proc read_kit {corner args} {
     foreach lef [dict get [dict merge {lef {}} $args] lef] {
         read_lef $lef
     }
-    foreach lib [concat [liberty_files $corner] [dict get [dict merge {lib {}} $args] lib]] {
-        read_liberty $lib
+    set extra [dict get [dict merge {lib {}} $args] lib]
+    if {[llength $corners] == 1} {
+        foreach lib [concat [liberty_files $corners] $extra] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [liberty_files $corner] $extra] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -57,7 +69,15 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# Case analysis of an earlier mode would stay behind in a session that
+# reads several modes, so every input is set free first. Behind a built
+# tree the port budgets follow the mean register arrival, which the
+# constraints measure only with ::clock_tree_built set.
 proc read_mode_constraints {mode} {
     set ::env(SIGNOFF_MODE) $mode
+    unset_case_analysis [all_inputs]
     read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }

@@ -7,8 +7,14 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 
 set_thread_count $::env(PNR_THREADS)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-read_kit $corner
+
+# Placement times the slow corner alone, the later stages both corners
+if {![info exists corners]} {
+    set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+}
+set corner [lindex $corners 0]
+read_kit $corners
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx*}
 
 set top wsi_slice
 
