@@ -18,13 +18,15 @@ passed=0
 failed=0
 
 # ---------------------------------------------------------------------
-# One run: model, fault number, deadlock mode, expected error or "pass"
+# One run: model, fault number, deadlock mode, expected error or "pass",
+# and an elastic buffer depth other than the model's own
 # ---------------------------------------------------------------------
 
 check() {
-    local model=$1 fault=$2 deadlock=$3 expect=$4
+    local model=$1 fault=$2 deadlock=$3 expect=$4 depth=${5:-}
     local name=$model
     [ "$fault" = 0 ] || name=${model}_fault$fault
+    [ -z "$depth" ] || name=${name}_depth$depth
     local source="$work/$name.m"
     local log="$work/$name.log"
     local verdict="fail"
@@ -33,8 +35,13 @@ check() {
 
     # Seeded faults are switched in a build copy, never in the model itself.
     sed "s/^\(  FAULT *: \)0;/\1$fault;/" "$root/formal/$model.m" > "$source"
+    if [ -n "$depth" ]; then
+        sed -i "s/^\(  EB_DEPTH *: \)[0-9]*;/\1$depth;/" "$source"
+    fi
     if ! grep -q "^  FAULT *: $fault;" "$source"; then
         echo "$name: FAULT switch not found" > "$log"
+    elif [ -n "$depth" ] && ! grep -q "^  EB_DEPTH *: $depth;" "$source"; then
+        echo "$name: EB_DEPTH not found" > "$log"
     elif ! rumur --threads 2 --deadlock-detection "$deadlock" \
             --set-capacity 268435456 --colour off \
             --output "$work/$name.c" "$source" >> "$log" 2>&1; then
@@ -74,6 +81,7 @@ check() {
 
 check link_messages    0 stuck pass
 check release_pipeline 0 off   pass
+check release_pipeline 0 off   pass 6
 
 # ---------------------------------------------------------------------
 # Seeded faults, each of which must be caught
