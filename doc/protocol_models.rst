@@ -99,7 +99,8 @@ ROW_CREDITS        1      A row runs out of credit after one flit
 TAGS               2      Each channel is first in, first out by design
 =================  =====  ================================================
 
-The links are a scalarset, so the two symmetric halves are explored once.
+The links are a scalarset, so states that differ only by swapping the two
+links are explored once.
 
 3 Cycle model
 =============
