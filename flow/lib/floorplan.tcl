@@ -88,6 +88,21 @@ proc track_grid {layer_name direction} {
     list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]
 }
 
+# Largest x at or below the value that lies on the site grid and on a
+# track of the vertical layer
+proc snap_to_site_and_track {value site_width layer_name} {
+    lassign [track_grid $layer_name x] origin step
+    set x [snap_down $value $site_width]
+    for {set tries 0} {$tries < 64} {incr tries} {
+        set offset [expr {fmod($x - $origin, $step)}]
+        if {$offset < 1e-6 || $step - $offset < 1e-6} {
+            return $x
+        }
+        set x [expr {$x - $site_width}]
+    }
+    error "floorplan: no x below $value on both the site grid and the $layer_name tracks"
+}
+
 proc on_track {position layer_name direction} {
     lassign [track_grid $layer_name $direction] origin step
     expr {$origin + round(($position - $origin) / $step) * $step}

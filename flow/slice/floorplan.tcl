@@ -44,6 +44,9 @@ source $platform/openRoad/make_tracks.tcl
 # Staging macros
 # ---------------------------------------------------------------------
 
+# The pins stand on the west edge, reached from M5 above. A macro whose
+# edge falls between M5 tracks leaves the router no clean way into them,
+# so each macro edge is put on an M5 track.
 set west_band     30.0
 set channel_width 6.0
 set macro_halo    1.0
@@ -52,7 +55,7 @@ foreach macro [instances_of fakeregfile_128x64] {
     set master [$macro getMaster]
     set width  [expr {double([$master getWidth]) / [[block] getDbUnitsPerMicron]}]
     set height [expr {double([$master getHeight]) / [[block] getDbUnitsPerMicron]}]
-    set x [snap_down [expr {$core_left + $west_band + $channel_width + $column * ($width + $channel_width)}] 0.054]
+    set x [snap_to_site_and_track [expr {$core_left + $west_band + $channel_width + $column * ($width + $channel_width)}] 0.054 M5]
     set y [expr {$core_top - $height}]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0 -exact
     $macro setPlacementStatus FIRM
