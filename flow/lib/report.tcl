@@ -1,9 +1,13 @@
 # =====================================================================
-# report.tcl          Placed counts, utilization and path groups
+# report.tcl          Counts, utilization, timing and clock tree
 # =====================================================================
 
-proc is_physical_only {master} {
+proc is_tap {master} {
     string match TAPCELL* [$master getName]
+}
+
+proc is_filler {master} {
+    string match FILLER* [$master getName]
 }
 
 proc report_placed {} {
@@ -13,6 +17,7 @@ proc report_placed {} {
     set cell_area 0.0
     set taps 0
     set tap_area 0.0
+    set fillers 0
     set macros 0
     set macro_area 0.0
     set flavors {R 0 L 0 SL 0}
@@ -23,9 +28,11 @@ proc report_placed {} {
         if {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[is_physical_only $master]} {
+        } elseif {[is_tap $master]} {
             incr taps
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[is_filler $master]} {
+            incr fillers
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]
@@ -53,6 +60,7 @@ proc report_placed {} {
         [dict get $flavors R] [dict get $flavors L] [dict get $flavors SL] \
         [expr {100.0 * [dict get $flavors SL] / max($cells, 1)}]]
     puts [format "taps                  %8d" $taps]
+    puts [format "fillers               %8d" $fillers]
     puts [format "macros                %8d" $macros]
     puts [format "cell area             %10.1f um2" $cell_area]
     puts [format "macro area            %10.1f um2" $macro_area]
@@ -89,4 +97,34 @@ proc report_mode_timing {mode} {
     set hold_wns  [sta::worst_slack_cmd min]
     puts [format "timing: %-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $mode \
         [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns]]
+}
+
+# Setup and hold of every corner loaded, under the mode's constraints
+proc report_corner_timing {label} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set setup_wns [sta::worst_slack_scene $scene max]
+        set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+        set hold_wns  [sta::worst_slack_scene $scene min]
+        set hold_tns  [sta::total_negative_slack_scene_cmd $scene min]
+        puts [format "timing: %-9s %-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+            $label $name [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
+            [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
+    }
+}
+
+proc report_tree {} {
+    set buffers 0
+    foreach inst [[block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} {
+            incr buffers
+        }
+    }
+    puts "tree: $buffers clock buffers"
+    foreach scene [sta::scenes] {
+        report_clock_latency -corner [$scene name] -digits 1
+        report_clock_skew -corner [$scene name] -digits 1
+    }
 }
