@@ -2,6 +2,8 @@
 # slice.mk            Physical stages of the slice
 # =====================================================================
 
+.PHONY: cts-slice route-slice final-slice gds-slice views-slice
+
 # ---------------------------------------------------------------------
 # Slice
 # ---------------------------------------------------------------------
@@ -22,7 +24,37 @@ build/slice/3_place.odb build/slice/3_place.def build/slice/3_place.v &: build/s
 	$(call run_stage,slice,$(SLICE_SDC),place)
 	@sed -n '/^placed cells/,/^row area/p' build/slice/logs/place.log
 
+build/slice/cts.sha256: build/slice/place.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/clock.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+build/slice/4_cts.odb build/slice/4_cts.def &: build/slice/cts.sha256 build/slice/3_place.odb
+	$(call run_stage,slice,$(SLICE_SDC),clock)
+	@grep -E '^(placed cells|timing:)' build/slice/logs/clock.log
+
+build/slice/route.sha256: build/slice/cts.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/route.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+build/slice/5_route.odb build/slice/5_route.def &: build/slice/route.sha256 build/slice/4_cts.odb
+	$(call run_stage,slice,$(SLICE_SDC),route)
+	@grep -E 'GRT-9010|GRT-9011|Number of violations' build/slice/logs/route.log | tail -3
+	@grep -E '^(placed cells|fillers|timing:|antenna:)' build/slice/logs/route.log
+
+build/slice/final.sha256: build/slice/route.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/finish.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+SLICE_FINAL := $(foreach suffix,odb def v spef,build/slice/6_final.$(suffix))
+
+$(SLICE_FINAL) &: build/slice/final.sha256 build/slice/5_route.odb
+	$(call run_stage,slice,$(SLICE_SDC),finish)
+	@grep -E '^(placed cells|  RVT|utilization|timing:|path:)' build/slice/logs/finish.log
+
 floorplan-slice: build/slice/2_floorplan.odb
+
+cts-slice: build/slice/4_cts.odb
+
+route-slice: build/slice/5_route.odb
+
+final-slice: $(SLICE_FINAL)
 
 build/slice/reports/timing_%.rpt: build/slice/3_place.odb flow/lib/mode_timing.tcl $(SLICE_SDC)
 	@mkdir -p $(@D)
@@ -33,6 +65,25 @@ timing-slice: $(foreach mode,$(FLOW_MODES),build/slice/reports/timing_$(mode).rp
 	@grep -hE '^(timing|path):' $^
 
 # ---------------------------------------------------------------------
+# Slice GDS
+# ---------------------------------------------------------------------
+
+# The staging macro has no layout and stays a black box
+SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+build/slice/6_final.gds: build/slice/6_final.def flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_slice -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_GDS_LEFS)" \
+	    -rd cell_gds="$(SLICE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > build/slice/logs/gds.log 2>&1 \
+	    || { tail -20 build/slice/logs/gds.log; exit 1; }
+	@grep '^gds:' build/slice/logs/gds.log
+
+gds-slice: build/slice/6_final.gds
+
+# ---------------------------------------------------------------------
 # Slice abstract
 # ---------------------------------------------------------------------
 
@@ -40,7 +91,8 @@ timing-slice: $(foreach mode,$(FLOW_MODES),build/slice/reports/timing_$(mode).rp
 SLICE_VIEWS := build/slice/abstract/wsi_slice.lef \
                $(foreach corner,SS FF TT,build/slice/abstract/wsi_slice_$(corner).lib)
 
-SLICE_ABSTRACT := build/slice/3_place.odb flow/slice/abstract.tcl flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC)
+SLICE_ABSTRACT := build/slice/6_final.odb build/slice/6_final.spef flow/slice/abstract.tcl \
+                  flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC)
 
 build/slice/abstract/wsi_slice.lef: $(SLICE_ABSTRACT)
 	@mkdir -p $(@D) build/slice/logs
@@ -53,3 +105,9 @@ build/slice/abstract/wsi_slice_%.lib: $(SLICE_ABSTRACT)
 	    $(PNR) -exit flow/slice/abstract.tcl > build/slice/logs/abstract_$*.log 2>&1
 
 abstract-slice: $(SLICE_VIEWS)
+
+# ---------------------------------------------------------------------
+# Slice hand-off
+# ---------------------------------------------------------------------
+
+views-slice: $(SLICE_FINAL) build/slice/6_final.gds $(SLICE_VIEWS)

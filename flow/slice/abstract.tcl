@@ -4,18 +4,20 @@
 
 source flow/slice/setup.tcl
 
-load_stage 3_place
+load_stage 6_final
+set ::clock_tree_built 1
+read_spef $build/6_final.spef
 read_mode_constraints func
-read_parasitics_model
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 # ---------------------------------------------------------------------
 # LEF
 # ---------------------------------------------------------------------
 
-# The slice will route on every layer up to M6, though placement has
-# drawn only rails and straps. Routing blockages on the bare layers,
-# held in this session alone, make the abstract block them too.
+# The tile must not route over the slice on any layer that the slice
+# uses, including the gaps that its own wires leave. Routing blockages
+# over the whole core, held in this session alone, give the abstract a
+# solid obstruction on M1 to M6.
 if {[info exists ::env(VIEW_LEF)]} {
     set core [[block] getCoreArea]
     foreach layer {M1 M2 M3 M4 M5 M6} {
