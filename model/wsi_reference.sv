@@ -228,7 +228,7 @@ package wsi_reference;
   endclass
 
   // =====================================================================
-  // Slice scoreboard: checking, stamping, order and drops
+  // Slice scoreboard of checks, stamps, order and drops
   // =====================================================================
 
   typedef struct {
@@ -243,7 +243,7 @@ package wsi_reference;
     logic [SEQ_W-1:0] sequence_count [STREAMS];
     longint          stream_sent [STREAMS];
 
-    // SEQ[n] write in flight: the stream shows one jump to the written value
+    // A SEQ[n] write in flight shows as one jump to the written value
     bit              jump_armed    [STREAMS];
     logic [SEQ_W-1:0] jump_value   [STREAMS];
     longint          jump_deadline [STREAMS];
@@ -320,7 +320,7 @@ package wsi_reference;
       return pending.size() > 0;
     endfunction
 
-    // Row side: returns an empty string on a match
+    // Row side, an empty string on a match
     function string row_flit(flit_t flit, longint cycle, output int latency);
       link_record_t record;
       int stream;
@@ -355,7 +355,7 @@ package wsi_reference;
       return "";
     endfunction
 
-    // SEQ[n] write: armed at the request, bounded by its acknowledge
+    // SEQ[n] write armed at the request and bounded by its acknowledge
     function void seq_write_requested(int stream, logic [SEQ_W-1:0] value);
       jump_armed[stream]    = 1;
       jump_value[stream]    = value;
@@ -382,7 +382,7 @@ package wsi_reference;
       return count;
     endfunction
 
-    // DROP_COUNT write: the drops it discards lie between two bounds
+    // The drops that a DROP_COUNT write discards lie between two bounds
     function void drop_count_written(logic [31:0] value, longint low_cycle, longint high_cycle);
       drop_base              = value;
       drops_before_base_low  = drops_up_to(low_cycle);
@@ -425,7 +425,7 @@ package wsi_reference;
   endclass
 
   // =====================================================================
-  // Spine: row credits and group release
+  // Spine row credits and group release
   // =====================================================================
 
   // Cycle numbers are those of the bench's sampling edges. A row_credit
@@ -481,8 +481,8 @@ package wsi_reference;
       map_changing = 0;
     endfunction
 
-    // One cycle. waiting[r]: row r has an accepted flit old enough to be
-    // announced. Returns the faults found.
+    // One cycle of decisions. A waiting row has an accepted flit old
+    // enough to have been announced.
     function void step(logic [SLICES-1:0] pulses, logic [SLICES-1:0] delivering, logic [SLICES-1:0] waiting,
                        ref string faults [$]);
       for (int row = 0; row < SLICES; row++)

@@ -167,6 +167,7 @@ module tb_tile;
   typedef enum {IN_RESET, WAIT_READY, RUNNING} core_state_e;
 
   core_state_e core_state;
+  int          ready_delay;
   longint      reset_fall_cycle;
   longint      release_cycle;
   int          core_reset_count;
@@ -244,6 +245,7 @@ module tb_tile;
     end
     spine_model           = new();
     core_state            = IN_RESET;
+    ready_delay           = 0;
     reset_fall_cycle      = 0;
     release_cycle         = 0;
     core_reset_count      = 0;
@@ -534,8 +536,10 @@ module tb_tile;
         if (cycle - release_cycle >= READY_RISE && (!link_started[index] || !row_started[index]))
           fail($sformatf("slice %0d not ready %0d cycles after core_rst_n was sampled high", index, READY_RISE));
       end
-      if (core_state == WAIT_READY && (memory_mode || (&link_ready && &row_ready)))
-        core_state = RUNNING;
+      if (core_state == WAIT_READY && (memory_mode || (&link_ready && &row_ready))) begin
+        core_state  = RUNNING;
+        ready_delay = int'(cycle - release_cycle);
+      end
 
       if (memory_mode) begin
         if (link_credit != '0)
@@ -815,7 +819,7 @@ module tb_tile;
   endfunction
 
   // =====================================================================
-  // Run: workload
+  // Workload run
   // =====================================================================
 
   task automatic run_workload();
@@ -835,7 +839,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: CRC check and drop
+  // CRC check and drop run
   // =====================================================================
 
   task automatic run_crc();
@@ -876,7 +880,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: backpressure
+  // Backpressure run
   // =====================================================================
 
   task automatic run_backpressure();
@@ -944,7 +948,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: broadcast groups
+  // Broadcast group run
   // =====================================================================
 
   task automatic run_groups();
@@ -1024,7 +1028,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: registers
+  // Register run
   // =====================================================================
 
   task automatic check_reset_values();
@@ -1203,7 +1207,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: core reset
+  // Core reset run
   // =====================================================================
 
   // A permutation keeps every row in a group of its own
@@ -1339,7 +1343,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: cfg reset
+  // Cfg reset run
   // =====================================================================
 
   task automatic run_cfg_reset();
@@ -1386,6 +1390,28 @@ module tb_tile;
       slice_model[2].jumps_seen[9] = 0;
     end
 
+    // Scan mode takes both reset pins around their synchronizers, so the
+    // logic must leave reset sooner than in functional mode
+    begin
+      int core_functional;
+      int cfg_functional;
+      int core_scan;
+      int cfg_scan;
+      set_traffic(0, 0, 1);
+      drain();
+      reset_path_delays(0, core_functional, cfg_functional);
+      reset_path_delays(1, core_scan, cfg_scan);
+      reset_path_delays(0, core_functional, cfg_functional);
+      $display("NOTE reset to ready %0d cycles, cfg reset to acknowledge %0d cfg_clk cycles, in scan mode %0d and %0d",
+               core_functional, cfg_functional, core_scan, cfg_scan);
+      if (core_scan >= core_functional)
+        fail("core_rst_n does not reach the logic around its synchronizer in scan mode");
+      if (cfg_scan >= cfg_functional)
+        fail("cfg_rst_n does not reach the logic around its synchronizer in scan mode");
+      set_traffic(100, 10, 2);
+      wait_cycles(200);
+    end
+
     // A write completed after the cfg resets, and the traffic kept going
     write_group_map(24'o01234567);
     expect_read(spine_address(SPINE_GROUP_MAP), 32'o01234567, "GROUP_MAP after cfg resets");
@@ -1394,8 +1420,42 @@ module tb_tile;
     check_rest_registers();
   endtask
 
+  // scan_mode changes only while the core domain is in reset. The cfg
+  // delay counts cfg_clk edges from the reset release, with a request
+  // raised at the release, to the acknowledge.
+  task automatic reset_path_delays(input bit scan, output int core_delay, output int cfg_delay);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    scan_mode = scan;
+    wait_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_running();
+    core_delay = ready_delay;
+
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = spine_address(SPINE_GROUP_MAP);
+    reg_req   = 1'b1;
+    cfg_delay = 0;
+    while (reg_ack !== 1'b1 && cfg_delay < 100) begin
+      @(posedge cfg_clk);
+      cfg_delay++;
+    end
+    if (reg_rdata !== {8'h0, spine_model.group_map})
+      fail($sformatf("GROUP_MAP read at a cfg reset release returned %h", reg_rdata));
+    reg_req <= 1'b0;
+    while (reg_ack !== 1'b0)
+      @(posedge cfg_clk);
+  endtask
+
   // =====================================================================
-  // Run: memory test
+  // Memory test run
   // =====================================================================
 
   task automatic pulse_bist_start();
@@ -1522,7 +1582,7 @@ module tb_tile;
   endtask
 
   // =====================================================================
-  // Run: random mixture
+  // Random mixture run
   // =====================================================================
 
   task automatic run_random();
