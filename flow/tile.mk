@@ -33,3 +33,18 @@ build/tile/reports/timing_%.rpt: build/tile/3_place.odb flow/lib/mode_timing.tcl
 
 timing-tile: $(foreach mode,$(FLOW_MODES),build/tile/reports/timing_$(mode).rpt)
 	@grep -hE '^(timing|path):' $^
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+.PHONY: cts-tile
+
+build/tile/cts.sha256: build/tile/place.sha256 FORCE
+	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/cts.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+
+build/tile/4_cts.odb build/tile/4_cts.def build/tile/4_cts.v &: build/tile/cts.sha256 build/tile/3_place.odb
+	$(call run_stage,tile,$(TILE_SDC),cts)
+	@grep -E '^(clock|timing):' build/tile/logs/cts.log
+
+cts-tile: build/tile/4_cts.def

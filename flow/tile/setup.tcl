@@ -7,9 +7,22 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 
 set_thread_count $::env(PNR_THREADS)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set slice_views build/slice/abstract
-read_kit $corner lef $slice_views/wsi_slice.lef lib $slice_views/wsi_slice_$corner.lib
+
+# Placement times the slow corner alone, the later stages both corners.
+# Each corner reads the slice's own view of that corner.
+if {![info exists corners]} {
+    set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+}
+set corner [lindex $corners 0]
+set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/slice/abstract"}]
+if {[llength $corners] == 1} {
+    read_kit $corner lef $slice_views/wsi_slice.lef lib $slice_views/wsi_slice_$corner.lib
+} else {
+    read_kit $corners lef $slice_views/wsi_slice.lef
+    foreach view_corner $corners {
+        read_liberty -corner $view_corner $slice_views/wsi_slice_$view_corner.lib
+    }
+}
 
 set top wsi_tile
 
