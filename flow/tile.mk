@@ -35,10 +35,10 @@ timing-tile: $(foreach mode,$(FLOW_MODES),build/tile/reports/timing_$(mode).rpt)
 	@grep -hE '^(timing|path):' $^
 
 # ---------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing and final views
 # ---------------------------------------------------------------------
 
-.PHONY: cts-tile
+.PHONY: cts-tile route-tile final-tile gds-tile
 
 build/tile/cts.sha256: build/tile/place.sha256 FORCE
 	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/cts.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
@@ -47,4 +47,45 @@ build/tile/4_cts.odb build/tile/4_cts.def build/tile/4_cts.v &: build/tile/cts.s
 	$(call run_stage,tile,$(TILE_SDC),cts)
 	@grep -E '^(clock|timing):' build/tile/logs/cts.log
 
+build/tile/route.sha256: build/tile/cts.sha256 FORCE
+	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/route.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+
+build/tile/5_route.odb build/tile/5_route.def &: build/tile/route.sha256 build/tile/4_cts.odb
+	$(call run_stage,tile,$(TILE_SDC),route)
+	@grep -E '^(timing|placed cells):' build/tile/logs/route.log
+
+build/tile/final.sha256: build/tile/route.sha256 FORCE
+	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/final.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+
+TILE_FINAL := $(foreach suffix,odb def v spef,build/tile/6_final.$(suffix))
+
+$(TILE_FINAL) &: build/tile/final.sha256 build/tile/5_route.odb
+	$(call run_stage,tile,$(TILE_SDC),final)
+	@grep -E '^(timing|path):' build/tile/logs/final.log
+
 cts-tile: build/tile/4_cts.def
+
+route-tile: build/tile/5_route.def
+
+final-tile: build/tile/6_final.def
+
+# ---------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------
+
+# The slices' layout comes from their own GDS, in which the staging
+# macros stay black boxes
+TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/slice/abstract/wsi_slice.lef
+TILE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+                  build/slice/6_final.gds
+
+build/tile/6_final.gds: build/tile/6_final.def flow/lib/merge_gds.py build/slice/6_final.gds
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
+	    -rd cell_gds="$(TILE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > build/tile/logs/gds.log 2>&1 \
+	    || { tail -20 build/tile/logs/gds.log; exit 1; }
+	@grep '^gds:' build/tile/logs/gds.log
+
+gds-tile: build/tile/6_final.gds

@@ -1,0 +1,78 @@
+# =====================================================================
+# route.tcl           Tile global and detailed routing, fill
+# =====================================================================
+
+set corners {SS FF}
+source flow/tile/setup.tcl
+source flow/lib/report.tcl
+
+load_stage 4_cts
+set ::clock_tree_built 1
+read_mode_constraints func
+read_parasitics_model
+set_wire_rc -clock -layers $signal_wire_layers
+
+# ---------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------
+
+# M1 carries the cell pins and rails, M8 and M9 the supply
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build/reports/congestion.rpt \
+    -verbose
+
+# ---------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------
+
+set hold_margin    5
+set buffer_percent 50
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+foreach mode {shift mbist func} {
+    read_mode_constraints $mode
+    estimate_parasitics -global_routing
+    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+    report_corner_timing $mode
+}
+detailed_placement
+global_route -end_incremental
+
+# ---------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $build/reports/route_drc.rpt \
+    -verbose 1
+
+# ---------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------
+
+# Each threshold flavour has its own implant, so gaps beside each take
+# fillers of the same flavour
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage 5_route
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+
+report_placed
+estimate_parasitics -global_routing
+foreach mode {shift mbist func} {
+    read_mode_constraints $mode
+    report_corner_timing $mode
+}
