@@ -11,10 +11,11 @@ LEC       ?= eqcheck
 # Open tools
 VERILATOR ?= verilator
 OPENROAD  ?= openroad
+STA       ?= sta
 KLAYOUT   ?= klayout
 SIGNOFF   ?= signoff
 
-export SYNTH PNR SIM LEC VERILATOR OPENROAD KLAYOUT SIGNOFF
+export SYNTH PNR SIM LEC VERILATOR OPENROAD STA KLAYOUT SIGNOFF
 
 # ---------------------------------------------------------------------
 # Versions
