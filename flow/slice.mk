@@ -111,3 +111,9 @@ abstract-slice: $(SLICE_VIEWS)
 # ---------------------------------------------------------------------
 
 views-slice: $(SLICE_FINAL) build/slice/6_final.gds $(SLICE_VIEWS)
+
+# Routed picture for the run records, cells only as for the placed one
+build/slice/routed.png: build/slice/6_final.def scripts/layout_picture.tcl
+	@mkdir -p build/slice/logs
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 PICTURE_LEFS= \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/slice/logs/routed_picture.log 2>&1
