@@ -41,6 +41,16 @@ foreach mode {shift mbist func} {
     repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
     report_corner_timing $mode
 }
+
+# Slew and load limits hold on every net in every mode. Case analysis
+# hides the scan enable tree from the timer in all three, so the design
+# rules are repaired with every input free. The margin covers the gap
+# between these estimates and extraction.
+unset_case_analysis [all_inputs]
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+read_mode_constraints func
+
 detailed_placement
 global_route -end_incremental
 
