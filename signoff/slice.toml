@@ -7,7 +7,7 @@ design  = "designs/slice.json"
 
 [files]
 synth = "build/slice/1_synth.v"
-def   = "build/slice/3_place.def"
+def   = "build/slice/6_final.def"
 gds   = "build/slice/6_final.gds"
 
 # ---------------------------------------------------------------------
