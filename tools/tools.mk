@@ -18,6 +18,18 @@ SIGNOFF   ?= signoff
 export SYNTH PNR SIM LEC VERILATOR OPENROAD STA KLAYOUT SIGNOFF
 
 # ---------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------
+
+# Bench options of the project's own checks. A script replaces @TOP@,
+# @LIST@ (a file of sources) and @DIR@ (the build folder).
+SIM_FLAGS       ?= --timescale 1ns/1ps --top @TOP@ -f @LIST@
+VERILATOR_FLAGS ?= --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module @TOP@ --Mdir @DIR@ -o bench -f @LIST@
+
+export SIM_FLAGS VERILATOR_FLAGS
+
+# ---------------------------------------------------------------------
 # Versions
 # ---------------------------------------------------------------------
 
