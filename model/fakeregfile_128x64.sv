@@ -21,12 +21,57 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [WORDS];
   logic [63:0] read_word;
+  logic [63:0] write_word;
   logic [6:0]  read_address;
   logic [6:0]  write_address;
   logic        write_enable;
   realtime     read_time    = -1.0;
   realtime     write_time   = -1.0;
   realtime     spoiled_time = -2.0;
+
+  // =================================================================
+  // Planted faults
+  // =================================================================
+
+  // +macro_fault=PATTERN,KIND,ADDRESS,BIT[,STEP], entries joined by '+',
+  // plants a fault in every instance whose path matches PATTERN. KIND
+  // is stuck0, stuck1 or coupling, in which a rise of the bit in word
+  // ADDRESS sets the same bit of word ADDRESS+1. A fault with a STEP
+  // acts only while the bench's macro_faults::step equals it.
+  macro_faults::fault_t faults [$];
+  string                fault_list;
+  string                fault_problem;
+  string                instance_name;
+
+  initial begin
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("macro_fault=%s", fault_list)) begin
+      macro_faults::fault_t listed [$];
+      if (!macro_faults::parse(fault_list, listed, fault_problem))
+        $error("%s: +macro_fault %s", instance_name, fault_problem);
+      foreach (listed[index])
+        if (macro_faults::name_matches(listed[index].pattern, instance_name)) begin
+          faults.push_back(listed[index]);
+          macro_faults::planted++;
+        end
+    end
+  end
+
+  function automatic bit acting(macro_faults::fault_t fault);
+    return fault.step < 0 || fault.step == macro_faults::step;
+  endfunction
+
+  function automatic logic [63:0] with_stuck_bits(logic [6:0] address, logic [63:0] word);
+    logic [63:0] result = word;
+    foreach (faults[index])
+      if (acting(faults[index]) && faults[index].address == int'(address))
+        case (faults[index].kind)
+          macro_faults::STUCK_AT_0: result[faults[index].bit_index] = 1'b0;
+          macro_faults::STUCK_AT_1: result[faults[index].bit_index] = 1'b1;
+          default: ;
+        endcase
+    return result;
+  endfunction
 
   // =================================================================
   // Read port
@@ -41,7 +86,7 @@ module fakeregfile_128x64 (
       else if (write_time == read_time && write_enable !== 1'b0 && (write_address == raddr_in) !== 1'b0)
         read_word <= 'x;
       else
-        read_word <= memory[raddr_in];
+        read_word <= with_stuck_bits(raddr_in, memory[raddr_in]);
     end
   end
 
@@ -61,7 +106,16 @@ module fakeregfile_128x64 (
       end else if (wen_in !== 1'b1) begin
         memory[waddr_in] <= 'x;
       end else begin
-        memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        write_word = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        memory[waddr_in] <= write_word;
+
+        // Coupling victims, in the same edge as the aggressor's write
+        foreach (faults[index])
+          if (faults[index].kind == macro_faults::COUPLING && acting(faults[index]) &&
+              faults[index].address == int'(waddr_in) &&
+              memory[waddr_in][faults[index].bit_index] === 1'b0 &&
+              write_word[faults[index].bit_index] === 1'b1)
+            memory[7'(waddr_in + 7'd1)][faults[index].bit_index] <= 1'b1;
       end
       if (read_time == write_time && (read_address == waddr_in) !== 1'b0)
         spoiled_time = write_time;

@@ -2,6 +2,112 @@
 // tb_tile.sv          Tupungato-WSI self-checking tile testbench
 // =====================================================================
 
+// Planted staging macro faults, shared with the macro model
+package macro_faults;
+
+  typedef enum {STUCK_AT_0, STUCK_AT_1, COUPLING} kind_e;
+
+  typedef struct {
+    string pattern;
+    kind_e kind;
+    int    address;
+    int    bit_index;
+    int    step;
+  } fault_t;
+
+  // Step of the run in force, and macros that took a fault
+  int step    = 0;
+  int planted = 0;
+
+  function automatic void split(string text, byte separator, output string parts [$]);
+    int first = 0;
+    parts.delete();
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text.getc(index) == separator) begin
+        parts.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  function automatic bit is_number(string text);
+    if (text.len() == 0)
+      return 0;
+    for (int index = 0; index < text.len(); index++)
+      if (text.getc(index) < "0" || text.getc(index) > "9")
+        return 0;
+    return 1;
+  endfunction
+
+  // Entries PATTERN,KIND,ADDRESS,BIT[,STEP] joined by '+'. A fault
+  // without a step acts in every step, marked by step -1.
+  function automatic bit parse(string list, output fault_t faults [$], output string problem);
+    string entries [$];
+    problem = "";
+    faults.delete();
+    split(list, "+", entries);
+    foreach (entries[index]) begin
+      string  fields [$];
+      fault_t fault;
+      split(entries[index], ",", fields);
+      if (fields.size() < 4 || fields.size() > 5) begin
+        problem = $sformatf("entry '%s' needs 4 or 5 fields", entries[index]);
+        return 0;
+      end
+      fault.pattern = fields[0];
+      case (fields[1])
+        "stuck0":   fault.kind = STUCK_AT_0;
+        "stuck1":   fault.kind = STUCK_AT_1;
+        "coupling": fault.kind = COUPLING;
+        default: begin
+          problem = $sformatf("kind '%s' is not stuck0, stuck1 or coupling", fields[1]);
+          return 0;
+        end
+      endcase
+      for (int field = 2; field < fields.size(); field++)
+        if (!is_number(fields[field])) begin
+          problem = $sformatf("field '%s' of entry '%s' is not a number", fields[field], entries[index]);
+          return 0;
+        end
+      fault.address   = fields[2].atoi();
+      fault.bit_index = fields[3].atoi();
+      fault.step      = fields.size() == 5 ? fields[4].atoi() : -1;
+      if (fault.address > 127 || fault.bit_index > 63) begin
+        problem = $sformatf("entry '%s' names no word or bit of a 128 x 64 macro", entries[index]);
+        return 0;
+      end
+      faults.push_back(fault);
+    end
+    return 1;
+  endfunction
+
+  // Glob match of a whole name, with * and ?
+  function automatic bit name_matches(string pattern, string name);
+    int place  = 0;
+    int letter = 0;
+    int star   = -1;
+    int resume = 0;
+    while (letter < name.len()) begin
+      if (place < pattern.len() && (pattern.getc(place) == "?" || pattern.getc(place) == name.getc(letter))) begin
+        place++;
+        letter++;
+      end else if (place < pattern.len() && pattern.getc(place) == "*") begin
+        star   = place;
+        resume = letter;
+        place++;
+      end else if (star >= 0) begin
+        place  = star + 1;
+        resume++;
+        letter = resume;
+      end else
+        return 0;
+    end
+    while (place < pattern.len() && pattern.getc(place) == "*")
+      place++;
+    return place == pattern.len();
+  endfunction
+
+endpackage
+
 module tb_tile;
 
   import wsi_pkg::*;
@@ -1582,6 +1688,111 @@ module tb_tile;
   endtask
 
   // =====================================================================
+  // Planted macro fault run
+  // =====================================================================
+
+  // bist_mode changes only while the core domain is in reset
+  task automatic reset_into_mode(input bit mode);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    bist_mode = mode;
+    wait_cycles(12);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_running();
+  endtask
+
+  // The bench names macro m of slice s g_slice[s].column[m], so a
+  // pattern such as *g_slice[2]*column[3]* selects one macro both here
+  // and in the model's instance path.
+  function automatic string macro_name(int slice, int macro);
+    return $sformatf("g_slice[%0d].column[%0d]", slice, macro);
+  endfunction
+
+  task automatic check_memory_result(input logic [MACROS-1:0] expected [SLICES], input string what);
+    bit any = 0;
+    foreach (expected[slice])
+      any |= |expected[slice];
+    if (bist_done !== 1'b1 || bist_fail !== any)
+      fail($sformatf("%s: bist_done %b and bist_fail %b, expected 1 and %b", what, bist_done, bist_fail, any));
+    expect_read(spine_address(SPINE_BIST_STATUS), {30'h0, any, 1'b1}, $sformatf("BIST_STATUS %s", what));
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_read(spine_address(SPINE_BIST_FAIL + 4 * slice), {27'h0, expected[slice]},
+                  $sformatf("BIST_FAIL[%0d] %s", slice, what));
+  endtask
+
+  task automatic run_macro_faults();
+    string                fault_list;
+    string                problem;
+    macro_faults::fault_t faults [$];
+    logic [MACROS-1:0]    expected [SLICES];
+    int                   last_step = 0;
+    int                   listed    = 0;
+    int                   length;
+
+    // Faults of the run, each in a step of its own from 1 on
+    if (!$value$plusargs("macro_fault=%s", fault_list) || !macro_faults::parse(fault_list, faults, problem)) begin
+      fail($sformatf("the run needs a readable +macro_fault list %s", problem));
+      return;
+    end
+    foreach (faults[index]) begin
+      if (faults[index].step < 1)
+        fail($sformatf("fault %s has no step, so no clean test can follow it", faults[index].pattern));
+      if (faults[index].step > last_step)
+        last_step = faults[index].step;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int macro = 0; macro < MACROS; macro++)
+          listed += macro_faults::name_matches(faults[index].pattern, macro_name(slice, macro));
+    end
+    if (macro_faults::planted != listed)
+      fail($sformatf("the macro model planted %0d faults where the patterns name %0d", macro_faults::planted, listed));
+
+    // One memory test a step, without a reset between them
+    reset_into_mode(1);
+    offer_while_not_ready = 1;
+    for (int step = 1; step <= last_step; step++) begin
+      foreach (expected[slice])
+        expected[slice] = '0;
+      foreach (faults[index])
+        for (int slice = 0; slice < SLICES; slice++)
+          for (int macro = 0; macro < MACROS; macro++)
+            if (faults[index].step == step && macro_faults::name_matches(faults[index].pattern, macro_name(slice, macro)))
+              expected[slice][macro] = 1'b1;
+      macro_faults::step = step;
+      timed_memory_test(length, 0, 0);
+      $display("NOTE memory test with the faults of step %0d took %0d cycles", step, length);
+      if (length > BIST_LIMIT)
+        fail($sformatf("memory test with planted faults took %0d cycles, over %0d", length, BIST_LIMIT));
+      check_memory_result(expected, $sformatf("with the faults of step %0d", step));
+    end
+
+    // Fault-free macros after a core reset
+    macro_faults::step = 0;
+    foreach (expected[slice])
+      expected[slice] = '0;
+    reset_into_mode(1);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail still high after a core reset");
+    expect_read(spine_address(SPINE_BIST_STATUS), 32'h0, "BIST_STATUS after a core reset");
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_read(spine_address(SPINE_BIST_FAIL + 4 * slice), 32'h0, "BIST_FAIL after a core reset");
+    timed_memory_test(length, 0, 0);
+    if (length > BIST_LIMIT)
+      fail($sformatf("memory test after the faults took %0d cycles, over %0d", length, BIST_LIMIT));
+    check_memory_result(expected, "on fault-free macros");
+    offer_while_not_ready = 0;
+
+    // Back to functional operation
+    reset_into_mode(0);
+    set_rows(8, 1);
+    set_traffic(100, 10, 3);
+    wait_cycles(300);
+    drain();
+    check_rest_registers();
+  endtask
+
+  // =====================================================================
   // Random mixture run
   // =====================================================================
 
@@ -1679,6 +1890,7 @@ module tb_tile;
       "cfg_reset":    run_cfg_reset();
       "memory_test":  run_memory_test();
       "random":       run_random();
+      "macro_faults": run_macro_faults();
       "xprop": begin
         set_rows(8, 1);
         set_traffic(100, 10, 2);
