@@ -671,11 +671,13 @@ module tb_tile;
   longint last_ack_cycle;
   longint last_request_cycle;
   bit     cfg_reset_active;
+  int     access_count;
 
   initial begin
     last_ack_cycle     = 0;
     last_request_cycle = 0;
     cfg_reset_active   = 0;
+    access_count       = 0;
   end
 
   // reg_ack known once the power-up cfg reset has acted, and low in a cfg reset
@@ -735,6 +737,16 @@ module tb_tile;
       fail($sformatf("reg_rdata %h during a write acknowledge, expected zero", read_data));
     if (!write && $isunknown(read_data))
       fail($sformatf("reg_rdata unknown for the read of %h", address));
+
+    // The acknowledge and its data stay until the request falls, however
+    // long the requester takes
+    repeat (access_count % 3) begin
+      @(posedge cfg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== read_data)
+        fail($sformatf("reg_ack %b and reg_rdata %h while the request to %h is still high, expected 1 and %h",
+                       reg_ack, reg_rdata, address, read_data));
+    end
+    access_count++;
     reg_req <= 1'b0;
     @(posedge cfg_clk);
     waited = 0;
