@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-tile macro-view lec-slice early-slice early-tile \
-        bench model place-slice depth-check ci FORCE
+        bench model place-slice depth-check xprop-check ci FORCE
 
 all: synth-slice synth-tile
 
@@ -138,9 +138,12 @@ place-slice: build/slice/3_place.def
 depth-check:
 	bash scripts/eb_depth_check.sh
 
+xprop-check:
+	bash scripts/xprop_check.sh
+
 # Every step runs, and the summary counts the misses
 CI_STEPS := bench synth-slice place-slice lec-slice early-slice synth-tile early-tile \
-            depth-check floorplan-check
+            depth-check xprop-check floorplan-check
 
 ci:
 	@passed=0; failed=0; \

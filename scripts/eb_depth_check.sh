@@ -6,12 +6,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Verilator command from the make include unless the Makefile exported it
-if [ -z "${VERILATOR:-}" ]; then
-    VERILATOR=$(printf 'print:\n\t@echo $(VERILATOR)\n' | make -s -f tools/tools.mk -f - print)
-fi
-if [ -z "${FLOW_HOME:-}" ]; then
-    echo "eb_depth_check: FLOW_HOME is not set" >&2
+# Verilator command and options from the make include unless the
+# Makefile exported them
+make_value() {
+    printf 'print:\n\t@echo $(%s)\n' "$1" | make -s -f tools/tools.mk -f - print
+}
+VERILATOR=${VERILATOR:-$(make_value VERILATOR)}
+VERILATOR_FLAGS=${VERILATOR_FLAGS:-$(make_value VERILATOR_FLAGS)}
+if [ -z "$VERILATOR" ] || [ -z "$VERILATOR_FLAGS" ] || [ -z "${FLOW_HOME:-}" ]; then
+    echo "eb_depth_check: the Verilator command, its options or FLOW_HOME is not set" >&2
     exit 2
 fi
 
@@ -54,10 +57,11 @@ for depth in "${depths[@]}"; do
     fi
 
     # Bench build
-    if ! $VERILATOR --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            --top-module tb_tile --Mdir "$folder/obj" -o bench \
-            "${sources[@]}" model/fakeregfile_128x64.sv "$icg_model" "${bench_files[@]}" \
-            > "$folder/build.log" 2>&1; then
+    printf '%s\n' "${sources[@]}" model/fakeregfile_128x64.sv "$icg_model" "${bench_files[@]}" > "$folder/sources.f"
+    flags=${VERILATOR_FLAGS//@TOP@/tb_tile}
+    flags=${flags//@DIR@/$folder/obj}
+    flags=${flags//@LIST@/$folder/sources.f}
+    if ! $VERILATOR $flags > "$folder/build.log" 2>&1; then
         echo "depth $depth: the bench did not build, see $folder/build.log"
         misses=$((misses + 1))
         summary+=("$depth build failed")

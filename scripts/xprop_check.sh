@@ -6,12 +6,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Simulator command from the make include unless the Makefile exported it
-if [ -z "${SIM:-}" ]; then
-    SIM=$(printf 'print:\n\t@echo $(SIM)\n' | make -s -f tools/tools.mk -f - print)
-fi
-if [ -z "$SIM" ] || [ -z "${FLOW_HOME:-}" ]; then
-    echo "xprop_check: the simulator command or FLOW_HOME is not set" >&2
+# Simulator command and options from the make include unless the
+# Makefile exported them
+make_value() {
+    printf 'print:\n\t@echo $(%s)\n' "$1" | make -s -f tools/tools.mk -f - print
+}
+SIM=${SIM:-$(make_value SIM)}
+SIM_FLAGS=${SIM_FLAGS:-$(make_value SIM_FLAGS)}
+if [ -z "$SIM" ] || [ -z "$SIM_FLAGS" ] || [ -z "${FLOW_HOME:-}" ]; then
+    echo "xprop_check: the simulator command, its options or FLOW_HOME is not set" >&2
     exit 2
 fi
 
@@ -38,9 +41,11 @@ mkdir -p "$folder"
 } > "$folder/sources.f"
 
 # Short run: power-up reset, traffic, register reads and a core reset
+flags=${SIM_FLAGS//@TOP@/tb_tile}
+flags=${flags//@LIST@/$folder/sources.f}
 log=$folder/run.log
 status=0
-$SIM -f "$folder/sources.f" --top tb_tile --timescale 1ns/1ps +test=xprop +seed=1 > "$log" 2>&1 || status=$?
+$SIM $flags +test=xprop +seed=1 > "$log" 2>&1 || status=$?
 
 unknown=$(grep -c "unknown" "$log" || true)
 if [ "$status" -ne 0 ] || [ "$unknown" -ne 0 ] || ! grep -qx "BENCH PASS" "$log"; then
