@@ -160,3 +160,11 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# ---------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/faults/macro_stuck_bit.patch"
+fails = "bench"
