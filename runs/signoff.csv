@@ -1,0 +1,16 @@
+name,figure,value
+slice,bench_bist_cycles,1299
+slice,bench_flits_per_kcycle,1000
+slice,bench_latency_cycles,9
+slice,cell_area_um2,2923.17
+slice,core_area_um2,7243.34
+slice,die_area_um2,7652.98
+slice,excepted_endpoints,0
+slice,exceptions,4
+slice,hold_slack_ns,0.00612
+slice,period_ns,1
+slice,power_mw,26.1983
+slice,setup_slack_ns,0.174848
+slice,synth_cells,11453
+slice,timed_endpoints,31246
+slice,wire_length_um,117621
