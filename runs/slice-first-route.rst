@@ -148,9 +148,11 @@ Final, extracted   17,089  +171.6     +275.4     +20.5      +5.8
 
 Setup slack is that of func and mbist, and shift has over 5.5 ns. TNS is
 zero in every mode and corner. The tree has 200 buffers, 193 to 218 ps of
-latency and 25 ps of skew at SS. 3,875 hold buffers were added, most of
-them on scan inputs and several on each macro input. SLVT cells are 39
-of 17,089 (0.2%). The last global route had no edge short of tracks, with
+latency and 25 ps of skew at SS. 3,875 hold buffers were added. About 550
+of them lie on the 400 switching macro inputs, 513 of these in the
+channels, fewer than the planned five an input because four of the five
+macro leaves arrive 10 to 17 ps ahead of the mean register arrival at SS.
+Most of the rest delay the scan inputs. SLVT cells are 39 of 17,089 (0.2%). The last global route had no edge short of tracks, with
 4 edges over the capacity less its 25% adjustment.
 
 5 Open points
@@ -166,7 +168,7 @@ of 17,089 (0.2%). The last global route had no edge short of tracks, with
 - Flat timing of the slice inside the tile was not run here. Figures on
   paths through the macros rest on their typical-only view and are
   estimates, and the macro power is the specified 3 mW each.
-- ASAP7 has no antenna rules, so antenna repair has nothing to do. The
-  proof of the routed netlist against the RTL is the sign-off's equiv and
-  rtl checks. The project's own equivalence target still proves the placed
-  netlist.
+- ASAP7 has no antenna rules, so antenna repair has nothing to do.
+- The routed netlist was proved equal to the RTL, with scan_enable held
+  at 0, by ``make lec-slice LEC_SLICE_NETLIST=build/slice/6_final.v``.
+  Without that setting the target still proves the placed netlist.
