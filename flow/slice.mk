@@ -36,8 +36,7 @@ build/slice/route.sha256: build/slice/cts.sha256 FORCE
 
 build/slice/5_route.odb build/slice/5_route.def &: build/slice/route.sha256 build/slice/4_cts.odb
 	$(call run_stage,slice,$(SLICE_SDC),route)
-	@grep -E 'GRT-9010|GRT-9011|Number of violations' build/slice/logs/route.log | tail -3
-	@grep -E '^(placed cells|fillers|timing:|antenna:)' build/slice/logs/route.log
+	@grep -E '^(route:|placed cells|fillers|timing:|antenna:)' build/slice/logs/route.log
 
 build/slice/final.sha256: build/slice/route.sha256 FORCE
 	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/finish.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)

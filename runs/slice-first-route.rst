@@ -152,8 +152,11 @@ latency and 25 ps of skew at SS. 3,875 hold buffers were added. About 550
 of them lie on the 400 switching macro inputs, 513 of these in the
 channels, fewer than the planned five an input because four of the five
 macro leaves arrive 10 to 17 ps ahead of the mean register arrival at SS.
-Most of the rest delay the scan inputs. SLVT cells are 39 of 17,089 (0.2%). The last global route had no edge short of tracks, with
-4 edges over the capacity less its 25% adjustment.
+Most of the rest delay the scan inputs. SLVT cells are 39 of 17,089 (0.2%).
+The last global route ends with 4 gcell edges one track over the capacity
+less its 25% adjustment, in the channels between macros, and none short of
+real tracks. A full global route in place of the incremental one after
+repair ended with 32 such edges, so the incremental route was kept.
 
 5 Open points
 =============
@@ -169,6 +172,10 @@ Most of the rest delay the scan inputs. SLVT cells are 39 of 17,089 (0.2%). The 
   paths through the macros rest on their typical-only view and are
   estimates, and the macro power is the specified 3 mW each.
 - ASAP7 has no antenna rules, so antenna repair has nothing to do.
+- The tree builder was given no explicit skew bound, since the option
+  for one is not among the OpenROAD commands that the layout scripts
+  keep to. The tree came out at 25 ps of skew and the port registers at
+  18 ps from the mean, against a limit of 50 ps.
 - The routed netlist was proved equal to the RTL, with scan_enable held
   at 0, by ``make lec-slice LEC_SLICE_NETLIST=build/slice/6_final.v``.
   Without that setting the target still proves the placed netlist.

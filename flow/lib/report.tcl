@@ -128,3 +128,19 @@ proc report_tree {} {
         report_clock_skew -corner [$scene name] -digits 1
     }
 }
+
+# Entries of a violation report of the router or of the global route
+proc count_markers {path} {
+    if {![file exists $path]} {
+        error "report: no file $path"
+    }
+    set count 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}

@@ -64,6 +64,9 @@ detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -verbose 1
 
+puts "route: [count_markers $build/reports/congestion.rpt] gcell edges over the adjusted capacity"
+puts "route: [count_markers $build/reports/route_drc.rpt] markers left by the router"
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing
 puts "antenna: [check_antennas] nets over the rules"
 
