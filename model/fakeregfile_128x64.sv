@@ -35,9 +35,10 @@ module fakeregfile_128x64 (
 
   // +macro_fault=PATTERN,KIND,ADDRESS,BIT[,STEP], entries joined by '+',
   // plants a fault in every instance whose path matches PATTERN. KIND
-  // is stuck0, stuck1 or coupling, in which a rise of the bit in word
-  // ADDRESS sets the same bit of word ADDRESS+1. A fault with a STEP
-  // acts only while the bench's macro_faults::step equals it.
+  // is stuck0, stuck1, coupling_rise or coupling_fall. In a coupling
+  // fault a rise or a fall of the bit in word ADDRESS sets the same bit
+  // of word ADDRESS+1. A fault with a STEP acts only while the bench's
+  // macro_faults::step equals it.
   macro_faults::fault_t faults [$];
   string                fault_list;
   string                fault_problem;
@@ -111,11 +112,15 @@ module fakeregfile_128x64 (
 
         // Coupling victims, in the same edge as the aggressor's write
         foreach (faults[index])
-          if (faults[index].kind == macro_faults::COUPLING && acting(faults[index]) &&
-              faults[index].address == int'(waddr_in) &&
-              memory[waddr_in][faults[index].bit_index] === 1'b0 &&
-              write_word[faults[index].bit_index] === 1'b1)
-            memory[7'(waddr_in + 7'd1)][faults[index].bit_index] <= 1'b1;
+          if (acting(faults[index]) && faults[index].address == int'(waddr_in)) begin
+            logic stored_bit;
+            logic written_bit;
+            stored_bit = memory[waddr_in][faults[index].bit_index];
+            written_bit = write_word[faults[index].bit_index];
+            if ((faults[index].kind == macro_faults::COUPLING_RISE && stored_bit === 1'b0 && written_bit === 1'b1) ||
+                (faults[index].kind == macro_faults::COUPLING_FALL && stored_bit === 1'b1 && written_bit === 1'b0))
+              memory[7'(waddr_in + 7'd1)][faults[index].bit_index] <= 1'b1;
+          end
       end
       if (read_time == write_time && (read_address == waddr_in) !== 1'b0)
         spoiled_time = write_time;

@@ -5,7 +5,7 @@
 // Planted staging macro faults, shared with the macro model
 package macro_faults;
 
-  typedef enum {STUCK_AT_0, STUCK_AT_1, COUPLING} kind_e;
+  typedef enum {STUCK_AT_0, STUCK_AT_1, COUPLING_RISE, COUPLING_FALL} kind_e;
 
   typedef struct {
     string pattern;
@@ -55,11 +55,12 @@ package macro_faults;
       end
       fault.pattern = fields[0];
       case (fields[1])
-        "stuck0":   fault.kind = STUCK_AT_0;
-        "stuck1":   fault.kind = STUCK_AT_1;
-        "coupling": fault.kind = COUPLING;
+        "stuck0":        fault.kind = STUCK_AT_0;
+        "stuck1":        fault.kind = STUCK_AT_1;
+        "coupling_rise": fault.kind = COUPLING_RISE;
+        "coupling_fall": fault.kind = COUPLING_FALL;
         default: begin
-          problem = $sformatf("kind '%s' is not stuck0, stuck1 or coupling", fields[1]);
+          problem = $sformatf("kind '%s' is not stuck0, stuck1, coupling_rise or coupling_fall", fields[1]);
           return 0;
         end
       endcase
