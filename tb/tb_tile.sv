@@ -1647,9 +1647,36 @@ module tb_tile;
     core_rst_n = 1'b1;
     wait_cycles(10);
     offer_while_not_ready = 1;
-    for (int slice = 0; slice < SLICES; slice += 3)
+
+    // STATUS is the only nonzero slice register here, so its empty
+    // neighbours one address bit away must read zero
+    for (int slice = 0; slice < SLICES; slice++) begin
       expect_read(slice_address(slice, SLICE_STATUS), 32'h0001_0000, "STATUS in memory test mode");
+      for (int bit_index = 2; bit_index < 12; bit_index++)
+        if (decode(slice_address(slice, SLICE_STATUS ^ (1 << bit_index))).kind == REG_NONE)
+          expect_read(slice_address(slice, SLICE_STATUS ^ (1 << bit_index)), 32'h0, "empty offset next to STATUS");
+    end
+
+    // A read held through a long core reset completes in the first
+    // cycles after it, and must still see the slice's own STATUS
+    for (int slice = 0; slice < SLICES; slice++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      wait_cycles(4);
+      fork
+        expect_read(slice_address(slice, SLICE_STATUS), 32'h0001_0000, "STATUS read requested during a core reset");
+        begin
+          wait_cycles(40);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_running();
+    end
+
     expect_read(spine_address(SPINE_BIST_STATUS), 32'h0, "BIST_STATUS before the memory test");
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_read(spine_address(SPINE_BIST_FAIL + 4 * slice), 32'h0, "BIST_FAIL before the memory test");
 
     fork
       timed_memory_test(first_length, 0, 0);
