@@ -1257,6 +1257,14 @@ module tb_tile;
     drain();
     check_sequence_registers(3);
 
+    // Every counter of every slice through its top bits and its wrap
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int stream = 0; stream < STREAMS; stream++)
+        write_sequence_quiet(slice, stream, 16'hFFFF - 16'(random_below(4)));
+    set_traffic(100, 0, 1);
+    wait_cycles(150);
+    drain();
+
     // SEQ[n] writes meeting stamps of stream n
     for (int trial = 0; trial < 4; trial++) begin
       int slice  = (trial * 3 + 1) % SLICES;
