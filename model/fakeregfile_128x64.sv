@@ -2,6 +2,113 @@
 // fakeregfile_128x64.sv  Simulation model of the staging macro
 // =====================================================================
 
+// Planted faults, selected by plusarg and stepped by the bench
+package macro_faults;
+
+  typedef enum {STUCK_AT_0, STUCK_AT_1, COUPLING_RISE, COUPLING_FALL} kind_e;
+
+  typedef struct {
+    string pattern;
+    kind_e kind;
+    int    address;
+    int    bit_index;
+    int    step;
+  } fault_t;
+
+  // Step of the run in force, and macros that took a fault
+  int step    = 0;
+  int planted = 0;
+
+  function automatic void split(string text, byte separator, output string parts [$]);
+    int first = 0;
+    parts.delete();
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text.getc(index) == separator) begin
+        parts.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  function automatic bit is_number(string text);
+    if (text.len() == 0)
+      return 0;
+    for (int index = 0; index < text.len(); index++)
+      if (text.getc(index) < "0" || text.getc(index) > "9")
+        return 0;
+    return 1;
+  endfunction
+
+  // Entries PATTERN,KIND,ADDRESS,BIT[,STEP] joined by '+'. A fault
+  // without a step acts in every step, marked by step -1.
+  function automatic bit parse(string list, output fault_t faults [$], output string problem);
+    string entries [$];
+    problem = "";
+    faults.delete();
+    split(list, "+", entries);
+    foreach (entries[index]) begin
+      string  fields [$];
+      fault_t fault;
+      split(entries[index], ",", fields);
+      if (fields.size() < 4 || fields.size() > 5) begin
+        problem = $sformatf("entry '%s' needs 4 or 5 fields", entries[index]);
+        return 0;
+      end
+      fault.pattern = fields[0];
+      case (fields[1])
+        "stuck0":        fault.kind = STUCK_AT_0;
+        "stuck1":        fault.kind = STUCK_AT_1;
+        "coupling_rise": fault.kind = COUPLING_RISE;
+        "coupling_fall": fault.kind = COUPLING_FALL;
+        default: begin
+          problem = $sformatf("kind '%s' is not stuck0, stuck1, coupling_rise or coupling_fall", fields[1]);
+          return 0;
+        end
+      endcase
+      for (int field = 2; field < fields.size(); field++)
+        if (!is_number(fields[field])) begin
+          problem = $sformatf("field '%s' of entry '%s' is not a number", fields[field], entries[index]);
+          return 0;
+        end
+      fault.address   = fields[2].atoi();
+      fault.bit_index = fields[3].atoi();
+      fault.step      = fields.size() == 5 ? fields[4].atoi() : -1;
+      if (fault.address > 127 || fault.bit_index > 63) begin
+        problem = $sformatf("entry '%s' names no word or bit of a 128 x 64 macro", entries[index]);
+        return 0;
+      end
+      faults.push_back(fault);
+    end
+    return 1;
+  endfunction
+
+  // Glob match of a whole name, with * and ?
+  function automatic bit name_matches(string pattern, string name);
+    int place  = 0;
+    int letter = 0;
+    int star   = -1;
+    int resume = 0;
+    while (letter < name.len()) begin
+      if (place < pattern.len() && (pattern.getc(place) == "?" || pattern.getc(place) == name.getc(letter))) begin
+        place++;
+        letter++;
+      end else if (place < pattern.len() && pattern.getc(place) == "*") begin
+        star   = place;
+        resume = letter;
+        place++;
+      end else if (star >= 0) begin
+        place  = star + 1;
+        resume++;
+        letter = resume;
+      end else
+        return 0;
+    end
+    while (place < pattern.len() && pattern.getc(place) == "*")
+      place++;
+    return place == pattern.len();
+  endfunction
+
+endpackage
+
 // Two ports on their own clocks. A read and a write of one address at
 // the same instant give unknown read data, which both blocks check
 // because their order within a time step is free.
@@ -37,8 +144,8 @@ module fakeregfile_128x64 (
   // plants a fault in every instance whose path matches PATTERN. KIND
   // is stuck0, stuck1, coupling_rise or coupling_fall. In a coupling
   // fault a rise or a fall of the bit in word ADDRESS sets the same bit
-  // of word ADDRESS+1. A fault with a STEP acts only while the bench's
-  // macro_faults::step equals it.
+  // of word ADDRESS+1. A fault with a STEP acts only while
+  // macro_faults::step, which the bench sets, equals it.
   macro_faults::fault_t faults [$];
   string                fault_list;
   string                fault_problem;
