@@ -89,3 +89,20 @@ build/tile/6_final.gds: build/tile/6_final.def flow/lib/merge_gds.py build/slice
 	@grep '^gds:' build/tile/logs/gds.log
 
 gds-tile: build/tile/6_final.gds
+
+# ---------------------------------------------------------------------
+# Flat timing across both levels
+# ---------------------------------------------------------------------
+
+.PHONY: flat-timing
+
+FLAT_INPUTS := $(TILE_FINAL) build/slice/6_final.v build/slice/6_final.spef scripts/flat_timing.tcl \
+               flow/lib/kit.tcl $(TILE_SDC)
+
+build/tile/reports/flat_timing.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	BUILD_DIR=build/tile SDC_FILE=$(TILE_SDC) $(STA) -exit scripts/flat_timing.tcl > $@ 2>&1 \
+	    || { tail -20 $@; exit 1; }
+
+flat-timing: build/tile/reports/flat_timing.rpt
+	@grep -E '^(timing|worst|path):' $<
