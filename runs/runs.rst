@@ -24,4 +24,5 @@ Run      Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 slice 1  0083d95  Sign-off, fail  +185.3    0         +1.5       not kept  0    2,907.8     Slice first route, run 1
 slice 2  2040ed3  Sign-off, fail  +174.0    0         +10.1      not kept  0    2,922.9     Slice first route, run 2
 slice 3  d4bfa67  Sign-off, pass  +174.8    0         +6.1       4         0    2,923.2     Slice first route, run 3
+slice 4  df1a1bd  Sign-off, pass  +174.8    0         +6.1       4         0    2,923.2     Slice first route, run 3
 =======  =======  ==============  ========  ========  =========  ========  ===  ==========  ========================

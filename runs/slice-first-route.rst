@@ -109,6 +109,15 @@ The run passed.
    PASS  clocks       15 of 15 items passed, 897 s
    SIGNOFF PASS slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+A fourth run, from a clean export of commit df1a1bd with the same layout
+and the bench of that commit, also passed, with the record check now held
+to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 4 Figures
 =========
 
