@@ -12,10 +12,10 @@ Slice first route
 
 The slice was taken from its placed database through the clock tree,
 routing, extraction, GDS and views with ``make views-slice``, and judged by
-whole runs of ``signoff run signoff/slice.toml``. Three sign-off runs were
-made. The third was made from a clean export of commit d4bfa67, because the
-working copy then held an unfinished change to the staging macro's
-simulation model that stopped the bench from building. The layout of the
+whole runs of ``signoff run signoff/slice.toml``. Four sign-off runs were
+made. The third and fourth were made from clean exports of their commits,
+because the working copy once held an unfinished change to the staging
+macro's simulation model that stopped the bench from building. The layout of the
 slice at the end of the flow is shown below, cells only.
 
 .. image:: slice-first-route.png
