@@ -85,18 +85,6 @@ fi
     done
 } > "$folder/cells/own_cells.sv"
 
-# The macro model may use a package that a bench file declares beside
-# its module, so only that package is copied out.
-: > "$folder/cells/packages.sv"
-for package in $(grep -ohE '\b[a-z_]+::' "$macro_model" | sort -u | tr -d ':'); do
-    source_file=$(grep -lE "^package $package;" model/*.sv tb/*.sv 2>/dev/null | head -1 || true)
-    if [ -z "$source_file" ]; then
-        echo "scan_shift_check: no file declares package $package, which $macro_model uses" >&2
-        exit 2
-    fi
-    sed -n "/^package $package;/,/^endpackage/p" "$source_file" >> "$folder/cells/packages.sv"
-done
-
 # ---------------------------------------------------------------------
 # Shift runs
 # ---------------------------------------------------------------------
@@ -135,7 +123,7 @@ EOF
     fi
 
     # Bench build
-    printf '%s\n' "$folder/cells/liberty_cells.v" "$folder/cells/own_cells.sv" "$folder/cells/packages.sv" \
+    printf '%s\n' "$folder/cells/liberty_cells.v" "$folder/cells/own_cells.sv" \
         "$macro_model" "${sources[@]}" rtl/wsi_pkg.sv tb/scan_shift_tb.sv > "$run_dir/sources.f"
     flags=${VERILATOR_FLAGS//@TOP@/scan_shift_tb}
     flags=${flags//@DIR@/$run_dir/obj}
