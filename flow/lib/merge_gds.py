@@ -29,16 +29,12 @@ def main():
         print(f"gds: no cell {top} in {def_file}")  # noqa: F821
         return 1
 
-    # Cell views from LEF give way to the kit's layouts. A block's own GDS
-    # holds the kit's cells again, so a cell read twice replaces itself
-    # rather than doubling its shapes, which the deck reports.
+    # Cell views from LEF give way to the kit's layouts
     for cell in layout.each_cell():
         if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
-    replace = pya.LoadLayoutOptions()
-    replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     for path in words(cell_gds):  # noqa: F821
-        layout.read(path, replace)
+        layout.read(path)
 
     # Only what the design instantiates is kept
     merged = pya.Layout()
