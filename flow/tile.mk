@@ -74,10 +74,12 @@ final-tile: build/tile/6_final.def
 # ---------------------------------------------------------------------
 
 # The slices' layout comes from their own GDS, in which the staging
-# macros stay black boxes
+# macros stay black boxes. The LEF reader takes a relative path from the
+# DEF's folder, and a slice without its LEF has no size, so a mirrored
+# copy is drawn a slice height off its place.
 TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/slice/abstract/wsi_slice.lef
+                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath build/slice/abstract/wsi_slice.lef)
 TILE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
                   build/slice/6_final.gds
 
