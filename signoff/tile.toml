@@ -35,6 +35,7 @@ name = "wsi_slice"
 lef  = "build/slice/abstract/wsi_slice.lef"
 gds  = "build/slice/6_final.gds"
 lib  = { slow = "build/slice/abstract/wsi_slice_SS.lib", typical = "build/slice/abstract/wsi_slice_TT.lib", fast = "build/slice/abstract/wsi_slice_FF.lib" }
+report = "build/slice/signoff/report.json"
 
 # A copy of the kit's view without power groups, written by make, so
 # that each macro counts at the specified power alone
