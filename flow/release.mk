@@ -1,0 +1,203 @@
+# =====================================================================
+# release.mk          Sign-off run and hand-off views of both levels
+# =====================================================================
+
+# Read once, whether the Makefile includes this file or make is given
+# it with -f as well
+ifndef release_mk_read
+release_mk_read := 1
+
+RELEASE         := build/release
+HANDOFF         := build/handoff
+RELEASE_THREADS := 4
+PYTHON          ?= python3
+YOSYS           ?= yosys
+export YOSYS
+
+# Sub-makes read the same files as this one
+RELEASE_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/release.mk
+
+.PHONY: scan-chains test-map scan-shift target-check tile-abstract signoff signoff-run-slice \
+        signoff-run-tile handoff handoff-slice handoff-tile
+
+# ---------------------------------------------------------------------
+# Chain report and test map
+# ---------------------------------------------------------------------
+
+FINAL_NETLISTS := build/slice/6_final.v build/tile/6_final.v
+CHAIN_REPORT   := $(RELEASE)/scan_chains.csv $(RELEASE)/scan_chain_flops.csv
+
+$(CHAIN_REPORT) &: $(FINAL_NETLISTS) scripts/scan_chain_report.py
+	@mkdir -p $(RELEASE)
+	$(PYTHON) scripts/scan_chain_report.py --slice build/slice/6_final.v --tile build/tile/6_final.v \
+	    --output $(RELEASE)/scan_chains.csv --flops $(RELEASE)/scan_chain_flops.csv
+
+scan-chains: $(CHAIN_REPORT)
+
+TEST_MAP := $(RELEASE)/test_map.csv $(RELEASE)/scan_map.csv $(RELEASE)/test_map.rst
+
+$(TEST_MAP) &: $(CHAIN_REPORT) build/slice/6_final.def build/tile/6_final.def build/slice/abstract/wsi_slice.lef \
+               scripts/test_map.py scripts/check_floorplan.py $(wildcard rtl/*.sv)
+	$(PYTHON) scripts/test_map.py --chains $(RELEASE)/scan_chains.csv --flops $(RELEASE)/scan_chain_flops.csv \
+	    --output $(RELEASE)/test_map.csv --scan-output $(RELEASE)/scan_map.csv --summary $(RELEASE)/test_map.rst
+
+test-map: $(TEST_MAP)
+
+# ---------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------
+
+scan-shift: $(CHAIN_REPORT) $(FINAL_NETLISTS) model/fakeregfile_128x64.sv
+	CHAIN_REPORT=$(RELEASE)/scan_chains.csv SHIFT_DIR=$(RELEASE)/shift bash scripts/scan_shift_check.sh
+
+TARGET_INPUTS := $(CHAIN_REPORT) $(FINAL_NETLISTS) build/slice/3_place.def build/slice/6_final.def \
+                 build/tile/6_final.def build/slice/abstract/wsi_slice.lef
+
+target-check: $(TARGET_INPUTS)
+	$(PYTHON) scripts/check_targets.py --chains $(RELEASE)/scan_chains.csv
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+# Every level is built to GDS before any check, since none can run
+# without it. The checks then all run, and the summary names the misses.
+SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
+SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift target-check flat-timing xprop-check \
+                  depth-check floorplan-check
+
+# Only a verdict of SIGNOFF PASS counts, since an open item is a miss
+signoff-run-slice signoff-run-tile: signoff-run-%:
+	@mkdir -p $(RELEASE)/logs
+	@status=0; $(SIGNOFF) run signoff/$*.toml > $(RELEASE)/logs/signoff_$*.log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(RELEASE)/logs/signoff_$*.log | tail -n 1); \
+	echo "$*: $${verdict:-no verdict}, exit status $$status, see $(RELEASE)/logs/signoff_$*.log"; \
+	test $$status -eq 0 && echo "$$verdict" | grep -q '^SIGNOFF PASS'
+
+signoff:
+	@echo "=== build to GDS"
+	@+$(RELEASE_MAKE) $(SIGNOFF_BUILD) || { echo "signoff: the levels did not build to GDS"; exit 1; }
+	@+passed=0; failed=0; misses=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    echo "=== $$step"; \
+	    if $(RELEASE_MAKE) $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        misses="$$misses $$step"; \
+	    fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed$${misses:+, misses:$$misses}"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------
+# Tile views
+# ---------------------------------------------------------------------
+
+# The tile is placed once a reticle row, so integration needs its
+# abstract and timing views as the tile needs the slice's.
+TILE_VIEW_INPUTS := build/tile/6_final.odb build/tile/6_final.spef scripts/tile_abstract.tcl flow/tile/setup.tcl \
+                    constraints/wsi_tile.sdc build/slice/abstract/wsi_slice.lef
+
+# Words: view variable, file, corner
+tile_view = mkdir -p $(RELEASE)/logs && BUILD_DIR=build/tile SDC_FILE=constraints/wsi_tile.sdc \
+    PNR_THREADS=$(RELEASE_THREADS) TIMING_VIEW=1 CORNER=$(3) $(1)=$(2) $(PNR) -exit scripts/tile_abstract.tcl \
+    > $(RELEASE)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(RELEASE)/logs/$(notdir $(2)).log; exit 1; }
+
+$(RELEASE)/abstract/wsi_tile.lef: $(TILE_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call tile_view,VIEW_LEF,$@,SS)
+
+$(RELEASE)/abstract/wsi_tile_%.lib: $(TILE_VIEW_INPUTS) build/slice/abstract/wsi_slice_%.lib
+	@mkdir -p $(@D)
+	$(call tile_view,VIEW_LIB,$@,$*)
+
+VIEW_CORNERS := SS TT FF
+TILE_ABSTRACT := $(RELEASE)/abstract/wsi_tile.lef $(foreach corner,$(VIEW_CORNERS),$(RELEASE)/abstract/wsi_tile_$(corner).lib)
+
+tile-abstract: $(TILE_ABSTRACT)
+
+# ---------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------
+
+HANDOFF_MODES := func shift mbist
+HANDOFF_SHARED := test_map.csv scan_map.csv test_map.rst scan_chains.csv
+
+# The copy fixes the mode where the constraints read SIGNOFF_MODE.
+# Words: constraints, mode
+mode_sdc = sed -e '3a \# Written by flow/release.mk from $(1) for the $(2) mode' \
+    -e 's/^set mode func$$/set mode $(2)/' \
+    -e '/^if {\[info exists ::env(SIGNOFF_MODE)\]} {$$/,/^}$$/d' $(1) > $@.new \
+    && grep -qx 'set mode $(2)' $@.new && ! grep -q SIGNOFF_MODE $@.new && mv $@.new $@ \
+    || { rm -f $@.new; echo "handoff: the mode of $(1) could not be fixed to $(2)"; exit 1; }
+
+# Slice
+SLICE_HANDOFF := $(addprefix $(HANDOFF)/slice/,wsi_slice.gds wsi_slice.lef wsi_slice.v wsi_slice.spef \
+                 $(foreach corner,$(VIEW_CORNERS),wsi_slice_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_slice_$(mode).sdc) \
+                 wsi_slice_pins.csv $(HANDOFF_SHARED))
+
+$(HANDOFF)/slice/wsi_slice.%: build/slice/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/slice/wsi_slice.lef: build/slice/abstract/wsi_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/slice/wsi_slice_%.lib: build/slice/abstract/wsi_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/slice/wsi_slice_%.sdc: constraints/wsi_slice.sdc
+	@mkdir -p $(@D)
+	@$(call mode_sdc,$<,$*)
+
+$(HANDOFF)/slice/wsi_slice_pins.csv: build/slice/6_final.def scripts/pin_order.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< $@
+
+# Tile
+TILE_HANDOFF := $(addprefix $(HANDOFF)/tile/,wsi_tile.gds wsi_tile.lef wsi_tile.v wsi_tile.spef \
+                $(foreach corner,$(VIEW_CORNERS),wsi_tile_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_tile_$(mode).sdc) \
+                wsi_tile_pins.csv $(HANDOFF_SHARED))
+
+$(HANDOFF)/tile/wsi_tile.%: build/tile/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tile/wsi_tile.lef: $(RELEASE)/abstract/wsi_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tile/wsi_tile_%.lib: $(RELEASE)/abstract/wsi_tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tile/wsi_tile_%.sdc: constraints/wsi_tile.sdc
+	@mkdir -p $(@D)
+	@$(call mode_sdc,$<,$*)
+
+$(HANDOFF)/tile/wsi_tile_pins.csv: build/tile/6_final.def scripts/pin_order.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< $@
+
+# Test map and chain report, the same at both levels. The views above
+# take precedence, since make prefers the pattern with the shorter stem.
+$(HANDOFF)/slice/%: $(RELEASE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tile/%: $(RELEASE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-slice: $(SLICE_HANDOFF)
+	cd $(HANDOFF)/slice && sha256sum $(notdir $(SLICE_HANDOFF)) > SHA256SUMS
+
+handoff-tile: $(TILE_HANDOFF)
+	cd $(HANDOFF)/tile && sha256sum $(notdir $(TILE_HANDOFF)) > SHA256SUMS
+
+handoff: handoff-slice handoff-tile
+
+endif
