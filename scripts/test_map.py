@@ -129,7 +129,7 @@ def main():
         match = re.match(r"(staging\.column\[(\d+)\]\.collar)\.", clean(name))
         if match and component["master"] != STAGING_MACRO:
             x0, y0, x1, y1 = slice_design.box(name)
-            collar_cells[int(match.group(2))].append(((x0 + x1) / 2, (y0 + y1) / 2))
+            collar_cells[int(match.group(2))].append((x0, y0, x1, y1))
 
     with open(arguments.flops) as handle:
         flops = list(csv.DictReader(handle))
@@ -152,8 +152,9 @@ def main():
         if not cells:
             print("test_map: no collar cells for %s" % clean(name))
             return 1
-        centre = (sum(c[0] for c in cells) / len(cells), sum(c[1] for c in cells) / len(cells))
-        macros.append((column, clean(name), box, slice_design.components[name]["orient"], centre, len(cells)))
+        centre = (sum(c[0] + c[2] for c in cells) / 2 / len(cells), sum(c[1] + c[3] for c in cells) / 2 / len(cells))
+        extent = (min(c[0] for c in cells), min(c[1] for c in cells), max(c[2] for c in cells), max(c[3] for c in cells))
+        macros.append((column, clean(name), box, slice_design.components[name]["orient"], centre, extent, len(cells)))
     macros.sort()
 
     # ---------------------------------------------------------------------
@@ -163,9 +164,10 @@ def main():
     rows = []
     for index in sorted(copies):
         copy, at, orient = copies[index]
-        for column, macro, box, macro_orient, centre, cells in macros:
+        for column, macro, box, macro_orient, centre, extent, cells in macros:
             corners = [to_tile(p, at, orient, slice_height) for p in ((box[0], box[1]), (box[2], box[3]))]
             collar_at = to_tile(centre, at, orient, slice_height)
+            spread = [to_tile(p, at, orient, slice_height) for p in ((extent[0], extent[1]), (extent[2], extent[3]))]
             collar = macro.rsplit(".ram.macro", 1)[0]
             rows.append({
                 "slice": index, "column": column,
@@ -177,6 +179,8 @@ def main():
                 "macro_urx_um": "%.3f" % max(c[0] for c in corners), "macro_ury_um": "%.3f" % max(c[1] for c in corners),
                 "macro_orient": flipped(macro_orient, orient),
                 "collar_x_um": "%.3f" % collar_at[0], "collar_y_um": "%.3f" % collar_at[1],
+                "collar_llx_um": "%.3f" % min(c[0] for c in spread), "collar_lly_um": "%.3f" % min(c[1] for c in spread),
+                "collar_urx_um": "%.3f" % max(c[0] for c in spread), "collar_ury_um": "%.3f" % max(c[1] for c in spread),
                 "collar_cells": cells, "collar_flops": collar_flops[(index, column)],
                 "collar_chains": " ".join(str(c) for c in sorted(collar_chains[(index, column)])),
             })
@@ -265,17 +269,18 @@ def write_summary(path, rows, chains, counts, modules):
         "1 Memory test",
         "=============",
         "",
-        "Each staging macro is tested by the collar beside it, which compares",
+        "Each staging macro is tested by the collar of its column, which compares",
         "its read data and holds a sticky fail flag. The flag of column k of",
         "slice s is bit k of BIST_FAIL[s] and of the slice's bist_fail output.",
         "Every slice has the same five columns, and the columns of slice 0 are",
-        "given in the following table, at tile coordinates in um. The other",
-        "slices are listed in test_map.csv.",
+        "given in the following table, at tile coordinates in um. The collar",
+        "is placed as the mean and the extent of its cells. The other slices",
+        "are listed in test_map.csv.",
         "",
-        table(["Column", "Flit bits", "Collar", "Fail flag", "Macro (llx, lly)", "Collar centre"],
+        table(["Column", "Flit bits", "Collar", "Fail flag", "Macro x", "Collar x, mean", "Collar x, extent"],
               [[r["column"], r["flit_bits"], r["collar"].split(HIERARCHY)[1], r["bist_fail"],
-                "%s, %s" % (r["macro_llx_um"], r["macro_lly_um"]),
-                "%s, %s" % (r["collar_x_um"], r["collar_y_um"])] for r in first]),
+                "%s to %s" % (r["macro_llx_um"], r["macro_urx_um"]), r["collar_x_um"],
+                "%s to %s" % (r["collar_llx_um"], r["collar_urx_um"])] for r in first]),
         "2 Scan chains",
         "=============",
         "",
