@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/release.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-tile macro-view lec-slice early-slice early-tile \
