@@ -35,3 +35,8 @@ foreach mode {shift mbist func} {
 }
 report_tree
 report_path_groups $path_groups
+
+# Slew and load with the test inputs free, as sign-off judges them
+unset_case_analysis [all_inputs]
+read_spef $build/6_final.spef
+report_check_types -max_slew -max_capacitance -violators

@@ -31,9 +31,14 @@ global_route \
 set hold_margin    5
 set buffer_percent 50
 
+# The test inputs are constant in every mode, so the timer gives their
+# nets no slew and repair_design passes them by, while sign-off judges
+# their slew. They are set free for it. The 10% margin covers the
+# extracted scan_enable tree, which read 4.5% over the estimate.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+unset_case_analysis [all_inputs]
+repair_design -slew_margin 10
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -global_routing
@@ -72,6 +77,8 @@ save_stage 5_route
 
 report_placed
 estimate_parasitics -global_routing
+unset_case_analysis [all_inputs]
+report_check_types -max_slew -max_capacitance -violators
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     report_corner_timing $mode
