@@ -17,7 +17,7 @@ export YOSYS
 # Sub-makes read the same files as this one
 RELEASE_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/release.mk
 
-.PHONY: scan-chains test-map scan-shift target-check tile-abstract signoff signoff-run-slice \
+.PHONY: readme-picture scan-chains test-map scan-shift target-check tile-abstract signoff signoff-run-slice \
         signoff-run-tile handoff handoff-slice handoff-tile
 
 # ---------------------------------------------------------------------
@@ -199,5 +199,15 @@ handoff-tile: $(TILE_HANDOFF)
 	cd $(HANDOFF)/tile && sha256sum $(notdir $(TILE_HANDOFF)) > SHA256SUMS
 
 handoff: handoff-slice handoff-tile
+
+# ---------------------------------------------------------------------
+# README picture
+# ---------------------------------------------------------------------
+
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+PYTHON_LAYOUT    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+readme-picture: build/tile/6_final.gds scripts/gds_picture.py
+	$(PYTHON_LAYOUT) scripts/gds_picture.py $< $(LAYER_PROPERTIES) doc/tile_layout.png 300
 
 endif
