@@ -124,8 +124,12 @@ early-slice: $(SLICE_EARLY_INPUT) $(MACRO_VIEW)
 early-tile: $(TILE_EARLY_INPUT) $(MACRO_VIEW)
 	$(SIGNOFF) run signoff/tile.toml --early $<
 
+# Coverage and mutants join the bench from RTL freeze on
+BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
+BENCH_THREADS ?= 8
+
 bench: $(MACRO_VIEW)
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/tile.toml --only $(BENCH_CHECKS) -j $(BENCH_THREADS)
 
 model:
 	bash formal/run_models.sh
