@@ -57,7 +57,8 @@
       "+test=cfg_reset +seed=7",
       "+test=memory_test +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=macro_faults +seed=11 +macro_fault=*,coupling_rise,64,31,1+*g_slice[2]*column[3]*,stuck1,17,5,2+*g_slice[5]*column[1]*,coupling_rise,40,62,3+*g_slice[5]*column[4]*,stuck0,127,0,3+*g_slice[7]*column[2]*,coupling_fall,126,9,4"
     ]
   },
   "spec": "doc/plan.rst",
