@@ -52,16 +52,17 @@ R2    Rows 0 and 1 are in one group     Serious   A group is released on credit 
       and link 1 is idle. A release               alone, and each of its rows with
       that waited for a flit in each              an announced flit sends it.
       row stopped link 0 for good.
-R3    The kit's macro model has one     Serious   The project's model is written      memory_test, planted
-      port and ORs each write into                from the LEF and Liberty pins,      stuck bit (planned)
+R3    The kit's macro model has one     Serious   The project's model is written      memory_test,
+      port and ORs each write into                from the LEF and Liberty pins,      macro_faults, fault
+                                                                                      macro_stuck_bit
       memory. March C- fails, and                 with unknown data on a read and a
       staged flits are corrupted once             write of one address at one edge.
       the addresses wrap.
-R4    Sign-off counts each macro at     Serious   A run-time copy of the macro's      Slice power report
-      about 8.5 mW, the Liberty's 5.5             view without power groups, for the  with 15 mW of macros
-      mW plus the 3 mW assumed.                   typical corner only.                (planned)
-R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check
-      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (planned)
+R4    Sign-off counts each macro at     Serious   A run-time copy of the macro's      Slice power report:
+      about 8.5 mW, the Liberty's 5.5             view without power groups, for the  15.3 mW of macros
+      mW plus the 3 mW assumed.                   typical corner only.                (slice run 3)
+R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check, 0.83%
+      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (tile run 1)
       over a tile share of 2.25%.                 on a 40 um grid that feed several
                                                   points.
 R6    A core reset near an acknowledge  Serious   The read data register has no       core_reset
@@ -85,7 +86,7 @@ R9    Overlapped March C- read and      Minor     Operations are sequential (S3)
       the last compare.
 R10   At depth 6 a slice has about      Minor     One chain length is chosen from     Chain report after
       4,840 flops, 605 a chain over               the measured flop counts once       stitching, scan shift
-      eight chains. A spine of 420 to             ``EB_DEPTH`` is set.                simulation (planned)
+      eight chains. A spine of 420 to             ``EB_DEPTH`` is set.                simulation
       700 flops cannot match 525-flop
       chains within 10%.
 R11   A slice that loads 128 credits    Minor     The sender starts with 128          All runs, make model
@@ -110,10 +111,10 @@ R15   The stamped value, and a          Minor     The counter's value before the
       stated outcome.
 R16   Each macro input needs about      Minor     They are counted in the 24,000      Placed count and FF
       five hold buffers at the fast               cells of the slice and placed in    hold after the first
-      corner, about 2,000 a slice.                the macro channels.                 route (planned)
+      corner, about 2,000 a slice.                the macro channels.                 route (slice run 3)
 R17   The cell ceilings of 48,000 and   Not       The counts are estimates that       Placed count against
-      24,000 were read as three times   changed   synthesis settings alone move by    the estimate with each
-      the planned sizes.                          half, and the ceilings stay at      run (planned)
+      24,000 were read as three times   changed   synthesis settings alone move by    the estimate,
+      the planned sizes.                          half, and the ceilings stay at      check_targets.py
                                                   twice each estimate.
 R18   ``EB_DEPTH`` is chosen for size   Not       The requirements name the depth as  eb_depth_check.sh
       rather than for function.         changed   the parameter that moves size, and
@@ -127,9 +128,9 @@ S2    Flits and credits sent just       Serious   Registered ``link_ready`` and 
       lost, because the partners could            the slice is in reset or in memory
       not tell when the internal reset            test mode.
       had ended.
-S3    Overlapped March C- reads and     Serious   Each operation takes a cycle of     memory_test, planted
-      writes missed coupling faults               its own, and both operations on an  coupling fault
-      between adjacent addresses.                 address finish before the next      (planned)
+S3    Overlapped March C- reads and     Serious   Each operation takes a cycle of     macro_faults, with
+      writes missed coupling faults               its own, and both operations on an  rising and falling
+      between adjacent addresses.                 address finish before the next      coupling faults
                                                   read.
 S4    A register write meeting a stamp  Minor     The write wins. The flit keeps the  registers
       of its stream had no defined                old value and its increment is
@@ -140,10 +141,12 @@ S4    A register write meeting a stamp  Minor     The write wins. The flit keeps
 ----------
 
 The names in the last column are runs of the tile testbench (selected by
-``+test=NAME``), except for two scripts and the protocol models.
-``scripts/eb_depth_check.sh`` runs the workload at depths 2, 4 and 6,
-``scripts/xprop_check.sh`` is a four-state simulation in which no control
-output may be unknown after reset, and ``make model`` runs the protocol
-models. No result of these is recorded in the project yet, so the table
-marks no finding as closed. A row marked planned names a run that has not
-been made.
+``+test=NAME``), scripts, the protocol models (``make model``), the
+planted fault of the sign-off configuration, or sign-off runs recorded
+under ``runs/``. ``scripts/eb_depth_check.sh`` runs the workload at depths
+2, 4 and 6, ``scripts/xprop_check.sh`` is a four-state simulation in which
+no control output may be unknown after reset, the chain report and scan
+shift simulation are ``make scan-chains scan-shift``, and
+``scripts/check_targets.py`` gives the placed cell counts against the
+estimates. Every run named here passed at the commit given in the README,
+except where a row says planned.
