@@ -875,3 +875,26 @@ Because the bench cannot override parameters, a project script runs the
 workload at ``EB_DEPTH`` 2, 4 and 6 and holds each depth to the first two
 limits. The link and release rules are model-checked, and the covering
 test of each review finding is given in the Tupungato-WSI design review.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit c8f13a6, the last change to the RTL sources,
+with ``EB_DEPTH`` 6 and fourteen scan chains a slice. Later changes to the
+RTL need a reason from a report, a review or a failing test. The measured
+outlines that follow from it are given in the following table.
+
+===============  ===============  ===============  ===========  =====================================
+Level            Die (um)         Core (um)        Area (um2)   Basis
+===============  ===============  ===============  ===========  =====================================
+Slice            150.768 x 50.76  149.04 x 48.6    7,653        53% of 2,078 um2 of synthesized
+                                                                cells, 350 um2 of scan growth and
+                                                                1,404.5 um2 of macros
+Tile             162.864 x 496.8  --               80,911       eight slices, 10.8 um channels, a
+                                                                23.76 um spine strip and the margins
+===============  ===============  ===============  ===========  =====================================
+
+The slice places at 54.5% and routes at 60.5% utilization, since the
+clock tree, timing repair and 3,875 hold buffers come after the outline
+is fixed. Both outlines are smaller than the planned ones because the
+slice measures about 17,100 cells as routed against the planned 24,000.

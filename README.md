@@ -1,0 +1,89 @@
+# Tupungato-WSI
+
+Tupungato-WSI is the weight-streaming ingress tile of a wafer-scale
+training engine, built in ASAP7 for 1.0 GHz at the SS corner. Eight
+hardened slices each terminate one edge link of 320-bit flits, check the
+payload CRC-32, stamp a sequence number for each of 16 streams, stage up
+to 128 flits in five 128 x 64 register-file macros and drive one fabric
+row through an elastic buffer and two output stations. A flat spine
+between slices 3 and 4 holds the group release merge, the March C-
+controller for all 40 macros and the register port.
+
+<img src="doc/tile_layout.png" width="150" alt="Routed tile, M2 to M7">
+
+The routed tile, M2 to M7 (`make readme-picture`, from the tile GDS of
+commit cdd0c6c's flow): slices 0 to 3 upright above the spine, 4 to 7
+mirrored below it, spine buses on M7 over the west third.
+
+## Targets and results
+
+The measured figures come from the sign-off runs recorded in `runs/`:
+the slice from run slice 4 at commit 851d7de (SIGNOFF PASS), the tile
+from run tile 1 (see `runs/runs.rst`), and the bench figures from both.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +174.8 ps, tile +65.9 ps | slice 4, tile 1 |
+| Hold, FF | slack >= 0 | slice +6.1 ps, tile +7.3 ps | slice 4, tile 1 |
+| Throughput | 1,000 flits in 1,000 cycles a slice | 1,000 at depths 2, 4 and 6 | bench workload, depth check |
+| West-to-east latency | at most 12 cycles | 9 | bench workload |
+| Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, planted faults found | bench memory_test, macro_faults |
+| Scan chains | at most 600 flops, within 10% | 113 chains of 342 to 349 (2%) | chain report |
+| Slice utilization at RTL freeze | 53% | 54.5% placed, 60.5% routed | slice 4 |
+| SLVT share | at most 35% | slice 0.2%, whole tile 0.8% | target check |
+| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.40%, tile 0.83% | slice 4, tile 1 |
+| Slice cells | about 24,000 | 17,089 placed (0.71) | slice 4 |
+| Tile level cells | about 12,000 | 11,024 placed (0.92) | tile 1 |
+| Coverage | 90% lines and branches | 100% and 100% | bench |
+| Mutants | 85% all, 70% control | 96.7% and 100% | bench |
+
+## Status
+
+The slice is signed off: `signoff run signoff/slice.toml` gives SIGNOFF
+PASS at commit 851d7de. The tile is not signed off. Its open items are
+listed in `signoff/pending` with their figures and causes. RTL freeze is
+declared at commit c8f13a6, the last change to `rtl/`, with the slice
+outline of 150.768 x 50.760 um and the tile outline of 162.864 x 496.8 um
+that follow from it (the design specification, section 8).
+
+Closed: specification, interface specification and review table,
+protocol models, RTL and reference model, self-checking bench with
+coverage and mutants, constraints in three modes, both levels through
+placement, clock tree, routing and GDS, the slice's sign-off, scan shift
+through every chain, the BIST and scan map, and the own target checks.
+
+Open: the tile's sign-off (see `signoff/pending`), flat timing across
+both levels as a recorded run, and ECOs.
+
+## Use
+
+The project needs the `signoff` command installed on the machine, the
+ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and the tools
+named in `tools/README.rst`, which also says which tool runs each step.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: `make ci` |
+| `make ci` | bench with coverage and mutants, slice synthesis and placement, equivalence, early checks of both levels, depth, four-state and floorplan checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC by mode, pin order, test map into `build/handoff/` |
+| `make model` | the protocol models (outside CI) |
+
+`build/` may be a link to a folder elsewhere. Every result rebuilds from
+committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and the staging macro's simulation model |
+| `tb/` | tile testbench and the scan shift bench |
+| `formal/` | Murphi models of the link messages and release pipeline |
+| `constraints/` | one SDC a level, mode by `SIGNOFF_MODE` |
+| `flow/` | floorplan, grid, placement, clock, routing and finishing scripts by level |
+| `scripts/` | own checks, reports and pictures |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, interface, review, protocol models, integration notes |
+| `runs/` | table of runs and their records |
+| `tools/` | tool commands, synthesis and equivalence scripts |
