@@ -28,7 +28,11 @@ global_route \
 # Repair on global routes
 # ---------------------------------------------------------------------
 
-set hold_margin    5
+# The port budgets count from the register nearest the mean arrival,
+# which moves by a few ps between sessions, and every link input moves
+# with it. Sign-off read 5.6 ps less hold than the flow at the link
+# inputs of slice 7, so the routed repair keeps 10 ps.
+set hold_margin    10
 set buffer_percent 50
 
 # The test inputs are constant in every mode, so the timer gives their
