@@ -103,8 +103,9 @@ FLAT_INPUTS := $(TILE_FINAL) build/slice/6_final.v build/slice/6_final.spef scri
 
 build/tile/reports/flat_timing.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
-	BUILD_DIR=build/tile SDC_FILE=$(TILE_SDC) $(STA) -exit scripts/flat_timing.tcl > $@ 2>&1 \
-	    || { tail -20 $@; exit 1; }
+	BUILD_DIR=build/tile SDC_FILE=$(TILE_SDC) $(STA) -exit scripts/flat_timing.tcl > $@.log 2>&1 \
+	    || { grep -E '^(timing|violators|flat):' $@.log; tail -5 $@.log; exit 1; }
+	mv $@.log $@
 
 flat-timing: build/tile/reports/flat_timing.rpt
-	@grep -E '^(timing|worst|path):' $<
+	@grep -E '^(timing|worst|path|violators|flat):' $<

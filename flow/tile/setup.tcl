@@ -37,3 +37,19 @@ set path_groups {
     slice_inputs   {-to [get_pins -hierarchical g_slice*/*]}
     scan_outputs   {-to [get_ports scan_out*]}
 }
+
+# ---------------------------------------------------------------------
+# Scan input hold margin
+# ---------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival. Flat timing
+# averages the slices' registers as well, and its mean at FF came 87 ps
+# ahead of the tile's own, which averages the spine registers. The scan
+# inputs reach the slices' first chain flops through two buffers, so the
+# repair sessions move their earliest arrival ahead of the budget.
+# Sign-off reads the budgets as written.
+set scan_hold_margin 80
+
+proc pad_scan_hold {} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::scan_hold_margin}] [get_ports scan_in*]
+}
