@@ -197,7 +197,8 @@ module tb_tile;
   int     row_space_used [SLICES];
   longint row_returns    [SLICES][$];
 
-  // Memory test mode stimulus that must be ignored
+  // Flits and row credits offered on every link and row whose ready
+  // output has not been seen high, in core reset and in memory test mode
   bit offer_while_not_ready;
 
   // Observation
@@ -339,7 +340,7 @@ module tb_tile;
     logic [SLICES-1:0] next_row_credit;
     for (int row = 0; row < SLICES; row++) begin
       next_row_credit[row] = 1'b0;
-      if (offer_while_not_ready) begin
+      if (offer_while_not_ready && !row_started[row]) begin
         next_row_credit[row] = random32() % 2;
         continue;
       end
@@ -369,10 +370,11 @@ module tb_tile;
       bit send = 0;
       bit bad  = 0;
       next_link_valid[slice] = 1'b0;
-      if (offer_while_not_ready) begin
+      if (offer_while_not_ready && !link_started[slice]) begin
         if (random32() % 2) begin
+          bad = random_percent(drop_percent[slice]);
           next_link_valid[slice] = 1'b1;
-          next_link_flit[slice*FLIT_W +: FLIT_W] = make_flit(slice, 0);
+          next_link_flit[slice*FLIT_W +: FLIT_W] = make_flit(slice, bad);
         end
         continue;
       end
@@ -400,7 +402,7 @@ module tb_tile;
 
     // Followers repeat their leader's pattern leader_delay cycles later
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (offer_while_not_ready || leader[slice] < 0 || !link_started[slice] || !sender[slice].can_send())
+      if (leader[slice] < 0 || !link_started[slice] || !sender[slice].can_send())
         continue;
       if (send_history[leader[slice]][leader_delay[slice]]) begin
         bit bad = drop_history[leader[slice]][leader_delay[slice]];
@@ -504,6 +506,10 @@ module tb_tile;
               fail($sformatf("row %0d during reset entry: %s", row, problem));
           end
       end
+      if (offer_while_not_ready) begin
+        drive_links(next_link_valid, next_link_flit);
+        next_row_credit = drive_rows();
+      end
     end else begin
       if (core_state == IN_RESET) begin
         if (!reset_acted)
@@ -522,14 +528,18 @@ module tb_tile;
             fail($sformatf("slice %0d ready in memory test mode", index));
           continue;
         end
+        // A flit or credit offered blind is taken when it meets the
+        // rising ready output
         if (link_ready[index] && !link_started[index]) begin
           link_started[index] = 1;
           sender[index].start();
+          if (link_valid[index])
+            void'(sender[index].send());
         end else if (!link_ready[index] && link_started[index])
           fail($sformatf("link_ready[%0d] fell outside reset", index));
         if (row_ready[index] && !row_started[index]) begin
           row_started[index]    = 1;
-          row_free[index]       = row_space[index];
+          row_free[index]       = row_space[index] - int'(row_credit[index]);
           row_space_used[index] = row_space[index];
         end else if (!row_ready[index] && row_started[index])
           fail($sformatf("row_ready[%0d] fell outside reset", index));
@@ -1341,6 +1351,21 @@ module tb_tile;
     core_reset(4);
     wait_running();
     wait_cycles(200);
+
+    // Flits and row credits offered through a core reset in mid-traffic,
+    // and until the ready outputs rise, are ignored
+    for (int trial = 0; trial < 2; trial++) begin
+      set_traffic(100, 20, 3);
+      wait_cycles(100);
+      offer_while_not_ready = 1;
+      core_reset(trial == 0 ? 4 : 16);
+      wait_running();
+      offer_while_not_ready = 0;
+      wait_cycles(200);
+      drain();
+      check_rest_registers();
+    end
+    check_sequence_registers(2);
 
     // One credit and one flit in the first permitted cycle
     drain();
