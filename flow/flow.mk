@@ -18,7 +18,7 @@ FLOW_MODES := func mbist
         timing-tile floorplan-check layout-picture
 
 # Words: level, stage script, log name
-run_stage = mkdir -p build/$(1)/logs && BUILD_DIR=build/$(1) SDC_FILE=$(2) \
+run_stage = mkdir -p build/$(1)/logs build/$(1)/reports && BUILD_DIR=build/$(1) SDC_FILE=$(2) \
     $(PNR) -exit flow/$(1)/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
     || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 

@@ -54,7 +54,11 @@ def main():
         if merged.cell(name) is not None:
             print(f"gds: {name} stays a black box")
 
-    merged.write(gds_file)  # noqa: F821
+    # Without timestamps the same layout streams to the same bytes, and a
+    # block's sign-off run keeps judging the GDS that its top merges
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(gds_file, options)  # noqa: F821
     print(f"gds: wrote {gds_file} with {merged.cells()} cells")  # noqa: F821
     return 1 if errors else 0
 
