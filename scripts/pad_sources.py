@@ -4,10 +4,10 @@
 
 """Print the [power] feed points of the tile's pad model as TOML.
 
-The pads are 10 um squares, VDD and VSS alternating on a 40 um grid.
-Each pad lies over one pair of M9 straps and one pair of M8 straps, so
-both nets run under every pad, and it feeds its own net's M9 strap at
-points spaced along the strap's length under the pad.
+The pads are 10 um squares, VDD and VSS alternating on a 40 um grid that
+starts half a pitch inside the die. Each pad feeds every M9 strap of its
+own net whose centre line runs under it, at points spaced along the
+strap's length under the pad.
 """
 
 import argparse
@@ -62,11 +62,14 @@ def straps(def_file, layer):
     return found
 
 
-def pair_centres(lines, along):
-    """Centres of strap pairs, one strap of each net, in one direction."""
-    index = 0 if along == "x" else 1
-    positions = sorted({line[index] for net_lines in lines.values() for line in net_lines})
-    return [(first + second) / 2 for first, second in zip(positions[0::2], positions[1::2])]
+def pad_centres(length):
+    """Pad centres along one side of the die, half a pitch in from its edge."""
+    centres = []
+    position = PAD_PITCH / 2
+    while position + PAD_SIZE / 2 <= length:
+        centres.append(position)
+        position += PAD_PITCH
+    return centres
 
 
 def main():
@@ -76,16 +79,12 @@ def main():
     width, height = die_size(arguments.def_file)
 
     vertical = straps(arguments.def_file, "M9")
-    horizontal = straps(arguments.def_file, "M8")
-    if sorted(vertical) != ["VDD", "VSS"] or sorted(horizontal) != ["VDD", "VSS"]:
-        sys.exit("pad_sources: the DEF has no M8 and M9 straps of VDD and VSS")
+    if sorted(vertical) != ["VDD", "VSS"]:
+        sys.exit("pad_sources: the DEF has no M9 straps of VDD and VSS")
 
-    # Every other strap pair takes a pad, so pads stand 40 um apart
-    columns = pair_centres(vertical, "x")[0::2]
-    rows = pair_centres(horizontal, "y")[0::2]
+    columns = pad_centres(width)
+    rows = pad_centres(height)
     half = PAD_SIZE / 2
-    columns = [x for x in columns if half <= x <= width - half]
-    rows = [y for y in rows if half <= y <= height - half]
 
     pads = {"VDD": [], "VSS": []}
     for row, y in enumerate(rows):
@@ -99,11 +98,13 @@ def main():
                 steps = int(PAD_SIZE // FEED_SPACING)
                 for step in range(steps + 1):
                     feeds.append((strap_x, y - half + step * FEED_SPACING))
+            if not feeds:
+                sys.exit(f"pad_sources: no {net} strap on M9 runs under the pad at ({x:g}, {y:g})")
             pads[net].append(feeds)
 
     print(f"# written by scripts/pad_sources.py from {arguments.def_file}:")
     print(f"# {len(columns)} x {len(rows)} pads of {PAD_SIZE:g} um on a {PAD_PITCH:g} um grid, "
-          f"{len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS, each fed along its net's M9 strap")
+          f"{len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS, each fed along its net's M9 straps")
     for net in ("VDD", "VSS"):
         print(f"sources.{net} = [")
         for feeds in pads[net]:

@@ -52,58 +52,58 @@ model = ["model/fakeregfile_128x64.sv"]
 # The supply is the planned pad model, not the whole top grid
 [power]
 # written by scripts/pad_sources.py from build/tile/6_final.def:
-# 4 x 12 pads of 10 um on a 40 um grid, 24 VDD and 24 VSS, each fed along its net's M9 strap
+# 4 x 12 pads of 10 um on a 40 um grid, 24 VDD and 24 VSS, each fed along its net's M9 straps
 sources.VDD = [
-    ["M9", 21.200, 14.200], ["M9", 21.200, 16.200], ["M9", 21.200, 18.200], ["M9", 21.200, 20.200], ["M9", 21.200, 22.200], ["M9", 21.200, 24.200],
-    ["M9", 101.200, 14.200], ["M9", 101.200, 16.200], ["M9", 101.200, 18.200], ["M9", 101.200, 20.200], ["M9", 101.200, 22.200], ["M9", 101.200, 24.200],
-    ["M9", 61.200, 54.200], ["M9", 61.200, 56.200], ["M9", 61.200, 58.200], ["M9", 61.200, 60.200], ["M9", 61.200, 62.200], ["M9", 61.200, 64.200],
-    ["M9", 141.200, 54.200], ["M9", 141.200, 56.200], ["M9", 141.200, 58.200], ["M9", 141.200, 60.200], ["M9", 141.200, 62.200], ["M9", 141.200, 64.200],
-    ["M9", 21.200, 94.200], ["M9", 21.200, 96.200], ["M9", 21.200, 98.200], ["M9", 21.200, 100.200], ["M9", 21.200, 102.200], ["M9", 21.200, 104.200],
-    ["M9", 101.200, 94.200], ["M9", 101.200, 96.200], ["M9", 101.200, 98.200], ["M9", 101.200, 100.200], ["M9", 101.200, 102.200], ["M9", 101.200, 104.200],
-    ["M9", 61.200, 134.200], ["M9", 61.200, 136.200], ["M9", 61.200, 138.200], ["M9", 61.200, 140.200], ["M9", 61.200, 142.200], ["M9", 61.200, 144.200],
-    ["M9", 141.200, 134.200], ["M9", 141.200, 136.200], ["M9", 141.200, 138.200], ["M9", 141.200, 140.200], ["M9", 141.200, 142.200], ["M9", 141.200, 144.200],
-    ["M9", 21.200, 174.200], ["M9", 21.200, 176.200], ["M9", 21.200, 178.200], ["M9", 21.200, 180.200], ["M9", 21.200, 182.200], ["M9", 21.200, 184.200],
-    ["M9", 101.200, 174.200], ["M9", 101.200, 176.200], ["M9", 101.200, 178.200], ["M9", 101.200, 180.200], ["M9", 101.200, 182.200], ["M9", 101.200, 184.200],
-    ["M9", 61.200, 214.200], ["M9", 61.200, 216.200], ["M9", 61.200, 218.200], ["M9", 61.200, 220.200], ["M9", 61.200, 222.200], ["M9", 61.200, 224.200],
-    ["M9", 141.200, 214.200], ["M9", 141.200, 216.200], ["M9", 141.200, 218.200], ["M9", 141.200, 220.200], ["M9", 141.200, 222.200], ["M9", 141.200, 224.200],
-    ["M9", 21.200, 254.200], ["M9", 21.200, 256.200], ["M9", 21.200, 258.200], ["M9", 21.200, 260.200], ["M9", 21.200, 262.200], ["M9", 21.200, 264.200],
-    ["M9", 101.200, 254.200], ["M9", 101.200, 256.200], ["M9", 101.200, 258.200], ["M9", 101.200, 260.200], ["M9", 101.200, 262.200], ["M9", 101.200, 264.200],
-    ["M9", 61.200, 294.200], ["M9", 61.200, 296.200], ["M9", 61.200, 298.200], ["M9", 61.200, 300.200], ["M9", 61.200, 302.200], ["M9", 61.200, 304.200],
-    ["M9", 141.200, 294.200], ["M9", 141.200, 296.200], ["M9", 141.200, 298.200], ["M9", 141.200, 300.200], ["M9", 141.200, 302.200], ["M9", 141.200, 304.200],
-    ["M9", 21.200, 334.200], ["M9", 21.200, 336.200], ["M9", 21.200, 338.200], ["M9", 21.200, 340.200], ["M9", 21.200, 342.200], ["M9", 21.200, 344.200],
-    ["M9", 101.200, 334.200], ["M9", 101.200, 336.200], ["M9", 101.200, 338.200], ["M9", 101.200, 340.200], ["M9", 101.200, 342.200], ["M9", 101.200, 344.200],
-    ["M9", 61.200, 374.200], ["M9", 61.200, 376.200], ["M9", 61.200, 378.200], ["M9", 61.200, 380.200], ["M9", 61.200, 382.200], ["M9", 61.200, 384.200],
-    ["M9", 141.200, 374.200], ["M9", 141.200, 376.200], ["M9", 141.200, 378.200], ["M9", 141.200, 380.200], ["M9", 141.200, 382.200], ["M9", 141.200, 384.200],
-    ["M9", 21.200, 414.200], ["M9", 21.200, 416.200], ["M9", 21.200, 418.200], ["M9", 21.200, 420.200], ["M9", 21.200, 422.200], ["M9", 21.200, 424.200],
-    ["M9", 101.200, 414.200], ["M9", 101.200, 416.200], ["M9", 101.200, 418.200], ["M9", 101.200, 420.200], ["M9", 101.200, 422.200], ["M9", 101.200, 424.200],
-    ["M9", 61.200, 454.200], ["M9", 61.200, 456.200], ["M9", 61.200, 458.200], ["M9", 61.200, 460.200], ["M9", 61.200, 462.200], ["M9", 61.200, 464.200],
-    ["M9", 141.200, 454.200], ["M9", 141.200, 456.200], ["M9", 141.200, 458.200], ["M9", 141.200, 460.200], ["M9", 141.200, 462.200], ["M9", 141.200, 464.200],
+    ["M9", 23.064, 15.000], ["M9", 23.064, 17.000], ["M9", 23.064, 19.000], ["M9", 23.064, 21.000], ["M9", 23.064, 23.000], ["M9", 23.064, 25.000], ["M9", 17.064, 15.000], ["M9", 17.064, 17.000], ["M9", 17.064, 19.000], ["M9", 17.064, 21.000], ["M9", 17.064, 23.000], ["M9", 17.064, 25.000],
+    ["M9", 101.064, 15.000], ["M9", 101.064, 17.000], ["M9", 101.064, 19.000], ["M9", 101.064, 21.000], ["M9", 101.064, 23.000], ["M9", 101.064, 25.000], ["M9", 95.064, 15.000], ["M9", 95.064, 17.000], ["M9", 95.064, 19.000], ["M9", 95.064, 21.000], ["M9", 95.064, 23.000], ["M9", 95.064, 25.000],
+    ["M9", 59.064, 55.000], ["M9", 59.064, 57.000], ["M9", 59.064, 59.000], ["M9", 59.064, 61.000], ["M9", 59.064, 63.000], ["M9", 59.064, 65.000],
+    ["M9", 143.064, 55.000], ["M9", 143.064, 57.000], ["M9", 143.064, 59.000], ["M9", 143.064, 61.000], ["M9", 143.064, 63.000], ["M9", 143.064, 65.000], ["M9", 137.064, 55.000], ["M9", 137.064, 57.000], ["M9", 137.064, 59.000], ["M9", 137.064, 61.000], ["M9", 137.064, 63.000], ["M9", 137.064, 65.000],
+    ["M9", 23.064, 95.000], ["M9", 23.064, 97.000], ["M9", 23.064, 99.000], ["M9", 23.064, 101.000], ["M9", 23.064, 103.000], ["M9", 23.064, 105.000], ["M9", 17.064, 95.000], ["M9", 17.064, 97.000], ["M9", 17.064, 99.000], ["M9", 17.064, 101.000], ["M9", 17.064, 103.000], ["M9", 17.064, 105.000],
+    ["M9", 101.064, 95.000], ["M9", 101.064, 97.000], ["M9", 101.064, 99.000], ["M9", 101.064, 101.000], ["M9", 101.064, 103.000], ["M9", 101.064, 105.000], ["M9", 95.064, 95.000], ["M9", 95.064, 97.000], ["M9", 95.064, 99.000], ["M9", 95.064, 101.000], ["M9", 95.064, 103.000], ["M9", 95.064, 105.000],
+    ["M9", 59.064, 135.000], ["M9", 59.064, 137.000], ["M9", 59.064, 139.000], ["M9", 59.064, 141.000], ["M9", 59.064, 143.000], ["M9", 59.064, 145.000],
+    ["M9", 143.064, 135.000], ["M9", 143.064, 137.000], ["M9", 143.064, 139.000], ["M9", 143.064, 141.000], ["M9", 143.064, 143.000], ["M9", 143.064, 145.000], ["M9", 137.064, 135.000], ["M9", 137.064, 137.000], ["M9", 137.064, 139.000], ["M9", 137.064, 141.000], ["M9", 137.064, 143.000], ["M9", 137.064, 145.000],
+    ["M9", 23.064, 175.000], ["M9", 23.064, 177.000], ["M9", 23.064, 179.000], ["M9", 23.064, 181.000], ["M9", 23.064, 183.000], ["M9", 23.064, 185.000], ["M9", 17.064, 175.000], ["M9", 17.064, 177.000], ["M9", 17.064, 179.000], ["M9", 17.064, 181.000], ["M9", 17.064, 183.000], ["M9", 17.064, 185.000],
+    ["M9", 101.064, 175.000], ["M9", 101.064, 177.000], ["M9", 101.064, 179.000], ["M9", 101.064, 181.000], ["M9", 101.064, 183.000], ["M9", 101.064, 185.000], ["M9", 95.064, 175.000], ["M9", 95.064, 177.000], ["M9", 95.064, 179.000], ["M9", 95.064, 181.000], ["M9", 95.064, 183.000], ["M9", 95.064, 185.000],
+    ["M9", 59.064, 215.000], ["M9", 59.064, 217.000], ["M9", 59.064, 219.000], ["M9", 59.064, 221.000], ["M9", 59.064, 223.000], ["M9", 59.064, 225.000],
+    ["M9", 143.064, 215.000], ["M9", 143.064, 217.000], ["M9", 143.064, 219.000], ["M9", 143.064, 221.000], ["M9", 143.064, 223.000], ["M9", 143.064, 225.000], ["M9", 137.064, 215.000], ["M9", 137.064, 217.000], ["M9", 137.064, 219.000], ["M9", 137.064, 221.000], ["M9", 137.064, 223.000], ["M9", 137.064, 225.000],
+    ["M9", 23.064, 255.000], ["M9", 23.064, 257.000], ["M9", 23.064, 259.000], ["M9", 23.064, 261.000], ["M9", 23.064, 263.000], ["M9", 23.064, 265.000], ["M9", 17.064, 255.000], ["M9", 17.064, 257.000], ["M9", 17.064, 259.000], ["M9", 17.064, 261.000], ["M9", 17.064, 263.000], ["M9", 17.064, 265.000],
+    ["M9", 101.064, 255.000], ["M9", 101.064, 257.000], ["M9", 101.064, 259.000], ["M9", 101.064, 261.000], ["M9", 101.064, 263.000], ["M9", 101.064, 265.000], ["M9", 95.064, 255.000], ["M9", 95.064, 257.000], ["M9", 95.064, 259.000], ["M9", 95.064, 261.000], ["M9", 95.064, 263.000], ["M9", 95.064, 265.000],
+    ["M9", 59.064, 295.000], ["M9", 59.064, 297.000], ["M9", 59.064, 299.000], ["M9", 59.064, 301.000], ["M9", 59.064, 303.000], ["M9", 59.064, 305.000],
+    ["M9", 143.064, 295.000], ["M9", 143.064, 297.000], ["M9", 143.064, 299.000], ["M9", 143.064, 301.000], ["M9", 143.064, 303.000], ["M9", 143.064, 305.000], ["M9", 137.064, 295.000], ["M9", 137.064, 297.000], ["M9", 137.064, 299.000], ["M9", 137.064, 301.000], ["M9", 137.064, 303.000], ["M9", 137.064, 305.000],
+    ["M9", 23.064, 335.000], ["M9", 23.064, 337.000], ["M9", 23.064, 339.000], ["M9", 23.064, 341.000], ["M9", 23.064, 343.000], ["M9", 23.064, 345.000], ["M9", 17.064, 335.000], ["M9", 17.064, 337.000], ["M9", 17.064, 339.000], ["M9", 17.064, 341.000], ["M9", 17.064, 343.000], ["M9", 17.064, 345.000],
+    ["M9", 101.064, 335.000], ["M9", 101.064, 337.000], ["M9", 101.064, 339.000], ["M9", 101.064, 341.000], ["M9", 101.064, 343.000], ["M9", 101.064, 345.000], ["M9", 95.064, 335.000], ["M9", 95.064, 337.000], ["M9", 95.064, 339.000], ["M9", 95.064, 341.000], ["M9", 95.064, 343.000], ["M9", 95.064, 345.000],
+    ["M9", 59.064, 375.000], ["M9", 59.064, 377.000], ["M9", 59.064, 379.000], ["M9", 59.064, 381.000], ["M9", 59.064, 383.000], ["M9", 59.064, 385.000],
+    ["M9", 143.064, 375.000], ["M9", 143.064, 377.000], ["M9", 143.064, 379.000], ["M9", 143.064, 381.000], ["M9", 143.064, 383.000], ["M9", 143.064, 385.000], ["M9", 137.064, 375.000], ["M9", 137.064, 377.000], ["M9", 137.064, 379.000], ["M9", 137.064, 381.000], ["M9", 137.064, 383.000], ["M9", 137.064, 385.000],
+    ["M9", 23.064, 415.000], ["M9", 23.064, 417.000], ["M9", 23.064, 419.000], ["M9", 23.064, 421.000], ["M9", 23.064, 423.000], ["M9", 23.064, 425.000], ["M9", 17.064, 415.000], ["M9", 17.064, 417.000], ["M9", 17.064, 419.000], ["M9", 17.064, 421.000], ["M9", 17.064, 423.000], ["M9", 17.064, 425.000],
+    ["M9", 101.064, 415.000], ["M9", 101.064, 417.000], ["M9", 101.064, 419.000], ["M9", 101.064, 421.000], ["M9", 101.064, 423.000], ["M9", 101.064, 425.000], ["M9", 95.064, 415.000], ["M9", 95.064, 417.000], ["M9", 95.064, 419.000], ["M9", 95.064, 421.000], ["M9", 95.064, 423.000], ["M9", 95.064, 425.000],
+    ["M9", 59.064, 455.000], ["M9", 59.064, 457.000], ["M9", 59.064, 459.000], ["M9", 59.064, 461.000], ["M9", 59.064, 463.000], ["M9", 59.064, 465.000],
+    ["M9", 143.064, 455.000], ["M9", 143.064, 457.000], ["M9", 143.064, 459.000], ["M9", 143.064, 461.000], ["M9", 143.064, 463.000], ["M9", 143.064, 465.000], ["M9", 137.064, 455.000], ["M9", 137.064, 457.000], ["M9", 137.064, 459.000], ["M9", 137.064, 461.000], ["M9", 137.064, 463.000], ["M9", 137.064, 465.000],
 ]
 sources.VSS = [
-    ["M9", 57.200, 14.200], ["M9", 57.200, 16.200], ["M9", 57.200, 18.200], ["M9", 57.200, 20.200], ["M9", 57.200, 22.200], ["M9", 57.200, 24.200],
-    ["M9", 137.200, 14.200], ["M9", 137.200, 16.200], ["M9", 137.200, 18.200], ["M9", 137.200, 20.200], ["M9", 137.200, 22.200], ["M9", 137.200, 24.200],
-    ["M9", 17.200, 54.200], ["M9", 17.200, 56.200], ["M9", 17.200, 58.200], ["M9", 17.200, 60.200], ["M9", 17.200, 62.200], ["M9", 17.200, 64.200],
-    ["M9", 97.200, 54.200], ["M9", 97.200, 56.200], ["M9", 97.200, 58.200], ["M9", 97.200, 60.200], ["M9", 97.200, 62.200], ["M9", 97.200, 64.200],
-    ["M9", 57.200, 94.200], ["M9", 57.200, 96.200], ["M9", 57.200, 98.200], ["M9", 57.200, 100.200], ["M9", 57.200, 102.200], ["M9", 57.200, 104.200],
-    ["M9", 137.200, 94.200], ["M9", 137.200, 96.200], ["M9", 137.200, 98.200], ["M9", 137.200, 100.200], ["M9", 137.200, 102.200], ["M9", 137.200, 104.200],
-    ["M9", 17.200, 134.200], ["M9", 17.200, 136.200], ["M9", 17.200, 138.200], ["M9", 17.200, 140.200], ["M9", 17.200, 142.200], ["M9", 17.200, 144.200],
-    ["M9", 97.200, 134.200], ["M9", 97.200, 136.200], ["M9", 97.200, 138.200], ["M9", 97.200, 140.200], ["M9", 97.200, 142.200], ["M9", 97.200, 144.200],
-    ["M9", 57.200, 174.200], ["M9", 57.200, 176.200], ["M9", 57.200, 178.200], ["M9", 57.200, 180.200], ["M9", 57.200, 182.200], ["M9", 57.200, 184.200],
-    ["M9", 137.200, 174.200], ["M9", 137.200, 176.200], ["M9", 137.200, 178.200], ["M9", 137.200, 180.200], ["M9", 137.200, 182.200], ["M9", 137.200, 184.200],
-    ["M9", 17.200, 214.200], ["M9", 17.200, 216.200], ["M9", 17.200, 218.200], ["M9", 17.200, 220.200], ["M9", 17.200, 222.200], ["M9", 17.200, 224.200],
-    ["M9", 97.200, 214.200], ["M9", 97.200, 216.200], ["M9", 97.200, 218.200], ["M9", 97.200, 220.200], ["M9", 97.200, 222.200], ["M9", 97.200, 224.200],
-    ["M9", 57.200, 254.200], ["M9", 57.200, 256.200], ["M9", 57.200, 258.200], ["M9", 57.200, 260.200], ["M9", 57.200, 262.200], ["M9", 57.200, 264.200],
-    ["M9", 137.200, 254.200], ["M9", 137.200, 256.200], ["M9", 137.200, 258.200], ["M9", 137.200, 260.200], ["M9", 137.200, 262.200], ["M9", 137.200, 264.200],
-    ["M9", 17.200, 294.200], ["M9", 17.200, 296.200], ["M9", 17.200, 298.200], ["M9", 17.200, 300.200], ["M9", 17.200, 302.200], ["M9", 17.200, 304.200],
-    ["M9", 97.200, 294.200], ["M9", 97.200, 296.200], ["M9", 97.200, 298.200], ["M9", 97.200, 300.200], ["M9", 97.200, 302.200], ["M9", 97.200, 304.200],
-    ["M9", 57.200, 334.200], ["M9", 57.200, 336.200], ["M9", 57.200, 338.200], ["M9", 57.200, 340.200], ["M9", 57.200, 342.200], ["M9", 57.200, 344.200],
-    ["M9", 137.200, 334.200], ["M9", 137.200, 336.200], ["M9", 137.200, 338.200], ["M9", 137.200, 340.200], ["M9", 137.200, 342.200], ["M9", 137.200, 344.200],
-    ["M9", 17.200, 374.200], ["M9", 17.200, 376.200], ["M9", 17.200, 378.200], ["M9", 17.200, 380.200], ["M9", 17.200, 382.200], ["M9", 17.200, 384.200],
-    ["M9", 97.200, 374.200], ["M9", 97.200, 376.200], ["M9", 97.200, 378.200], ["M9", 97.200, 380.200], ["M9", 97.200, 382.200], ["M9", 97.200, 384.200],
-    ["M9", 57.200, 414.200], ["M9", 57.200, 416.200], ["M9", 57.200, 418.200], ["M9", 57.200, 420.200], ["M9", 57.200, 422.200], ["M9", 57.200, 424.200],
-    ["M9", 137.200, 414.200], ["M9", 137.200, 416.200], ["M9", 137.200, 418.200], ["M9", 137.200, 420.200], ["M9", 137.200, 422.200], ["M9", 137.200, 424.200],
-    ["M9", 17.200, 454.200], ["M9", 17.200, 456.200], ["M9", 17.200, 458.200], ["M9", 17.200, 460.200], ["M9", 17.200, 462.200], ["M9", 17.200, 464.200],
-    ["M9", 97.200, 454.200], ["M9", 97.200, 456.200], ["M9", 97.200, 458.200], ["M9", 97.200, 460.200], ["M9", 97.200, 462.200], ["M9", 97.200, 464.200],
+    ["M9", 62.064, 15.000], ["M9", 62.064, 17.000], ["M9", 62.064, 19.000], ["M9", 62.064, 21.000], ["M9", 62.064, 23.000], ["M9", 62.064, 25.000], ["M9", 56.064, 15.000], ["M9", 56.064, 17.000], ["M9", 56.064, 19.000], ["M9", 56.064, 21.000], ["M9", 56.064, 23.000], ["M9", 56.064, 25.000],
+    ["M9", 140.064, 15.000], ["M9", 140.064, 17.000], ["M9", 140.064, 19.000], ["M9", 140.064, 21.000], ["M9", 140.064, 23.000], ["M9", 140.064, 25.000],
+    ["M9", 20.064, 55.000], ["M9", 20.064, 57.000], ["M9", 20.064, 59.000], ["M9", 20.064, 61.000], ["M9", 20.064, 63.000], ["M9", 20.064, 65.000],
+    ["M9", 104.064, 55.000], ["M9", 104.064, 57.000], ["M9", 104.064, 59.000], ["M9", 104.064, 61.000], ["M9", 104.064, 63.000], ["M9", 104.064, 65.000], ["M9", 98.064, 55.000], ["M9", 98.064, 57.000], ["M9", 98.064, 59.000], ["M9", 98.064, 61.000], ["M9", 98.064, 63.000], ["M9", 98.064, 65.000],
+    ["M9", 62.064, 95.000], ["M9", 62.064, 97.000], ["M9", 62.064, 99.000], ["M9", 62.064, 101.000], ["M9", 62.064, 103.000], ["M9", 62.064, 105.000], ["M9", 56.064, 95.000], ["M9", 56.064, 97.000], ["M9", 56.064, 99.000], ["M9", 56.064, 101.000], ["M9", 56.064, 103.000], ["M9", 56.064, 105.000],
+    ["M9", 140.064, 95.000], ["M9", 140.064, 97.000], ["M9", 140.064, 99.000], ["M9", 140.064, 101.000], ["M9", 140.064, 103.000], ["M9", 140.064, 105.000],
+    ["M9", 20.064, 135.000], ["M9", 20.064, 137.000], ["M9", 20.064, 139.000], ["M9", 20.064, 141.000], ["M9", 20.064, 143.000], ["M9", 20.064, 145.000],
+    ["M9", 104.064, 135.000], ["M9", 104.064, 137.000], ["M9", 104.064, 139.000], ["M9", 104.064, 141.000], ["M9", 104.064, 143.000], ["M9", 104.064, 145.000], ["M9", 98.064, 135.000], ["M9", 98.064, 137.000], ["M9", 98.064, 139.000], ["M9", 98.064, 141.000], ["M9", 98.064, 143.000], ["M9", 98.064, 145.000],
+    ["M9", 62.064, 175.000], ["M9", 62.064, 177.000], ["M9", 62.064, 179.000], ["M9", 62.064, 181.000], ["M9", 62.064, 183.000], ["M9", 62.064, 185.000], ["M9", 56.064, 175.000], ["M9", 56.064, 177.000], ["M9", 56.064, 179.000], ["M9", 56.064, 181.000], ["M9", 56.064, 183.000], ["M9", 56.064, 185.000],
+    ["M9", 140.064, 175.000], ["M9", 140.064, 177.000], ["M9", 140.064, 179.000], ["M9", 140.064, 181.000], ["M9", 140.064, 183.000], ["M9", 140.064, 185.000],
+    ["M9", 20.064, 215.000], ["M9", 20.064, 217.000], ["M9", 20.064, 219.000], ["M9", 20.064, 221.000], ["M9", 20.064, 223.000], ["M9", 20.064, 225.000],
+    ["M9", 104.064, 215.000], ["M9", 104.064, 217.000], ["M9", 104.064, 219.000], ["M9", 104.064, 221.000], ["M9", 104.064, 223.000], ["M9", 104.064, 225.000], ["M9", 98.064, 215.000], ["M9", 98.064, 217.000], ["M9", 98.064, 219.000], ["M9", 98.064, 221.000], ["M9", 98.064, 223.000], ["M9", 98.064, 225.000],
+    ["M9", 62.064, 255.000], ["M9", 62.064, 257.000], ["M9", 62.064, 259.000], ["M9", 62.064, 261.000], ["M9", 62.064, 263.000], ["M9", 62.064, 265.000], ["M9", 56.064, 255.000], ["M9", 56.064, 257.000], ["M9", 56.064, 259.000], ["M9", 56.064, 261.000], ["M9", 56.064, 263.000], ["M9", 56.064, 265.000],
+    ["M9", 140.064, 255.000], ["M9", 140.064, 257.000], ["M9", 140.064, 259.000], ["M9", 140.064, 261.000], ["M9", 140.064, 263.000], ["M9", 140.064, 265.000],
+    ["M9", 20.064, 295.000], ["M9", 20.064, 297.000], ["M9", 20.064, 299.000], ["M9", 20.064, 301.000], ["M9", 20.064, 303.000], ["M9", 20.064, 305.000],
+    ["M9", 104.064, 295.000], ["M9", 104.064, 297.000], ["M9", 104.064, 299.000], ["M9", 104.064, 301.000], ["M9", 104.064, 303.000], ["M9", 104.064, 305.000], ["M9", 98.064, 295.000], ["M9", 98.064, 297.000], ["M9", 98.064, 299.000], ["M9", 98.064, 301.000], ["M9", 98.064, 303.000], ["M9", 98.064, 305.000],
+    ["M9", 62.064, 335.000], ["M9", 62.064, 337.000], ["M9", 62.064, 339.000], ["M9", 62.064, 341.000], ["M9", 62.064, 343.000], ["M9", 62.064, 345.000], ["M9", 56.064, 335.000], ["M9", 56.064, 337.000], ["M9", 56.064, 339.000], ["M9", 56.064, 341.000], ["M9", 56.064, 343.000], ["M9", 56.064, 345.000],
+    ["M9", 140.064, 335.000], ["M9", 140.064, 337.000], ["M9", 140.064, 339.000], ["M9", 140.064, 341.000], ["M9", 140.064, 343.000], ["M9", 140.064, 345.000],
+    ["M9", 20.064, 375.000], ["M9", 20.064, 377.000], ["M9", 20.064, 379.000], ["M9", 20.064, 381.000], ["M9", 20.064, 383.000], ["M9", 20.064, 385.000],
+    ["M9", 104.064, 375.000], ["M9", 104.064, 377.000], ["M9", 104.064, 379.000], ["M9", 104.064, 381.000], ["M9", 104.064, 383.000], ["M9", 104.064, 385.000], ["M9", 98.064, 375.000], ["M9", 98.064, 377.000], ["M9", 98.064, 379.000], ["M9", 98.064, 381.000], ["M9", 98.064, 383.000], ["M9", 98.064, 385.000],
+    ["M9", 62.064, 415.000], ["M9", 62.064, 417.000], ["M9", 62.064, 419.000], ["M9", 62.064, 421.000], ["M9", 62.064, 423.000], ["M9", 62.064, 425.000], ["M9", 56.064, 415.000], ["M9", 56.064, 417.000], ["M9", 56.064, 419.000], ["M9", 56.064, 421.000], ["M9", 56.064, 423.000], ["M9", 56.064, 425.000],
+    ["M9", 140.064, 415.000], ["M9", 140.064, 417.000], ["M9", 140.064, 419.000], ["M9", 140.064, 421.000], ["M9", 140.064, 423.000], ["M9", 140.064, 425.000],
+    ["M9", 20.064, 455.000], ["M9", 20.064, 457.000], ["M9", 20.064, 459.000], ["M9", 20.064, 461.000], ["M9", 20.064, 463.000], ["M9", 20.064, 465.000],
+    ["M9", 104.064, 455.000], ["M9", 104.064, 457.000], ["M9", 104.064, 459.000], ["M9", 104.064, 461.000], ["M9", 104.064, 463.000], ["M9", 104.064, 465.000], ["M9", 98.064, 455.000], ["M9", 98.064, 457.000], ["M9", 98.064, 459.000], ["M9", 98.064, 461.000], ["M9", 98.064, 463.000], ["M9", 98.064, 465.000],
 ]
 
 # ---------------------------------------------------------------------

@@ -12,25 +12,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------
 
 # The M7 straps start over the slices to leave the port margins to the
-# buffers and the vertical runs of the scan and register wires.
+# buffers and the vertical runs of the scan and register wires. IR-drop
+# analysis takes a slice's supply current as entering at the middle of
+# each of its pins, so one strap pair crosses the slices' middle.
+set m7_width   0.544
+set m7_spacing 0.256
+set m7_pitch   10.800
+set slice_middle [expr {$port_margin + $slice_width / 2}]
+set m7_offset [expr {fmod($slice_middle - $m7_spacing / 2 - $m7_width - $core_left, $m7_pitch)}]
+while {$core_left + $m7_offset < $port_margin} {
+    set m7_offset [expr {$m7_offset + $m7_pitch}]
+}
 
-# Each 10 um pad of the 40 um array sits over one M9 pair, so both nets
-# run under every pad, and the M8 pairs follow the same pitch.
-set pad_pitch   40.0
-set strap_pitch [expr {$pad_pitch / 2}]
-set pair_offset [expr {$pad_pitch / 2 - 2.0 - 0.8}]
+# M8 and M9 carry no signals, so each is filled with straps of close to
+# the widest that the rules allow (2 um), a VDD and VSS pair every 6 um.
+# Every 10 um pad of the 40 um array then lies over straps of both nets.
+set strap_width   1.800
+set strap_spacing 1.200
+set strap_pitch   [expr {2 * ($strap_width + $strap_spacing)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.800 \
-    -offset [expr {$port_margin - $core_left + 2.0}]
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch $strap_pitch \
-    -offset [expr {$pair_offset - $core_bottom}]
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch $strap_pitch \
-    -offset [expr {$pair_offset - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_spacing
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_spacing
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
