@@ -73,8 +73,11 @@ SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SLICE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-build/slice/6_final.gds: build/slice/6_final.def flow/lib/merge_gds.py
-	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_slice -rd def_file=$< -rd gds_file=$@ \
+build/slice/gds.sha256: build/slice/final.sha256 FORCE
+	$(call hash_inputs,$< flow/lib/merge_gds.py $(SLICE_GDS_LEFS) $(SLICE_GDS_CELLS),$(KLAYOUT) -v)
+
+build/slice/6_final.gds: build/slice/gds.sha256 build/slice/6_final.def
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_slice -rd def_file=build/slice/6_final.def -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_GDS_LEFS)" \
 	    -rd cell_gds="$(SLICE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > build/slice/logs/gds.log 2>&1 \
 	    || { tail -20 build/slice/logs/gds.log; exit 1; }
@@ -90,8 +93,10 @@ gds-slice: build/slice/6_final.gds
 SLICE_VIEWS := build/slice/abstract/wsi_slice.lef \
                $(foreach corner,SS FF TT,build/slice/abstract/wsi_slice_$(corner).lib)
 
-SLICE_ABSTRACT := build/slice/6_final.odb build/slice/6_final.spef flow/slice/abstract.tcl \
-                  flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC)
+build/slice/abstract.sha256: build/slice/final.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/abstract.tcl flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+SLICE_ABSTRACT := build/slice/abstract.sha256 build/slice/6_final.odb build/slice/6_final.spef
 
 build/slice/abstract/wsi_slice.lef: $(SLICE_ABSTRACT)
 	@mkdir -p $(@D) build/slice/logs

@@ -83,8 +83,12 @@ TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
                   build/slice/6_final.gds
 
-build/tile/6_final.gds: build/tile/6_final.def flow/lib/merge_gds.py build/slice/6_final.gds
-	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=$< -rd gds_file=$@ \
+build/tile/gds.sha256: build/tile/final.sha256 build/slice/gds.sha256 FORCE
+	$(call hash_inputs,$< build/slice/gds.sha256 flow/lib/merge_gds.py $(TILE_GDS_LEFS) \
+	    $(filter-out build/slice/6_final.gds,$(TILE_GDS_CELLS)),$(KLAYOUT) -v)
+
+build/tile/6_final.gds: build/tile/gds.sha256 build/tile/6_final.def build/slice/6_final.gds
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=build/tile/6_final.def -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
 	    -rd cell_gds="$(TILE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > build/tile/logs/gds.log 2>&1 \
 	    || { tail -20 build/tile/logs/gds.log; exit 1; }
