@@ -109,6 +109,22 @@ package macro_faults;
 
 endpackage
 
+// Read and write enables seen by each instance, by instance path, for
+// the bench to clear and check
+package macro_operations;
+
+  int unsigned reads  [string];
+  int unsigned writes [string];
+
+  function automatic void clear();
+    foreach (reads[name])
+      reads[name] = 0;
+    foreach (writes[name])
+      writes[name] = 0;
+  endfunction
+
+endpackage
+
 // Two ports on their own clocks. A read and a write of one address at
 // the same instant give unknown read data, which both blocks check
 // because their order within a time step is free.
@@ -153,6 +169,8 @@ module fakeregfile_128x64 (
 
   initial begin
     instance_name = $sformatf("%m");
+    macro_operations::reads[instance_name]  = 0;
+    macro_operations::writes[instance_name] = 0;
     if ($value$plusargs("macro_fault=%s", fault_list)) begin
       macro_faults::fault_t listed [$];
       if (!macro_faults::parse(fault_list, listed, fault_problem))
@@ -187,6 +205,7 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in !== 1'b0) begin
+      macro_operations::reads[instance_name]++;
       read_time    = $realtime;
       read_address = raddr_in;
       if (ren_in !== 1'b1 || ^raddr_in === 1'bx)
@@ -207,6 +226,7 @@ module fakeregfile_128x64 (
     write_enable  = wen_in;
     write_address = waddr_in;
     if (wen_in !== 1'b0) begin
+      macro_operations::writes[instance_name]++;
       if (^waddr_in === 1'bx) begin
         for (int word = 0; word < WORDS; word++) begin
           memory[word] <= 'x;

@@ -76,6 +76,8 @@ module tb_tile;
   localparam int  READY_RISE     = 7;    // sampling edges from core_rst_n sampled high to ready seen
   localparam int  ACK_CFG_CYCLES = 9;    // sampling edges from reg_req sampled to reg_ack seen
   localparam int  BIST_LIMIT     = 3000;
+  localparam int  MARCH_READS    = 5 * 128;  // March C- elements M1 to M5, 128 words
+  localparam int  MARCH_WRITES   = 5 * 128;  // March C- elements M0 to M4, 128 words
   localparam int  LOG_LIMIT      = 30;
 
   real    core_period_ns;
@@ -1503,6 +1505,20 @@ module tb_tile;
   // Memory test run
   // =====================================================================
 
+  // Macro operations of whole tests
+  function automatic void check_macro_operations(int tests, string what);
+    int macros = 0;
+    foreach (macro_operations::reads[name]) begin
+      macros++;
+      if (macro_operations::reads[name] != tests * MARCH_READS || macro_operations::writes[name] != tests * MARCH_WRITES)
+        fail($sformatf("%s: macro %s made %0d reads and %0d writes, expected %0d and %0d", what, name,
+                       macro_operations::reads[name], macro_operations::writes[name],
+                       tests * MARCH_READS, tests * MARCH_WRITES));
+    end
+    if (macros != SLICES * MACROS)
+      fail($sformatf("%s: %0d macros counted their operations, expected %0d", what, macros, SLICES * MACROS));
+  endfunction
+
   task automatic pulse_bist_start();
     @(negedge core_clk);
     bist_start = 1'b1;
@@ -1563,11 +1579,14 @@ module tb_tile;
     expect_read(spine_address(SPINE_BIST_STATUS), 32'h0, "BIST_STATUS after a start outside memory test mode");
     drain();
 
-    // Memory test mode, set during reset, with traffic offered and ignored
+    // Memory test mode, set during reset, with traffic offered and ignored.
+    // The macro counts start with the mode, so that a macro operation
+    // during the reset or the resets below counts against the test.
     @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_cycles(4);
     bist_mode = 1'b1;
+    macro_operations::clear();
     wait_cycles(12);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1618,6 +1637,7 @@ module tb_tile;
       fail($sformatf("memory test finished in %0d cycles, fewer than the 1,280 operations of March C-", first_length));
     if (bist_fail !== 1'b0)
       fail("bist_fail set on fault-free macros");
+    check_macro_operations(1, "memory test");
     expect_read(spine_address(SPINE_BIST_STATUS), 32'h1, "BIST_STATUS after the memory test");
     for (int slice = 0; slice < SLICES; slice++)
       expect_read(spine_address(SPINE_BIST_FAIL + 4 * slice), 32'h0, "BIST_FAIL after the memory test");
@@ -1632,6 +1652,7 @@ module tb_tile;
       fail($sformatf("a start during the memory test changed its length from %0d to %0d cycles", first_length, second_length));
     if (bist_fail !== 1'b0)
       fail("bist_fail set on fault-free macros in the second test");
+    check_macro_operations(2, "memory test with a second start");
     offer_while_not_ready = 0;
 
     // Back to functional operation
@@ -1657,12 +1678,14 @@ module tb_tile;
   // Planted macro fault run
   // =====================================================================
 
-  // bist_mode changes only while the core domain is in reset
+  // bist_mode changes only while the core domain is in reset. The macro
+  // counts restart here, so that an operation during the reset counts.
   task automatic reset_into_mode(input bit mode);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_cycles(4);
     bist_mode = mode;
+    macro_operations::clear();
     wait_cycles(12);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1731,6 +1754,7 @@ module tb_tile;
       if (length > BIST_LIMIT)
         fail($sformatf("memory test with planted faults took %0d cycles, over %0d", length, BIST_LIMIT));
       check_memory_result(expected, $sformatf("with the faults of step %0d", step));
+      check_macro_operations(step, $sformatf("memory tests up to step %0d", step));
     end
 
     // Fault-free macros after a core reset
@@ -1747,6 +1771,7 @@ module tb_tile;
     if (length > BIST_LIMIT)
       fail($sformatf("memory test after the faults took %0d cycles, over %0d", length, BIST_LIMIT));
     check_memory_result(expected, "on fault-free macros");
+    check_macro_operations(1, "memory test after the faults");
     offer_while_not_ready = 0;
 
     // Back to functional operation
