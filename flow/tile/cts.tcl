@@ -268,7 +268,7 @@ set hold_margin    5
 set buffer_percent 50
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
-    pad_scan_hold
+    pad_test_hold
     estimate_parasitics -placement
     repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 }

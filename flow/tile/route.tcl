@@ -45,7 +45,7 @@ unset_case_analysis [all_inputs]
 repair_design -slew_margin 10
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
-    pad_scan_hold
+    pad_test_hold
     estimate_parasitics -global_routing
     repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
     report_corner_timing $mode

@@ -39,17 +39,19 @@ set path_groups {
 }
 
 # ---------------------------------------------------------------------
-# Scan input hold margin
+# Test input hold margin
 # ---------------------------------------------------------------------
 
 # The port budgets count from the mean register arrival. Flat timing
 # averages the slices' registers as well, and its mean at FF came 87 ps
 # ahead of the tile's own, which averages the spine registers. The scan
-# inputs reach the slices' first chain flops through two buffers, so the
-# repair sessions move their earliest arrival ahead of the budget.
-# Sign-off reads the budgets as written.
-set scan_hold_margin 80
+# inputs reach the slices' first chain flops through two buffers, and
+# bist_mode the spine's registers behind one, so the repair sessions move
+# their earliest arrival ahead of the budget. Sign-off reads the budgets
+# as written.
+set test_hold_margin 80
 
-proc pad_scan_hold {} {
-    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::scan_hold_margin}] [get_ports scan_in*]
+proc pad_test_hold {} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::test_hold_margin}] \
+        [get_ports {scan_in* bist_mode}]
 }
