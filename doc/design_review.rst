@@ -37,7 +37,7 @@ Not changed  The case was examined and the plan stands, for the reason given
 
 The findings are given in the following table. The last column names the
 run of the tile testbench, the script or the flow run that covers each
-one. A run marked planned has not been made yet.
+one.
 
 ====  ================================  ========  ==================================  ======================
 Row   Failing case                      Severity  Fix, or reason for none             Covered by
@@ -61,8 +61,8 @@ R3    The kit's macro model has one     Serious   The project's model is written
 R4    Sign-off counts each macro at     Serious   A run-time copy of the macro's      Slice power report:
       about 8.5 mW, the Liberty's 5.5             view without power groups, for the  15.3 mW of macros
       mW plus the 3 mW assumed.                   typical corner only.                (slice run 3)
-R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check, 0.83%
-      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (tile run 1)
+R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check, 2.30%
+      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (tile run 4)
       over a tile share of 2.25%.                 on a 40 um grid that feed several
                                                   points.
 R6    A core reset near an acknowledge  Serious   The read data register has no       core_reset
@@ -102,7 +102,7 @@ R13   The row credit loop was not       Minor     A row grants at least five cre
       receives 800 flits in 1,000                 credit counts and 3-bit announced
       cycles.                                     counts.
 R14   ``core_rst`` fans out to about    Minor     ``core_rst`` is registered at the   Flat timing of both
-      4,200 resets with no budget, and            slice pin with 400 ps outside, and  levels (planned)
+      4,200 resets with no budget, and            slice pin with 400 ps outside, and  levels (tile run 4)
       a combinational ``csr_ready``               the csr outputs are registered.
       would be a 0.8 ns feedthrough.
 R15   The stamped value, and a          Minor     The counter's value before the      registers
@@ -148,5 +148,4 @@ under ``runs/``. ``scripts/eb_depth_check.sh`` runs the workload at depths
 no control output may be unknown after reset, the chain report and scan
 shift simulation are ``make scan-chains scan-shift``, and
 ``scripts/check_targets.py`` gives the placed cell counts against the
-estimates. Every run named here passed at the commit given in the README,
-except where a row says planned.
+estimates. Every run named here passed at the commit given in the README.

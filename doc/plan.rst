@@ -723,6 +723,12 @@ Tile     M7           Straps joined to the slices' M6 pins and the spine grid
 Tile     M8, M9       Straps over the whole die
 =======  ===========  =======================================================
 
+M8 and M9 carry no signals. Each holds straps of 1.8 um, in VDD and VSS
+pairs every 6 um, which is close to the widest strap that the rules allow
+(2 um). The M7 straps are 0.544 um wide, in pairs every 10.8 um, and one
+pair crosses the middle of each slice, because the tile's drop analysis
+takes a slice's supply current as entering at the middle of its pins.
+
 The tile's supply is modelled as area-array pads of 10 um, VDD and VSS
 alternating on a 40 um grid. Each pad feeds the grid at the points where
 the M9 straps of its net run under it.
@@ -747,7 +753,9 @@ Total    3.0%    21 mV
 The drop inside a slice is expected near 0.2%. At the planned density of
 about 2.6 W/mm2, single feed points 40 um apart were estimated at about
 2.8%, over the tile's share, which is why each pad feeds several points
-(Tupungato-WSI design review, row R5).
+(Tupungato-WSI design review, row R5). With 1.6 um straps every 20 um on
+M8 and M9, the routed tile dropped 6.9%, and the straps above were sized
+from that run (Tile sign-off, section 3).
 
 10.3 Macro power
 ----------------

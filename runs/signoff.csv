@@ -17,16 +17,16 @@ slice,wire_length_um,117621
 tile,bench_bist_cycles,1299
 tile,bench_flits_per_kcycle,1000
 tile,bench_latency_cycles,9
-tile,cell_area_um2,1061.86
+tile,cell_area_um2,1018.37
 tile,core_area_um2,79704.3
 tile,die_area_um2,80910.8
 tile,excepted_endpoints,634
 tile,exceptions,16
-tile,hold_slack_ns,-0.00053
+tile,hold_slack_ns,0.007862
 tile,max_delays_ns,1
 tile,period_ns,1
-tile,power_mw,4.07694
-tile,setup_slack_ns,0.077998
+tile,power_mw,213.5
+tile,setup_slack_ns,0.05282
 tile,synth_cells,1907
 tile,timed_endpoints,19428
-tile,wire_length_um,156142
+tile,wire_length_um,158389

@@ -142,10 +142,10 @@ every mode, so the timer gave their nets no slew and repair_design passed
 them by. Routing now repairs slew with the inputs set free and a 10%
 margin, and the extracted worst slew became 0.18 ns.
 
-6.3 Run 3, commit RUN3_COMMIT
------------------------------
+6.3 Later runs
+--------------
 
-RUN3_LINES
+Runs 3 and 4 are recorded in Tile sign-off.
 
 7 Flat timing
 =============
@@ -178,6 +178,9 @@ slice-level sign-off and the tile's own pass at these pins.
 
 8 Open
 ======
+
+The items below were open when this record was written, and Tile sign-off
+closes them.
 
 - levels stays open. The slice's passing run judged an earlier merge of its
   GDS, and the merge writes a new file at each run of make.

@@ -12,48 +12,71 @@ controller for all 40 macros and the register port.
 <img src="doc/tile_layout.png" width="150" alt="Routed tile, M2 to M7">
 
 The routed tile, M2 to M7 (`make readme-picture`, from the tile GDS of
-commit cdd0c6c's flow): slices 0 to 3 upright above the spine, 4 to 7
+commit 1a0e403's flow): slices 0 to 3 upright above the spine, 4 to 7
 mirrored below it, spine buses on M7 over the west third.
 
 ## Targets and results
 
 The measured figures come from the sign-off runs recorded in `runs/`:
-the slice from run slice 4 at commit 851d7de (SIGNOFF PASS), the tile
-from run tile 1 (see `runs/runs.rst`), and the bench figures from both.
+slice run 5 at commit e50ed53 and tile run 4 at commit 1a0e403 (both
+SIGNOFF PASS), the flat timing and target checks of the same layout, and
+the bench. Mutant figures come from the bench runs of commit 87719d5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +174.8 ps, tile +65.9 ps | slice 4, tile 1 |
-| Hold, FF | slack >= 0 | slice +6.1 ps, tile +7.3 ps | slice 4, tile 1 |
+| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +174.8 ps, tile +52.8 ps | slice 5, tile 4 |
+| Hold, FF | slack >= 0 | slice +6.1 ps, tile +7.9 ps | slice 5, tile 4 |
+| Flat timing of both levels, all modes | slack >= 0 | setup +116.7 ps, hold +1.1 ps | flat timing, tile 4 layout |
 | Throughput | 1,000 flits in 1,000 cycles a slice | 1,000 at depths 2, 4 and 6 | bench workload, depth check |
 | West-to-east latency | at most 12 cycles | 9 | bench workload |
-| Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, planted faults found | bench memory_test, macro_faults |
+| Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, 640 reads and 640 writes a macro, planted faults found | bench memory_test, macro_faults |
 | Scan chains | at most 600 flops, within 10% | 113 chains of 342 to 349 (2%) | chain report |
-| Slice utilization at RTL freeze | 53% | 54.5% placed, 60.5% routed | slice 4 |
-| SLVT share | at most 35% | slice 0.2%, whole tile 0.8% | target check |
-| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.40%, tile 0.83% | slice 4, tile 1 |
-| Slice cells | about 24,000 | 17,089 placed (0.71) | slice 4 |
-| Tile level cells | about 12,000 | 11,024 placed (0.92) | tile 1 |
+| Slice utilization at RTL freeze | 53% | 54.5% placed, 59.7% routed | target check |
+| SLVT share | at most 35% | slice 0.2%, tile level 6.0%, whole tile 0.7% | target check |
+| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.40%, tile 2.13% VDD and 2.30% VSS | slice 5, tile 4 |
+| Slice cells | about 24,000 | 17,089 placed (0.71) | target check |
+| Tile level cells | about 12,000 | 11,618 placed (0.97) | target check |
 | Coverage | 90% lines and branches | 100% and 100% | bench |
-| Mutants | 85% all, 70% control | 96.7% and 100% | bench |
+| Mutants | 85% all, 70% control | slice 100% and 95%, tile 96.7% and 100% | bench |
 
 ## Status
 
-The slice is signed off: `signoff run signoff/slice.toml` gives SIGNOFF
-PASS at commit 851d7de. The tile is not signed off. Its open items are
-listed in `signoff/pending` with their figures and causes. RTL freeze is
-declared at commit c8f13a6, the last change to `rtl/`, with the slice
-outline of 150.768 x 50.760 um and the tile outline of 162.864 x 496.8 um
-that follow from it (the design specification, section 8).
+Both levels are signed off. `signoff run signoff/slice.toml` gave
+SIGNOFF PASS at commit e50ed53 and `signoff run signoff/tile.toml` gave
+SIGNOFF PASS at commit 1a0e403, on the same slice GDS, and
+`signoff/pending` holds no row. Flat timing of both levels passes in
+every mode at SS and FF. The commits after e50ed53 change the tile's
+flow, the make rules, the bench and the macro model's operation counts,
+none of which moves the slice's layout or RTL. RTL freeze is declared
+at commit c8f13a6, the last change to `rtl/`, with the slice outline of
+150.768 x 50.760 um and the tile outline of 162.864 x 496.8 um that
+follow from it (the design specification, section 8).
 
 Closed: specification, interface specification and review table,
 protocol models, RTL and reference model, self-checking bench with
 coverage and mutants, constraints in three modes, both levels through
-placement, clock tree, routing and GDS, the slice's sign-off, scan shift
-through every chain, the BIST and scan map, and the own target checks.
+placement, clock tree, routing and GDS, the sign-off of both levels,
+flat timing across both levels, scan shift through every chain, the BIST
+and scan map, and the own target checks.
 
-Open: the tile's sign-off (see `signoff/pending`), flat timing across
-both levels as a recorded run, and ECOs.
+Open and known weak points:
+
+- Flat hold at FF keeps only 1.1 ps at `row_credit[2]` into slice 2.
+  Only the scan inputs and `bist_mode` carry the extra margin for the
+  87 ps between the flat and the tile's mean arrivals (Tile sign-off
+  record, section 2).
+- The tile's IR drop treats each slice as point loads at the middle of
+  its pins, and the M7 straps are placed for that. No flat drop analysis
+  with the slices' cells was run.
+- Two mutants survive: slice 90 (no reset on the stamper's write enable)
+  and tile 26 (no reset on a slice's `merge_credit`). Each differs only
+  at the first edge of a reset, which the interface specification holds
+  for at least four cycles, and no bench run shows either of them.
+- The slice and the whole tile are below their cell estimates (0.71 and
+  0.73).
+- Collar cells spread up to 60 um from their macros, against the planned
+  6 um channel, and the slice's global route has 4 edges over the derated
+  capacity.
 
 ## Use
 
