@@ -219,6 +219,14 @@ asynchronous and pass synchronizers inside the tile. In scan shift each
 core_clk port has 4 ns outside. Each port is timed with a BUFx4_ASAP7_75t_R
 driver and a 5 fF load.
 
+The tile's own timing takes that mean over the spine's registers, with
+the slices as timing views. Flat timing of both levels takes it over the
+slices' registers too, and placed it 87 ps earlier at FF. A chip-level
+hold check against the tile's timing view therefore reads up to 87 ps
+more hold at the core_clk inputs than flat timing does. The scan inputs
+and ``bist_mode`` carry that margin inside the tile. The other inputs
+pass flat timing with at least 1.1 ps at FF (``row_credit[2]``).
+
 6 Register port
 ===============
 
@@ -279,8 +287,8 @@ Position in the slice    k-th macro from the west, in the macro row
 8 Supply and IR drop
 ====================
 
-The tile has the supply nets VDD and VSS, carried on M8 and M9 straps over
-the whole die. Its supply is modelled as area-array pads of 10 um, VDD and
+The tile has the supply nets VDD and VSS, carried on M8 and M9 straps of
+1.8 um over the whole die, in VDD and VSS pairs every 6 um. Its supply is modelled as area-array pads of 10 um, VDD and
 VSS alternating on a 40 um grid, and each pad feeds the grid where the M9
 straps of its net run under it. The chip must deliver the supply at these
 pads. The static drop shares are given in the following table.
@@ -293,33 +301,33 @@ Slice    0.5%    From the slice's M6 pins to its cells
 Total    3.0%    Of the supply on each rail
 =======  ======  =================================================
 
-Each macro is counted at 3 mW, 120 mW for the tile. The tile's power is
-planned at about 2.6 W/mm2 and is replaced by the power of the sustained
-workload once it has been measured.
+Each macro is counted at 3 mW, 120 mW for the tile. In the sustained
+workload the tile draws 213.5 mW, about 2.6 W/mm2, and its drop reads
+2.13% on VDD and 2.30% on VSS (tile run 4).
 
 9 Status
 ========
 
 Each item of the hand-off is given in the following table with its
-status. Figures are entered from the runs as they are made.
+status, from the runs recorded under ``runs/`` and named in the README.
 
-==========================================  ===========  =================
-Item                                        Status       Figure
-==========================================  ===========  =================
-Testbench runs on RTL                       Open
-Throughput and latency (workload)           Open
-Elastic buffer depths 2, 4 and 6            Open
-Four-state reset check                      Open
-Protocol models                             Open
-Slice synthesis and placement               Open
-Tile synthesis and placement                Open
-Equivalence of the slice                    Open
-Routing of both levels                      Open
-Sign-off of the slice                       Open
-Sign-off of the tile                        Open
-Flat timing of both levels                  Open
-Static IR drop                              Open
-Scan shift through every chain              Open
-Memory test on all 40 macros                Open
-Hand-off views (make handoff)               Not built
-==========================================  ===========  =================
+==========================================  ============  ======================
+Item                                        Status        Figure
+==========================================  ============  ======================
+Testbench runs on RTL                       Passed        11 runs
+Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
+Elastic buffer depths 2, 4 and 6            Passed        full rate at each
+Four-state reset check                      Passed
+Protocol models                             Passed        each fault caught
+Slice synthesis and placement               Done          17,089 cells
+Tile synthesis and placement                Done          11,618 cells
+Equivalence of the slice                    Passed
+Routing of both levels                      Done          no router marker
+Sign-off of the slice                       SIGNOFF PASS  slice run 5
+Sign-off of the tile                        SIGNOFF PASS  tile run 4
+Flat timing of both levels                  Passed        hold +1.1 ps, FF
+Static IR drop                              Passed        tile 2.30%
+Scan shift through every chain              Passed        113 chains
+Memory test on all 40 macros                Passed        1,299 cycles
+Hand-off views (make handoff)               Built
+==========================================  ============  ======================
