@@ -66,10 +66,15 @@ SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds
 SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift target-check flat-timing xprop-check \
                   depth-check floorplan-check
 
+# The tile's run reads the slice's report from the slice's own folder
+SIGNOFF_OUT_slice := build/slice/signoff
+SIGNOFF_OUT_tile  := build/signoff/tile
+
 # Only a verdict of SIGNOFF PASS counts, since an open item is a miss
 signoff-run-slice signoff-run-tile: signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
-	@status=0; $(SIGNOFF) run signoff/$*.toml > $(RELEASE)/logs/signoff_$*.log 2>&1 || status=$$?; \
+	@status=0; $(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT_$*) > $(RELEASE)/logs/signoff_$*.log 2>&1 \
+	    || status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(RELEASE)/logs/signoff_$*.log | tail -n 1); \
 	echo "$*: $${verdict:-no verdict}, exit status $$status, see $(RELEASE)/logs/signoff_$*.log"; \
 	test $$status -eq 0 && echo "$$verdict" | grep -q '^SIGNOFF PASS'
