@@ -198,7 +198,39 @@ Cell area, tile level (um2)   1,433.5         1,018.4
 The deck ran on a sample of 170 windows of 850, as sign-off chooses, and
 its markers in the 16 rules that stock blocks break were not judged.
 
-5 Open and unchecked
+5 Release run
+=============
+
+``make signoff`` was run in a clean clone of commit df5f6b3, which built
+both levels from nothing to GDS. Both sign-off runs wrote their reports
+into the default folders, and the tile's run then found no slice report
+where its configuration reads it.
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 202 s
+           error run: macro.report: there is no file build/slice/signoff/report.json
+   tile: SIGNOFF FAIL tile (not signed off): 27 passed; failed: power, ir, levels, record
+
+The same run's tile scan shift bench stopped in the linker with a bus
+error while both sign-off runs and a CI run shared the machine. The
+slice's run now writes into ``build/slice/signoff``. ``make signoff`` was
+run again in the same clone at commit 183d81e, and every stage of the
+build was kept, because none of its inputs had changed.
+
+.. code-block:: text
+
+   slice: SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   tile: SIGNOFF PASS tile: 31 passed; not applicable: frozen, antenna, rebuilt
+   SCAN SHIFT PASS tile: 113 chains, 762 cycles
+   flat: PASS, setup and hold met in every mode at SS and FF
+   signoff: 8 passed, 0 failed
+
+The tile's figures equalled run 4's, and its record check passed against
+``runs/signoff.csv``. The bench's mutants gave 30 of 30 and 19 of 20 at the
+slice and 29 of 30 and 20 of 20 at the tile.
+
+6 Open and unchecked
 ====================
 
 - Flat hold at FF keeps 1.1 ps at ``row_credit[2]`` into slice 2. The

@@ -20,7 +20,8 @@ mirrored below it, spine buses on M7 over the west third.
 The measured figures come from the sign-off runs recorded in `runs/`:
 slice run 5 at commit e50ed53 and tile run 4 at commit 1a0e403 (both
 SIGNOFF PASS), the flat timing and target checks of the same layout, and
-the bench. Mutant figures come from the bench runs of commit 87719d5.
+the bench. The release run of `make signoff` at commit 183d81e judged
+the same layout again, and the mutant figures come from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,9 +46,11 @@ Both levels are signed off. `signoff run signoff/slice.toml` gave
 SIGNOFF PASS at commit e50ed53 and `signoff run signoff/tile.toml` gave
 SIGNOFF PASS at commit 1a0e403, on the same slice GDS, and
 `signoff/pending` holds no row. Flat timing of both levels passes in
-every mode at SS and FF. The commits after e50ed53 change the tile's
-flow, the make rules, the bench and the macro model's operation counts,
-none of which moves the slice's layout or RTL. RTL freeze is declared
+every mode at SS and FF. `make signoff` at commit 183d81e ran both
+sign-off runs (SIGNOFF PASS at each level), scan shift, the target
+checks, flat timing, the four-state, depth and floorplan checks, and
+ended with `signoff: 8 passed, 0 failed`. Later commits change only
+records and documents. RTL freeze is declared
 at commit c8f13a6, the last change to `rtl/`, with the slice outline of
 150.768 x 50.760 um and the tile outline of 162.864 x 496.8 um that
 follow from it (the design specification, section 8).
