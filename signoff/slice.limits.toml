@@ -25,3 +25,10 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 53% utilization of the frozen netlist gives
+# a die of 150.768 x 50.760 um (7,652.98 um2); it may not grow or shrink
+[[goal]]
+figure = "die_area_um2"
+min    = 7600
+max    = 7653

@@ -79,3 +79,10 @@ max    = 12
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 3000
+
+# Outline fixed at RTL freeze: eight slices of the frozen outline, 10.8 um
+# channels and the spine give a die of 162.864 x 496.8 um (80,910.8 um2)
+[[goal]]
+figure = "die_area_um2"
+min    = 80800
+max    = 80911
