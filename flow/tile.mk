@@ -41,11 +41,11 @@ timing-tile: $(foreach mode,$(FLOW_MODES),build/tile/reports/timing_$(mode).rpt)
 .PHONY: cts-tile route-tile final-tile gds-tile
 
 build/tile/cts.sha256: build/tile/place.sha256 FORCE
-	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/cts.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/clock.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
 
 build/tile/4_cts.odb build/tile/4_cts.def build/tile/4_cts.v &: build/tile/cts.sha256 build/tile/3_place.odb
-	$(call run_stage,tile,$(TILE_SDC),cts)
-	@grep -E '^(clock|timing):' build/tile/logs/cts.log
+	$(call run_stage,tile,$(TILE_SDC),clock)
+	@grep -E '^(clock|timing):' build/tile/logs/clock.log
 
 build/tile/route.sha256: build/tile/cts.sha256 FORCE
 	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/route.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)

@@ -1,5 +1,5 @@
 # =====================================================================
-# cts.tcl             Tile clock trunk, spine tree and repair
+# clock.tcl           Tile clock trunk, spine tree and repair
 # =====================================================================
 
 set corners {SS FF}
