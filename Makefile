@@ -9,11 +9,12 @@ TCLSH  ?= tclsh
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/units.mk
 -include flow/flow.mk
 -include flow/release.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice synth-tile macro-view lec-slice early-slice early-tile \
+.PHONY: all synth-slice synth-tile unit-sizes layout-cells macro-view lec-slice early-slice early-tile \
         bench model place-slice depth-check xprop-check ci FORCE
 
 all: synth-slice synth-tile
@@ -67,6 +68,43 @@ synth-slice: build/slice/1_synth.v
 
 synth-tile: build/tile/1_synth.v
 	@cat build/tile/reports/synth_counts.txt
+
+# ---------------------------------------------------------------------
+# Cell counts
+# ---------------------------------------------------------------------
+
+# A second synthesis keeps every module border, so that each cell is
+# counted in its own unit. No stage reads its netlist.
+UNIT_FILES := $(UNIT_SCRIPT) tools/units.mk /opt/signoff/sdc.tcl
+
+build/units/slice/units.v: $(RTL) $(SLICE_SDC) $(UNIT_FILES)
+	@mkdir -p $(@D)
+	$(call synthesize_units,slice,wsi_slice,$(@D),$(SLICE_SDC),$(RTL))
+
+build/units/tile/units.v: $(RTL) $(TILE_SDC) $(UNIT_FILES)
+	@mkdir -p $(@D)
+	$(call synthesize_units,tile,wsi_tile,$(@D),$(TILE_SDC),$(RTL))
+
+build/units/%/unit_sizes.txt: build/units/%/units.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py units $< --top wsi_$* --totals $(@D)/unit_totals.txt > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+unit-sizes: build/units/slice/unit_sizes.txt build/units/tile/unit_sizes.txt
+	@cat $^
+
+# Cells that the layout added to each level's synthesized netlist. The
+# target reads the final layouts as the build holds them and starts no
+# stage, so a stale layout shows as removed synthesized cells.
+layout-cells:
+	@mkdir -p build/units/slice build/units/tile
+	@$(PYTHON) scripts/cell_counts.py layout --top wsi_slice --synth build/slice/1_synth.v \
+	    --def build/slice/6_final.def --log build/slice/logs/finish.log > build/units/slice/layout_cells.txt \
+	    || { cat build/units/slice/layout_cells.txt; exit 1; }
+	@$(PYTHON) scripts/cell_counts.py layout --top wsi_tile --synth build/tile/1_synth.v \
+	    --def build/tile/6_final.def --log build/tile/logs/final.log > build/units/tile/layout_cells.txt \
+	    || { cat build/units/tile/layout_cells.txt; exit 1; }
+	@cat build/units/slice/layout_cells.txt build/units/tile/layout_cells.txt
 
 # ---------------------------------------------------------------------
 # Staging macro view
