@@ -829,33 +829,175 @@ flops, clock gates, the derates and the setup uncertainty.
 12 Sizes
 ========
 
-The planned sizes are given in the following table. Cells are counted at
-the first synthesis and again as placed, and the measured counts replace
-these at RTL freeze.
+The requirements estimate a slice at about 24,000 cells as placed, the
+tile level at about 12,000 and the whole tile at about 204,000. The slice
+has the estimated number of flops, so its function is complete, but it
+places at 0.71 of the estimated cells. The plan is therefore corrected to
+the counts below, and nothing is added or removed to meet a size. Counts
+are of standard cells, without macros, slice blocks, taps and fillers.
 
-===============================  =============  ================================
-Quantity                         Planned        Basis
-===============================  =============  ================================
-Slice cells as placed            24,000         Hold buffers included
-Slice flops at EB_DEPTH 6        4,840          4,200 at depth 4
-One elastic buffer entry         320 flops      About 700 cells
-Slice hold buffers               2,000          About five on each macro input
-Spine cells                      4,000          Placed at the tile level
-Spine flops                      About 350      One scan chain
-Tile port buffers                5,200          One at each switching port
-Repeaters and trunk buffers      2,800          Remainder of the tile level
-Tile level cells                 12,000         Spine, port buffers, repeaters
-All levels                       204,000        8 x 24,000 + 12,000
-===============================  =============  ================================
+The counts come from two reports. ``make unit-sizes`` at commit 59efe6c
+synthesizes each level a second time with every module border kept and
+counts the cells of each RTL unit (RTL of commit c8f13a6, ``EB_DEPTH``
+6). ``make layout-cells`` compares each level's synthesized netlist with
+its final layout in the build whose stage inputs are those of commit
+b6788bd.
 
-``EB_DEPTH`` is set within 2 to 6 at the first synthesis to bring the
-placed slice nearest 24,000 cells, each entry moving the count by about
-700. The first placement gave about 12,100 cells at depth 4, half the
-planned count, so the depth is set at 6, the deepest accepted, and the
-slice remains well under its planned size. The outline and the chain
-length then follow from the measured area and flop counts. The sign-off cell ceilings are 48,000 for the slice and
-24,000 for the tile level, twice each estimate, because synthesis settings
-alone can move a count by half.
+12.1 Estimate and corrected plan
+--------------------------------
+
+The estimate and the corrected plan are given in the following table.
+The corrected figures are rounded to the hundred, and sections 12.2 to
+12.4 give the counts behind them.
+
+================================  ========  =========  ===========================
+Quantity                          Estimate  Corrected  Basis of the correction
+================================  ========  =========  ===========================
+Slice cells as placed             24,000    17,100     11,453 synthesized, 5,636
+                                                       added by the layout
+Slice flops at EB_DEPTH 6         4,840     4,801      Synthesized slice
+One elastic buffer entry          700       550        3,293 cells for six entries
+Slice hold buffers                2,000     3,900      Final slice layout
+Spine cells                       4,000     1,900      Synthesized tile level
+Spine flops                       350       356        Synthesized tile level
+Tile port buffers                 5,200     5,500      Final tile layout
+Tile repeaters, trunk and repair  2,800     3,100      Final tile layout
+Tile hold buffers                 none      1,100      Final tile layout
+Tile level cells                  12,000    11,600     1,907 synthesized, 9,711
+                                                       added by the layout
+Whole tile                        204,000   148,400    8 x 17,100 + 11,600
+================================  ========  =========  ===========================
+
+The build measures 17,089 cells a slice, 11,618 at the tile level and
+148,330 for the whole tile. The tile level's hold and repair buffers
+have moved its count by several thousand between builds, so its figure
+is the least certain of the three.
+
+12.2 Slice units
+----------------
+
+The cells of each slice unit, with every module border kept, are given
+in the following table. Clock gate and macro wrappers are counted in the
+unit that holds them. The last two rows reconcile the sum with the flat
+netlist that the layout uses.
+
+=============================  ======  =====  =====  =========  =======  =====
+Unit                           Cells   Flops  Gates  Inverters  Buffers  Logic
+=============================  ======  =====  =====  =========  =======  =====
+link_receiver                  647     322    0      323        0        2
+crc_checker                    2,887   787    2      827        0        1,271
+sequence_stamper               1,555   290    16     355        304      590
+staging_buffer                 172     40     0      60         0        72
+memory_collar, five            2,117   725    10     690        5        687
+elastic_buffer                 3,293   1,936  6      35         2        1,314
+output_station, two            1,290   642    2      644        0        2
+credit_return                  44      11     0      10         0        23
+slice_registers                383     94     0      94         0        195
+wsi_slice, own registers       19      2      0      2          15       0
+Sum with borders kept          12,407  4,849  36     3,040      326      4,156
+Shared in the flat netlist     -954    -48    0      -545       -310     -51
+Synthesized slice              11,453  4,801  36     2,495      16       4,105
+=============================  ======  =====  =====  =========  =======  =====
+
+The kept borders cost 954 cells that the flat netlist does not have. The
+48 flops are the incoming sequence field, 16 bits in each of the link
+register and the two CRC stage registers, which the flat build removes
+because the stamper overwrites that field. The stamper's 304 buffers
+carry the unchanged flit bits from its input port to its output port. The
+inverters follow the flops, which have only an inverted output, and the
+flat build absorbs most of them into the logic that reads the flop.
+
+12.3 Tile level units
+---------------------
+
+The cells of each unit of the tile level are given in the following
+table, counted in the same way. The synchronizers are counted in the
+units that hold them, the two reset synchronizers in ``wsi_spine``.
+
+=============================  ======  =====  =====  =========  =======  =====
+Unit                           Cells   Flops  Gates  Inverters  Buffers  Logic
+=============================  ======  =====  =====  =========  =======  =====
+backpressure_merge             917     136    0      232        0        549
+bist_controller                149     23     0      37         3        86
+register_port                  253     83     0      86         0        84
+register_bridge                428     91     0      98         0        239
+spine_registers                122     0      0      8          9        105
+wsi_spine, own registers       54      23     0      24         4        3
+Sum with borders kept          1,923   356    0      485        16       1,066
+Shared in the flat netlist     -16     0      0      -1         -13      -2
+Synthesized tile level         1,907   356    0      484        3        1,064
+=============================  ======  =====  =====  =========  =======  =====
+
+12.4 Cells added by the layout
+------------------------------
+
+The cells that the layout adds to each level's synthesized netlist are
+given in the following table, by class. Scan flops replace the
+synthesized flops one for one (4,801 in the slice and 349 at the tile
+level), and 708 and 638 cells are resized or change threshold voltage,
+so neither changes the count. Taps (1,912 and 7,642) are not counted.
+
+================================  =======  ==========
+Class                             Slice    Tile level
+================================  =======  ==========
+Synthesized cells                 11,453   1,907
+Port buffers                      +759     +5,471
+Clock tree buffers                +205     +78
+Hold buffers                      +3,873   +1,103
+Repair buffers and repeaters      +514     +3,057
+Logic rebuilt by timing repair    +8       +116
+Tie cells                         +319     +2
+Scan lockup latch                 0        +1
+Synthesized cells removed         -42      -117
+Placed cells                      17,089   11,618
+================================  =======  ==========
+
+The slice's tie cells hold the macros' write masks at one. Of the
+slice's hold buffers, 1,917 lie in chains that end at a scan input,
+1,066 at a flop's data input, 695 at logic, 31 directly at a macro pin
+and 164 at pins of several kinds. The tile level's clock tree buffers
+include the trunk and its balancing buffers.
+
+12.5 Causes of the difference
+-----------------------------
+
+The flops match the plan, so the estimate was high in the cells around
+them. At ``EB_DEPTH`` 4 the estimate leaves 19,200 cells for the units
+other than the elastic buffer (24,000 less 2,000 hold buffers and four
+entries of 700), which hold 2,920 flops, or 6.6 cells a flop. These
+units hold 2,913 flops with their borders kept and take 9,114 cells,
+3.1 a flop.
+
+Most of the slice is plain flit registers. Of the 4,801 flops, 4,112
+hold flit bits in the link register, the two CRC stages, the collars'
+write and read registers, the six buffer entries and the two output
+stations. Such a register needs one clock gate and at most one inverter
+a bit, and no other logic, so an output station is 645 cells for 321
+flops.
+
+The CRC-32 of the 256-bit payload is the largest block of logic. Its
+matrix has 3,976 terms, which a tree of two-input XOR gates with no
+shared terms would build from about 3,940 gates. The checker has 1,082
+XOR cells instead, because terms common to several CRC bits are built
+once, and 593 of them are full adders whose sum serves as a three-input
+XOR and whose carry is unused. With its stage registers the checker comes
+to 2,887 cells.
+
+The elastic buffer costs about 550 cells an entry with its share of the
+head multiplexer, against 700 estimated. The hold buffers went the other
+way, 3,873 against 2,000, because about half of them pad scan shift
+paths, which the estimate did not count. At the tile level the spine
+synthesizes to 1,907 cells against 4,000, the port buffers and repair
+cells are near the estimate, and 1,103 hold buffers that it did not
+count bring the level to 11,618.
+
+``EB_DEPTH`` was to be set within 2 to 6 to bring the placed slice
+nearest 24,000 cells. It is set at 6, the deepest accepted, and the
+slice still places at 0.71 of the estimate. The outline and the chain
+length follow from the measured area and flop counts. The sign-off cell
+ceilings are 48,000 for the slice and 24,000 for the tile level, twice
+each estimate, because synthesis settings alone can move a count by
+half.
 
 Flops and clock buffers are RVT and logic is LVT. SLVT is used on critical
 paths only, at most 35% of the cells. RVT stays among the flavours,
