@@ -856,7 +856,8 @@ Quantity                          Estimate  Corrected  Basis of the correction
 Slice cells as placed             24,000    17,100     11,453 synthesized, 5,636
                                                        added by the layout
 Slice flops at EB_DEPTH 6         4,840     4,801      Synthesized slice
-One elastic buffer entry          700       550        3,293 cells for six entries
+One elastic buffer entry          700       460        Synthesized slice at depth
+                                                       4 against depth 6
 Slice hold buffers                2,000     3,900      Final slice layout
 Spine cells                       4,000     1,900      Synthesized tile level
 Spine flops                       350       356        Synthesized tile level
@@ -983,8 +984,10 @@ once, and 593 of them are full adders whose sum serves as a three-input
 XOR and whose carry is unused. With its stage registers the checker comes
 to 2,887 cells.
 
-The elastic buffer costs about 550 cells an entry with its share of the
-head multiplexer, against 700 estimated. The hold buffers went the other
+The elastic buffer is 3,293 cells at depth 6. The trial synthesis
+(Trial synthesis and placement, section 2) gave the slice 912 more cells
+at depth 6 than at depth 4, so an entry costs about 460 cells with its
+share of the head multiplexer, against 700 estimated. The hold buffers went the other
 way, 3,873 against 2,000, because about half of them pad scan shift
 paths, which the estimate did not count. At the tile level the spine
 synthesizes to 1,907 cells against 4,000, the port buffers and repair
