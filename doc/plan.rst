@@ -906,7 +906,7 @@ register and the two CRC stage registers, which the flat build removes
 because the stamper overwrites that field. The stamper's 304 buffers
 carry the unchanged flit bits from its input port to its output port. The
 inverters follow the flops, which have only an inverted output, and the
-flat build absorbs most of them into the logic that reads the flop.
+flat build folds 545 of them into the logic that reads the flop.
 
 12.3 Tile level units
 ---------------------
