@@ -2,7 +2,7 @@
 # slice.mk            Physical stages of the slice
 # =====================================================================
 
-.PHONY: cts-slice route-slice final-slice gds-slice views-slice
+.PHONY: cts-slice route-slice eco-slice final-slice gds-slice views-slice
 
 # ---------------------------------------------------------------------
 # Slice
@@ -38,14 +38,19 @@ build/slice/5_route.odb build/slice/5_route.def &: build/slice/route.sha256 buil
 	$(call run_stage,slice,$(SLICE_SDC),route)
 	@grep -E '^(route:|placed cells|fillers|timing:|antenna:)' build/slice/logs/route.log
 
-build/slice/final.sha256: build/slice/route.sha256 FORCE
-	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/finish.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+# Change files in name order, unless make is given a list
+ECO_CHANGES_slice ?= $(sort $(wildcard eco/slice/*.tcl))
+
+build/slice/eco.sha256: build/slice/route.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/setup.tcl flow/slice/eco.tcl $(ECO_CHANGES_slice) $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
 
 SLICE_FINAL := $(foreach suffix,odb def v spef,build/slice/6_final.$(suffix))
 
-$(SLICE_FINAL) &: build/slice/final.sha256 build/slice/5_route.odb
-	$(call run_stage,slice,$(SLICE_SDC),finish)
-	@grep -E '^(placed cells|  RVT|utilization|timing:|path:)' build/slice/logs/finish.log
+$(SLICE_FINAL): export ECO_CHANGES = $(ECO_CHANGES_slice)
+
+$(SLICE_FINAL) &: build/slice/eco.sha256 build/slice/5_route.odb
+	$(call run_stage,slice,$(SLICE_SDC),eco)
+	@grep -E '^(eco:|placed cells|  RVT|utilization|timing:|path:)' build/slice/logs/eco.log
 
 floorplan-slice: build/slice/2_floorplan.odb
 
@@ -53,7 +58,7 @@ cts-slice: build/slice/4_cts.odb
 
 route-slice: build/slice/5_route.odb
 
-final-slice: $(SLICE_FINAL)
+eco-slice final-slice: $(SLICE_FINAL)
 
 build/slice/reports/timing_%.rpt: build/slice/3_place.odb flow/lib/mode_timing.tcl $(SLICE_SDC)
 	@mkdir -p $(@D)
@@ -73,7 +78,7 @@ SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SLICE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-build/slice/gds.sha256: build/slice/final.sha256 FORCE
+build/slice/gds.sha256: build/slice/eco.sha256 FORCE
 	$(call hash_inputs,$< flow/lib/merge_gds.py $(SLICE_GDS_LEFS) $(SLICE_GDS_CELLS),$(KLAYOUT) -v)
 
 build/slice/6_final.gds: build/slice/gds.sha256 build/slice/6_final.def
@@ -93,7 +98,7 @@ gds-slice: build/slice/6_final.gds
 SLICE_VIEWS := build/slice/abstract/wsi_slice.lef \
                $(foreach corner,SS FF TT,build/slice/abstract/wsi_slice_$(corner).lib)
 
-build/slice/abstract.sha256: build/slice/final.sha256 FORCE
+build/slice/abstract.sha256: build/slice/eco.sha256 FORCE
 	$(call hash_inputs,$< flow/slice/abstract.tcl flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
 
 SLICE_ABSTRACT := build/slice/abstract.sha256 build/slice/6_final.odb build/slice/6_final.spef

@@ -35,10 +35,10 @@ timing-tile: $(foreach mode,$(FLOW_MODES),build/tile/reports/timing_$(mode).rpt)
 	@grep -hE '^(timing|path):' $^
 
 # ---------------------------------------------------------------------
-# Clock tree, routing and final views
+# Clock tree, routing and ECO
 # ---------------------------------------------------------------------
 
-.PHONY: cts-tile route-tile final-tile gds-tile
+.PHONY: cts-tile route-tile eco-tile final-tile gds-tile
 
 build/tile/cts.sha256: build/tile/place.sha256 FORCE
 	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/clock.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
@@ -54,20 +54,25 @@ build/tile/5_route.odb build/tile/5_route.def &: build/tile/route.sha256 build/t
 	$(call run_stage,tile,$(TILE_SDC),route)
 	@grep -E '^(timing|placed cells):' build/tile/logs/route.log
 
-build/tile/final.sha256: build/tile/route.sha256 FORCE
-	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/final.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+# Change files in name order, unless make is given a list
+ECO_CHANGES_tile ?= $(sort $(wildcard eco/tile/*.tcl))
+
+build/tile/eco.sha256: build/tile/route.sha256 FORCE
+	$(call hash_inputs,$< flow/tile/setup.tcl flow/tile/eco.tcl $(ECO_CHANGES_tile) $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
 
 TILE_FINAL := $(foreach suffix,odb def v spef,build/tile/6_final.$(suffix))
 
-$(TILE_FINAL) &: build/tile/final.sha256 build/tile/5_route.odb
-	$(call run_stage,tile,$(TILE_SDC),final)
-	@grep -E '^(timing|path):' build/tile/logs/final.log
+$(TILE_FINAL): export ECO_CHANGES = $(ECO_CHANGES_tile)
+
+$(TILE_FINAL) &: build/tile/eco.sha256 build/tile/5_route.odb
+	$(call run_stage,tile,$(TILE_SDC),eco)
+	@grep -E '^(eco|timing|path):' build/tile/logs/eco.log
 
 cts-tile: build/tile/4_cts.def
 
 route-tile: build/tile/5_route.def
 
-final-tile: build/tile/6_final.def
+eco-tile final-tile: $(TILE_FINAL)
 
 # ---------------------------------------------------------------------
 # GDS
@@ -83,7 +88,7 @@ TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
                   build/slice/6_final.gds
 
-build/tile/gds.sha256: build/tile/final.sha256 build/slice/gds.sha256 FORCE
+build/tile/gds.sha256: build/tile/eco.sha256 build/slice/gds.sha256 FORCE
 	$(call hash_inputs,$< build/slice/gds.sha256 flow/lib/merge_gds.py $(TILE_GDS_LEFS) \
 	    $(filter-out build/slice/6_final.gds,$(TILE_GDS_CELLS)),$(KLAYOUT) -v)
 
