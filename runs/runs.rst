@@ -31,4 +31,6 @@ tile 2   bf10aa1  Sign-off, fail  +65.9     0         +7.3       not kept  0    
 tile 3   1ed824b  Sign-off, fail  +63.1     0         +8.7       not kept  0    1,433.5     Tile sign-off, section 3
 tile 4   1a0e403  Sign-off, pass  +52.8     0         +7.9       not kept  0    1,018.4     Tile sign-off, section 4
 release  183d81e  Release, pass   +52.8     0         +7.9       not kept  0    1,018.4     Tile sign-off, section 5
+slice 6  f242ef6  ECO, no change  +174.8    0         +6.1       4         0    2,923.2     ECO stage, section 2
+tile 5   f242ef6  ECO, no change  +52.8     0         +7.9       not kept  0    1,018.4     ECO stage, section 2
 =======  =======  ==============  ========  ========  =========  ========  ===  ==========  ========================
