@@ -110,11 +110,25 @@ gds-tile: build/tile/6_final.gds
 FLAT_INPUTS := $(TILE_FINAL) build/slice/6_final.v build/slice/6_final.spef scripts/flat_timing.tcl \
                flow/lib/kit.tcl $(TILE_SDC)
 
-build/tile/reports/flat_timing.rpt: $(FLAT_INPUTS)
-	@mkdir -p $(@D)
-	BUILD_DIR=build/tile SDC_FILE=$(TILE_SDC) $(STA) -exit scripts/flat_timing.tcl > $@.log 2>&1 \
-	    || { grep -E '^(timing|violators|flat):' $@.log; tail -5 $@.log; exit 1; }
-	mv $@.log $@
+# One sta session a corner, both at once. The reports stand only when
+# both corners pass, and each session's log stays for reading.
+FLAT_CORNERS := SS FF
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),build/tile/reports/flat_timing_$(corner).rpt)
 
-flat-timing: build/tile/reports/flat_timing.rpt
-	@grep -E '^(timing|worst|path|violators|flat):' $<
+$(FLAT_REPORTS) &: $(FLAT_INPUTS)
+	@mkdir -p build/tile/reports
+	@status=0; pids=""; \
+	for corner in $(FLAT_CORNERS); do \
+	    BUILD_DIR=build/tile SDC_FILE=$(TILE_SDC) FLAT_CORNER=$$corner $(STA) -exit scripts/flat_timing.tcl \
+	        > build/tile/reports/flat_timing_$$corner.rpt.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	    log=build/tile/reports/flat_timing_$$corner.rpt.log; \
+	    if grep -q '^flat: PASS' $$log; then cp $$log build/tile/reports/flat_timing_$$corner.rpt; \
+	    else status=1; grep -E '^(timing|arrival|violators|flat):' $$log; tail -3 $$log; fi; \
+	done; \
+	exit $$status
+
+flat-timing: $(FLAT_REPORTS)
+	@grep -hE '^(timing|arrival|worst|path|violators|flat):' $^

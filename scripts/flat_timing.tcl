@@ -4,7 +4,14 @@
 
 source flow/lib/kit.tcl
 
-set corners {SS FF}
+# One corner a session, as sign-off times it. With both corners loaded
+# in one session, the fast corner gave the core_clk port 1.7 ps in place
+# of 24.4 ps and a reference register 80 ps earlier than alone.
+set corner $::env(FLAT_CORNER)
+
+# Widest spread of the mean register clock arrivals of the spine and
+# the eight slices, in ps
+set arrival_spread_limit 15.0
 
 # ---------------------------------------------------------------------
 # Netlists and parasitics
@@ -12,11 +19,8 @@ set corners {SS FF}
 
 # The slice is read as its routed netlist, not as its timing view, so
 # that paths run through its own cells and wires.
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib [liberty_files $corner] {
-        read_liberty -corner $corner $lib
-    }
+foreach lib [liberty_files $corner] {
+    read_liberty $lib
 }
 read_verilog build/slice/6_final.v
 read_verilog build/tile/6_final.v
@@ -28,15 +32,13 @@ set slices [get_cells g_slice*]
 # every net is annotated before them; their port loads count only once
 # the parasitics are read again after them.
 proc read_flat_parasitics {} {
-    foreach corner $::corners {
-        read_spef -corner $corner build/tile/6_final.spef
-        foreach slice $::slices {
-            read_spef -corner $corner -path [get_full_name $slice] build/slice/6_final.spef
-        }
+    read_spef build/tile/6_final.spef
+    foreach slice $::slices {
+        read_spef -path [get_full_name $slice] build/slice/6_final.spef
     }
 }
 read_flat_parasitics
-puts "flat: [llength $slices] slices"
+puts "flat: [llength $slices] slices at $corner"
 
 # ---------------------------------------------------------------------
 # Named paths
@@ -46,6 +48,47 @@ set flat_paths {
     release      {-through [get_pins g_slice*/merge_release]}
     announce     {-through [get_pins g_slice*/merge_announce]}
     read_enable  {-to [get_pins -hierarchical */ren_in]}
+    row_credit   {-from [get_ports row_credit*]}
+    scan_in      {-from [get_ports scan_in*]}
+}
+
+# Mean clock arrival at the core_clk registers of the spine and of each
+# slice, the macros' clock pins among them. The spread is judged on the
+# mean of the early and late arrival, which takes out the derates.
+proc report_arrivals {} {
+    set groups [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set group [expr {[regexp {^g_slice\[(\d+)\]} $name -> index] ? "slice $index" : "spine"}]
+        dict lappend groups $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    if {[dict size $groups] != [llength $::slices] + 1} {
+        error "flat: registers found in [dict size $groups] groups, not [expr {[llength $::slices] + 1}]"
+    }
+    set means {}
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set late 0.0
+        set early 0.0
+        set pins [dict get $groups $group]
+        foreach pair $pins {
+            set late  [expr {$late + [lindex $pair 0]}]
+            set early [expr {$early + [lindex $pair 1]}]
+        }
+        set late  [expr {$late / [llength $pins]}]
+        set early [expr {$early / [llength $pins]}]
+        set mean  [expr {($late + $early) / 2.0}]
+        lappend means $mean
+        puts [format "arrival: %-3s %-8s %5d registers  mean %7.1f ps  late %7.1f ps  early %7.1f ps" \
+            $::corner $group [llength $pins] $mean $late $early]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    puts [format "arrival: %-3s spread of the means %5.1f ps (at most %.1f)" $::corner $spread $::arrival_spread_limit]
+    if {$spread > $::arrival_spread_limit} {
+        lappend ::flat_misses [format "%s arrival spread %.1f ps" $::corner $spread]
+    }
 }
 
 proc report_flat_corner {mode corner} {
@@ -53,7 +96,7 @@ proc report_flat_corner {mode corner} {
     set worst_ends {}
     foreach side {max min} {
         set worst ""
-        foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
@@ -81,7 +124,7 @@ proc report_flat_corner {mode corner} {
 # and the level that it ends in
 proc report_flat_violators {mode corner} {
     foreach side {max min} {
-        set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 0.0 \
+        set paths [find_timing_paths -path_delay $side -slack_max 0.0 \
             -group_path_count 100000 -endpoint_path_count 1]
         set groups [dict create]
         foreach path $paths {
@@ -101,7 +144,7 @@ proc report_flat_violators {mode corner} {
 }
 
 proc report_flat_path {mode corner side name selection} {
-    set paths [eval find_timing_paths -path_delay $side -corner $corner $selection]
+    set paths [eval find_timing_paths -path_delay $side $selection]
     if {![llength $paths]} {
         error "flat: no $name path in $mode at $corner"
     }
@@ -122,27 +165,28 @@ set ::flat_misses {}
 foreach mode {func shift mbist} {
     read_mode_constraints $mode
     read_flat_parasitics
-    foreach corner $corners {
-        report_flat_corner $mode $corner
-        report_flat_violators $mode $corner
-        foreach {name selection} $flat_paths {
-            foreach side {max min} {
-                report_flat_path $mode $corner $side $name $selection
-            }
+    if {$mode eq "func"} {
+        report_arrivals
+    }
+    report_flat_corner $mode $corner
+    report_flat_violators $mode $corner
+    foreach {name selection} $flat_paths {
+        foreach side {max min} {
+            report_flat_path $mode $corner $side $name $selection
         }
     }
 }
 
 read_mode_constraints func
 read_flat_parasitics
-foreach {name selection} $flat_paths {
-    puts "\n$name"
-    eval report_checks -path_delay max -corner SS -format full_clock_expanded -digits 1 $selection
+if {$corner eq "SS"} {
+    foreach {name selection} $flat_paths {
+        puts "\n$name"
+        eval report_checks -path_delay max -format full_clock_expanded -digits 1 $selection
+    }
 }
-foreach corner $corners {
-    puts "\nworst hold at $corner"
-    report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
-}
+puts "\nworst hold at $corner"
+report_checks -path_delay min -format full_clock_expanded -digits 1
 
 # ---------------------------------------------------------------------
 # Verdict
@@ -150,7 +194,7 @@ foreach corner $corners {
 
 # Any negative worst slack in any mode and corner fails the check
 if {[llength $::flat_misses]} {
-    puts "\nflat: FAIL, [llength $::flat_misses] mode and corner sides miss: [join $::flat_misses {; }]"
+    puts "\nflat: FAIL at $corner, [llength $::flat_misses] misses: [join $::flat_misses {; }]"
     exit 1
 }
-puts "\nflat: PASS, setup and hold met in every mode at SS and FF"
+puts "\nflat: PASS at $corner, setup and hold met in every mode and the arrivals within [format %.1f $arrival_spread_limit] ps"
