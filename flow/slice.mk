@@ -96,7 +96,8 @@ gds-slice: build/slice/6_final.gds
 
 # One corner a session, from the constraints without the board drivers
 SLICE_VIEWS := build/slice/abstract/wsi_slice.lef \
-               $(foreach corner,SS FF TT,build/slice/abstract/wsi_slice_$(corner).lib)
+               $(foreach corner,SS FF TT,build/slice/abstract/wsi_slice_$(corner).lib) \
+               $(foreach corner,SS FF,build/slice/abstract/wsi_slice_$(corner).latency)
 
 build/slice/abstract.sha256: build/slice/eco.sha256 FORCE
 	$(call hash_inputs,$< flow/slice/abstract.tcl flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
@@ -108,9 +109,11 @@ build/slice/abstract/wsi_slice.lef: $(SLICE_ABSTRACT)
 	BUILD_DIR=build/slice SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=SS VIEW_LEF=$@ \
 	    $(PNR) -exit flow/slice/abstract.tcl > build/slice/logs/abstract_lef.log 2>&1
 
-build/slice/abstract/wsi_slice_%.lib: $(SLICE_ABSTRACT)
+# The mean register latency comes from the same session
+build/slice/abstract/wsi_slice_%.lib build/slice/abstract/wsi_slice_%.latency: $(SLICE_ABSTRACT)
 	@mkdir -p $(@D) build/slice/logs
-	BUILD_DIR=build/slice SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* VIEW_LIB=$@ \
+	BUILD_DIR=build/slice SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
+	    VIEW_LIB=build/slice/abstract/wsi_slice_$*.lib VIEW_LATENCY=build/slice/abstract/wsi_slice_$*.latency \
 	    $(PNR) -exit flow/slice/abstract.tcl > build/slice/logs/abstract_$*.log 2>&1
 
 abstract-slice: $(SLICE_VIEWS)

@@ -34,3 +34,33 @@ if {[info exists ::env(VIEW_LEF)]} {
 if {[info exists ::env(VIEW_LIB)]} {
     write_timing_model -library_name wsi_slice_$corner -cell_name wsi_slice $::env(VIEW_LIB)
 }
+
+# ---------------------------------------------------------------------
+# Register clock latency
+# ---------------------------------------------------------------------
+
+# The tile balances its trunk to each slice's mean register arrival,
+# which the timing view does not give: it holds only the earliest and
+# the latest register. The mean is taken with an ideal edge at the pin.
+if {[info exists ::env(VIEW_LATENCY)]} {
+    set late 0.0
+    set early 0.0
+    set registers 0
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        incr registers
+    }
+    if {!$registers} {
+        error "abstract: no core_clk register found"
+    }
+    set file [open $::env(VIEW_LATENCY) w]
+    puts $file "# Written by flow/slice/abstract.tcl: mean core_clk register latency at $corner, ps"
+    puts $file [format "registers  %d" $registers]
+    puts $file [format "mean_late  %.2f" [expr {$late / $registers}]]
+    puts $file [format "mean_early %.2f" [expr {$early / $registers}]]
+    close $file
+}

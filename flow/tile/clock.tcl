@@ -4,6 +4,7 @@
 
 set corners {SS FF}
 source flow/tile/setup.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 
 load_stage 3_place
@@ -27,109 +28,6 @@ proc clock_cell {name master x y input} {
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
-}
-
-# The slice's internal insertion delay in ps, from its timing view, at
-# the slew that its clock pin sees
-proc slice_insertion {corner slew} {
-    set file [open $::slice_views/wsi_slice_$corner.lib]
-    set text [read $file]
-    close $file
-    set pattern {pin\("core_clk"\).*?max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
-    if {![regexp $pattern $text -> template values]} {
-        error "clock: no insertion delay for core_clk in wsi_slice_$corner.lib"
-    }
-    set values [split $values ,]
-    if {$template eq "scalar"} {
-        return [lindex $values 0]
-    }
-    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template] $text -> slews
-    set slews [split $slews ,]
-    set last [expr {[llength $slews] - 1}]
-    for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
-    lassign [lrange $slews $i [expr {$i + 1}]] low high
-    lassign [lrange $values $i [expr {$i + 1}]] at_low at_high
-    expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}
-}
-
-proc late_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-# One buffer ahead of the first cell of a leg, beside it
-proc pad_leg {start cell} {
-    set dbu [[block] getDbUnitsPerMicron]
-    lassign [center [[block] findInst $start]] x y
-    set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $start/A] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${start}_pad -net_name ${start}_pad]
-    [[[[block] findInst $start] findITerm A] getNet] setSigType CLOCK
-    detailed_placement
-    return [[block] findInst [get_full_name $pad]]
-}
-
-proc unpad {pad} {
-    set input  [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
-    foreach iterm $loads {
-        $iterm connect $input
-    }
-}
-
-proc best_size {pad sizes pins target} {
-    set best ""
-    foreach size $sizes {
-        $pad swapMaster [[ord::get_db] findMaster $size]
-        set trial [expr {$target - [late_arrival $pins]}]
-        if {$best eq "" || abs($trial) < abs($best_gap)} {
-            set best $size
-            set best_gap $trial
-        }
-    }
-    $pad swapMaster [[ord::get_db] findMaster $best]
-    return $best_gap
-}
-
-# Pads go in one at a time, each of the size that brings the leg nearest
-# its target, until the leg is within the tolerance or no pad brings it
-# nearer. The sizes of all its pads are then chosen again in turn, which
-# settles the leg finer than a pad. A second call keeps the pads of the
-# first. Words: first cell of the leg, pins
-# whose mean late arrival is held, target in ps.
-proc balance_leg {start pins target} {
-    set sizes     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-    set tolerance 2.0
-    set pads {}
-    foreach inst [[block] getInsts] {
-        if {[string match ${start}_pad* [$inst getName]]} {
-            lappend pads $inst
-        }
-    }
-    estimate_parasitics -placement
-    set gap [expr {$target - [late_arrival $pins]}]
-    while {$gap > $tolerance && [llength $pads] < 24} {
-        set pad [pad_leg $start [lindex $sizes 0]]
-        lappend pads $pad
-        estimate_parasitics -placement
-        set next [best_size $pad $sizes $pins $target]
-        if {abs($next) >= abs($gap)} {
-            unpad $pad
-            set pads [lrange $pads 0 end-1]
-            break
-        }
-        set gap $next
-    }
-    foreach pad $pads {
-        set gap [best_size $pad $sizes $pins $target]
-    }
-    puts [format "clock: %-14s %2d pads, %+6.1f ps from the target" $start [llength $pads] [expr {-$gap}]]
 }
 
 # ---------------------------------------------------------------------
@@ -225,34 +123,17 @@ read_mode_constraints func
 # Balance
 # ---------------------------------------------------------------------
 
-# Every slice pin gets the arrival of the longest leg. The registers on
-# both sides of a slice boundary then get one mean arrival: the spine's
-# leg is padded to the slice pins plus the slice's insertion delay, or
-# the slice legs are padded if the spine's tree is the slower.
-set spine_pins [lmap iterm $spine_sinks { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-set slice_pins [lmap slice $slices { format "%s/core_clk" [$slice getName] }]
-
-# Each pad changes the load on the root, so a second pass settles the
-# legs that the later pads moved.
-for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
-    set longest_leg 0.0
-    foreach pin $slice_pins {
-        set longest_leg [expr {max($longest_leg, [late_arrival [list $pin]])}]
-    }
-    set insertion [slice_insertion SS [get_property [get_pins [lindex $slice_pins 0]] slew_max_rise]]
-    set spine_arrival [late_arrival $spine_pins]
-    set register_target [expr {max($spine_arrival, $longest_leg + $insertion)}]
-    puts [format "clock: slice insertion %.1f ps, longest leg %.1f ps, spine registers %.1f ps, target %.1f ps" \
-        $insertion $longest_leg $spine_arrival $register_target]
-
-    set index 0
-    foreach pin $slice_pins {
-        balance_leg clock_leg_$index [list $pin] [expr {$register_target - $insertion}]
-        incr index
-    }
-    balance_leg clock_spine $spine_pins $register_target
-}
+# The spine's registers and each slice's registers get one mean arrival
+# at SS and at FF. The slice legs are mostly M7 wire and the spine's leg
+# is mostly cells, which scale apart between the corners, so each leg
+# is padded towards the pair of targets that leaves the least error at
+# both. Each pad changes the load on the root, so a second pass settles
+# the legs that the later pads moved. Every group takes at least 10 ps
+# of pads, so that the ECO stage can move it either way on the
+# extracted layout.
+set clock_groups [clock_groups]
+balance_clock $clock_groups -placement 10.0
+balance_clock $clock_groups -placement -20.0
 set_dont_touch [get_cells clock_*]
 
 # ---------------------------------------------------------------------
@@ -268,7 +149,6 @@ set hold_margin    5
 set buffer_percent 50
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
-    pad_test_hold
     estimate_parasitics -placement
     repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 }
@@ -288,11 +168,9 @@ write_verilog $build/4_cts.v
 
 estimate_parasitics -placement
 report_placed
-foreach pin [concat $slice_pins [lindex $spine_pins 0]] {
-    puts [format "clock: %-40s late arrival %7.1f ps" $pin [late_arrival [list $pin]]]
+dict for {start pins} $clock_groups {
+    puts [format "clock: %-14s registers SS %6.1f ps, FF %6.1f ps" $start {*}[group_arrival $pins]]
 }
-puts [format "clock: spine registers mean late arrival %7.1f ps, slice registers %7.1f ps" \
-    [late_arrival $spine_pins] [expr {[late_arrival $slice_pins] + $insertion}]]
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     report_corner_timing $mode

@@ -4,6 +4,7 @@
 
 set corners {SS FF}
 source flow/tile/setup.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 
 # ---------------------------------------------------------------------
@@ -14,6 +15,11 @@ source flow/lib/report.tcl
 # setup up to 3.7 ps and hold up to 1.0 ps below this extraction.
 set setup_floor 5
 set hold_floor  3
+
+# Widest spread in ps of the mean register arrivals of the spine and the
+# slices, at SS or FF, that the stage leaves alone. Flat timing fails
+# above 15 ps.
+set balance_spread 6.0
 
 set route_layers {M2 M7}
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
@@ -40,14 +46,11 @@ proc extract_to {spef} {
 
 # The constraints set the port loads, which the timer takes up only from
 # parasitics read after them
-# The test inputs' hold is judged with the margin of the repair
-# sessions, which sign-off does not ask for but flat timing needs.
 proc read_mode {mode spef} {
     if {$mode eq "free"} {
         unset_case_analysis [all_inputs]
     } else {
         read_mode_constraints $mode
-        pad_test_hold
     }
     read_parasitics $spef
 }
@@ -141,12 +144,30 @@ set changed 0
 if {[llength [dict get $before failing]]} {
     puts "eco: below the floors in [join [dict get $before failing] {, }]"
 }
-if {[llength $changes] || [llength [dict get $before failing]]} {
+
+# The clock legs were balanced on placement estimates, which extraction
+# reads 20 to 40 ps faster, by a different amount on each leg
+read_mode func $build/6_final.spef
+set clock_groups [clock_groups]
+set spread [clock_spread $clock_groups]
+puts [format "eco: clock spread %.1f ps at SS, %.1f ps at FF (left alone up to %.1f)" {*}$spread $balance_spread]
+set balance [expr {[tcl::mathfunc::max {*}$spread] > $balance_spread}]
+
+if {[llength $changes] || [llength [dict get $before failing]] || $balance} {
     # M1 carries the cell pins and rails
     set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
     global_route -start_incremental
     set old [snapshot]
     remove_fillers
+
+    # Pads are resized, added or taken out on the extracted arrivals. A
+    # new pad's short net has no parasitics until the next extraction.
+    if {$balance} {
+        set pad_legalize 0
+        unset_dont_touch [get_cells clock_*]
+        balance_clock $clock_groups "" -30.0
+        set_dont_touch [get_cells clock_*]
+    }
 
     foreach file $changes {
         read_mode_constraints func
@@ -277,6 +298,8 @@ if {$changed} {
     puts [format "eco: setup WNS %8.1f ps before, %8.1f ps after" [dict get $before setup] [dict get $after setup]]
     puts [format "eco: hold WNS  %8.1f ps before, %8.1f ps after" [dict get $before hold] [dict get $after hold]]
     puts "eco: slew, load and fanout violations [dict get $before faults] before, [dict get $after faults] after"
+    read_mode func $build/6_final.spef
+    puts [format "eco: clock spread %.1f ps at SS, %.1f ps at FF after" {*}[clock_spread $clock_groups]]
     if {[llength [dict get $after failing]]} {
         puts "eco: still below the floors in [join [dict get $after failing] {, }]"
     }

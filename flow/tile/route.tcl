@@ -4,6 +4,7 @@
 
 set corners {SS FF}
 source flow/tile/setup.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 
 load_stage 4_cts
@@ -45,7 +46,6 @@ unset_case_analysis [all_inputs]
 repair_design -slew_margin 10
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
-    pad_test_hold
     estimate_parasitics -global_routing
     repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
     report_corner_timing $mode
@@ -82,6 +82,9 @@ save_stage 5_route
 
 report_placed
 estimate_parasitics -global_routing
+dict for {start pins} [clock_groups] {
+    puts [format "clock: %-14s registers SS %6.1f ps, FF %6.1f ps" $start {*}[group_arrival $pins]]
+}
 unset_case_analysis [all_inputs]
 report_check_types -max_slew -max_capacitance -violators
 foreach mode {shift mbist func} {
