@@ -99,10 +99,10 @@ unit-sizes: build/units/slice/unit_sizes.txt build/units/tile/unit_sizes.txt
 layout-cells:
 	@mkdir -p build/units/slice build/units/tile
 	@$(PYTHON) scripts/cell_counts.py layout --top wsi_slice --synth build/slice/1_synth.v \
-	    --def build/slice/6_final.def --log build/slice/logs/finish.log > build/units/slice/layout_cells.txt \
+	    --def build/slice/6_final.def --log build/slice/logs/eco.log > build/units/slice/layout_cells.txt \
 	    || { cat build/units/slice/layout_cells.txt; exit 1; }
 	@$(PYTHON) scripts/cell_counts.py layout --top wsi_tile --synth build/tile/1_synth.v \
-	    --def build/tile/6_final.def --log build/tile/logs/final.log > build/units/tile/layout_cells.txt \
+	    --def build/tile/6_final.def --log build/tile/logs/eco.log > build/units/tile/layout_cells.txt \
 	    || { cat build/units/tile/layout_cells.txt; exit 1; }
 	@cat build/units/slice/layout_cells.txt build/units/tile/layout_cells.txt
 

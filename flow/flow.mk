@@ -18,9 +18,11 @@ FLOW_MODES := func mbist
         timing-tile floorplan-check layout-picture
 
 # Words: level, stage script, log name
-run_stage = mkdir -p build/$(1)/logs build/$(1)/reports && BUILD_DIR=build/$(1) SDC_FILE=$(2) \
-    $(PNR) -exit flow/$(1)/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
-    || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+# Each stage prints its wall time for the run records
+run_stage = mkdir -p build/$(1)/logs build/$(1)/reports && start=$$(date +%s) \
+    && { BUILD_DIR=build/$(1) SDC_FILE=$(2) $(PNR) -exit flow/$(1)/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
+    || { tail -20 build/$(1)/logs/$(3).log; exit 1; }; } \
+    && echo "stage: $(1) $(3) $$(($$(date +%s) - $$start)) s"
 
 include flow/slice.mk
 include flow/tile.mk

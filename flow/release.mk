@@ -70,10 +70,14 @@ SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift target-check fla
 SIGNOFF_OUT_slice := build/slice/signoff
 SIGNOFF_OUT_tile  := build/signoff/tile
 
-# Only a verdict of SIGNOFF PASS counts, since an open item is a miss
+# Only a verdict of SIGNOFF PASS counts, and the release bars apply, so
+# an open item fails the run
+SIGNOFF_THREADS ?= 8
+
 signoff-run-slice signoff-run-tile: signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
-	@status=0; $(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT_$*) > $(RELEASE)/logs/signoff_$*.log 2>&1 \
+	@status=0; $(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_$*) \
+	    > $(RELEASE)/logs/signoff_$*.log 2>&1 \
 	    || status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(RELEASE)/logs/signoff_$*.log | tail -n 1); \
 	echo "$*: $${verdict:-no verdict}, exit status $$status, see $(RELEASE)/logs/signoff_$*.log"; \
@@ -81,16 +85,19 @@ signoff-run-slice signoff-run-tile: signoff-run-%:
 
 signoff:
 	@echo "=== build to GDS"
-	@+$(RELEASE_MAKE) $(SIGNOFF_BUILD) || { echo "signoff: the levels did not build to GDS"; exit 1; }
+	@+start=$$(date +%s); $(RELEASE_MAKE) $(SIGNOFF_BUILD) || { echo "signoff: the levels did not build to GDS"; exit 1; }; \
+	echo "=== build to GDS: $$(($$(date +%s) - $$start)) s"
 	@+passed=0; failed=0; misses=""; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \
+	    start=$$(date +%s); \
 	    if $(RELEASE_MAKE) $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); \
 	        misses="$$misses $$step"; \
 	    fi; \
+	    echo "=== $$step: $$(($$(date +%s) - $$start)) s"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed$${misses:+, misses:$$misses}"; \
 	test $$failed -eq 0
