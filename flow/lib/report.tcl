@@ -144,3 +144,146 @@ proc count_markers {path} {
     close $file
     return $count
 }
+
+# ---------------------------------------------------------------------
+# Hold buffers by class
+# ---------------------------------------------------------------------
+
+# The hold repair names each cell that it inserts hold followed by a
+# number, and no other step uses that name.
+proc is_hold_buffer {inst} {
+    regexp {^hold[0-9]+$} [$inst getName]
+}
+
+proc hold_error {inst text} {
+    error "hold: [$inst getName] ([[$inst getMaster] getName]) $text"
+}
+
+# Net on the one input or the one output of a hold buffer
+proc hold_buffer_net {inst direction} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm is${direction}Signal]} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        hold_error $inst "is not a buffer or delay cell"
+    }
+    set net [[lindex $pins 0] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        hold_error $inst "has an unconnected [string tolower $direction]"
+    }
+    return $net
+}
+
+# Endpoint classes that the outputs of a cell reach through logic: macro
+# for a pin of a block, scan for a flop's SI pin, port for an output
+# port, functional for any other pin of a flop, latch or clock gate.
+# Results are kept in ::hold_reach for the length of one report.
+proc hold_reach {inst} {
+    set name [$inst getName]
+    if {[info exists ::hold_reach($name)]} {
+        if {$::hold_reach($name) eq "pending"} {
+            hold_error $inst "sits on a loop of logic"
+        }
+        return $::hold_reach($name)
+    }
+    set ::hold_reach($name) pending
+    set classes {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend classes port
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock]} {
+                lappend classes macro
+            } elseif {![$master isSequential]} {
+                lappend classes {*}[hold_reach $load]
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend classes scan
+            } else {
+                lappend classes functional
+            }
+        }
+    }
+    set ::hold_reach($name) [lsort -unique $classes]
+}
+
+# A hold buffer takes the class of the endpoints that its chain reaches,
+# or port where buffers and inverters alone lead back to an input port,
+# so that its chain serves the first cell behind that port. A chain that
+# reaches several classes counts in the first of macro, scan, port and
+# functional.
+proc hold_buffer_class {inst} {
+    hold_buffer_net $inst Output
+    set classes [hold_reach $inst]
+    if {![llength $classes]} {
+        hold_error $inst "reaches no endpoint"
+    }
+
+    set net [hold_buffer_net $inst Input]
+    for {set depth 0} {$depth < 1000} {incr depth} {
+        set driver ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver $bterm
+            }
+        }
+        if {$driver ne ""} {
+            lappend classes port
+            break
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || $net eq ""} break
+    }
+    if {$depth == 1000} {
+        hold_error $inst "sits on a loop of buffers"
+    }
+
+    foreach class {macro scan port} {
+        if {$class in $classes} {
+            return $class
+        }
+    }
+    return functional
+}
+
+# One line a class, and the total
+proc report_hold_buffers {} {
+    array unset ::hold_reach
+    set counts {macro 0 scan 0 port 0 functional 0}
+    set areas  {macro 0.0 scan 0.0 port 0.0 functional 0.0}
+    foreach inst [[block] getInsts] {
+        if {![is_hold_buffer $inst]} continue
+        set class [hold_buffer_class $inst]
+        dict incr counts $class
+        dict set areas $class [expr {[dict get $areas $class] + [master_area [$inst getMaster]]}]
+    }
+    set total 0
+    set total_area 0.0
+    foreach class {macro scan port functional} {
+        puts [format "hold: %-10s %6d buffers %9.1f um2" $class [dict get $counts $class] [dict get $areas $class]]
+        incr total [dict get $counts $class]
+        set total_area [expr {$total_area + [dict get $areas $class]}]
+    }
+    puts [format "hold: %-10s %6d buffers %9.1f um2" total $total $total_area]
+}

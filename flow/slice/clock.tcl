@@ -80,4 +80,5 @@ foreach mode {shift mbist func} {
 }
 report_tree
 report_macro_clocks fakeregfile_128x64 {wclk rclk}
+report_hold_buffers
 report_path_groups $path_groups

@@ -93,3 +93,4 @@ foreach mode {shift mbist func} {
     read_mode_constraints $mode
     report_corner_timing $mode
 }
+report_hold_buffers
