@@ -44,13 +44,26 @@ estimate_parasitics -placement
 report_corner_timing tree
 
 # ---------------------------------------------------------------------
+# Scan chains by leaf buffer
+# ---------------------------------------------------------------------
+
+# A hop between two leaf buffers loses the skew and the derate of the
+# clock paths that its flops do not share, and at FF most such hops
+# missed the hold margin. The chains are ordered again now that the
+# leaves are known, and the hops are reported before any repair.
+set hold_margin 15
+report_scan_hops FF $hold_margin
+order_scan_chains_by_leaf
+estimate_parasitics -placement
+report_scan_hops FF $hold_margin $build/reports/scan_hops.csv
+
+# ---------------------------------------------------------------------
 # Timing repair at both corners
 # ---------------------------------------------------------------------
 
 # Every macro input needs about five buffers against the macro's 50 ps
-# of hold, and most scan inputs one or two, which is more than the
-# repair's default share of buffers allows.
-set hold_margin    15
+# of hold, which is more than the repair's default share of buffers
+# allows.
 set buffer_percent 50
 
 # Each mode brings paths of its own: the scan path into SI in shift and
