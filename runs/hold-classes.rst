@@ -159,6 +159,7 @@ Setup WNS, FF, flow (ps)                     +275.4      +272.0
 Hold WNS, SS, flow (ps)                      +20.5       +20.1
 Hold WNS, FF, flow (ps)                      +5.8        +3.4
 Setup WNS, SS, sign-off (ps)                 +174.8      +180.6
+Setup WNS, FF, sign-off (ps)                 +290.2      +288.3
 Hold WNS, SS, sign-off (ps)                  +18.9       +22.9
 Hold WNS, FF, sign-off (ps)                  +6.1        +5.7
 Global route edges over adjusted capacity    4           15
@@ -226,7 +227,10 @@ stage was not changed here, and the trial script is not part of the flow.
 - The tile's own sign-off, the slice's full sign-off run, DRC and LVS
   were not run on the new layout.
 - The tile's spine chains were not ordered again, since the tile's clock
-  stage was left as it is.
+  stage was left as it is. A trial on the tile's clock-stage database
+  kept the lockup latch between the cfg_clk and core_clk flops, left no
+  hop between the two clocks, and cut the spine chain's hops between
+  leaves from 78 to 15.
 - The estimate-to-extraction gap was measured only at FF and only on
   placement estimates, not on the global-route estimates that the route
   stage repairs on.
