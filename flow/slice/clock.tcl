@@ -66,9 +66,11 @@ report_scan_hops FF $hold_margin $build/reports/scan_hops.csv
 # allows.
 set buffer_percent 50
 
-# Each mode brings paths of its own: the scan path into SI in shift and
-# the collar test paths in mbist. The functional mode goes last, so that
-# it keeps the final word on the paths that all modes share.
+# Each mode brings paths of its own, such as the collar test paths in
+# mbist. The SI pins are timed in every mode, since the flop's hold check
+# there does not depend on the scan enable. The functional mode goes
+# last, so that it keeps the final word on the paths that all modes
+# share.
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -placement
