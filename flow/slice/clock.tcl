@@ -44,18 +44,33 @@ estimate_parasitics -placement
 report_corner_timing tree
 
 # ---------------------------------------------------------------------
+# Scan chains by leaf buffer
+# ---------------------------------------------------------------------
+
+# A hop between two leaf buffers loses the skew and the derate of the
+# clock paths that its flops do not share, and at FF most such hops
+# missed the hold margin. The chains are ordered again now that the
+# leaves are known, and the hops are reported before any repair.
+set hold_margin 15
+report_scan_hops FF $hold_margin
+order_scan_chains_by_leaf
+estimate_parasitics -placement
+report_scan_hops FF $hold_margin $build/reports/scan_hops.csv
+
+# ---------------------------------------------------------------------
 # Timing repair at both corners
 # ---------------------------------------------------------------------
 
 # Every macro input needs about five buffers against the macro's 50 ps
-# of hold, and most scan inputs one or two, which is more than the
-# repair's default share of buffers allows.
-set hold_margin    15
+# of hold, which is more than the repair's default share of buffers
+# allows.
 set buffer_percent 50
 
-# Each mode brings paths of its own: the scan path into SI in shift and
-# the collar test paths in mbist. The functional mode goes last, so that
-# it keeps the final word on the paths that all modes share.
+# Each mode brings paths of its own, such as the collar test paths in
+# mbist. The SI pins are timed in every mode, since the flop's hold check
+# there does not depend on the scan enable. The functional mode goes
+# last, so that it keeps the final word on the paths that all modes
+# share.
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -placement
@@ -80,4 +95,5 @@ foreach mode {shift mbist func} {
 }
 report_tree
 report_macro_clocks fakeregfile_128x64 {wclk rclk}
+report_hold_buffers
 report_path_groups $path_groups
