@@ -17,6 +17,11 @@ SIGNOFF   ?= signoff
 
 export SYNTH PNR SIM LEC VERILATOR OPENROAD STA KLAYOUT SIGNOFF
 
+# Options of the place and route tool that OpenROAD lacks, which every
+# layout stage reads
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # ---------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------
