@@ -11,7 +11,7 @@ SLICE_SDC ?= constraints/wsi_slice.sdc
 TILE_SDC  ?= constraints/wsi_tile.sdc
 PYTHON    ?= python3
 
-FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 FLOW_MODES := func mbist
 
 .PHONY: floorplan-slice timing-slice abstract-slice floorplan-tile place-tile \

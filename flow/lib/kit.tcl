@@ -5,6 +5,13 @@
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 
+# Options that the router adds to OpenROAD's repair commands
+set hold_repair_options {}
+set eco_move_options    {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
 # ---------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------

@@ -163,11 +163,11 @@ if {[llength $changes] || [llength [dict get $before failing]]} {
         }
         if {[dict get $result setup] < $setup_floor} {
             repair_timing -setup -setup_margin $setup_floor -sequence size,buffer \
-                -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+                -skip_pin_swap -skip_gate_cloning {*}$::eco_move_options
         }
         if {[dict get $result hold] < $hold_floor} {
-            repair_timing -hold -hold_margin $hold_floor -hold_missed_only \
-                -skip_cell_moves -skip_placing_again
+            repair_timing -hold -hold_margin $hold_floor \
+                {*}$::hold_repair_options {*}$::eco_move_options
         }
     }
 

@@ -150,7 +150,8 @@ set buffer_percent 50
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -placement
-    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
+        {*}$::hold_repair_options
 }
 
 detailed_placement
