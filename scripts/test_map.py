@@ -19,6 +19,10 @@ COLUMN_BITS = 64
 BIST_FAIL_BASE = 0x8020
 HIERARCHY = "/"
 
+# Farthest collar cell centre from its macro's outline, twice the
+# planned 6 um channel
+COLLAR_DISTANCE_MAX_UM = 12.0
+
 
 # ---------------------------------------------------------------------
 # RTL units
@@ -76,6 +80,16 @@ def to_tile(point, slice_at, orient, slice_height):
     return slice_at[0] + x, slice_at[1] + y
 
 
+# Centre of a cell to the nearest point of the macro's outline, zero
+# inside it
+def distance_to_box(cell, box):
+    x = (cell[0] + cell[2]) / 2
+    y = (cell[1] + cell[3]) / 2
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def flipped(orient, slice_orient):
     if slice_orient == "N":
         return orient
@@ -96,6 +110,8 @@ def main():
     parser.add_argument("--output", default="build/release/test_map.csv", help="macro and collar map")
     parser.add_argument("--scan-output", default="build/release/scan_map.csv", help="flops by chain and unit")
     parser.add_argument("--summary", default="build/release/test_map.rst")
+    parser.add_argument("--collar-bound", type=float, default=COLLAR_DISTANCE_MAX_UM,
+                        help="greatest distance in um of a collar cell from its macro")
     arguments = parser.parse_args()
 
     for path in (arguments.slice_def, arguments.tile_def, arguments.slice_lef, arguments.chains, arguments.flops):
@@ -154,7 +170,9 @@ def main():
             return 1
         centre = (sum(c[0] + c[2] for c in cells) / 2 / len(cells), sum(c[1] + c[3] for c in cells) / 2 / len(cells))
         extent = (min(c[0] for c in cells), min(c[1] for c in cells), max(c[2] for c in cells), max(c[3] for c in cells))
-        macros.append((column, clean(name), box, slice_design.components[name]["orient"], centre, extent, len(cells)))
+        distance = max(distance_to_box(c, box) for c in cells)
+        macros.append((column, clean(name), box, slice_design.components[name]["orient"], centre, extent, len(cells),
+                       distance))
     macros.sort()
 
     # ---------------------------------------------------------------------
@@ -164,7 +182,7 @@ def main():
     rows = []
     for index in sorted(copies):
         copy, at, orient = copies[index]
-        for column, macro, box, macro_orient, centre, extent, cells in macros:
+        for column, macro, box, macro_orient, centre, extent, cells, distance in macros:
             corners = [to_tile(p, at, orient, slice_height) for p in ((box[0], box[1]), (box[2], box[3]))]
             collar_at = to_tile(centre, at, orient, slice_height)
             spread = [to_tile(p, at, orient, slice_height) for p in ((extent[0], extent[1]), (extent[2], extent[3]))]
@@ -181,6 +199,7 @@ def main():
                 "collar_x_um": "%.3f" % collar_at[0], "collar_y_um": "%.3f" % collar_at[1],
                 "collar_llx_um": "%.3f" % min(c[0] for c in spread), "collar_lly_um": "%.3f" % min(c[1] for c in spread),
                 "collar_urx_um": "%.3f" % max(c[0] for c in spread), "collar_ury_um": "%.3f" % max(c[1] for c in spread),
+                "collar_distance_um": "%.3f" % distance,
                 "collar_cells": cells, "collar_flops": collar_flops[(index, column)],
                 "collar_chains": " ".join(str(c) for c in sorted(collar_chains[(index, column)])),
             })
@@ -228,10 +247,23 @@ def main():
     # Summary
     # ---------------------------------------------------------------------
 
-    write_summary(arguments.summary, rows, chains, counts, modules)
+    write_summary(arguments.summary, rows, chains, counts, modules, arguments.collar_bound)
     print("test_map: %d macros in %d slices, %d chains, written to %s, %s and %s"
           % (len(rows), len(copies), len(chains), arguments.output, arguments.scan_output, arguments.summary))
-    return 0
+
+    # ---------------------------------------------------------------------
+    # Collar distance
+    # ---------------------------------------------------------------------
+
+    failed = 0
+    for column, macro, _, _, _, _, _, distance in macros:
+        if distance > arguments.collar_bound:
+            print("test_map: FAIL collar of column %d has a cell %.3f um from %s, over the bound of %.1f um"
+                  % (column, distance, macro, arguments.collar_bound))
+            failed += 1
+        else:
+            print("test_map: collar of column %d lies within %.3f um of its macro" % (column, distance))
+    return 1 if failed else 0
 
 
 def table(header, lines):
@@ -242,7 +274,7 @@ def table(header, lines):
     return "\n".join(text + [rule, ""])
 
 
-def write_summary(path, rows, chains, counts, modules):
+def write_summary(path, rows, chains, counts, modules, bound):
     first = [r for r in rows if r["slice"] == 0]
     per_slice = sum(1 for c in chains if c["instance"] == "g_slice[0].u_slice")
     spine_chains = [int(c["chain"]) for c in chains if c["partition"] == "spine"]
@@ -274,13 +306,15 @@ def write_summary(path, rows, chains, counts, modules):
         "slice s is bit k of BIST_FAIL[s] and of the slice's bist_fail output.",
         "Every slice has the same five columns, and the columns of slice 0 are",
         "given in the following table, at tile coordinates in um. The collar",
-        "is placed as the mean and the extent of its cells. The other slices",
-        "are listed in test_map.csv.",
+        "is placed as the mean and the extent of its cells, and its distance",
+        "is that of its farthest cell centre from the macro's outline, held to",
+        "%.1f um. The other slices are listed in test_map.csv." % bound,
         "",
-        table(["Column", "Flit bits", "Collar", "Fail flag", "Macro x", "Collar x, mean", "Collar x, extent"],
+        table(["Column", "Flit bits", "Collar", "Fail flag", "Macro x", "Collar x, mean", "Collar x, extent",
+               "Distance (um)"],
               [[r["column"], r["flit_bits"], r["collar"].split(HIERARCHY)[1], r["bist_fail"],
                 "%s to %s" % (r["macro_llx_um"], r["macro_urx_um"]), r["collar_x_um"],
-                "%s to %s" % (r["collar_llx_um"], r["collar_urx_um"])] for r in first]),
+                "%s to %s" % (r["collar_llx_um"], r["collar_urx_um"]), r["collar_distance_um"]] for r in first]),
         "2 Scan chains",
         "=============",
         "",
