@@ -183,3 +183,51 @@ proc scan_pairs {first last} {
     }
     return $pairs
 }
+
+# ---------------------------------------------------------------------
+# Routing capacity
+# ---------------------------------------------------------------------
+
+# Gcells of the last global route whose usage on a layer exceeds the
+# adjusted capacity, each one an overflowed edge. A grid without
+# capacity means that no global route has filled it.
+proc overflowed_gcell_edges {layers} {
+    set grid [[block] getGCellGrid]
+    if {$grid eq "NULL" || $grid eq ""} {
+        error "route: no gcell grid to judge the global route by"
+    }
+    set columns [llength [$grid getGridX]]
+    set rows [llength [$grid getGridY]]
+    set overflowed 0
+    foreach name $layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set capacity 0.0
+        for {set x 0} {$x < $columns} {incr x} {
+            for {set y 0} {$y < $rows} {incr y} {
+                set edge_capacity [$grid getCapacity $layer $x $y]
+                set capacity [expr {$capacity + $edge_capacity}]
+                if {[$grid getUsage $layer $x $y] > $edge_capacity} {
+                    incr overflowed
+                }
+            }
+        }
+        if {$capacity <= 0} {
+            error "route: $name has no capacity in the gcell grid"
+        }
+    }
+    return $overflowed
+}
+
+# The router writes its congestion report only when edges overflow, so
+# a missing report must agree with an empty grid count.
+proc check_global_route {layers report} {
+    set overflowed [overflowed_gcell_edges $layers]
+    set reported [expr {[file exists $report] ? [count_markers $report] : 0}]
+    if {$reported != $overflowed} {
+        error "route: the gcell grid holds $overflowed overflowed edges and $report lists $reported"
+    }
+    puts "route: $overflowed gcell edges over the adjusted capacity"
+    if {$overflowed > 0} {
+        error "route: $overflowed gcell edges over the adjusted capacity after global routing, so detailed routing is not started"
+    }
+}

@@ -52,7 +52,9 @@ repair_design -slew_margin 15 -cap_margin 15
 read_mode_constraints func
 
 detailed_placement
+file delete $build/reports/congestion.rpt
 global_route -end_incremental
+check_global_route {M2 M3 M4 M5 M6} $build/reports/congestion.rpt
 
 # ---------------------------------------------------------------------
 # Detailed route
@@ -64,7 +66,6 @@ detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -verbose 1
 
-puts "route: [count_markers $build/reports/congestion.rpt] gcell edges over the adjusted capacity"
 puts "route: [count_markers $build/reports/route_drc.rpt] markers left by the router"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing

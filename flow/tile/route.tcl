@@ -51,7 +51,9 @@ foreach mode {shift mbist func} {
     report_corner_timing $mode
 }
 detailed_placement
+file delete $build/reports/congestion.rpt
 global_route -end_incremental
+check_global_route {M2 M3 M4 M5 M6 M7} $build/reports/congestion.rpt
 
 # ---------------------------------------------------------------------
 # Detailed route
