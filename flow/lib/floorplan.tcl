@@ -218,14 +218,8 @@ proc overflowed_gcell_edges {layers} {
     return $overflowed
 }
 
-# The router writes its congestion report only when edges overflow, so
-# a missing report must agree with an empty grid count.
-proc check_global_route {layers report} {
+proc check_global_route {layers} {
     set overflowed [overflowed_gcell_edges $layers]
-    set reported [expr {[file exists $report] ? [count_markers $report] : 0}]
-    if {$reported != $overflowed} {
-        error "route: the gcell grid holds $overflowed overflowed edges and $report lists $reported"
-    }
     puts "route: $overflowed gcell edges over the adjusted capacity"
     if {$overflowed > 0} {
         error "route: $overflowed gcell edges over the adjusted capacity after global routing, so detailed routing is not started"

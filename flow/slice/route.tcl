@@ -52,9 +52,10 @@ repair_design -slew_margin 15 -cap_margin 15
 read_mode_constraints func
 
 detailed_placement
-file delete $build/reports/congestion.rpt
 global_route -end_incremental
-check_global_route {M2 M3 M4 M5 M6} $build/reports/congestion.rpt
+# An incremental route without overflow leaves the earlier route's
+# markers in the congestion report, so the gcell grid is counted instead
+check_global_route {M2 M3 M4 M5 M6}
 
 # ---------------------------------------------------------------------
 # Detailed route

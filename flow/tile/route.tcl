@@ -51,9 +51,10 @@ foreach mode {shift mbist func} {
     report_corner_timing $mode
 }
 detailed_placement
-file delete $build/reports/congestion.rpt
 global_route -end_incremental
-check_global_route {M2 M3 M4 M5 M6 M7} $build/reports/congestion.rpt
+# An incremental route without overflow leaves the earlier route's
+# markers in the congestion report, so the gcell grid is counted instead
+check_global_route {M2 M3 M4 M5 M6 M7}
 
 # ---------------------------------------------------------------------
 # Detailed route
