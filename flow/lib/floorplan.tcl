@@ -185,6 +185,94 @@ proc scan_pairs {first last} {
 }
 
 # ---------------------------------------------------------------------
+# Macro collars
+# ---------------------------------------------------------------------
+
+# The macro sits in its RAM wrapper inside the collar, so the collar's
+# instance path is the macro's less two levels.
+proc collar_path {macro} {
+    join [lrange [split [$macro getName] .] 0 end-2] .
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne ""} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Cells under the collar's path, and the gates that serve it alone:
+# those that drive a collar register or the macro directly (the input
+# multiplexers) and those fed by the collar (the compare). Gates further
+# up the write data serve the flit path and stay out.
+proc collar_cells {macro} {
+    set prefix "[collar_path $macro]."
+    set members [dict create [$macro getName] $macro]
+    foreach inst [[block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [dict keys $members] {
+            set member [dict get $members $name]
+            foreach iterm [$member getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]]} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set gate [$driver getInst]
+                    if {[dict exists $members [$gate getName]] || [[$gate getMaster] isSequential]
+                        || [[$gate getMaster] isBlock]} continue
+                    if {![serves_only $gate $members]} continue
+                    if {[[$member getMaster] isSequential] || [fed_by $gate $members]} {
+                        dict set members [$gate getName] $gate
+                        set changed 1
+                    }
+                }
+            }
+        }
+    }
+    dict unset members [$macro getName]
+    dict values $members
+}
+
+proc serves_only {gate members} {
+    foreach net [output_nets $gate] {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc fed_by {gate members} {
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [dict exists $members [[$driver getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------------
 # Routing capacity
 # ---------------------------------------------------------------------
 

@@ -113,6 +113,58 @@ tapcell \
 
 swap_scan_flops scan_enable $scan_keep
 
+# ---------------------------------------------------------------------
+# Collar regions
+# ---------------------------------------------------------------------
+
+# Each collar is held to its macro's channel and to the rows south of
+# the macro, below the read data pins. Without a region the placer
+# spread the collar registers over other channels, and their buses
+# crossed the macros on M6, the only horizontal layer free above them,
+# which overflowed the global route at the macro edges. The regions are
+# inclusive, so that other cells may also sit beside the macro pins.
+set collar_density 0.5
+set south_depth    2.16
+set dbu            [[block] getDbUnitsPerMicron]
+set channel_west   [expr {$core_left + $west_band}]
+foreach macro [instances_of fakeregfile_128x64] {
+    set box [$macro getBBox]
+    set macro_west  [expr {double([$box xMin]) / $dbu}]
+    set macro_east  [expr {double([$box xMax]) / $dbu}]
+    set macro_south [expr {double([$box yMin]) / $dbu}]
+    set channel_east [expr {$macro_west - $macro_halo}]
+
+    set cells [collar_cells $macro]
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+
+    set channel_area [expr {($channel_east - $channel_west) * ($core_top - $macro_south + $macro_halo)}]
+    set strip_width  [expr {$macro_east - $channel_west}]
+    set depth [expr {max($south_depth, ($area / $collar_density - $channel_area) / $strip_width)}]
+    set region_south [expr {$core_bottom + [snap_up [expr {$macro_south - $macro_halo - $depth - $core_bottom}] $row_height]}]
+
+    set name "[collar_path $macro]_region"
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {round($channel_west * $dbu)}] [expr {round($region_south * $dbu)}] \
+        [expr {round($channel_east * $dbu)}] [expr {round($core_top * $dbu)}]
+    odb::dbBox_create $region \
+        [expr {round($channel_east * $dbu)}] [expr {round($region_south * $dbu)}] \
+        [expr {round($macro_east * $dbu)}] [expr {round(($macro_south - $macro_halo) * $dbu)}]
+    set group [odb::dbGroup_create $region [collar_path $macro]]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    set region_area [expr {$channel_area + $strip_width * ($macro_south - $macro_halo - $region_south)}]
+    puts [format "collar: %s %d cells %.1f um2, region x %.3f to %.3f, y %.3f up, %.1f um2 (%.0f%%)" \
+        [collar_path $macro] [llength $cells] $area $channel_west $macro_east $region_south \
+        $region_area [expr {100 * $area / $region_area}]]
+    set channel_west [expr {$macro_east + $macro_halo}]
+}
+
 source flow/slice/pdn.tcl
 
 save_stage 2_floorplan

@@ -31,6 +31,16 @@ buffer_held_inputs {core_clk}
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design -case_ports
+
+# The collar regions have done their work once the collars are placed.
+# The legalizer treats every region as a fence and would push out the
+# tie cells and buffers beside the macro pins, and later the macro
+# inputs' hold buffers, so the regions go before legalization.
+foreach group [[block] getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 detailed_placement
 check_placement
 
