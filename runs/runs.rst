@@ -14,21 +14,22 @@ corners, on extracted parasitics. Overflow counts the gcell edges of the
 last global route that are over the capacity less its 25% adjustment, none
 of them short of real tracks. DRC counts the markers of the router's
 checker and of the kit's deck, and area is the cell area without taps and
-fillers. The figures of the last run of each
-level are also kept in ``runs/signoff.csv``, which ``signoff run`` writes
-with ``--record``.
+fillers. A partial run judged only the checks that its record names. The
+figures of the last full run of each level are also kept in
+``runs/signoff.csv``, which ``signoff run`` writes with ``--record``.
 
-=======  =======  ==============  ========  ========  =========  ========  ===  ==========  ========================
-Run      Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-=======  =======  ==============  ========  ========  =========  ========  ===  ==========  ========================
-slice 1  0083d95  Sign-off, fail  +185.3    0         +1.5       not kept  0    2,907.8     Slice first route, run 1
-slice 2  2040ed3  Sign-off, fail  +174.0    0         +10.1      not kept  0    2,922.9     Slice first route, run 2
-slice 3  d4bfa67  Sign-off, pass  +174.8    0         +6.1       4         0    2,923.2     Slice first route, run 3
-slice 4  df1a1bd  Sign-off, pass  +174.8    0         +6.1       4         0    2,923.2     Slice first route, run 3
-slice 5  e50ed53  Sign-off, pass  +174.8    0         +6.1       4         0    2,923.2     Tile sign-off, section 4
-tile 1   1c9f56d  Sign-off, fail  not kept  not kept  not kept   not kept  474  not kept    Tile first route, run 1
-tile 2   bf10aa1  Sign-off, fail  +65.9     0         +7.3       not kept  0    not kept    Tile first route, run 2
-tile 3   1ed824b  Sign-off, fail  +63.1     0         +8.7       not kept  0    1,433.5     Tile sign-off, section 3
-tile 4   1a0e403  Sign-off, pass  +52.8     0         +7.9       not kept  0    1,018.4     Tile sign-off, section 4
-release  183d81e  Release, pass   +52.8     0         +7.9       not kept  0    1,018.4     Tile sign-off, section 5
-=======  =======  ==============  ========  ========  =========  ========  ===  ==========  ========================
+=======  =======  ==============  ========  ========  =========  ========  ========  ==========  ========================
+Run      Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Area (um2)  Record
+=======  =======  ==============  ========  ========  =========  ========  ========  ==========  ========================
+slice 1  0083d95  Sign-off, fail  +185.3    0         +1.5       not kept  0         2,907.8     Slice first route, run 1
+slice 2  2040ed3  Sign-off, fail  +174.0    0         +10.1      not kept  0         2,922.9     Slice first route, run 2
+slice 3  d4bfa67  Sign-off, pass  +174.8    0         +6.1       4         0         2,923.2     Slice first route, run 3
+slice 4  df1a1bd  Sign-off, pass  +174.8    0         +6.1       4         0         2,923.2     Slice first route, run 3
+slice 5  e50ed53  Sign-off, pass  +174.8    0         +6.1       4         0         2,923.2     Tile sign-off, section 4
+slice 6  1fea78f  Partial, pass   +156.6    0         +8.8       0         router 0  2,933.0     Slice collar regions
+tile 1   1c9f56d  Sign-off, fail  not kept  not kept  not kept   not kept  474       not kept    Tile first route, run 1
+tile 2   bf10aa1  Sign-off, fail  +65.9     0         +7.3       not kept  0         not kept    Tile first route, run 2
+tile 3   1ed824b  Sign-off, fail  +63.1     0         +8.7       not kept  0         1,433.5     Tile sign-off, section 3
+tile 4   1a0e403  Sign-off, pass  +52.8     0         +7.9       not kept  0         1,018.4     Tile sign-off, section 4
+release  183d81e  Release, pass   +52.8     0         +7.9       not kept  0         1,018.4     Tile sign-off, section 5
+=======  =======  ==============  ========  ========  =========  ========  ========  ==========  ========================
