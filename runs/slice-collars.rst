@@ -12,10 +12,12 @@ Slice collar regions
 
 The slice was rebuilt from its synthesized netlist at commit 1fea78f with
 ``make final-slice``, then ``make gds-slice abstract-slice``, and judged
-by ``signoff run signoff/slice.toml --only slack,electrical,clocks``. The
-layout before is that of slice run 5 (commit e50ed53), which no later
-commit up to fc1b2ca changed. Synthesis, the macro placement, the pins and
-the outline of 150.768 x 50.760 um are the same in both.
+by ``signoff run signoff/slice.toml`` with ``--only
+slack,electrical,clocks`` and then with ``--only routing,power,ir``. All
+six checks passed. The layout before is that of slice run 5 (commit
+e50ed53), which no later commit up to fc1b2ca changed. Synthesis, the
+macro placement, the pins and the outline of 150.768 x 50.760 um are the
+same in both.
 
 2 Cause
 =======
@@ -145,6 +147,8 @@ Sign-off hold WNS, SS / FF (ps)        not kept / +6.1    +32.0 / +8.8
 Macro read path slack, SS (ps)         +642.9             +653.7
 Placed cells                           17,089             17,330
 Cell area (um2)                        2,923.2            2,933.0
+Static drop, VDD (%)                   0.40               0.49
+Power, func workload (mW)              26.2               26.0
 =====================================  =================  =================
 
 The flow's setup slack at SS by stage is given in the following table, in
@@ -167,16 +171,22 @@ outputs. The worst hold at FF is on scan inputs of the elastic buffer. The
 241 extra cells are mostly timing repair buffers (208 more) and hold
 buffers (90 more).
 
+The static drop on VDD rose from 0.40% to 0.49% of the supply, against
+the slice's share of 0.5%. Its worst point is the north rows of column
+1's channel (x 47 to 50 um, y 48.3 um), where the collar's command
+registers and enable gates now stand beside the macro's clock buffer,
+under the macro's enable and clock pins. The margin there is 0.07 mV.
+
 6 Not run
 =========
 
-- Sign-off ran only the slack, electrical and clocks groups. The bench,
-  equivalence, IR drop, DRC, LVS, power and the other checks were not
-  run on this layout, and the deck's DRC count is unknown.
+- Sign-off ran only the slack, electrical, clocks, routing, power and
+  IR checks. The bench, equivalence, DRC, LVS and the other checks were
+  not run on this layout, and the deck's DRC count is unknown.
 - The tile was not rebuilt on the new slice, so flat timing across both
   levels and the tile's sign-off were not run.
 - The test map's failure was seen on the layout of run 5 (all five
   columns, 18.0 to 45.9 um). The full ``make test-map`` target, which
   needs the tile's final layout, was not run on the new slice.
 - Figures on paths through the macros rest on their typical-only view
-  and are estimates.
+  and are estimates, and so do the macro power and the drop.
