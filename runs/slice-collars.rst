@@ -175,7 +175,10 @@ The static drop on VDD rose from 0.40% to 0.49% of the supply, against
 the slice's share of 0.5%. Its worst point is the north rows of column
 1's channel (x 47 to 50 um, y 48.3 um), where the collar's command
 registers and enable gates now stand beside the macro's clock buffer,
-under the macro's enable and clock pins. The margin there is 0.07 mV.
+under the macro's enable and clock pins. The margin there is 0.07 mV. A
+trial that kept the regions out of the top 2.16 um of the channels ended
+the last global route with 1 edge over, so it stopped at the gate, and
+was not kept.
 
 6 Not run
 =========
