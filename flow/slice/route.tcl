@@ -53,6 +53,9 @@ read_mode_constraints func
 
 detailed_placement
 global_route -end_incremental
+# An incremental route without overflow leaves the earlier route's
+# markers in the congestion report, so the gcell grid is counted instead
+check_global_route {M2 M3 M4 M5 M6}
 
 # ---------------------------------------------------------------------
 # Detailed route
@@ -64,7 +67,6 @@ detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -verbose 1
 
-puts "route: [count_markers $build/reports/congestion.rpt] gcell edges over the adjusted capacity"
 puts "route: [count_markers $build/reports/route_drc.rpt] markers left by the router"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing

@@ -53,6 +53,9 @@ foreach mode {shift mbist func} {
 }
 detailed_placement
 global_route -end_incremental
+# An incremental route without overflow leaves the earlier route's
+# markers in the congestion report, so the gcell grid is counted instead
+check_global_route {M2 M3 M4 M5 M6 M7}
 
 # ---------------------------------------------------------------------
 # Detailed route
