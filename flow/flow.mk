@@ -3,7 +3,7 @@
 # =====================================================================
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PNR_THREADS  ?= 6
+PNR_THREADS  ?= 8
 export PLATFORM_DIR PNR_THREADS
 
 # Prerequisites expand as this file is read, ahead of the Makefile's own

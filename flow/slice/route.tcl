@@ -53,9 +53,22 @@ read_mode_constraints func
 
 detailed_placement
 global_route -end_incremental
+
+# The incremental route takes no extra congestion iterations, so the
+# cells that the repair put beside the macro pins can leave an edge over
+# capacity there. The whole design is then routed again with them.
+set signal_layers {M2 M3 M4 M5 M6}
+if {[overflowed_gcell_edges $signal_layers] > 0} {
+    puts "route: [overflowed_gcell_edges $signal_layers] gcell edges over after the incremental route, routed again"
+    global_route \
+        -congestion_iterations 50 \
+        -congestion_report_file $build/reports/congestion_repaired.rpt \
+        -verbose
+}
+
 # An incremental route without overflow leaves the earlier route's
 # markers in the congestion report, so the gcell grid is counted instead
-check_global_route {M2 M3 M4 M5 M6}
+check_global_route $signal_layers
 
 # ---------------------------------------------------------------------
 # Detailed route
