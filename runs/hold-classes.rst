@@ -223,7 +223,9 @@ stage was not changed here, and the trial script is not part of the flow.
   last slice copy read keeps its wires. A net that the slice alone reads
   with 7.64 fF of wire read 0 fF in slice 1, and the same path has
   +30.9 ps in the slice alone. The earlier layout passed flat timing by
-  +2.7 ps on the same kind of path, read the same way.
+  +2.7 ps on the same kind of path, read the same way. The script now
+  runs one corner a session and keeps every copy's wires (Tile clock
+  arrival, section 2).
 - The tile's own sign-off, the slice's full sign-off run, DRC and LVS
   were not run on the new layout.
 - The tile's spine chains were not ordered again, since the tile's clock

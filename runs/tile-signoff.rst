@@ -111,6 +111,15 @@ took the margin.
    violators:       3  worst     -3.0 ps  bist_mode -> tile
    flat: FAIL, 1 mode and corner sides miss: shift FF hold -3.0 ps
 
+2.3 Correction
+--------------
+
+The flat session of this record loaded both corners and read each
+parasitics file with ``-corner``, which kept the wires of the last slice
+copy alone. The 87 ps difference and the flat figures of this section
+come from that session and are withdrawn. Tile clock arrival gives the
+cause, the corrected script and its figures.
+
 3 IR drop with the slices at their own power
 ============================================
 
