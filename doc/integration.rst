@@ -37,34 +37,52 @@ are given in the Tupungato-WSI design specification.
 2 Views
 =======
 
-The hand-off views are given in the following table. They are built by
-``make handoff`` into ``build/handoff/``, one folder for each level
-(``tile`` and ``slice``). This target is planned and is not in the
-Makefile yet. The netlists of the first synthesis are built today by
-``make synth-slice`` and ``make synth-tile`` into
-``build/slice/1_synth.v`` and ``build/tile/1_synth.v``.
+The hand-off of each level is built by ``make handoff`` after ``make
+signoff``, into ``build/handoff/slice`` and ``build/handoff/tile``, with a
+``SHA256SUMS`` file in each folder. Its items are given in the following
+table. TOP is ``wsi_slice`` or ``wsi_tile``.
 
-==============  ==============================  ==============================
-View            Corners or modes                File in each level's folder
-==============  ==============================  ==============================
-Layout          None                            TOP.gds
-Abstract        None                            TOP.lef
-Timing          SS, TT and FF                   TOP_ss.lib, TOP_tt.lib,
-                                                TOP_ff.lib
-Netlist         None, routed                    TOP.v
-Parasitics      One set of extraction rules     TOP.spef
-Constraints     func, shift and mbist           TOP_func.sdc, TOP_shift.sdc,
-                                                TOP_mbist.sdc
-Pin list        None                            TOP_pins.csv
-Test map        None                            TOP_test_map.csv
-==============  ==============================  ==============================
+==============  =========================  ====================================  ================================
+Item            File                       Made by                               Assumes
+==============  =========================  ====================================  ================================
+Layout          TOP.gds                    GDS merge of the ECO stage's DEF      Staging macros as black boxes
+Abstract        TOP.lef                    Abstract of the final database        Obstruction over M1 to M6
+                                                                                 (slice) or the whole core (tile)
+Timing          TOP_SS.lib, TOP_TT.lib,    One session a corner on the final     No driving cell on the inputs,
+                TOP_FF.lib                 database and its extraction           macros typical with 10% derate
+Netlist         TOP.v                      The ECO stage, without taps and       Slices as instances (tile)
+                                           fillers
+Parasitics      TOP.spef                   Extraction of the ECO stage           One set of rules for SS and FF
+Constraints     TOP_func.sdc,              The level's constraints with the      Port budgets from the mean
+                TOP_shift.sdc,             mode fixed                            register arrival
+                TOP_mbist.sdc
+Pin order       TOP_pins.csv               Pins of the final DEF by side and     Upright placement
+                                           position
+Test map        test_map.csv,              Final netlists and DEFs of both       Tile coordinates, slices as
+                scan_map.csv,              levels                                placed
+                test_map.rst,
+                scan_chains.csv
+==============  =========================  ====================================  ================================
 
-TOP is ``wsi_tile`` or ``wsi_slice``. Each timing view is written in a
-session with one corner alone, because a view written with several corners
-loaded takes the slow clock-to-output at the fast corner and hides hold
-misses. The timing views are written without driving cells on the inputs.
-The staging macro has only a typical view, so paths through it carry a 10%
-derate at each corner, and figures resting on it are estimates.
+Each timing view is written in a session with one corner alone, because
+a view written with several corners loaded takes the slow clock-to-output
+at the fast corner and hides hold misses. The views are written from the
+constraints without their ``set_driving_cell`` lines, because the view
+would count the clock port's driver into every arc. The staging macro has
+only a typical view, so paths through it carry a 10% derate at each
+corner, and figures resting on it are estimates. The staging macros have
+no layout in the kit, and both GDS files hold them as black boxes of
+their LEF outline and pins.
+
+The port budgets are part of the constraints. Each input and output
+delay counts from the mean clock arrival at the level's registers. The
+tile's budgets are given in section 5.2, and the slice's, as the tile
+places it, in the Tupungato-WSI design specification (Port budgets). The
+test map gives each macro with its collar, their places, the collar's
+greatest distance from the macro, its fail flag address and the chains
+of its collar flops. The chain report gives each scan chain with its
+ports, length, clocks and lockup latches, and the scan map the RTL units
+that each chain passes.
 
 3 Pins
 ======
@@ -126,9 +144,11 @@ cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
 ==========  ============  ================  =================================
 
 ``core_clk`` enters at the spine on the west edge. The tile's tree brings
-the spine's registers and all eight slices to one mean arrival, from which
-the port budgets of section 5.2 count. The tile's clock latency is given
-in its timing views.
+the spine's registers and all eight slices to one mean arrival at SS and
+at FF, from which the port budgets of section 5.2 count. Flat timing
+holds the means of the nine groups within 15 ps of one another, and the
+release build reads 8.4 ps at SS and 10.5 ps at FF. The tile's clock
+latency is given in its timing views.
 
 4.2 Sequencing
 --------------
@@ -220,12 +240,11 @@ core_clk port has 4 ns outside. Each port is timed with a BUFx4_ASAP7_75t_R
 driver and a 5 fF load.
 
 The tile's own timing takes that mean over the spine's registers, with
-the slices as timing views. Flat timing of both levels takes it over the
-slices' registers too, and placed it 87 ps earlier at FF. A chip-level
-hold check against the tile's timing view therefore reads up to 87 ps
-more hold at the core_clk inputs than flat timing does. The scan inputs
-and ``bist_mode`` carry that margin inside the tile. The other inputs
-pass flat timing with at least 1.1 ps at FF (``row_credit[2]``).
+the slices as timing views, and flat timing takes it over the registers
+of both levels. The two means lie within the spread above, so a
+chip-level check against the tile's timing views reads the port budgets
+as flat timing does. Flat hold at the core_clk inputs is at least
++13.6 ps at FF (``row_credit``).
 
 6 Register port
 ===============
