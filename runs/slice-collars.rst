@@ -180,6 +180,14 @@ trial that kept the regions out of the top 2.16 um of the channels ended
 the last global route with 1 edge over, so it stopped at the gate, and
 was not kept.
 
+The routed slice of commit 51970ce, which adds the scan order by leaf
+buffer, is drawn below with its cells alone (``make build/slice/routed.png``).
+The collar cells fill the channel west of each macro and the rows just
+south of it.
+
+.. image:: slice-collars.png
+   :width: 800
+
 6 Not run
 =========
 
