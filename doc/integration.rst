@@ -24,10 +24,10 @@ Item                     Value
 Top module               wsi_tile
 Hardened partition       wsi_slice, placed eight times (four mirrored)
 Macros                   40 x fakeregfile_128x64
-Outline                  About 179 x 549 um (planned, fixed at RTL freeze)
+Outline                  162.864 x 496.8 um, fixed at RTL freeze
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
-Cells                    About 204,000 over both levels (planned)
+Cells                    135,195 over both levels (release build)
 =======================  ====================================================
 
 Ports, registers and the outcome of requests that meet are given in the

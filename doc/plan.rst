@@ -832,7 +832,7 @@ flops, clock gates, the derates and the setup uncertainty.
 The requirements estimate a slice at about 24,000 cells as placed, the
 tile level at about 12,000 and the whole tile at about 204,000. The slice
 has the estimated number of flops, so its function is complete, but it
-places at 0.71 of the estimated cells. The plan is therefore corrected to
+places at 0.64 of the estimated cells. The plan is therefore corrected to
 the counts below, and nothing is added or removed to meet a size. Counts
 are of standard cells, without macros, slice blocks, taps and fillers.
 
@@ -840,8 +840,7 @@ The counts come from two reports. ``make unit-sizes`` at commit 59efe6c
 synthesizes each level a second time with every module border kept and
 counts the cells of each RTL unit (RTL of commit c8f13a6, ``EB_DEPTH``
 6). ``make layout-cells`` compares each level's synthesized netlist with
-its final layout in the build whose stage inputs are those of commit
-b6788bd.
+its final layout in the build of commit 51970ce.
 
 12.1 Estimate and corrected plan
 --------------------------------
@@ -853,26 +852,26 @@ The corrected figures are rounded to the hundred, and sections 12.2 to
 ================================  ========  =========  ===========================
 Quantity                          Estimate  Corrected  Basis of the correction
 ================================  ========  =========  ===========================
-Slice cells as placed             24,000    17,100     11,453 synthesized, 5,636
+Slice cells as placed             24,000    15,500     11,453 synthesized, 3,998
                                                        added by the layout
 Slice flops at EB_DEPTH 6         4,840     4,801      Synthesized slice
 One elastic buffer entry          700       460        Synthesized slice at depth
                                                        4 against depth 6
-Slice hold buffers                2,000     3,900      Final slice layout
+Slice hold buffers                2,000     2,100      Final slice layout
 Spine cells                       4,000     1,900      Synthesized tile level
 Spine flops                       350       356        Synthesized tile level
 Tile port buffers                 5,200     5,500      Final tile layout
-Tile repeaters, trunk and repair  2,800     3,100      Final tile layout
-Tile hold buffers                 none      1,100      Final tile layout
-Tile level cells                  12,000    11,600     1,907 synthesized, 9,711
+Tile repeaters, trunk and repair  2,800     3,400      Final tile layout
+Tile hold buffers                 none      800        Final tile layout
+Tile level cells                  12,000    11,600     1,907 synthesized, 9,680
                                                        added by the layout
-Whole tile                        204,000   148,400    8 x 17,100 + 11,600
+Whole tile                        204,000   135,600    8 x 15,500 + 11,600
 ================================  ========  =========  ===========================
 
-The build measures 17,089 cells a slice, 11,618 at the tile level and
-148,330 for the whole tile. The tile level's hold and repair buffers
-have moved its count by several thousand between builds, so its figure
-is the least certain of the three.
+The build measures 15,451 cells a slice, 11,587 at the tile level and
+135,195 for the whole tile. Before the hold repair of the tile level was
+limited to endpoints that miss, padding of narrowly met endpoints moved
+its count by several thousand between builds.
 
 12.2 Slice units
 ----------------
@@ -935,28 +934,29 @@ Synthesized tile level         1,907   356    0      484        3        1,064
 The cells that the layout adds to each level's synthesized netlist are
 given in the following table, by class. Scan flops replace the
 synthesized flops one for one (4,801 in the slice and 349 at the tile
-level), and 708 and 638 cells are resized or change threshold voltage,
+level), and 670 and 749 cells are resized or change threshold voltage,
 so neither changes the count. Taps (1,912 and 7,642) are not counted.
 
 ================================  =======  ==========
 Class                             Slice    Tile level
 ================================  =======  ==========
 Synthesized cells                 11,453   1,907
-Port buffers                      +759     +5,471
-Clock tree buffers                +205     +78
-Hold buffers                      +3,873   +1,103
-Repair buffers and repeaters      +514     +3,057
-Logic rebuilt by timing repair    +8       +116
+Port buffers                      +759     +5,459
+Clock tree buffers                +188     +87
+Hold buffers                      +2,098   +817
+Repair buffers and repeaters      +701     +3,322
+Logic rebuilt by timing repair    +18      +131
 Tie cells                         +319     +2
 Scan lockup latch                 0        +1
-Synthesized cells removed         -42      -117
-Placed cells                      17,089   11,618
+Synthesized cells removed         -85      -139
+Placed cells                      15,451   11,587
 ================================  =======  ==========
 
 The slice's tie cells hold the macros' write masks at one. Of the
-slice's hold buffers, 1,917 lie in chains that end at a scan input,
-1,066 at a flop's data input, 695 at logic, 31 directly at a macro pin
-and 164 at pins of several kinds. The tile level's clock tree buffers
+slice's hold buffers, 1,150 lie in chains that end at a flop's data
+input, 854 at logic, 61 at a scan input, 31 directly at a macro pin and
+2 at pins of several kinds. The scan inputs took 1,917 before the chains
+were ordered by leaf buffer after the clock tree. The tile level's clock tree buffers
 include the trunk and its balancing buffers.
 
 12.5 Causes of the difference
@@ -987,16 +987,15 @@ to 2,887 cells.
 The elastic buffer is 3,293 cells at depth 6. The trial synthesis
 (Trial synthesis and placement, section 2) gave the slice 912 more cells
 at depth 6 than at depth 4, so an entry costs about 460 cells with its
-share of the head multiplexer, against 700 estimated. The hold buffers went the other
-way, 3,873 against 2,000, because about half of them pad scan shift
-paths, which the estimate did not count. At the tile level the spine
-synthesizes to 1,907 cells against 4,000, the port buffers and repair
-cells are near the estimate, and 1,103 hold buffers that it did not
-count bring the level to 11,618.
+share of the head multiplexer, against 700 estimated. The hold buffers
+come to 2,098 against 2,000. At the tile level the spine synthesizes to
+1,907 cells against 4,000, the port buffers and repair cells are near
+the estimate, and 817 hold buffers that it did not count bring the level
+to 11,587.
 
 ``EB_DEPTH`` was to be set within 2 to 6 to bring the placed slice
 nearest 24,000 cells. It is set at 6, the deepest accepted, and the
-slice still places at 0.71 of the estimate. The outline and the chain
+slice still places at 0.64 of the estimate. The outline and the chain
 length follow from the measured area and flop counts. The sign-off cell
 ceilings are 48,000 for the slice and 24,000 for the tile level, twice
 each estimate, because synthesis settings alone can move a count by
@@ -1047,7 +1046,8 @@ Tile             162.864 x 496.8  --               80,911       eight slices, 10
                                                                 23.76 um spine strip and the margins
 ===============  ===============  ===============  ===========  =====================================
 
-The slice places at 54.5% and routes at 60.5% utilization, since the
-clock tree, timing repair and 3,875 hold buffers come after the outline
+The slice places at 54.7% and routes at 57.8% utilization, since the
+clock tree, timing repair and 2,098 hold buffers come after the outline
 is fixed. Both outlines are smaller than the planned ones because the
-slice measures about 17,100 cells as routed against the planned 24,000.
+slice measures about 15,500 cells as routed against the estimated
+24,000.

@@ -63,7 +63,7 @@ target-check: $(TARGET_INPUTS)
 # Every level is built to GDS before any check, since none can run
 # without it. The checks then all run, and the summary names the misses.
 SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
-SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift target-check flat-timing xprop-check \
+SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift test-map target-check flat-timing xprop-check \
                   depth-check floorplan-check
 
 # The tile's run reads the slice's report from the slice's own folder
