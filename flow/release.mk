@@ -103,6 +103,32 @@ signoff:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------
+# Further DRC draws
+# ---------------------------------------------------------------------
+
+# The deck runs on a sample of windows in each sign-off run. Further
+# draws with other seeds widen the sample, and the count of distinct
+# windows includes the sign-off run's own draw.
+DRC_SEEDS_slice ?= 1 2 3 4 5
+DRC_SEEDS_tile  ?= 1 2
+DRC_DRAWS       := build/drc_draws
+
+.PHONY: drc-draws drc-draws-slice drc-draws-tile
+
+drc-draws-slice drc-draws-tile: drc-draws-%:
+	@mkdir -p $(DRC_DRAWS)
+	@for seed in $(DRC_SEEDS_$*); do \
+	    $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(DRC_DRAWS)/$*_$$seed \
+	        > $(DRC_DRAWS)/$*_$$seed.log 2>&1; \
+	    grep -q '^PASS  drc' $(DRC_DRAWS)/$*_$$seed.log || { tail -5 $(DRC_DRAWS)/$*_$$seed.log; exit 1; }; \
+	done
+	$(PYTHON_LAYOUT) scripts/drc_windows.py $(SIGNOFF_OUT_$*) $(foreach seed,$(DRC_SEEDS_$*),$(DRC_DRAWS)/$*_$(seed)) \
+	    > $(DRC_DRAWS)/$*_windows.txt || { cat $(DRC_DRAWS)/$*_windows.txt; exit 1; }
+	@cat $(DRC_DRAWS)/$*_windows.txt
+
+drc-draws: drc-draws-slice drc-draws-tile
+
+# ---------------------------------------------------------------------
 # Tile views
 # ---------------------------------------------------------------------
 
