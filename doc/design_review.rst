@@ -59,10 +59,10 @@ R3    The kit's macro model has one     Serious   The project's model is written
       staged flits are corrupted once             write of one address at one edge.
       the addresses wrap.
 R4    Sign-off counts each macro at     Serious   A run-time copy of the macro's      Slice power report:
-      about 8.5 mW, the Liberty's 5.5             view without power groups, for the  15.3 mW of macros
-      mW plus the 3 mW assumed.                   typical corner only.                (slice run 3)
-R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check, 2.30%
-      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (tile run 4)
+      about 8.5 mW, the Liberty's 5.5             view without power groups, for the  15.1 mW of macros
+      mW plus the 3 mW assumed.                   typical corner only.                (release 1.0)
+R5    Single feed points 40 um apart    Serious   Shares of 0.5% for the slice and    Tile IR check, 2.28%
+      drop about 2.8% at 2.6 W/mm2,               2.5% for the tile, and 10 um pads   (release 1.0)
       over a tile share of 2.25%.                 on a 40 um grid that feed several
                                                   points.
 R6    A core reset near an acknowledge  Serious   The read data register has no       core_reset
@@ -102,16 +102,17 @@ R13   The row credit loop was not       Minor     A row grants at least five cre
       receives 800 flits in 1,000                 credit counts and 3-bit announced
       cycles.                                     counts.
 R14   ``core_rst`` fans out to about    Minor     ``core_rst`` is registered at the   Flat timing of both
-      4,200 resets with no budget, and            slice pin with 400 ps outside, and  levels (tile run 4)
+      4,200 resets with no budget, and            slice pin with 400 ps outside, and  levels (release 1.0)
       a combinational ``csr_ready``               the csr outputs are registered.
       would be a 0.8 ns feedthrough.
 R15   The stamped value, and a          Minor     The counter's value before the      registers
       register write meeting a stamp,             increment is stamped, and each
       a drop or a release, had no                 meeting has a stated outcome.
       stated outcome.
-R16   Each macro input needs about      Minor     They are counted in the 24,000      Placed count and FF
-      five hold buffers at the fast               cells of the slice and placed in    hold after the first
-      corner, about 2,000 a slice.                the macro channels.                 route (slice run 3)
+R16   Each macro input needs about      Minor     They are counted in the slice's     Hold buffers by class,
+      five hold buffers at the fast               planned cells and placed in the     767 on macro inputs,
+      corner, about 2,000 a slice.                macro channels.                     and FF hold (release
+                                                                                      1.0)
 R17   The cell ceilings of 48,000 and   Not       The counts are estimates that       Placed count against
       24,000 were read as three times   changed   synthesis settings alone move by    the estimate,
       the planned sizes.                          half, and the ceilings stay at      check_targets.py
@@ -148,4 +149,6 @@ under ``runs/``. ``scripts/eb_depth_check.sh`` runs the workload at depths
 no control output may be unknown after reset, the chain report and scan
 shift simulation are ``make scan-chains scan-shift``, and
 ``scripts/check_targets.py`` gives the placed cell counts against the
-estimates. Every run named here passed at the commit given in the README.
+estimates. Every run and check named here passed on the build of release
+1.0 (commit 802c03d), in its own ``make signoff`` or in the bench and
+CI run of that commit.
