@@ -321,32 +321,32 @@ Total    3.0%    Of the supply on each rail
 =======  ======  =================================================
 
 Each macro is counted at 3 mW, 120 mW for the tile. In the sustained
-workload the tile draws 213.5 mW, about 2.6 W/mm2, and its drop reads
-2.13% on VDD and 2.30% on VSS (tile run 4).
+workload the tile draws 211.9 mW, about 2.6 W/mm2, and its drop reads
+2.11% on VDD and 2.28% on VSS (release 1.0).
 
 9 Status
 ========
 
 Each item of the hand-off is given in the following table with its
-status, from the runs recorded under ``runs/`` and named in the README.
+status on the build of release 1.0 (runs/release-1.0.rst).
 
-==========================================  ============  ======================
+==========================================  ============  ===========================
 Item                                        Status        Figure
-==========================================  ============  ======================
+==========================================  ============  ===========================
 Testbench runs on RTL                       Passed        11 runs
 Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
 Elastic buffer depths 2, 4 and 6            Passed        full rate at each
 Four-state reset check                      Passed
 Protocol models                             Passed        each fault caught
-Slice synthesis and placement               Done          17,089 cells
-Tile synthesis and placement                Done          11,618 cells
+Slice layout                                Done          15,451 cells
+Tile layout                                 Done          11,587 cells at the tile
 Equivalence of the slice                    Passed
-Routing of both levels                      Done          no router marker
-Sign-off of the slice                       SIGNOFF PASS  slice run 5
-Sign-off of the tile                        SIGNOFF PASS  tile run 4
-Flat timing of both levels                  Passed        hold +1.1 ps, FF
-Static IR drop                              Passed        tile 2.30%
+Routing of both levels                      Done          no edge over, no marker
+Sign-off of the slice                       SIGNOFF PASS  release bars
+Sign-off of the tile                        SIGNOFF PASS  release bars
+Flat timing of both levels                  Passed        hold +7.3 ps, FF
+Static IR drop                              Passed        slice 0.49%, tile 2.28%
 Scan shift through every chain              Passed        113 chains
 Memory test on all 40 macros                Passed        1,299 cycles
-Hand-off views (make handoff)               Built
-==========================================  ============  ======================
+Hand-off views (make handoff)               Built         SHA256SUMS in each folder
+==========================================  ============  ===========================

@@ -692,12 +692,17 @@ Slices                 Leg (um)
 0 and 7                216
 =====================  ========
 
-The trunk is balanced to the longest leg and gives all eight slice clock
-pins one arrival. The tree of the spine's registers is balanced to that
-arrival plus the slice's internal insertion delay, taken from the slice's
-timing view, so the registers on both sides of a slice boundary see the
-same mean arrival. The port budgets of section 11 count from that mean
-arrival.
+Each slice leg and the leg of the spine's tree carry pad buffers that
+bring the mean register arrival of the spine and of every slice to one
+value at SS and at FF. A slice's arrival is its pin's arrival plus the
+slice's mean register latency at that corner, which is written beside
+its timing views. The legs to the near slices are mostly pads and those
+to the far slices mostly wire, and the two scale apart between the
+corners, so the pads are chosen from three threshold flavours to suit
+both. The clock stage sets them on placement estimates and the ECO stage
+again on the extracted layout. The registers on both sides of a slice
+boundary then see the same mean arrival, within 15 ps, and the port
+budgets of section 11 count from it.
 
 The macros' ``rclk`` and ``wclk`` pins hang on the slice's register tree,
 not on a separate macro tree. A separate macro tree clocks the macros well
