@@ -86,8 +86,8 @@ has the CRC ``0x190A55AD``. The header is not covered by the CRC.
 A flit is transferred in each cycle in which ``link_valid[s]`` is high at
 the rising edge of ``core_clk``. The sender holds 128 credits once the
 core domain has left reset and spends one for each flit it sends. It must
-never send without a credit. The tile does not check this, and a flit sent
-without credit can overwrite a staged flit.
+never send without a credit. A flit sent without credit that finds no
+staging entry is discarded and flagged, as section 2.4 gives.
 
 The slice returns one credit for each flit whose staging read the macros
 sample and for each flit it drops. Returns that fall in one cycle are
@@ -120,6 +120,35 @@ wrapping from 65,535 to 0. An accepted flit carries the counter's value
 from before its own increment in its sequence field. The first flit of a
 stream after reset therefore carries 0, and a dropped flit leaves a gap of
 one in its stream's numbers, which the receiver can detect.
+
+2.4 Overrun
+-----------
+
+A flit is an overrun when it reaches the drop decision while the staging
+buffer has no entry for it, that is, with the staging occupancy at 128, or
+at 127 with a staging write in flight. The decision is taken from
+registered state at the edge that decides the drop, one edge before the
+staging write, so a staging read at that edge or at the write edge does
+not make room for the flit. An overrun flit is discarded whatever its CRC.
+It is not written to the macros, is not counted in ``DROP_COUNT``, does
+not advance its stream's sequence counter and returns no credit. It sets
+``OVERRUN``, bit 17 of the slice's ``STATUS`` register, which stays set
+until a core reset or a write of ``STATUS`` with bit 17 high.
+
+A sender that keeps to its credits never causes an overrun, at any timing
+of reads and releases. Its flits in the slice never outnumber the staging
+entries, because a credit is returned only after the staging read that
+freed the entry has been sampled.
+
+Because an overrun flit does not advance its stream's counter, the flits
+that follow it carry consecutive numbers, and ``OVERRUN`` is the only trace
+of the loss. The sender must treat a set ``OVERRUN`` as a lost flit of
+unknown stream and recover as after a core reset.
+
+Release 1.0 of the tile does not decide overruns. There, a flit sent
+without credit is written over the oldest staged flit, it is credited
+when read, and no register shows it. Section 4.2 gives the register
+difference.
 
 3 Row interface
 ===============
@@ -203,11 +232,17 @@ from ``0x1000 * s``.
 Register           Offset  Bits  Reset     Function
 =================  ======  ====  ========  ===========================================
 DROP_COUNT         0x000   31:0  0         Flits dropped for a CRC failure, saturating
-STATUS (RO)        0x004   7:0   0         Staging occupancy, 0 to 128
-                           11:8  0         Elastic buffer entries in use
-                           16    --        Memory test mode
+STATUS             0x004   7:0   0         Staging occupancy, 0 to 128, read only
+                           11:8  0         Elastic buffer entries in use, read only
+                           16    --        Memory test mode, read only
+                           17    0         OVERRUN, set by an overrun (section 2.4),
+                                           cleared by writing 1
 SEQ[n], n 0 to 15  0x040   15:0  0         Sequence counter of stream n, at 0x040 + 4n
 =================  ======  ====  ========  ===========================================
+
+A write of ``STATUS`` clears ``OVERRUN`` where bit 17 of the write data is
+high and changes nothing else. In release 1.0, ``STATUS`` is read only and
+bit 17 reads as zero.
 
 The spine's registers are given in the following table, at offsets from
 ``0x8000``.
@@ -245,6 +280,19 @@ the same edge                                  Every later decision uses the new
 GROUP_MAP change during traffic                Counts and waiting flits are kept. No flit is
                                                lost or repeated.
 A flit read and a drop in one cycle            Both credits are returned, one a cycle.
+An overrun and a staging read at the same      The overrun flit is discarded. The decision
+edge                                           is taken before the read frees an entry, and
+                                               with the buffer full the write pointer equals
+                                               the read pointer. The read, its flit and its
+                                               credit proceed as usual.
+An overrun flit whose CRC also fails           It is discarded as an overrun. It is not
+                                               counted in DROP_COUNT and returns no credit,
+                                               and OVERRUN is set.
+An overrun and a STATUS write with bit 17      The overrun wins and OVERRUN is set, so the
+high at the same edge                          overrun is not lost.
+A STATUS read and an overrun at the same edge  Either order. The read returns bit 17 from
+                                               before or after the overrun, and every later
+                                               read returns 1 until OVERRUN is cleared.
 bist_start while a memory test runs            Ignored. The running test completes.
 bist_start outside memory test mode            Ignored.
 =============================================  ==============================================
@@ -283,8 +331,8 @@ logic leaves reset on one edge. A core reset alone
 has these effects:
 
 - Every flit in the tile is discarded. Sequence counters, drop counters,
-  credit counts, the group map and the memory test status return to their
-  reset values.
+  ``OVERRUN``, credit counts, the group map and the memory test status
+  return to their reset values.
 - ``link_credit``, ``link_ready``, ``row_valid``, ``row_ready``,
   ``bist_done`` and ``bist_fail`` are low from the third rising edge of
   ``core_clk`` after ``core_rst_n`` falls until the logic leaves reset,

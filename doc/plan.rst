@@ -190,14 +190,55 @@ so it can be read at the next edge and an empty buffer costs no cycle.
 
 The same address is not read and written at one edge. The pointers are
 equal only when the buffer is empty or full. An empty buffer issues no
-read, and a full one receives no write because the sender has no credit
-left.
+read, and a full one receives no write, because a flit that would find no
+entry is discarded at edge 4 as an overrun (section 3.5).
 
 The kit's simulation model of this macro has a single port and ORs each
 write into memory, and it cannot stand in for the macro. The project's
 model is written from the macro's LEF and Liberty pins. Its read data is
 registered on ``rclk``, and it returns unknown data for a read and a write
 of one address at one edge, or for an unknown enable or address.
+
+3.5 Overrun decision
+--------------------
+
+From release 1.1 the slice discards a flit sent without credit, as the
+Tupungato-WSI interface specification, section 2.4, defines. The decision
+is taken at edge 4, with the drop, the counter update and the write
+register, because those act one edge before the macros sample the write.
+It reads only registered state. At edge 4 the write register holds the
+write that the macros sample at that same edge, so the flit finds no
+entry when
+
+    occupancy = 128, or occupancy = 127 and the write register is set.
+
+A read at edge 4 or 5 is not counted. It would free an entry only through
+``merge_release``, which must stay out of this decision and out of the
+macros' write enable so that neither the write nor the read cycle is
+stretched. A sender that keeps to its credits cannot reach the condition.
+Its flits between the west pins and the macros, together with the
+occupancy, never exceed 128, since a credit leaves the slice only after
+the read that freed its entry.
+
+The condition masks the valid bit that the stamper receives from the CRC
+stage. The flit therefore neither writes nor drops, leaves
+``DROP_COUNT`` and its stream's counter as they were, and asks for no
+credit. The same condition, with the valid bit, sets the ``OVERRUN`` flag
+in ``slice_registers``. The flag's next state is
+
+    OVERRUN' = not reset and (overrun or (OVERRUN and not clear)),
+
+where ``clear`` is a registered write request to ``STATUS`` with data bit
+17 high, so an overrun and a clear at one edge leave the flag set. The
+slice registers ``csr_valid`` at the edge that samples it, and the clear
+acts at the next edge, when the flag would also take an overrun decided
+there. A ``STATUS`` read loads the read data register at that same next
+edge, from the flag as it stands before the edge, so a read and an
+overrun at one edge return the old value at the slice's pins.
+
+The change adds one flop and a few gates to the slice. In the released
+layout it is made as an ECO, so the flag is clocked from the ungated
+``core_clk`` tree of the register block and joins the nearest scan chain.
 
 4 Credits and release
 =====================
