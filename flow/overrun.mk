@@ -1,0 +1,157 @@
+# =====================================================================
+# overrun.mk          Release 1.1 credit overrun ECO
+# =====================================================================
+
+# The 1.0 sources and stages stay as they are. The change is made on a
+# patched copy of the sources and on the released layouts.
+
+OVERRUN         := build/overrun
+OVERRUN_SRC     := $(OVERRUN)/src
+OVERRUN_PATCHES := eco/overrun/rtl.patch $(wildcard eco/overrun/bench.patch)
+OVERRUN_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+OVERRUN_RTL     := $(addprefix $(OVERRUN_SRC)/,rtl/wsi_pkg.sv $(filter-out rtl/wsi_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: overrun-src synth-slice-overrun synth-tile-overrun eco-slice-overrun gds-slice-overrun \
+        abstract-slice-overrun eco-tile-overrun gds-tile-overrun overrun-build
+
+# ---------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------
+
+$(OVERRUN)/src.sha256: FORCE
+	$(call hash_inputs,$(OVERRUN_SOURCES) $(OVERRUN_PATCHES),patch --version | head -n 1)
+
+$(OVERRUN_SRC)/patched: $(OVERRUN)/src.sha256
+	rm -rf $(OVERRUN_SRC)
+	mkdir -p $(OVERRUN_SRC)
+	cp -r rtl model tb $(OVERRUN_SRC)/
+	for file in $(OVERRUN_PATCHES); do \
+	    patch -d $(OVERRUN_SRC) -p1 -s -N --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+overrun-src: $(OVERRUN_SRC)/patched
+
+# ---------------------------------------------------------------------
+# Synthesis of the patched sources
+# ---------------------------------------------------------------------
+
+$(OVERRUN)/slice/synth.sha256: $(OVERRUN_SRC)/patched FORCE
+	$(call hash_inputs,$(OVERRUN_RTL) $(SLICE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+
+$(OVERRUN)/slice/1_synth.v: $(OVERRUN)/slice/synth.sha256
+	$(call synthesize,slice,wsi_slice,$(OVERRUN)/slice,$(SLICE_SDC),$(OVERRUN_RTL))
+
+$(OVERRUN)/tile/synth.sha256: $(OVERRUN_SRC)/patched FORCE
+	$(call hash_inputs,$(OVERRUN_RTL) $(TILE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+
+$(OVERRUN)/tile/1_synth.v: $(OVERRUN)/tile/synth.sha256
+	$(call synthesize,tile,wsi_tile,$(OVERRUN)/tile,$(TILE_SDC),$(OVERRUN_RTL))
+
+synth-slice-overrun: $(OVERRUN)/slice/1_synth.v
+	@cat $(OVERRUN)/slice/reports/synth_counts.txt
+
+synth-tile-overrun: $(OVERRUN)/tile/1_synth.v
+	@cat $(OVERRUN)/tile/reports/synth_counts.txt
+
+# ---------------------------------------------------------------------
+# Slice ECO on the released layout
+# ---------------------------------------------------------------------
+
+OVERRUN_SLICE_CHANGES := eco/overrun/slice.tcl
+
+$(OVERRUN)/slice/eco.sha256: build/slice/eco.sha256 FORCE
+	$(call hash_inputs,$< $(OVERRUN_SLICE_CHANGES) flow/slice/setup.tcl flow/slice/functional_eco.tcl \
+	    $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+OVERRUN_SLICE_FINAL := $(foreach suffix,odb def v spef,$(OVERRUN)/slice/6_final.$(suffix))
+
+$(OVERRUN_SLICE_FINAL) &: $(OVERRUN)/slice/eco.sha256 $(SLICE_FINAL)
+	@mkdir -p $(OVERRUN)/slice/logs
+	@start=$$(date +%s); \
+	BUILD_DIR=$(OVERRUN)/slice SDC_FILE=$(SLICE_SDC) START_DB=build/slice/6_final.odb \
+	    START_SPEF=build/slice/6_final.spef ECO_CHANGES="$(OVERRUN_SLICE_CHANGES)" \
+	    $(PNR) -exit flow/slice/functional_eco.tcl > $(OVERRUN)/slice/logs/functional_eco.log 2>&1 \
+	    || { tail -20 $(OVERRUN)/slice/logs/functional_eco.log; exit 1; }; \
+	echo "stage: slice functional ECO $$(($$(date +%s) - $$start)) s"
+	@grep -E '^(eco|overrun):' $(OVERRUN)/slice/logs/functional_eco.log | grep -v 'eco: rerouted'
+
+eco-slice-overrun: $(OVERRUN_SLICE_FINAL)
+
+# ---------------------------------------------------------------------
+# Slice GDS and views
+# ---------------------------------------------------------------------
+
+$(OVERRUN)/slice/gds.sha256: $(OVERRUN)/slice/eco.sha256 FORCE
+	$(call hash_inputs,$< flow/lib/merge_gds.py $(SLICE_GDS_LEFS) $(SLICE_GDS_CELLS),$(KLAYOUT) -v)
+
+$(OVERRUN)/slice/6_final.gds: $(OVERRUN)/slice/gds.sha256 $(OVERRUN)/slice/6_final.def
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_slice -rd def_file=$(OVERRUN)/slice/6_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_GDS_LEFS)" \
+	    -rd cell_gds="$(SLICE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > $(OVERRUN)/slice/logs/gds.log 2>&1 \
+	    || { tail -20 $(OVERRUN)/slice/logs/gds.log; exit 1; }
+	@grep '^gds:' $(OVERRUN)/slice/logs/gds.log
+
+gds-slice-overrun: $(OVERRUN)/slice/6_final.gds
+
+# One corner a session, as for the released views
+OVERRUN_VIEW_DIR := $(OVERRUN)/slice/abstract
+OVERRUN_SLICE_VIEWS := $(OVERRUN_VIEW_DIR)/wsi_slice.lef \
+                       $(foreach corner,SS FF TT,$(OVERRUN_VIEW_DIR)/wsi_slice_$(corner).lib) \
+                       $(foreach corner,SS FF,$(OVERRUN_VIEW_DIR)/wsi_slice_$(corner).latency)
+
+$(OVERRUN)/slice/abstract.sha256: $(OVERRUN)/slice/eco.sha256 FORCE
+	$(call hash_inputs,$< flow/slice/abstract.tcl flow/slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC),$(PNR) -version)
+
+OVERRUN_SLICE_ABSTRACT := $(OVERRUN)/slice/abstract.sha256 $(OVERRUN)/slice/6_final.odb $(OVERRUN)/slice/6_final.spef
+
+$(OVERRUN_VIEW_DIR)/wsi_slice.lef: $(OVERRUN_SLICE_ABSTRACT)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(OVERRUN)/slice SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=SS VIEW_LEF=$@ \
+	    $(PNR) -exit flow/slice/abstract.tcl > $(OVERRUN)/slice/logs/abstract_lef.log 2>&1
+
+$(OVERRUN_VIEW_DIR)/wsi_slice_%.lib $(OVERRUN_VIEW_DIR)/wsi_slice_%.latency: $(OVERRUN_SLICE_ABSTRACT)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(OVERRUN)/slice SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
+	    VIEW_LIB=$(OVERRUN_VIEW_DIR)/wsi_slice_$*.lib VIEW_LATENCY=$(OVERRUN_VIEW_DIR)/wsi_slice_$*.latency \
+	    $(PNR) -exit flow/slice/abstract.tcl > $(OVERRUN)/slice/logs/abstract_$*.log 2>&1
+
+abstract-slice-overrun: $(OVERRUN_SLICE_VIEWS)
+
+# ---------------------------------------------------------------------
+# Tile judged with the changed slice
+# ---------------------------------------------------------------------
+
+$(OVERRUN)/tile/eco.sha256: build/tile/eco.sha256 $(OVERRUN)/slice/abstract.sha256 FORCE
+	$(call hash_inputs,build/tile/eco.sha256 $(OVERRUN)/slice/abstract.sha256 flow/tile/setup.tcl \
+	    flow/tile/functional_eco.tcl $(FLOW_LIB) $(TILE_SDC),$(PNR) -version)
+
+OVERRUN_TILE_FINAL := $(foreach suffix,odb def v spef,$(OVERRUN)/tile/6_final.$(suffix))
+
+$(OVERRUN_TILE_FINAL) &: $(OVERRUN)/tile/eco.sha256 $(TILE_FINAL) $(OVERRUN_SLICE_VIEWS)
+	@mkdir -p $(OVERRUN)/tile/logs
+	@start=$$(date +%s); \
+	BUILD_DIR=$(OVERRUN)/tile SDC_FILE=$(TILE_SDC) SLICE_VIEW_DIR=$(OVERRUN_VIEW_DIR) START_DB=build/tile/6_final.odb \
+	    START_SPEF=build/tile/6_final.spef $(PNR) -exit flow/tile/functional_eco.tcl \
+	    > $(OVERRUN)/tile/logs/functional_eco.log 2>&1 \
+	    || { tail -20 $(OVERRUN)/tile/logs/functional_eco.log; exit 1; }; \
+	echo "stage: tile functional ECO $$(($$(date +%s) - $$start)) s"
+	@grep -E '^eco:' $(OVERRUN)/tile/logs/functional_eco.log | grep -v 'eco: rerouted'
+
+eco-tile-overrun: $(OVERRUN_TILE_FINAL)
+
+OVERRUN_TILE_GDS_LEFS := $(filter-out %/wsi_slice.lef,$(TILE_GDS_LEFS)) $(abspath $(OVERRUN_VIEW_DIR)/wsi_slice.lef)
+OVERRUN_TILE_GDS_CELLS := $(filter-out build/slice/6_final.gds,$(TILE_GDS_CELLS)) $(OVERRUN)/slice/6_final.gds
+
+$(OVERRUN)/tile/gds.sha256: $(OVERRUN)/tile/eco.sha256 $(OVERRUN)/slice/gds.sha256 FORCE
+	$(call hash_inputs,$(OVERRUN)/tile/eco.sha256 $(OVERRUN)/slice/gds.sha256 flow/lib/merge_gds.py \
+	    $(OVERRUN_TILE_GDS_LEFS) $(filter-out $(OVERRUN)/slice/6_final.gds,$(OVERRUN_TILE_GDS_CELLS)),$(KLAYOUT) -v)
+
+$(OVERRUN)/tile/6_final.gds: $(OVERRUN)/tile/gds.sha256 $(OVERRUN)/tile/6_final.def $(OVERRUN)/slice/6_final.gds
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=$(OVERRUN)/tile/6_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(OVERRUN_TILE_GDS_LEFS)" \
+	    -rd cell_gds="$(OVERRUN_TILE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > $(OVERRUN)/tile/logs/gds.log 2>&1 \
+	    || { tail -20 $(OVERRUN)/tile/logs/gds.log; exit 1; }
+	@grep '^gds:' $(OVERRUN)/tile/logs/gds.log
+
+gds-tile-overrun: $(OVERRUN)/tile/6_final.gds
