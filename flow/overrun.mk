@@ -155,3 +155,83 @@ $(OVERRUN)/tile/6_final.gds: $(OVERRUN)/tile/gds.sha256 $(OVERRUN)/tile/6_final.
 	@grep '^gds:' $(OVERRUN)/tile/logs/gds.log
 
 gds-tile-overrun: $(OVERRUN)/tile/6_final.gds
+
+# ---------------------------------------------------------------------
+# Own checks of the changed build
+# ---------------------------------------------------------------------
+
+.PHONY: scan-chains-overrun scan-shift-overrun test-map-overrun target-check-overrun flat-timing-overrun \
+        tile-unchanged
+
+OVERRUN_RELEASE       := $(OVERRUN)/release
+OVERRUN_NETLISTS      := $(OVERRUN)/slice/6_final.v $(OVERRUN)/tile/6_final.v
+OVERRUN_CHAIN_REPORT  := $(OVERRUN_RELEASE)/scan_chains.csv $(OVERRUN_RELEASE)/scan_chain_flops.csv
+
+$(OVERRUN_CHAIN_REPORT) &: $(OVERRUN_NETLISTS) scripts/scan_chain_report.py
+	@mkdir -p $(OVERRUN_RELEASE)
+	$(PYTHON) scripts/scan_chain_report.py --slice $(OVERRUN)/slice/6_final.v --tile $(OVERRUN)/tile/6_final.v \
+	    --output $(OVERRUN_RELEASE)/scan_chains.csv --flops $(OVERRUN_RELEASE)/scan_chain_flops.csv
+
+scan-chains-overrun: $(OVERRUN_CHAIN_REPORT)
+
+scan-shift-overrun: $(OVERRUN_CHAIN_REPORT) $(OVERRUN_NETLISTS) model/fakeregfile_128x64.sv
+	SLICE_NETLIST=$(OVERRUN)/slice/6_final.v TILE_NETLIST=$(OVERRUN)/tile/6_final.v \
+	    CHAIN_REPORT=$(OVERRUN_RELEASE)/scan_chains.csv SHIFT_DIR=$(OVERRUN_RELEASE)/shift bash scripts/scan_shift_check.sh
+
+OVERRUN_TEST_MAP := $(OVERRUN_RELEASE)/test_map.csv $(OVERRUN_RELEASE)/scan_map.csv $(OVERRUN_RELEASE)/test_map.rst
+
+$(OVERRUN_TEST_MAP) &: $(OVERRUN_CHAIN_REPORT) $(OVERRUN)/slice/6_final.def $(OVERRUN)/tile/6_final.def \
+                      $(OVERRUN_VIEW_DIR)/wsi_slice.lef scripts/test_map.py scripts/check_floorplan.py
+	$(PYTHON) scripts/test_map.py --slice-def $(OVERRUN)/slice/6_final.def --tile-def $(OVERRUN)/tile/6_final.def \
+	    --slice-lef $(OVERRUN_VIEW_DIR)/wsi_slice.lef --chains $(OVERRUN_RELEASE)/scan_chains.csv \
+	    --flops $(OVERRUN_RELEASE)/scan_chain_flops.csv --output $(OVERRUN_RELEASE)/test_map.csv \
+	    --scan-output $(OVERRUN_RELEASE)/scan_map.csv --summary $(OVERRUN_RELEASE)/test_map.rst
+
+test-map-overrun: $(OVERRUN_TEST_MAP)
+
+# The slice is not placed again, so its placed layout is the release's
+target-check-overrun: $(OVERRUN_CHAIN_REPORT) $(OVERRUN_NETLISTS) build/slice/3_place.def $(OVERRUN)/slice/6_final.def \
+                      $(OVERRUN)/tile/6_final.def $(OVERRUN_VIEW_DIR)/wsi_slice.lef
+	$(PYTHON) scripts/check_targets.py --slice-placed build/slice/3_place.def --slice-def $(OVERRUN)/slice/6_final.def \
+	    --tile-def $(OVERRUN)/tile/6_final.def --slice-netlist $(OVERRUN)/slice/6_final.v \
+	    --tile-netlist $(OVERRUN)/tile/6_final.v --slice-lef $(OVERRUN_VIEW_DIR)/wsi_slice.lef \
+	    --chains $(OVERRUN_RELEASE)/scan_chains.csv
+
+OVERRUN_FLAT_INPUTS  := $(OVERRUN_TILE_FINAL) $(OVERRUN)/slice/6_final.v $(OVERRUN)/slice/6_final.spef \
+                        scripts/flat_timing.tcl flow/lib/kit.tcl $(TILE_SDC)
+OVERRUN_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(OVERRUN)/tile/reports/flat_timing_$(corner).rpt)
+
+$(OVERRUN_FLAT_REPORTS) &: $(OVERRUN_FLAT_INPUTS)
+	@mkdir -p $(OVERRUN)/tile/reports
+	@status=0; pids=""; \
+	for corner in $(FLAT_CORNERS); do \
+	    BUILD_DIR=$(OVERRUN)/tile SDC_FILE=$(TILE_SDC) FLAT_CORNER=$$corner FLAT_SLICE_DIR=$(OVERRUN)/slice \
+	        FLAT_TILE_DIR=$(OVERRUN)/tile $(STA) -exit scripts/flat_timing.tcl \
+	        > $(OVERRUN)/tile/reports/flat_timing_$$corner.rpt.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	    log=$(OVERRUN)/tile/reports/flat_timing_$$corner.rpt.log; \
+	    if grep -q '^flat: PASS' $$log; then cp $$log $(OVERRUN)/tile/reports/flat_timing_$$corner.rpt; \
+	    else status=1; grep -E '^(timing|arrival|violators|flat):' $$log; tail -3 $$log; fi; \
+	done; \
+	exit $$status
+
+flat-timing-overrun: $(OVERRUN_FLAT_REPORTS)
+	@grep -hE '^(timing|arrival|worst|path|violators|flat):' $^
+
+# The tile's own layout needed no repair, so its layout and netlist must
+# equal the release's byte for byte
+tile-unchanged: $(OVERRUN)/tile/6_final.def $(OVERRUN)/tile/6_final.v $(TILE_FINAL)
+	@cmp build/tile/6_final.def $(OVERRUN)/tile/6_final.def && cmp build/tile/6_final.v $(OVERRUN)/tile/6_final.v \
+	    && echo "tile-unchanged: the tile's DEF and netlist equal the release's"
+
+.PHONY: xprop-check-overrun depth-check-overrun
+
+xprop-check-overrun: $(OVERRUN_SRC)/patched
+	RTL_DIR=$(OVERRUN_SRC)/rtl DESIGN_JSON=designs/tile-overrun.json BENCH_DIR=$(OVERRUN)/bench/xprop \
+	    bash scripts/xprop_check.sh
+
+depth-check-overrun: $(OVERRUN_SRC)/patched
+	RTL_DIR=$(OVERRUN_SRC)/rtl DESIGN_JSON=designs/tile-overrun.json BENCH_DIR=$(OVERRUN)/bench/depth \
+	    bash scripts/eb_depth_check.sh

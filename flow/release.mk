@@ -62,19 +62,26 @@ target-check: $(TARGET_INPUTS)
 
 # Every level is built to GDS before any check, since none can run
 # without it. The checks then all run, and the summary names the misses.
-SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
+# The release 1.0 levels come first, then the overrun change on them.
+SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile \
+                  synth-slice-overrun synth-tile-overrun eco-slice-overrun gds-slice-overrun \
+                  abstract-slice-overrun eco-tile-overrun gds-tile-overrun
 SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift test-map target-check flat-timing xprop-check \
-                  depth-check floorplan-check
+                  depth-check floorplan-check \
+                  signoff-run-slice-overrun signoff-run-tile-overrun scan-shift-overrun test-map-overrun \
+                  target-check-overrun flat-timing-overrun xprop-check-overrun depth-check-overrun tile-unchanged
 
 # The tile's run reads the slice's report from the slice's own folder
-SIGNOFF_OUT_slice := build/slice/signoff
-SIGNOFF_OUT_tile  := build/signoff/tile
+SIGNOFF_OUT_slice         := build/slice/signoff
+SIGNOFF_OUT_tile          := build/signoff/tile
+SIGNOFF_OUT_slice-overrun := build/overrun/slice/signoff
+SIGNOFF_OUT_tile-overrun  := build/signoff/tile-overrun
 
 # Only a verdict of SIGNOFF PASS counts, and the release bars apply, so
 # an open item fails the run
 SIGNOFF_THREADS ?= 8
 
-signoff-run-slice signoff-run-tile: signoff-run-%:
+signoff-run-slice signoff-run-tile signoff-run-slice-overrun signoff-run-tile-overrun: signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
 	@status=0; $(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_$*) \
 	    > $(RELEASE)/logs/signoff_$*.log 2>&1 \
@@ -132,13 +139,21 @@ drc-draws: drc-draws-slice drc-draws-tile
 # Tile views
 # ---------------------------------------------------------------------
 
+# The hand-off is release 1.1: the released tile with the slice of the
+# overrun change. Release 1.0's views stay in the 1.0 build folders.
+HANDOFF_SLICE := $(OVERRUN)/slice
+HANDOFF_VIEWS := $(OVERRUN_VIEW_DIR)
+HANDOFF_TILE  := $(OVERRUN)/tile
+HANDOFF_TESTS := $(OVERRUN_RELEASE)
+
 # The tile is placed once a reticle row, so integration needs its
 # abstract and timing views as the tile needs the slice's.
-TILE_VIEW_INPUTS := build/tile/6_final.odb build/tile/6_final.spef scripts/tile_abstract.tcl flow/tile/setup.tcl \
-                    constraints/wsi_tile.sdc build/slice/abstract/wsi_slice.lef
+TILE_VIEW_INPUTS := $(HANDOFF_TILE)/6_final.odb $(HANDOFF_TILE)/6_final.spef scripts/tile_abstract.tcl \
+                    flow/tile/setup.tcl constraints/wsi_tile.sdc $(HANDOFF_VIEWS)/wsi_slice.lef
 
 # Words: view variable, file, corner
-tile_view = mkdir -p $(RELEASE)/logs && BUILD_DIR=build/tile SDC_FILE=constraints/wsi_tile.sdc \
+tile_view = mkdir -p $(RELEASE)/logs && BUILD_DIR=$(HANDOFF_TILE) SLICE_VIEW_DIR=$(HANDOFF_VIEWS) \
+    SDC_FILE=constraints/wsi_tile.sdc \
     PNR_THREADS=$(RELEASE_THREADS) TIMING_VIEW=1 CORNER=$(3) $(1)=$(2) $(PNR) -exit scripts/tile_abstract.tcl \
     > $(RELEASE)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(RELEASE)/logs/$(notdir $(2)).log; exit 1; }
 
@@ -146,7 +161,7 @@ $(RELEASE)/abstract/wsi_tile.lef: $(TILE_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	$(call tile_view,VIEW_LEF,$@,SS)
 
-$(RELEASE)/abstract/wsi_tile_%.lib: $(TILE_VIEW_INPUTS) build/slice/abstract/wsi_slice_%.lib
+$(RELEASE)/abstract/wsi_tile_%.lib: $(TILE_VIEW_INPUTS) $(HANDOFF_VIEWS)/wsi_slice_%.lib
 	@mkdir -p $(@D)
 	$(call tile_view,VIEW_LIB,$@,$*)
 
@@ -175,15 +190,15 @@ SLICE_HANDOFF := $(addprefix $(HANDOFF)/slice/,wsi_slice.gds wsi_slice.lef wsi_s
                  $(foreach corner,$(VIEW_CORNERS),wsi_slice_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_slice_$(mode).sdc) \
                  wsi_slice_pins.csv $(HANDOFF_SHARED))
 
-$(HANDOFF)/slice/wsi_slice.%: build/slice/6_final.%
+$(HANDOFF)/slice/wsi_slice.%: $(HANDOFF_SLICE)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/slice/wsi_slice.lef: build/slice/abstract/wsi_slice.lef
+$(HANDOFF)/slice/wsi_slice.lef: $(HANDOFF_VIEWS)/wsi_slice.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/slice/wsi_slice_%.lib: build/slice/abstract/wsi_slice_%.lib
+$(HANDOFF)/slice/wsi_slice_%.lib: $(HANDOFF_VIEWS)/wsi_slice_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -191,7 +206,7 @@ $(HANDOFF)/slice/wsi_slice_%.sdc: constraints/wsi_slice.sdc
 	@mkdir -p $(@D)
 	@$(call mode_sdc,$<,$*)
 
-$(HANDOFF)/slice/wsi_slice_pins.csv: build/slice/6_final.def scripts/pin_order.py scripts/check_floorplan.py
+$(HANDOFF)/slice/wsi_slice_pins.csv: $(HANDOFF_SLICE)/6_final.def scripts/pin_order.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< $@
 
@@ -200,7 +215,7 @@ TILE_HANDOFF := $(addprefix $(HANDOFF)/tile/,wsi_tile.gds wsi_tile.lef wsi_tile.
                 $(foreach corner,$(VIEW_CORNERS),wsi_tile_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_tile_$(mode).sdc) \
                 wsi_tile_pins.csv $(HANDOFF_SHARED))
 
-$(HANDOFF)/tile/wsi_tile.%: build/tile/6_final.%
+$(HANDOFF)/tile/wsi_tile.%: $(HANDOFF_TILE)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -216,17 +231,17 @@ $(HANDOFF)/tile/wsi_tile_%.sdc: constraints/wsi_tile.sdc
 	@mkdir -p $(@D)
 	@$(call mode_sdc,$<,$*)
 
-$(HANDOFF)/tile/wsi_tile_pins.csv: build/tile/6_final.def scripts/pin_order.py scripts/check_floorplan.py
+$(HANDOFF)/tile/wsi_tile_pins.csv: $(HANDOFF_TILE)/6_final.def scripts/pin_order.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< $@
 
 # Test map and chain report, the same at both levels. The views above
 # take precedence, since make prefers the pattern with the shorter stem.
-$(HANDOFF)/slice/%: $(RELEASE)/%
+$(HANDOFF)/slice/%: $(HANDOFF_TESTS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tile/%: $(RELEASE)/%
+$(HANDOFF)/tile/%: $(HANDOFF_TESTS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -18,15 +18,17 @@ if [ -z "$VERILATOR" ] || [ -z "$VERILATOR_FLAGS" ] || [ -z "${FLOW_HOME:-}" ]; 
     exit 2
 fi
 
-# Depths as arguments, and another RTL folder through RTL_DIR
+# Depths as arguments, and another RTL folder and design file through
+# RTL_DIR and DESIGN_JSON
 rtl_dir=${RTL_DIR:-rtl}
+design=${DESIGN_JSON:-design.json}
 bench_dir=${BENCH_DIR:-build/bench/depth}
 depths=("$@")
 if [ ${#depths[@]} -eq 0 ]; then
     depths=(2 4 6)
 fi
 icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-for needed in "$icg_model" model/fakeregfile_128x64.sv design.json; do
+for needed in "$icg_model" model/fakeregfile_128x64.sv "$design"; do
     if [ ! -f "$needed" ]; then
         echo "eb_depth_check: $needed is missing" >&2
         exit 2
@@ -34,8 +36,8 @@ for needed in "$icg_model" model/fakeregfile_128x64.sv design.json; do
 done
 
 # Sources in the order of design.json, the RTL taken from rtl_dir
-mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
-mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+mapfile -t bench_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
 
 misses=0
 summary=()

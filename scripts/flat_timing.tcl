@@ -18,12 +18,15 @@ set arrival_spread_limit 15.0
 # ---------------------------------------------------------------------
 
 # The slice is read as its routed netlist, not as its timing view, so
-# that paths run through its own cells and wires.
+# that paths run through its own cells and wires. The folders default to
+# the release's.
+set slice_dir [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "build/slice"}]
+set tile_dir  [expr {[info exists ::env(FLAT_TILE_DIR)] ? $::env(FLAT_TILE_DIR) : "build/tile"}]
 foreach lib [liberty_files $corner] {
     read_liberty $lib
 }
-read_verilog build/slice/6_final.v
-read_verilog build/tile/6_final.v
+read_verilog $slice_dir/6_final.v
+read_verilog $tile_dir/6_final.v
 link_design wsi_tile
 
 set slices [get_cells g_slice*]
@@ -32,9 +35,9 @@ set slices [get_cells g_slice*]
 # every net is annotated before them; their port loads count only once
 # the parasitics are read again after them.
 proc read_flat_parasitics {} {
-    read_spef build/tile/6_final.spef
+    read_spef $::tile_dir/6_final.spef
     foreach slice $::slices {
-        read_spef -path [get_full_name $slice] build/slice/6_final.spef
+        read_spef -path [get_full_name $slice] $::slice_dir/6_final.spef
     }
 }
 read_flat_parasitics

@@ -18,11 +18,13 @@ if [ -z "$SIM" ] || [ -z "$SIM_FLAGS" ] || [ -z "${FLOW_HOME:-}" ]; then
     exit 2
 fi
 
-# Another RTL folder can be checked through RTL_DIR
+# Another RTL folder and design file can be checked through RTL_DIR
+# and DESIGN_JSON
 rtl_dir=${RTL_DIR:-rtl}
+design=${DESIGN_JSON:-design.json}
 folder=${BENCH_DIR:-build/bench/xprop}
 icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-for needed in "$icg_model" model/fakeregfile_128x64.sv design.json; do
+for needed in "$icg_model" model/fakeregfile_128x64.sv "$design"; do
     if [ ! -f "$needed" ]; then
         echo "xprop_check: $needed is missing" >&2
         exit 2
@@ -33,11 +35,11 @@ mkdir -p "$folder"
 
 # Sources in the order of design.json
 {
-    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]' |
+    python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design" |
         while read -r file; do echo "$rtl_dir/$(basename "$file")"; done
     echo model/fakeregfile_128x64.sv
     echo "$icg_model"
-    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]'
+    python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design"
 } > "$folder/sources.f"
 
 # Short run: power-up reset, traffic, register reads and a core reset

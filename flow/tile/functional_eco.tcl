@@ -188,6 +188,7 @@ set before [judge_all before $start_spef]
 set start [snapshot]
 set rerouted {}
 file copy -force $start_spef $build/6_final.spef
+file mtime $build/6_final.spef [clock seconds]
 set after $before
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 set repaired {}
