@@ -235,3 +235,29 @@ xprop-check-overrun: $(OVERRUN_SRC)/patched
 depth-check-overrun: $(OVERRUN_SRC)/patched
 	RTL_DIR=$(OVERRUN_SRC)/rtl DESIGN_JSON=designs/tile-overrun.json BENCH_DIR=$(OVERRUN)/bench/depth \
 	    bash scripts/eb_depth_check.sh
+
+# ---------------------------------------------------------------------
+# Start of the change
+# ---------------------------------------------------------------------
+
+.PHONY: release-1.0-match
+
+# The change starts from the released layouts, which the 1.0 stages
+# rebuild. Their GDS and netlists must match the Release 1.0 record's
+# SHA256 sums byte for byte. Words: hand-off file, built file
+RELEASE_1_0_RECORD := runs/release-1.0.rst
+RELEASE_1_0_FILES  := wsi_slice.gds build/slice/6_final.gds wsi_slice.v build/slice/6_final.v \
+                      wsi_tile.gds build/tile/6_final.gds wsi_tile.v build/tile/6_final.v
+
+release-1.0-match: $(RELEASE_1_0_RECORD) build/slice/6_final.gds build/slice/6_final.v build/tile/6_final.gds \
+                   build/tile/6_final.v
+	@set -- $(RELEASE_1_0_FILES); status=0; \
+	while [ $$# -gt 0 ]; do \
+	    recorded=$$(awk -v name="$$1" '$$2 == name && length($$1) == 64 { print $$1; exit }' $(RELEASE_1_0_RECORD)); \
+	    built=$$(sha256sum "$$2" | cut -d ' ' -f 1); \
+	    if [ -z "$$recorded" ]; then echo "release-1.0-match: no sum for $$1 in $(RELEASE_1_0_RECORD)"; status=1; \
+	    elif [ "$$recorded" != "$$built" ]; then echo "release-1.0-match: $$2 differs from the released $$1"; status=1; \
+	    else echo "release-1.0-match: $$2 equals the released $$1"; fi; \
+	    shift 2; \
+	done; \
+	exit $$status

@@ -69,7 +69,8 @@ SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds
 SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift test-map target-check flat-timing xprop-check \
                   depth-check floorplan-check \
                   signoff-run-slice-overrun signoff-run-tile-overrun scan-shift-overrun test-map-overrun \
-                  target-check-overrun flat-timing-overrun xprop-check-overrun depth-check-overrun tile-unchanged
+                  target-check-overrun flat-timing-overrun xprop-check-overrun depth-check-overrun tile-unchanged \
+                  release-1.0-match
 
 # The tile's run reads the slice's report from the slice's own folder
 SIGNOFF_OUT_slice         := build/slice/signoff
