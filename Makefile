@@ -14,7 +14,7 @@ include tools/units.mk
 -include flow/release.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice synth-tile unit-sizes layout-cells macro-view lec-slice early-slice early-tile \
+.PHONY: all synth-slice synth-tile unit-sizes layout-cells hold-ports macro-view lec-slice early-slice early-tile \
         bench bench-overrun model place-slice depth-check xprop-check ci FORCE
 
 all: synth-slice synth-tile
@@ -105,6 +105,15 @@ layout-cells:
 	    --def build/tile/6_final.def --log build/tile/logs/eco.log > build/units/tile/layout_cells.txt \
 	    || { cat build/units/tile/layout_cells.txt; exit 1; }
 	@cat build/units/slice/layout_cells.txt build/units/tile/layout_cells.txt
+
+# Port-class hold buffers of the final slice, by the port they sit
+# behind or in front of. Like layout-cells, it reads the layout as the
+# build holds it.
+hold-ports:
+	@mkdir -p build/units/slice
+	@HOLD_LAYOUT=build/slice/6_final.odb BUILD_DIR=build/slice $(PNR) -exit scripts/hold_ports.tcl \
+	    > build/units/slice/hold_ports.log 2>&1 || { tail -5 build/units/slice/hold_ports.log; exit 1; }
+	@grep '^hold_ports:' build/units/slice/hold_ports.log
 
 # ---------------------------------------------------------------------
 # Staging macro view
