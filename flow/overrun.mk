@@ -261,3 +261,17 @@ release-1.0-match: $(RELEASE_1_0_RECORD) build/slice/6_final.gds build/slice/6_f
 	    shift 2; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Picture of the change for the run record
+# ---------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+# The new cells in red over the slice's GDS, in a window around both
+# groups of them (x0, y0, x1, y1 in um)
+OVERRUN_PICTURE_WINDOW := 28,0,44,13
+
+eco-picture: $(OVERRUN)/slice/6_final.gds $(OVERRUN)/slice/6_final.def scripts/eco_picture.py
+	$(PYTHON_LAYOUT) scripts/eco_picture.py $(OVERRUN)/slice/6_final.gds $(OVERRUN)/slice/6_final.def \
+	    'overrun_.*,registers\.overrun_flag.*' $(OVERRUN_PICTURE_WINDOW) runs/eco-overrun.png 1000
