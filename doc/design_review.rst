@@ -152,3 +152,66 @@ shift simulation are ``make scan-chains scan-shift``, and
 estimates. Every run and check named here passed on the build of release
 1.0 (commit 802c03d), in its own ``make signoff`` or in the bench and
 CI run of that commit.
+
+2 Review of the credit overrun change
+=====================================
+
+Release 1.1 adds the overrun rule of the Tupungato-WSI interface
+specification, section 2.4. The finding that asked for it is row C1. The
+change request and the released design were then reviewed in the same
+way as the plan, for ordinary operation, limits and mode changes, and the
+budgets. Rows E1 to E4 come from that review and were fixed in the
+request before any work on it. Scan balance, placement room and the
+setup slack of the write enable were read and found sufficient.
+
+The findings are given in the following table. The names in the last
+column are cases of ``tests/cases/overrun``, which the testbench's
+``overrun`` run reads, or the checks and runs of release 1.1.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+C1    A link partner that sends         Serious   A flit that finds no staging entry  failing, overrun_crc,
+      without a credit overwrites a               is discarded, uncounted and         status_write_one,
+      staged flit in release 1.0, and             uncredited, and sets OVERRUN,       status_write_zero,
+      nothing in the tile shows it. A             STATUS bit 17, which is written     status_other_bits,
+      wafer has 96 edge links, so one             one to clear.                       status_core_reset
+      faulty partner corrupts staged
+      weights silently.
+E1    Holding ``row_credit`` low does   Serious   The failing case spends every       failing,
+      not stop reads. The slice reads             credit, counted from link_credit    compliant_128,
+      up to ``EB_DEPTH`` flits into its           pulses, and sends one more. The     compliant_limit
+      read register and elastic buffer            overrun is decided from staging
+      and returns their credits, so a             occupancy, never from a count of
+      sender of 128 flits and one more            flits sent.
+      is compliant and must not be
+      flagged.
+E2    An overrun decided at the         Serious   The overrun is decided at the drop  overrun_read,
+      staging write is too late. With             decision's edge from registered     overrun_crc
+      the buffer full and a read at the           state (occupancy 128, or 127 with
+      same edge, a failing flit without           a write in flight), and masks the
+      credit is counted and credited,             valid bit of the stamper. An
+      and a good one is written into              overrun meeting a read is
+      the entry the read frees, so the            discarded. ``merge_release`` and
+      sender ends with 129 credits.               the new gates stay out of the
+                                                  macros' write enable.
+E3    Most slice flops hang behind      Minor     The flag is clocked from a leaf of  equiv and rtl of
+      clock gates. A flag on the                  the ungated tree of the register    slice-overrun,
+      nearest leaf could set only when            block, found by query.              status_write_one,
+      that gate opens, and equivalence                                                overrun_clear
+      would fail.
+E4    The first request changed the     Minor     The 1.0 RTL and scripts stay as     make signoff of
+      RTL in place and rebuilt the                they are. The change is a patch     release 1.1, with
+      start layout from a committed               applied to a copy, the layout ECO   slice-overrun and
+      netlist, against the rule for               is a change file on the released    tile-overrun and
+      ECOs.                                       database, and each level has its    release-1.0-match
+                                                  own sign-off configuration with a
+                                                  [frozen] table. No netlist is
+                                                  committed.
+====  ================================  ========  ==================================  ======================
+
+The meeting rows of the interface specification, section 4.3, are
+covered by overrun_read (an overrun and a staging read at one edge),
+overrun_crc (an overrun flit that fails its CRC), overrun_clear (an
+overrun and a clear at one edge) and overrun_status_read (a STATUS read
+and an overrun at one edge).
