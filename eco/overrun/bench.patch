@@ -1,6 +1,6 @@
 diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
---- a/model/wsi_reference.sv	2026-12-23 01:25:01.815873038 +0000
-+++ b/model/wsi_reference.sv	2026-12-23 01:25:01.819148138 +0000
+--- a/model/wsi_reference.sv
++++ b/model/wsi_reference.sv
 @@ -83,6 +83,7 @@
    localparam int SPINE_ROW_STATE   = 'h040;
  
@@ -168,9 +168,8 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +      if (!past_credits)
 +        account(record);
 +      pending.push_back(record);
-     endfunction
- 
--    // A dropped flit advances its stream without leaving the tile
++    endfunction
++
 +    // Decision of a flit sent past the credits, an empty string when found
 +    function string decide(longint sent, bit overrun, longint decision_cycle);
 +      for (int index = pending.size() - 1; index >= 0; index--)
@@ -184,8 +183,9 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +          return "";
 +        end
 +      return $sformatf("no undecided flit sent in cycle %0d", sent);
-+    endfunction
-+
+     endfunction
+ 
+-    // A dropped flit advances its stream without leaving the tile
 +    // A dropped flit advances its stream without leaving the tile, and
 +    // an overrun leaves no trace but OVERRUN
      function void retire_drops();
@@ -231,7 +231,7 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
      function string final_check();
        retire_drops();
        foreach (jump_armed[stream])
-@@ -522,4 +612,158 @@
+@@ -522,4 +612,207 @@
      endfunction
    endclass
  
@@ -245,7 +245,10 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +  // edge after a cycle in which its whole group has a credit and it has
 +  // an announced flit, counting the pulses of that cycle. step() runs at
 +  // the bench's sampling edge N on the pin values that the tile samples
-+  // there, and the state between calls is that of cycle N.
++  // there, and the state between calls is that of cycle N. The tile's row
++  // flits and STATUS reads are held to this model edge by edge, so an
++  // overrun that meets a read or a register request here meets it in the
++  // tile as well.
 +  typedef struct {
 +    bit     valid;
 +    bit     past_credits;
@@ -279,7 +282,23 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +    longint occupancy_edge [SLICES][$];
 +    int     occupancy_log  [SLICES][$];
 +
++    // STATUS request expected to act at one edge
++    longint request_edge  [SLICES];
++    bit     request_clear [SLICES];
++
++    // Overrun meetings, kept over core resets
++    int     read_meetings   [SLICES];
++    int     crc_meetings    [SLICES];
++    int     clear_meetings  [SLICES];
++    int     status_meetings [SLICES];
++
 +    function new();
++      for (int slice = 0; slice < SLICES; slice++) begin
++        read_meetings[slice]   = 0;
++        crc_meetings[slice]    = 0;
++        clear_meetings[slice]  = 0;
++        status_meetings[slice] = 0;
++      end
 +      reset();
 +    endfunction
 +
@@ -293,6 +312,8 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +        crediting[slice]   = 0;
 +        row_credits[slice] = 0;
 +        announced[slice]   = 0;
++        request_edge[slice]  = -1;
++        request_clear[slice] = 0;
 +        for (int stage = 0; stage < DECISION_EDGE; stage++)
 +          stages[slice][stage] = '{default: 0};
 +        arrivals[slice].delete();
@@ -320,6 +341,18 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +        decisions[slice].overrun      = deciding.valid && deciding.past_credits && decisions[slice].full;
 +        accept[slice] = deciding.valid && !decisions[slice].overrun && deciding.crc_ok;
 +        read[slice]   = occupancy[slice] > 0 && outstanding[slice] - int'(releasing[slice]) + 1 <= EB_DEPTH_PLANNED;
++
++        // Meetings at this edge
++        if (decisions[slice].overrun) begin
++          if (read[slice])
++            read_meetings[slice]++;
++          if (!deciding.crc_ok)
++            crc_meetings[slice]++;
++          if (request_edge[slice] == cycle && request_clear[slice])
++            clear_meetings[slice]++;
++          if (request_edge[slice] == cycle && !request_clear[slice])
++            status_meetings[slice]++;
++        end
 +      end
 +
 +      // Group release decided in the cycle before
@@ -358,6 +391,22 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +      end
 +    endfunction
 +
++    // A STATUS read, or a write with bit 17 high, acting at the edge
++    function void request_acts(int slice, longint acting, bit clear);
++      request_edge[slice]  = acting;
++      request_clear[slice] = clear;
++    endfunction
++
++    function int meetings(int slice, string meeting);
++      case (meeting)
++        "read":   return read_meetings[slice];
++        "crc":    return crc_meetings[slice];
++        "clear":  return clear_meetings[slice];
++        "status": return status_meetings[slice];
++        default:  return -1;
++      endcase
++    endfunction
++
 +    // Row flit expected at this sampling cycle, an empty string when the
 +    // row agrees
 +    function string row_check(int row, bit row_valid, longint cycle);
@@ -391,9 +440,29 @@ diff -ruN a/model/wsi_reference.sv b/model/wsi_reference.sv
 +
  endpackage
 diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
---- a/tb/tb_tile.sv	2026-12-23 01:25:01.816401317 +0000
-+++ b/tb/tb_tile.sv	2026-12-23 01:25:01.819479028 +0000
-@@ -165,6 +165,7 @@
+--- a/tb/tb_tile.sv
++++ b/tb/tb_tile.sv
+@@ -142,15 +142,17 @@
+   // =====================================================================
+ 
+   int     error_count;
++  int     errors_before_case;
+   longint cycle;
+ 
+   initial begin
+-    error_count = 0;
++    error_count        = 0;
++    errors_before_case = 0;
+   end
+ 
+   function automatic void fail(string message);
+     error_count++;
+-    if (error_count <= LOG_LIMIT)
++    if (error_count - errors_before_case <= LOG_LIMIT)
+       $display("ERROR cycle %0d (%0t): %s", cycle, $time, message);
+   endfunction
+ 
+@@ -165,6 +167,7 @@
    slice_reference   slice_model  [SLICES];
    link_credit_model sender       [SLICES];
    release_reference spine_model;
@@ -401,7 +470,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
  
    typedef enum {IN_RESET, WAIT_READY, RUNNING} core_state_e;
  
-@@ -190,6 +191,15 @@
+@@ -190,6 +193,15 @@
    bit [63:0] send_history [SLICES];
    bit [63:0] drop_history [SLICES];
  
@@ -417,7 +486,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    // Row settings, one a row
    int     row_space      [SLICES];
    int     row_turnaround [SLICES];
-@@ -198,6 +208,8 @@
+@@ -198,6 +210,8 @@
    int     row_free       [SLICES];
    int     row_space_used [SLICES];
    longint row_returns    [SLICES][$];
@@ -426,7 +495,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
  
    // Flits and row credits offered on every link and row whose ready
    // output has not been seen high, in core reset and in memory test mode
-@@ -215,8 +227,11 @@
+@@ -215,8 +229,11 @@
    longint    row_deliveries [SLICES];
    longint    last_delivery  [SLICES];
    longint    sender_empty_since [SLICES];
@@ -438,7 +507,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    logic [SLICES*FLIT_W-1:0] next_link_flit;
    logic [SLICES-1:0]        next_row_credit;
  
-@@ -245,8 +260,13 @@
+@@ -245,8 +262,13 @@
        row_deliveries[index] = 0;
        last_delivery[index]  = -1;
        sender_empty_since[index] = -1;
@@ -452,7 +521,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
      core_state            = IN_RESET;
      ready_delay           = 0;
      reset_fall_cycle      = 0;
-@@ -286,6 +306,19 @@
+@@ -286,6 +308,19 @@
      return flit;
    endfunction
  
@@ -472,7 +541,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    function automatic bit choose_drop(int slice);
      if (burst_left[slice] > 0) begin
        burst_left[slice]--;
-@@ -317,6 +350,7 @@
+@@ -317,6 +352,7 @@
        sender_empty_since[index] = -1;
      end
      spine_model.reset();
@@ -480,7 +549,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    endfunction
  
    function automatic void check_quiet_outputs();
-@@ -356,7 +390,10 @@
+@@ -356,7 +392,10 @@
          void'(row_returns[row].pop_front());
          row_free[row]++;
        end
@@ -492,7 +561,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
          row_free[row]--;
          next_row_credit[row] = 1'b1;
        end
-@@ -364,10 +401,38 @@
+@@ -364,10 +403,38 @@
      return next_row_credit;
    endfunction
  
@@ -531,7 +600,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        bit send = 0;
        bit bad  = 0;
-@@ -380,7 +445,13 @@
+@@ -380,7 +447,13 @@
          end
          continue;
        end
@@ -546,7 +615,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
          continue;
        if (send_on_ready[slice] && sender[slice].sent == 0)
          send = 1;
-@@ -429,7 +500,7 @@
+@@ -429,7 +502,7 @@
            fail($sformatf("link %0d: %s", slice, problem));
        end
        if (link_valid[slice] && link_started[slice])
@@ -555,7 +624,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
        if (link_started[slice] && sender[slice].credits == 0) begin
          if (sender_empty_since[slice] < 0)
            sender_empty_since[slice] = cycle;
-@@ -471,6 +542,38 @@
+@@ -471,6 +544,38 @@
      spine_model.step(row_credit & row_ready, row_valid, waiting, faults);
      foreach (faults[index])
        fail(faults[index]);
@@ -594,7 +663,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    endfunction
  
    always @(posedge core_clk) begin
-@@ -509,7 +612,7 @@
+@@ -509,7 +614,7 @@
            end
        end
        if (offer_while_not_ready) begin
@@ -603,7 +672,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
          next_row_credit = drive_rows();
        end
      end else begin
-@@ -561,13 +664,14 @@
+@@ -561,13 +666,14 @@
        end else
          observe_functional();
  
@@ -622,7 +691,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    end
  
    // =====================================================================
-@@ -576,6 +680,8 @@
+@@ -576,6 +682,8 @@
  
    longint last_ack_cycle;
    longint last_request_cycle;
@@ -631,7 +700,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    bit     cfg_reset_active;
    int     access_count;
  
-@@ -622,6 +728,8 @@
+@@ -622,6 +730,8 @@
      reg_addr  <= address;
      reg_wdata <= data;
      reg_req   <= 1'b1;
@@ -640,7 +709,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
      resets_before = core_reset_count;
      core_settled  = core_state == RUNNING && cycle - release_cycle > 20;
      @(posedge cfg_clk);
-@@ -754,6 +862,7 @@
+@@ -754,6 +864,7 @@
      int waited = 0;
      bit busy;
      set_traffic(0, 0, 1);
@@ -648,7 +717,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
      for (int row = 0; row < SLICES; row++) begin
        row_hold[row] = 0;
        if (row_space[row] < 1)
-@@ -765,7 +874,7 @@
+@@ -765,7 +876,7 @@
        busy = 0;
        for (int slice = 0; slice < SLICES; slice++)
          if (slice_model[slice].has_accepted_pending() ||
@@ -657,7 +726,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
            busy = 1;
      end while (busy && waited < 3000);
      wait_cycles(20);
-@@ -790,13 +899,26 @@
+@@ -790,13 +901,26 @@
        if (data < slice_model[slice].drop_count_low() || data > slice_model[slice].drop_count_high())
          fail($sformatf("slice %0d DROP_COUNT %h, expected %h to %h", slice, data,
                         slice_model[slice].drop_count_low(), slice_model[slice].drop_count_high()));
@@ -685,65 +754,10 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
    task automatic check_sequence_registers(input int slice);
      for (int stream = 0; stream < STREAMS; stream++)
        expect_read(slice_address(slice, SLICE_SEQ + 4 * stream), {16'h0, slice_model[slice].sequence_now(stream)},
-@@ -1784,6 +1906,469 @@
+@@ -1784,6 +1908,463 @@
    endtask
  
    // =====================================================================
-+  // Overrun meeting probes
-+  // =====================================================================
-+
-+  // Slice internals show only that a meeting happened in some trial. The
-+  // outcome of every trial is checked against the models alone.
-+  int meetings_read   [SLICES];
-+  int meetings_crc    [SLICES];
-+  int meetings_clear  [SLICES];
-+  int meetings_status [SLICES];
-+
-+  initial begin
-+    for (int slice = 0; slice < SLICES; slice++) begin
-+      meetings_read[slice]   = 0;
-+      meetings_crc[slice]    = 0;
-+      meetings_clear[slice]  = 0;
-+      meetings_status[slice] = 0;
-+    end
-+  end
-+
-+  for (genvar s = 0; s < SLICES; s++) begin : g_probe
-+    bit decided_full   = 0;
-+    bit clear_sampled  = 0;
-+    bit status_sampled = 0;
-+
-+    always @(posedge core_clk) begin
-+      bit full_now;
-+
-+      // Decision without an entry at this edge, from the state before it
-+      full_now = dut.g_slice[s].u_slice.checked_valid === 1'b1 &&
-+                 (dut.g_slice[s].u_slice.occupancy >= STAGE_DEPTH ||
-+                  (dut.g_slice[s].u_slice.occupancy == STAGE_DEPTH - 1 &&
-+                   dut.g_slice[s].u_slice.write_enable === 1'b1));
-+
-+      // The announce register loads at the edge that samples a read
-+      if (decided_full && dut.g_slice[s].u_slice.merge_announce === 1'b1)
-+        meetings_read[s]++;
-+      if (full_now && dut.g_slice[s].u_slice.crc_match === 1'b0)
-+        meetings_crc[s]++;
-+
-+      // A register request acts one edge after the slice samples it
-+      if (full_now && clear_sampled)
-+        meetings_clear[s]++;
-+      if (full_now && status_sampled)
-+        meetings_status[s]++;
-+
-+      decided_full   = full_now;
-+      clear_sampled  = dut.g_slice[s].u_slice.csr_valid === 1'b1 && dut.g_slice[s].u_slice.csr_write === 1'b1 &&
-+                       dut.g_slice[s].u_slice.csr_addr == 10'(SLICE_STATUS / 4) &&
-+                       dut.g_slice[s].u_slice.csr_wdata[STATUS_OVERRUN] === 1'b1;
-+      status_sampled = dut.g_slice[s].u_slice.csr_valid === 1'b1 && dut.g_slice[s].u_slice.csr_write === 1'b0 &&
-+                       dut.g_slice[s].u_slice.csr_addr == 10'(SLICE_STATUS / 4);
-+    end
-+  end
-+
-+  // =====================================================================
 +  // Overrun case files
 +  // =====================================================================
 +
@@ -771,10 +785,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
 +  task automatic read_case();
 +    int    file;
 +    string line;
-+    if (!$value$plusargs("case=%s", case_file)) begin
-+      fail("the overrun test needs +case=FILE");
-+      return;
-+    end
++    case_words.delete();
 +    file = $fopen(case_file, "r");
 +    if (file == 0) begin
 +      fail($sformatf("cannot open the case file %s", case_file));
@@ -785,6 +796,24 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
 +      split_words(line, words);
 +      if (words.size() > 0)
 +        case_words[words[0]] = words[1:$];
++    end
++    $fclose(file);
++  endtask
++
++  // One case path a line
++  task automatic read_case_list(input string list_file, ref string files [$]);
++    int    file;
++    string line;
++    file = $fopen(list_file, "r");
++    if (file == 0) begin
++      fail($sformatf("cannot open the case list %s", list_file));
++      return;
++    end
++    while ($fgets(line, file) > 0) begin
++      string words [$];
++      split_words(line, words);
++      foreach (words[index])
++        files.push_back(words[index]);
 +    end
 +    $fclose(file);
 +  endtask
@@ -1041,6 +1070,7 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
 +          register_read(slice_address(slice, SLICE_STATUS), data);
 +        begin
 +          @(request_raised);
++          staging_model.request_acts(slice, last_raise_cycle + delay, access == "clear");
 +          past_credit_cycle[slice] = last_raise_cycle + delay + offset - 4;
 +          past_credit_flits[slice] = 1;
 +          if (past_credit_cycle[slice] <= cycle)
@@ -1103,32 +1133,31 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
 +    check_overrun(slice, case_bit("value", 1), "STATUS after traffic");
 +  endtask
 +
-+  function automatic void check_cover(int slice, string meeting);
++  // The sweep must reach its meeting at one edge of the staging model
++  function automatic void check_cover(int slice, string meeting, int earlier);
 +    int count;
-+    case (meeting)
-+      "none":   return;
-+      "read":   count = meetings_read[slice];
-+      "crc":    count = meetings_crc[slice];
-+      "clear":  count = meetings_clear[slice];
-+      "status": count = meetings_status[slice];
-+      default: begin
-+        fail($sformatf("unknown meeting %s", meeting));
-+        return;
-+      end
-+    endcase
-+    $display("NOTE the %s meeting came at %0d edges", meeting, count);
-+    if (count == 0)
++    if (meeting == "none")
++      return;
++    count = staging_model.meetings(slice, meeting);
++    if (count < 0) begin
++      fail($sformatf("unknown meeting %s", meeting));
++      return;
++    end
++    $display("NOTE the %s meeting came at %0d edges", meeting, count - earlier);
++    if (count == earlier)
 +      fail($sformatf("the %s meeting never happened in any trial", meeting));
 +  endfunction
 +
-+  task automatic run_overrun();
++  task automatic run_case();
 +    string mode;
 +    int    slice;
++    int    earlier;
 +    read_case();
-+    if (error_count > 0)
++    if (error_count > errors_before_case)
 +      return;
-+    mode  = case_text("mode");
-+    slice = case_number("slice");
++    mode    = case_text("mode");
++    slice   = case_number("slice");
++    earlier = staging_model.meetings(slice, case_text("cover"));
 +    $display("NOTE case %s, %s on slice %0d", case_file, mode, slice);
 +    set_rows(8, 1);
 +    set_traffic(0, 0, 1);
@@ -1148,14 +1177,48 @@ diff -ruN a/tb/tb_tile.sv b/tb/tb_tile.sv
 +    drain();
 +    check_sequence_registers(slice);
 +    check_rest_registers();
-+    check_cover(slice, case_text("cover"));
++    check_cover(slice, case_text("cover"), earlier);
++    final_checks();
++  endtask
++
++  // One case from +case=FILE, or every case of the list in +cases=FILE
++  // with a core reset before each but the first
++  task automatic run_overrun();
++    string list_file;
++    string files [$];
++    int    passed = 0;
++    if ($value$plusargs("cases=%s", list_file))
++      read_case_list(list_file, files);
++    else if ($value$plusargs("case=%s", case_file))
++      files.push_back(case_file);
++    if (files.size() == 0) begin
++      fail("the overrun test needs +case=FILE or +cases=LIST");
++      return;
++    end
++
++    foreach (files[index]) begin
++      if (index > 0) begin
++        core_reset(16);
++        wait_running();
++      end
++      errors_before_case = error_count;
++      case_file          = files[index];
++      run_case();
++      if (error_count == errors_before_case) begin
++        passed++;
++        $display("CASE %s pass", case_file);
++      end else
++        $display("CASE %s FAIL, error count %0d", case_file, error_count - errors_before_case);
++    end
++    errors_before_case = error_count;
++    $display("NOTE %0d of %0d cases passed", passed, files.size());
 +  endtask
 +
 +  // =====================================================================
    // Random mixture run
    // =====================================================================
  
-@@ -1882,6 +2467,7 @@
+@@ -1882,6 +2463,7 @@
        "memory_test":  run_memory_test();
        "random":       run_random();
        "macro_faults": run_macro_faults();
