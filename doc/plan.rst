@@ -1074,11 +1074,20 @@ workload at ``EB_DEPTH`` 2, 4 and 6 and holds each depth to the first two
 limits. The link and release rules are model-checked, and the covering
 test of each review finding is given in the Tupungato-WSI design review.
 
+From release 1.1 the bench and the reference model also hold the
+overrun rule of section 3.5. A twelfth run reads the case files of
+``tests/cases/overrun``, each a sender that spends its credits, a
+register access or a meeting of the interface specification, section
+4.3, and checks the tile against the model cycle by cycle in each case.
+
 14 RTL freeze
 =============
 
 The RTL is frozen at commit c8f13a6, the last change to the RTL sources,
-with ``EB_DEPTH`` 6 and fourteen scan chains a slice. Later changes to the
+with ``EB_DEPTH`` 6 and fourteen scan chains a slice. Release 1.1 leaves
+the frozen sources as they are. Its overrun change is a patch under
+``eco/overrun``, which make applies to a copy, and a change file on the
+released slice layout, so the outlines below hold for both releases. Later changes to the
 RTL need a reason from a report, a review or a failing test. The measured
 outlines that follow from it are given in the following table.
 

@@ -31,5 +31,8 @@ near their pins, routes only the nets whose pins changed, extracts, and
 repairs only where timing misses. The tile's functional ECO stage judges
 the released tile with the changed slice's views in the same way.
 
-The sign-off configurations of the change are ``slice-overrun`` and
-``tile-overrun`` in ``signoff/``.
+The cases of the change are in ``tests/cases/overrun``, which also
+gives their result on the 1.0 sources and on the patched copy. The
+sign-off configurations of the change are ``slice-overrun`` and
+``tile-overrun`` in ``signoff/``, and the run record is the Credit
+overrun ECO record under ``runs/``.
