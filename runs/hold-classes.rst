@@ -236,3 +236,41 @@ stage was not changed here, and the trial script is not part of the flow.
 - The estimate-to-extraction gap was measured only at FF and only on
   placement estimates, not on the global-route estimates that the route
   stage repairs on.
+
+7 Port class by port
+====================
+
+The port class was read again on the release 1.0 slice (commit 802c03d,
+``build/slice/6_final.odb``) by ``make hold-ports``, which follows each
+port-class hold buffer back through buffers to its input port, or
+forward to an output port. The final slice of that release holds 2,098
+hold buffers, 1,018 of them in the port class (the table of section 5
+gives 1,045 of 2,073 for the earlier build 45b632b). Every one sits
+behind an input port, as the following table gives.
+
+============  ========  =====  ================
+Ports         Buffers   Ports  Buffers a port
+============  ========  =====  ================
+link_flit     879       304    2.89
+csr_wdata     75        32     2.34
+csr_addr      28        10     2.80
+bist_addr     21        7      3.00
+bist_mode     4         1      4.00
+bist_data     3         1      3.00
+bist_expect   3         1      3.00
+core_rst      3         1      3.00
+bist_read     2         1      2.00
+============  ========  =====  ================
+
+Each of these inputs goes straight to a pin register, and the slice's
+constraints give it a minimum input delay of 0 from the mean register
+clock arrival. The pin registers at the west edge hang on the last
+leaves of the tree, later than the mean. On ``link_flit[100]`` at FF the
+reference edge is at 97.0 ps and ``receiver.flit[100]`` is clocked at
+113.8 ps, and the 8 ps hold uncertainty and the flop's 6.5 ps hold time
+come on top, so the input buffer's 12 ps leaves about 20 ps to fill,
+which three hold buffers of about 12 ps each do (slack +20.9 ps).
+``link_flit`` alone brings 304 such registers, so it holds 86% of the
+class. The count would fall with a minimum input delay that the link
+partner can guarantee, or with pin registers clocked at the mean
+arrival. Nothing was changed for it in release 1.1.
