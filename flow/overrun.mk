@@ -263,6 +263,23 @@ release-1.0-match: $(RELEASE_1_0_RECORD) build/slice/6_final.gds build/slice/6_f
 	exit $$status
 
 # ---------------------------------------------------------------------
+# Slice views before and after the change
+# ---------------------------------------------------------------------
+
+.PHONY: view-changes-overrun
+
+# The tables of the changed slice's timing views that moved most against
+# release 1.0's, corner by corner. It fails when a table is in one view
+# alone.
+view-changes-overrun: $(foreach corner,SS TT FF,build/slice/abstract/wsi_slice_$(corner).lib \
+                      $(OVERRUN_VIEW_DIR)/wsi_slice_$(corner).lib) scripts/view_changes.py
+	@status=0; for corner in SS TT FF; do \
+	    echo "view_changes: corner $$corner"; \
+	    $(PYTHON) scripts/view_changes.py build/slice/abstract/wsi_slice_$$corner.lib \
+	        $(OVERRUN_VIEW_DIR)/wsi_slice_$$corner.lib 3 || status=1; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------
 # Picture of the change for the run record
 # ---------------------------------------------------------------------
 
