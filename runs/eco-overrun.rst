@@ -97,19 +97,22 @@ options give no way to hold other wires in place.
 
 The worst slacks of the slice by mode and corner, as sign-off read them,
 are given in the following table, in ps. Before is the 1.0 slice's own
-run and after the first run of ``slice-overrun``, on the same layout as
-the release run. The ECO stage found no mode below its floors (setup
+run and after the run of ``slice-overrun``, both from the release 1.1
+build of commit 0bc4c2b (runs/release-1.1.rst). An earlier version of
+this table gave func and mbist setup at TT and FF as +291.5 to +291.3
+and +321.2 to +320.8 ps, which are not the sign-off reports' figures;
+the table now holds the reports'. The ECO stage found no mode below its floors (setup
 5 ps, hold 3 ps), so nothing was repaired.
 
 ======  ======  ============  ============  ============  ============
 Mode    Corner  Setup before  Setup after   Hold before   Hold after
 ======  ======  ============  ============  ============  ============
 func    SS      +159.0        +120.1        +38.2         +39.0
-func    TT      +291.5        +291.3        +22.0         +21.9
-func    FF      +321.2        +320.8        +11.8         +11.6
+func    TT      +249.0        +249.2        +22.0         +21.9
+func    FF      +285.1        +285.5        +11.8         +11.6
 mbist   SS      +159.0        +120.1        +38.2         +39.0
-mbist   TT      +291.5        +291.3        +22.0         +21.9
-mbist   FF      +321.2        +320.8        +11.8         +11.6
+mbist   TT      +249.0        +249.2        +22.0         +21.9
+mbist   FF      +285.1        +285.5        +11.8         +11.6
 shift   SS      +5,559.0      +5,559.5      +38.2         +39.0
 shift   TT      +5,691.5      +5,691.3      +22.0         +21.9
 shift   FF      +5,749.6      +5,749.1      +11.8         +11.6
@@ -121,6 +124,13 @@ The new worst setup path in func and mbist at SS runs from
 the increment of the saturating drop counter, which ends at
 ``stamper.drop_count[14]`` with 120.1 ps to spare. The write enable of
 the macros is not on it: the mask acts ahead of the write register.
+
+The timing views of the changed slice hold the same 3,036 tables as
+release 1.0's. The minimum period of core_clk grew from 833.9 to 888.5
+ps at SS, from the new path above, and the largest entry of any port's
+table moved by at most 3.2 ps at SS (``link_ready`` from core_clk), 1.9
+ps at TT and 1.7 ps at FF (the hold constraint of ``csr_wdata[28]``),
+as ``make view-changes-overrun`` reads them on the same build.
 
 The tile needed no repair. Its worst slacks on its own extraction with
 the changed slice's views are the release's in every mode and corner
