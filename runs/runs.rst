@@ -14,7 +14,11 @@ corners, on extracted parasitics. Overflow counts the gcell edges of the
 last global route that are over the capacity less its 25% adjustment, none
 of them short of real tracks. DRC counts the markers of the router's
 checker and of the kit's deck, and area is the cell area without taps and
-fillers. A partial run judged only the checks that its record names. The
+fillers. A partial run judged only the checks that its record names. Tile
+run 7 and release 1.1 failed on one check alone, the tile's frozen
+check, which is on ``signoff/pending`` as a fault of the command. The
+slice's functional ECO routes only the changed nets incrementally and
+keeps no overflow count. The
 figures of the last full run of each level are also kept in
 ``runs/signoff.csv``, which ``signoff run`` writes with ``--record``.
 
@@ -38,4 +42,7 @@ release  183d81e  Release, pass   +52.8     0         +7.9       not kept  0    
 tile 5   f242ef6  ECO, no change  +52.8     0         +7.9       not kept  0        1,018.4     ECO stage, section 2
 tile 6   51970ce  Sign-off, pass  +31.9     0         +8.7       0         0        1,017.6     Tile clock arrival, section 3
 1.0      802c03d  Release, pass   +31.9     0         +8.7       0         0        1,017.6     Release 1.0
+slice 10 0bc4c2b  Release, pass   +120.1    0         +11.6      not kept  0        2,785.0     Release 1.1; overrun ECO
+tile 7   0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1, section 1
+1.1      0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1
 =======  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
