@@ -215,3 +215,13 @@ covered by overrun_read (an overrun and a staging read at one edge),
 overrun_crc (an overrun flit that fails its CRC), overrun_clear (an
 overrun and a clear at one edge) and overrun_status_read (a STATUS read
 and an overrun at one edge).
+
+On the release 1.1 build of commit 0bc4c2b (the Release 1.1 record
+under ``runs/``), the bench's overrun run passed every case of
+``tests/cases/overrun`` in both ECO configurations, on the RTL and on
+the synthesized and final netlists (gatesim), equiv and rtl of
+``slice-overrun`` passed, and ``release-1.0-match`` passed. For E4, the
+``[frozen]`` check of ``slice-overrun`` passed, and that of
+``tile-overrun`` was refused by the sign-off command on a start equal to
+the final layout; it stays on ``signoff/pending``, with ``make
+tile-unchanged`` passing in its place.

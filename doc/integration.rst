@@ -27,7 +27,7 @@ Macros                   40 x fakeregfile_128x64
 Outline                  162.864 x 496.8 um, fixed at RTL freeze
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
-Cells                    135,195 over both levels (release build)
+Cells                    135,323 over both levels (release 1.1)
 =======================  ====================================================
 
 Ports, registers and the outcome of requests that meet are given in the
@@ -39,7 +39,10 @@ are given in the Tupungato-WSI design specification.
 
 The hand-off of each level is built by ``make handoff`` after ``make
 signoff``, into ``build/handoff/slice`` and ``build/handoff/tile``, with a
-``SHA256SUMS`` file in each folder. Its items are given in the following
+``SHA256SUMS`` file in each folder. It holds release 1.1, the released
+tile with the slice of the credit overrun change (section 9). The views
+of release 1.0 are still built by ``make signoff`` in ``build/slice``,
+``build/tile`` and their ``abstract`` folders. Its items are given in the following
 table. TOP is ``wsi_slice`` or ``wsi_tile``.
 
 ==============  =========================  ====================================  ================================
@@ -244,7 +247,8 @@ the slices as timing views, and flat timing takes it over the registers
 of both levels. The two means lie within the spread above, so a
 chip-level check against the tile's timing views reads the port budgets
 as flat timing does. Flat hold at the core_clk inputs is at least
-+13.6 ps at FF (``row_credit``).
++7.0 ps at FF, at ``link_flit[1819]`` into slice 5, and +13.3 ps at
+``row_credit`` (release 1.1; release 1.0 read +7.3 and +13.6 ps).
 
 6 Register port
 ===============
@@ -322,29 +326,63 @@ Total    3.0%    Of the supply on each rail
 
 Each macro is counted at 3 mW, 120 mW for the tile. In the sustained
 workload the tile draws 211.9 mW, about 2.6 W/mm2, and its drop reads
-2.11% on VDD and 2.28% on VSS (release 1.0).
+2.11% on VDD and 2.28% on VSS (releases 1.0 and 1.1).
 
-9 Status
-========
+9 Changes in release 1.1
+========================
+
+Release 1.1 discards a flit that a link partner sends without credit
+when the staging buffer has no entry for it, and flags it in
+``OVERRUN``, bit 17 of each slice's ``STATUS`` register, as the
+Tupungato-WSI interface specification, section 2.4, gives. For the
+integrator it changes the following.
+
+- No pin, pin order, outline, obstruction or supply changes at either
+  level. The slice's LEF, the tile's LEF, DEF, netlist and SPEF, every
+  SDC and both pin files are those of release 1.0 byte for byte.
+- ``STATUS`` of each slice (0x004 + 0x1000 s) gains bit 17, written one
+  to clear. Software that wrote ``STATUS`` before, which release 1.0
+  ignored, now clears the flag when bit 17 of its data is high.
+- The slice's GDS, netlist, SPEF and timing views are new. The slice
+  gained 16 cells, one of them a register on scan chain 3, which is now
+  344 flops long. The test map and chain report follow.
+- In the slice's timing views, the largest entry of each port's table
+  moved by at most 3.2 ps at SS, 1.9 ps at TT and 1.7 ps at FF, and the
+  minimum period of core_clk grew from 833.9 to 888.5 ps at SS (``make
+  view-changes-overrun``). The tile's flat timing moved from +44.9 to
+  +44.1 ps of setup at SS and from +7.3 to +7.0 ps of hold at FF, and
+  each mean clock arrival by at most 0.1 ps (runs/release-1.1.rst).
+
+A partner that keeps to its credits sees no difference. A partner that
+overruns loses that flit and stays one credit short until a core reset,
+so the recovery is a core reset of the tile and its partners.
+
+10 Status
+=========
 
 Each item of the hand-off is given in the following table with its
-status on the build of release 1.0 (runs/release-1.0.rst).
+status on the build of release 1.1 (runs/release-1.1.rst). The tile's
+sign-off failed on its frozen check alone: the command refuses a start
+that equals the final layout, and the tile's layout is release 1.0's
+byte for byte, which ``make tile-unchanged`` showed in its place.
 
 ==========================================  ============  ===========================
 Item                                        Status        Figure
 ==========================================  ============  ===========================
-Testbench runs on RTL                       Passed        11 runs
+Testbench runs on the patched RTL           Passed        12 runs, overrun among them
+Overrun cases, patched / release 1.0        Passed        11 cases; 9 fail on 1.0
 Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
 Elastic buffer depths 2, 4 and 6            Passed        full rate at each
 Four-state reset check                      Passed
 Protocol models                             Passed        each fault caught
-Slice layout                                Done          15,451 cells
-Tile layout                                 Done          11,587 cells at the tile
-Equivalence of the slice                    Passed
-Routing of both levels                      Done          no edge over, no marker
-Sign-off of the slice                       SIGNOFF PASS  release bars
-Sign-off of the tile                        SIGNOFF PASS  release bars
-Flat timing of both levels                  Passed        hold +7.3 ps, FF
+Slice layout, ECO on release 1.0's          Done          15,467 cells, 0 moved
+Tile layout                                 Release 1.0   11,587 cells at the tile
+Equivalence of the slice to patched RTL     Passed        equiv and rtl, sign-off
+Routing of both levels                      Done          no marker
+Sign-off of the slice (slice-overrun)       SIGNOFF PASS  release bars
+Sign-off of the tile (tile-overrun)         SIGNOFF FAIL  frozen alone, a tool fault
+Flat timing of both levels                  Passed        setup +44.1 ps SS, hold
+                                                          +7.0 ps FF
 Static IR drop                              Passed        slice 0.49%, tile 2.28%
 Scan shift through every chain              Passed        113 chains
 Memory test on all 40 macros                Passed        1,299 cycles

@@ -1,13 +1,90 @@
 ..
    =====================================================================
-   release_notes.rst    Contents and weak points of release 1.0
+   release_notes.rst    Contents and weak points of releases 1.0 and 1.1
    =====================================================================
 
-########################################
-Tupungato-WSI release notes, release 1.0
-########################################
+#################################################
+Tupungato-WSI release notes, releases 1.0 and 1.1
+#################################################
+
+Release 1.1
+###########
 
 1 Contents
+==========
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+the released layouts. A flit that a link partner sends without credit,
+when the staging buffer has no entry for it, is discarded and flagged in
+``OVERRUN``, bit 17 of the slice's ``STATUS`` register, which is written
+one to clear (Tupungato-WSI interface specification, section 2.4). In
+release 1.0 such a flit was written over the oldest staged flit and left
+no trace. A sender that keeps to its credits sees no difference.
+
+Release 1.1 was built from a clean checkout of commit 0bc4c2b by ``make
+signoff`` and ``make handoff`` (runs/release-1.1.rst). The
+slice, release 1.0's tile and the changed slice (``slice-overrun``) gave
+SIGNOFF PASS under the release bars. The tile with the changed slice
+(``tile-overrun``) passed every check but one: the frozen check, which
+the sign-off command refuses to run on a start equal to the final
+layout, as the tile's is here. That item stays open on
+``signoff/pending``, and release 1.1 is not signed off in full until the
+command can judge it. ``make tile-unchanged`` compares the tile's DEF
+and netlist with release 1.0's in its place, and passed.
+
+The change is given in the following list.
+
+- RTL: ``eco/overrun/rtl.patch`` on a copy of the frozen sources. The
+  staging buffer gains a ``full`` output, the sequence stamper masks its
+  valid bit with it and raises ``overrun``, and the register block holds
+  the flag with its clear and read.
+- Reference model and bench: ``eco/overrun/bench.patch``, with eleven
+  cases in ``tests/cases/overrun`` that the bench's twelfth run reads.
+  Every case that shows the finding fails on the 1.0 sources and passes
+  on the patched copy.
+- Slice layout: ``eco/overrun/slice.tcl`` adds 15 gates and one scan
+  flop to the released slice. No start cell moved, and 46 nets were
+  routed again. The flag register joins scan chain 3, now 344 flops.
+- Tile layout: unchanged. The released tile was judged with the changed
+  slice's views and needed no repair; its DEF, netlist and LEF are
+  release 1.0's byte for byte.
+- Ports: none changed at either level.
+
+The main figures of release 1.1 are given in the following table.
+
+============================  ==================  ==================
+Figure                        Slice               Tile
+============================  ==================  ==================
+Outline (um)                  150.768 x 50.760    162.864 x 496.800
+Cells as placed               15,467              11,587 at the tile
+                                                  level, 135,323 in all
+Setup WNS, SS                 +120.1 ps           +31.9 ps
+Hold WNS, FF                  +11.6 ps            +8.7 ps
+Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
+Power, workload at TT         26.0 mW             211.9 mW
+Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
+============================  ==================  ==================
+
+2 Known weak points
+===================
+
+- The tile's sign-off is open on its frozen check alone, a fault of the
+  sign-off command (section 1).
+- The slice's worst setup path is now the overrun decision into the drop
+  counter, at +120.1 ps, 38.9 ps less than release 1.0's.
+- A partner that overruns stays one credit short until a core reset,
+  since the discarded flit returns no credit, and the lost flit's
+  stream is not known. The interface specification (section 2.4) asks
+  the sender to recover as after a core reset.
+- The router moved the wires of two nets whose pins did not change, so
+  46 nets were rerouted for 44 changed ones.
+- No further DRC draws were run on the release 1.1 GDS. The weak points
+  of release 1.0 below stand.
+
+Release 1.0
+###########
+
+3 Contents
 ==========
 
 Release 1.0 holds the hardened slice ``wsi_slice`` and the tile
@@ -32,7 +109,7 @@ Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
 Power, workload at TT         26.0 mW             211.9 mW
 ============================  ==================  ==================
 
-2 Changes since the first sign-off
+4 Changes since the first sign-off
 ==================================
 
 The first sign-off of both levels (slice run 5, tile run 4) was followed
@@ -54,7 +131,7 @@ by these changes, each recorded under ``runs/``:
 - The design specification gives the corrected planned size with its
   counts by unit.
 
-3 Known weak points
+5 Known weak points
 ===================
 
 - The slice's static drop on VDD, 0.49%, is within 0.01% of its share.

@@ -237,7 +237,7 @@ stage was not changed here, and the trial script is not part of the flow.
   placement estimates, not on the global-route estimates that the route
   stage repairs on.
 
-7 Port class by port
+8 Port class by port
 ====================
 
 The port class was read again on the release 1.0 slice (commit 802c03d,

@@ -207,10 +207,21 @@ slice's GDS, netlist, SPEF and Liberty views, the tile's GDS (which
 merges the slice's) and Liberty views, and the scan map, test map
 summary and chain report differ.
 
-6 Not run
-=========
+6 After the release run
+=======================
 
-The protocol models (``make model``) were not run on this commit; the
-change touches no message of theirs. No further DRC draws
+The README's other commands were then run in the release tree as a new
+user would: ``make unit-sizes layout-cells``, ``make hold-ports``,
+``make eco-picture``, ``make readme-picture``, ``make tile-unchanged``
+and ``make release-1.0-match`` passed, and both pictures came out byte
+for byte as committed. ``make model`` stopped at first because the
+machine lacked the Debian package ``rumur``, which the README names;
+with it installed, it passed. ``make view-changes-overrun`` ran with its
+script and target of commit cdbd0fc copied into the tree, and gave the
+figures of the Credit overrun ECO record, section 4.
+
+The protocol models (``make model``) ran in the release tree after
+``make handoff`` and passed: 3 models, and 7 seeded faults each caught
+(``models: 10 passed, 0 failed``), in 121 s. No further DRC draws
 (``make drc-draws``) were run on the release 1.1 GDS. The hand-off note
 lists every check that was not run or ran in part.
