@@ -180,21 +180,21 @@ C1    A link partner that sends         Serious   A flit that finds no staging e
       weights silently.
 E1    Holding ``row_credit`` low does   Serious   The failing case spends every       failing,
       not stop reads. The slice reads             credit, counted from link_credit    compliant_128,
-      up to ``EB_DEPTH`` flits into its           pulses, and sends one more. The     compliant_limit
-      read register and elastic buffer            overrun is decided from staging
-      and returns their credits, so a             occupancy, never from a count of
-      sender of 128 flits and one more            flits sent.
-      is compliant and must not be
-      flagged.
+      up to ``EB_DEPTH`` flits into               pulses, and sends one more. The     compliant_limit
+      its read register and elastic               overrun is decided from staging
+      buffer and returns their                    occupancy, never from a count of
+      credits, so a sender of 128                 flits sent.
+      flits and one more is compliant
+      and must not be flagged.
 E2    An overrun decided at the         Serious   The overrun is decided at the drop  overrun_read,
       staging write is too late. With             decision's edge from registered     overrun_crc
-      the buffer full and a read at the           state (occupancy 128, or 127 with
-      same edge, a failing flit without           a write in flight), and masks the
-      credit is counted and credited,             valid bit of the stamper. An
-      and a good one is written into              overrun meeting a read is
-      the entry the read frees, so the            discarded. ``merge_release`` and
-      sender ends with 129 credits.               the new gates stay out of the
-                                                  macros' write enable.
+      the buffer full and a read at               state (occupancy 128, or 127 with
+      the same edge, a failing flit               a write in flight), and masks the
+      without credit is counted and               valid bit of the stamper. An
+      credited, and a good one is                 overrun meeting a read is
+      written into the entry the read             discarded. ``merge_release`` and
+      frees, so the sender ends with              the new gates stay out of the
+      129 credits.                                macros' write enable.
 E3    Most slice flops hang behind      Minor     The flag is clocked from a leaf of  equiv and rtl of
       clock gates. A flag on the                  the ungated tree of the register    slice-overrun,
       nearest leaf could set only when            block, found by query.              status_write_one,

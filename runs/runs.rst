@@ -22,27 +22,27 @@ keeps no overflow count. The
 figures of the last full run of each level are also kept in
 ``runs/signoff.csv``, which ``signoff run`` writes with ``--record``.
 
-=======  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
-Run      Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Record
-=======  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
-slice 1  0083d95  Sign-off, fail  +185.3    0         +1.5       not kept  0        2,907.8     Slice first route, run 1
-slice 2  2040ed3  Sign-off, fail  +174.0    0         +10.1      not kept  0        2,922.9     Slice first route, run 2
-slice 3  d4bfa67  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Slice first route, run 3
-slice 4  df1a1bd  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Slice first route, run 3
-slice 5  e50ed53  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Tile sign-off, section 4
-slice 6  f242ef6  ECO, no change  +174.8    0         +6.1       4         0        2,923.2     ECO stage, section 2
-slice 7  45b632b  Partial, pass   +180.6    0         +5.7       15        not run  2,783.2     Hold buffers by class
-slice 8  1fea78f  Partial, pass   +156.6    0         +8.8       0         not run  2,933.0     Slice collar regions
-slice 9  51970ce  Sign-off, pass  +159.0    0         +11.8      0         0        2,783.1     Tile clock arrival, section 3
-tile 1   1c9f56d  Sign-off, fail  not kept  not kept  not kept   not kept  474      not kept    Tile first route, run 1
-tile 2   bf10aa1  Sign-off, fail  +65.9     0         +7.3       not kept  0        not kept    Tile first route, run 2
-tile 3   1ed824b  Sign-off, fail  +63.1     0         +8.7       not kept  0        1,433.5     Tile sign-off, section 3
-tile 4   1a0e403  Sign-off, pass  +52.8     0         +7.9       not kept  0        1,018.4     Tile sign-off, section 4
-release  183d81e  Release, pass   +52.8     0         +7.9       not kept  0        1,018.4     Tile sign-off, section 5
-tile 5   f242ef6  ECO, no change  +52.8     0         +7.9       not kept  0        1,018.4     ECO stage, section 2
-tile 6   51970ce  Sign-off, pass  +31.9     0         +8.7       0         0        1,017.6     Tile clock arrival, section 3
-1.0      802c03d  Release, pass   +31.9     0         +8.7       0         0        1,017.6     Release 1.0
-slice 10 0bc4c2b  Release, pass   +120.1    0         +11.6      not kept  0        2,785.0     Release 1.1; overrun ECO
-tile 7   0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1, section 1
-1.1      0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1
-=======  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
+========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
+Run       Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Record
+========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
+slice 1   0083d95  Sign-off, fail  +185.3    0         +1.5       not kept  0        2,907.8     Slice first route, run 1
+slice 2   2040ed3  Sign-off, fail  +174.0    0         +10.1      not kept  0        2,922.9     Slice first route, run 2
+slice 3   d4bfa67  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Slice first route, run 3
+slice 4   df1a1bd  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Slice first route, run 3
+slice 5   e50ed53  Sign-off, pass  +174.8    0         +6.1       4         0        2,923.2     Tile sign-off, section 4
+slice 6   f242ef6  ECO, no change  +174.8    0         +6.1       4         0        2,923.2     ECO stage, section 2
+slice 7   45b632b  Partial, pass   +180.6    0         +5.7       15        not run  2,783.2     Hold buffers by class
+slice 8   1fea78f  Partial, pass   +156.6    0         +8.8       0         not run  2,933.0     Slice collar regions
+slice 9   51970ce  Sign-off, pass  +159.0    0         +11.8      0         0        2,783.1     Tile clock arrival, section 3
+tile 1    1c9f56d  Sign-off, fail  not kept  not kept  not kept   not kept  474      not kept    Tile first route, run 1
+tile 2    bf10aa1  Sign-off, fail  +65.9     0         +7.3       not kept  0        not kept    Tile first route, run 2
+tile 3    1ed824b  Sign-off, fail  +63.1     0         +8.7       not kept  0        1,433.5     Tile sign-off, section 3
+tile 4    1a0e403  Sign-off, pass  +52.8     0         +7.9       not kept  0        1,018.4     Tile sign-off, section 4
+release   183d81e  Release, pass   +52.8     0         +7.9       not kept  0        1,018.4     Tile sign-off, section 5
+tile 5    f242ef6  ECO, no change  +52.8     0         +7.9       not kept  0        1,018.4     ECO stage, section 2
+tile 6    51970ce  Sign-off, pass  +31.9     0         +8.7       0         0        1,017.6     Tile clock arrival, section 3
+1.0       802c03d  Release, pass   +31.9     0         +8.7       0         0        1,017.6     Release 1.0
+slice 10  0bc4c2b  Release, pass   +120.1    0         +11.6      not kept  0        2,785.0     Release 1.1; overrun ECO
+tile 7    0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1, section 1
+1.1       0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1
+========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
