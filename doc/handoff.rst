@@ -157,8 +157,9 @@ DRC                                 The deck runs on a sample of 10 um windows: 
                                     96 and 170 of the tile's 850 in a run. Further draws (``make
                                     drc-draws``) on the release 1.0 GDS raised this to 80
                                     distinct windows of the slice in six draws and 329 of the
-                                    tile in three, with no violation in the judged rules. No
-                                    further draw was run on the release 1.1 GDS. ASAP7 has
+                                    tile in three, and on the release 1.1 slice to 80 windows
+                                    in six draws, covering every window that holds a new cell,
+                                    with no violation in the judged rules. ASAP7 has
                                     no sign-off deck, and markers in the rules that stock blocks
                                     break are not judged.
 Frozen check of the tile            Refused by the sign-off command, which takes a start equal to

@@ -78,8 +78,9 @@ Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
   the sender to recover as after a core reset.
 - The router moved the wires of two nets whose pins did not change, so
   46 nets were rerouted for 44 changed ones.
-- No further DRC draws were run on the release 1.1 GDS. The weak points
-  of release 1.0 below stand.
+- DRC ran on samples of windows: 80 of the changed slice's 96 in six
+  draws, every window with a new cell among them. The weak points of
+  release 1.0 below stand.
 
 Release 1.0
 ###########

@@ -119,11 +119,12 @@ signoff:
 # windows includes the sign-off run's own draw.
 DRC_SEEDS_slice ?= 1 2 3 4 5
 DRC_SEEDS_tile  ?= 1 2
+DRC_SEEDS_slice-overrun ?= 1 2 3 4 5
 DRC_DRAWS       := build/drc_draws
 
-.PHONY: drc-draws drc-draws-slice drc-draws-tile
+.PHONY: drc-draws drc-draws-slice drc-draws-tile drc-draws-slice-overrun
 
-drc-draws-slice drc-draws-tile: drc-draws-%:
+drc-draws-slice drc-draws-tile drc-draws-slice-overrun: drc-draws-%:
 	@mkdir -p $(DRC_DRAWS)
 	@for seed in $(DRC_SEEDS_$*); do \
 	    $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(DRC_DRAWS)/$*_$$seed \
@@ -134,7 +135,7 @@ drc-draws-slice drc-draws-tile: drc-draws-%:
 	    > $(DRC_DRAWS)/$*_windows.txt || { cat $(DRC_DRAWS)/$*_windows.txt; exit 1; }
 	@cat $(DRC_DRAWS)/$*_windows.txt
 
-drc-draws: drc-draws-slice drc-draws-tile
+drc-draws: drc-draws-slice drc-draws-tile drc-draws-slice-overrun
 
 # ---------------------------------------------------------------------
 # Tile views

@@ -222,6 +222,23 @@ figures of the Credit overrun ECO record, section 4.
 
 The protocol models (``make model``) ran in the release tree after
 ``make handoff`` and passed: 3 models, and 7 seeded faults each caught
-(``models: 10 passed, 0 failed``), in 121 s. No further DRC draws
-(``make drc-draws``) were run on the release 1.1 GDS. The hand-off note
-lists every check that was not run or ran in part.
+(``models: 10 passed, 0 failed``), in 121 s.
+
+``make drc-draws-slice-overrun``, added at a later commit and copied
+into the tree, then ran the deck on five further seeds of the changed
+slice's GDS, in 608 s:
+
+.. code-block:: text
+
+   drc_windows: build/overrun/slice/signoff      pass   36 windows, 0 violations, 19930 markers in stock rules
+   drc_windows: build/drc_draws/slice-overrun_1  pass   36 windows, 0 violations, 19989 markers in stock rules
+   ...
+   drc_windows: build/drc_draws/slice-overrun_5  pass   36 windows, 0 violations, 19198 markers in stock rules
+   drc_windows: 80 distinct windows in 6 draws
+
+The new cells lie in four windows of the 16 x 6 grid (columns 3 and 4,
+rows 0 and 1), and all four were among the drawn ones, as the window
+reader of ``scripts/drc_windows.py`` gave them in a one-off command. No
+further draw was run on the tile of release 1.1, whose own layout is
+release 1.0's. The hand-off note lists every check that was not run or
+ran in part.

@@ -144,9 +144,10 @@ Open and known weak points:
   no bench run shows either of them. No mutant of the new logic
   survived.
 - DRC runs on samples of windows, LVS by connectivity alone, and the
-  staging macros are black boxes with a typical timing view. No further
-  DRC draws were run on the release 1.1 GDS. The hand-off note lists
-  every check that was and was not run.
+  staging macros are black boxes with a typical timing view. Six draws
+  on the changed slice covered 80 of its 96 windows, every one with a
+  new cell among them. The hand-off note lists every check that was and
+  was not run.
 
 ## Use
 
@@ -173,7 +174,7 @@ inputs changes. Run one make at a time in a build tree.
 | `make ci` | bench with coverage and mutants on the 1.0 and the patched sources, slice synthesis and placement, equivalence, early checks of both levels, depth, four-state and floorplan checks |
 | `make signoff` | release 1.0 from a clean checkout through the ECO stage to GDS, the overrun ECO on its layouts, all four sign-off runs under the release bars, and the own checks |
 | `make handoff` | after `make signoff`: the hand-off of release 1.1 of each level into `build/handoff/` |
-| `make drc-draws` | after `make signoff`: further seeded DRC samples of both 1.0 levels, with the count of distinct windows |
+| `make drc-draws` | after `make signoff`: further seeded DRC samples of both 1.0 levels and of the changed slice, with the count of distinct windows |
 | `make overrun-src` | the patched copy of the sources in `build/overrun/src` |
 | `make bench-overrun` | the bench, coverage and mutants on the patched sources |
 | `make release-1.0-match` | the rebuilt 1.0 GDS and netlists against the Release 1.0 record's SHA256 sums |
