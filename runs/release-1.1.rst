@@ -128,6 +128,13 @@ on the stamper's write enable, and the one in the tile's run is number
 of release 1.0 and differ only at the first edge of a reset; no mutant
 of the new logic survived.
 
+The slice's route log of release 1.0 (``build/slice/logs/route.log``)
+prints ``Overflow: 4 tracks on 4 gcell edges`` after the fourth extra
+iteration of its last global route. That is not the route's end: the
+router starts a fifth iteration, and its final congestion report then
+gives no overflow on any layer, and the flow's own count of gcell edges
+over the adjusted capacity reads 0 before detailed routing starts.
+
 4 The tile's worst setup path
 =============================
 
