@@ -249,3 +249,15 @@ reader of ``scripts/drc_windows.py`` gave them in a one-off command. No
 further draw was run on the tile of release 1.1, whose own layout is
 release 1.0's. The hand-off note lists every check that was not run or
 ran in part.
+
+7 Repeat
+========
+
+``make signoff`` and ``make handoff`` were run again on a second clean
+clone with an empty build folder, of commit 2ee0c5e, whose changes from
+0bc4c2b add targets and documents and leave every input of the release
+stages as it was. It took 4,560 s beside a CI run of the same commit,
+gave the same verdict lines (``signoff: 18 passed, 1 failed, misses:
+signoff-run-tile-overrun``, with ``tile-overrun`` failing on its frozen
+check alone), and both SHA256SUMS files of its hand-off equal those of
+section 5 byte for byte.

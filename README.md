@@ -46,7 +46,9 @@ Release 1.1 (`runs/release-1.1.rst`).
 
 Release 1.1 was built from a clean checkout of commit 0bc4c2b by
 `make signoff` and `make handoff` (runs/release-1.1.rst), which also
-rebuilt release 1.0 byte for byte. Every figure below comes from that
+rebuilt release 1.0 byte for byte. A second clean run, of commit
+2ee0c5e, gave the same verdicts and the same hand-off SHA256SUMS. Every
+figure below comes from that
 run and its own checks, or from the bench that it ran, but for the
 overrun cases on release 1.0, which come from their own run
 (`tests/cases/overrun/README.rst`). Under the
