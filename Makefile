@@ -15,7 +15,7 @@ include tools/units.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-tile unit-sizes layout-cells hold-ports macro-view lec-slice early-slice early-tile \
-        bench bench-overrun model place-slice depth-check xprop-check ci FORCE
+        bench model place-slice depth-check xprop-check ci FORCE
 
 all: synth-slice synth-tile
 
@@ -178,10 +178,6 @@ BENCH_THREADS ?= 8
 bench: $(MACRO_VIEW)
 	$(SIGNOFF) run signoff/tile.toml --only $(BENCH_CHECKS) -j $(BENCH_THREADS)
 
-# The same checks on the patched sources of the overrun change
-bench-overrun: $(MACRO_VIEW) overrun-src
-	$(SIGNOFF) run signoff/tile-overrun.toml --only $(BENCH_CHECKS) -j $(BENCH_THREADS) --out build/overrun/signoff/bench
-
 model:
 	bash formal/run_models.sh
 
@@ -199,7 +195,7 @@ xprop-check:
 
 # Every step runs, and the summary counts the misses
 CI_STEPS := bench synth-slice place-slice lec-slice early-slice synth-tile early-tile \
-            depth-check xprop-check floorplan-check bench-overrun xprop-check-overrun depth-check-overrun
+            depth-check xprop-check floorplan-check
 
 ci:
 	@passed=0; failed=0; \

@@ -44,7 +44,20 @@
       "tb/tb_tile.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/overrun/cases.list",
+      "tests/cases/overrun/compliant_128.case",
+      "tests/cases/overrun/compliant_limit.case",
+      "tests/cases/overrun/failing.case",
+      "tests/cases/overrun/overrun_clear.case",
+      "tests/cases/overrun/overrun_crc.case",
+      "tests/cases/overrun/overrun_read.case",
+      "tests/cases/overrun/overrun_status_read.case",
+      "tests/cases/overrun/status_core_reset.case",
+      "tests/cases/overrun/status_other_bits.case",
+      "tests/cases/overrun/status_write_one.case",
+      "tests/cases/overrun/status_write_zero.case"
+    ],
     "seconds": 8,
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
@@ -58,7 +71,8 @@
       "+test=memory_test +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=macro_faults +seed=11 +macro_fault=*,coupling_rise,64,31,1+*g_slice[2]*column[3]*,stuck1,17,5,2+*g_slice[5]*column[1]*,coupling_rise,40,62,3+*g_slice[5]*column[4]*,stuck0,127,0,3+*g_slice[7]*column[2]*,coupling_fall,126,9,4"
+      "+test=macro_faults +seed=11 +macro_fault=*,coupling_rise,64,31,1+*g_slice[2]*column[3]*,stuck1,17,5,2+*g_slice[5]*column[1]*,coupling_rise,40,62,3+*g_slice[5]*column[4]*,stuck0,127,0,3+*g_slice[7]*column[2]*,coupling_fall,126,9,4",
+      "+test=overrun +seed=31 +cases=tests/cases/overrun/cases.list"
     ]
   },
   "spec": "doc/plan.rst",

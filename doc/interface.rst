@@ -145,10 +145,10 @@ that follow it carry consecutive numbers, and ``OVERRUN`` is the only trace
 of the loss. The sender must treat a set ``OVERRUN`` as a lost flit of
 unknown stream and recover as after a core reset.
 
-Release 1.0 of the tile does not decide overruns. There, a flit sent
-without credit is written over the oldest staged flit, it is credited
-when read, and no register shows it. Section 4.2 gives the register
-difference.
+Release 1.0 of the tile did not decide overruns. There, a flit sent
+without credit was written over the oldest staged flit, it was credited
+when read, and no register showed it. Section 4.2 gives the register
+difference. Releases 1.1 and later decide overruns.
 
 3 Row interface
 ===============

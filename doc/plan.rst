@@ -202,8 +202,8 @@ of one address at one edge, or for an unknown enable or address.
 3.5 Overrun decision
 --------------------
 
-From release 1.1 the slice discards a flit sent without credit, as the
-Tupungato-WSI interface specification, section 2.4, defines. The decision
+The slice discards a flit sent without credit, as the Tupungato-WSI
+interface specification, section 2.4, defines. The decision
 is taken at edge 4, with the drop, the counter update and the write
 register, because those act one edge before the macros sample the write.
 It reads only registered state. At edge 4 the write register holds the
@@ -236,9 +236,11 @@ there. A ``STATUS`` read loads the read data register at that same next
 edge, from the flag as it stands before the edge, so a read and an
 overrun at one edge return the old value at the slice's pins.
 
-The change adds one flop and a few gates to the slice. In the released
-layout it is made as an ECO, so the flag is clocked from the ungated
-``core_clk`` tree of the register block and joins the nearest scan chain.
+The decision adds one flop and a few gates to the slice. The flag is
+clocked from the ungated ``core_clk`` tree of the register block, since
+no clock gate's enable covers every change of it. Release 1.1 added the
+decision as an ECO on the 1.0 layout, and from release 1.2 it is part of
+the RTL and of every build.
 
 4 Credits and release
 =====================

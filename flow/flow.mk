@@ -41,4 +41,3 @@ build/%/placed.png: build/%/3_place.def scripts/layout_picture.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1
 
 layout-picture: build/slice/placed.png build/tile/placed.png
-include flow/overrun.mk

@@ -62,27 +62,19 @@ target-check: $(TARGET_INPUTS)
 
 # Every level is built to GDS before any check, since none can run
 # without it. The checks then all run, and the summary names the misses.
-# The release 1.0 levels come first, then the overrun change on them.
-SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile \
-                  synth-slice-overrun synth-tile-overrun eco-slice-overrun gds-slice-overrun \
-                  abstract-slice-overrun eco-tile-overrun gds-tile-overrun
+SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
 SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift test-map target-check flat-timing xprop-check \
-                  depth-check floorplan-check \
-                  signoff-run-slice-overrun signoff-run-tile-overrun scan-shift-overrun test-map-overrun \
-                  target-check-overrun flat-timing-overrun xprop-check-overrun depth-check-overrun tile-unchanged \
-                  release-1.0-match
+                  depth-check floorplan-check
 
 # The tile's run reads the slice's report from the slice's own folder
-SIGNOFF_OUT_slice         := build/slice/signoff
-SIGNOFF_OUT_tile          := build/signoff/tile
-SIGNOFF_OUT_slice-overrun := build/overrun/slice/signoff
-SIGNOFF_OUT_tile-overrun  := build/signoff/tile-overrun
+SIGNOFF_OUT_slice := build/slice/signoff
+SIGNOFF_OUT_tile  := build/signoff/tile
 
 # Only a verdict of SIGNOFF PASS counts, and the release bars apply, so
 # an open item fails the run
 SIGNOFF_THREADS ?= 8
 
-signoff-run-slice signoff-run-tile signoff-run-slice-overrun signoff-run-tile-overrun: signoff-run-%:
+signoff-run-slice signoff-run-tile: signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
 	@status=0; $(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_$*) \
 	    > $(RELEASE)/logs/signoff_$*.log 2>&1 \
@@ -119,12 +111,11 @@ signoff:
 # windows includes the sign-off run's own draw.
 DRC_SEEDS_slice ?= 1 2 3 4 5
 DRC_SEEDS_tile  ?= 1 2
-DRC_SEEDS_slice-overrun ?= 1 2 3 4 5
 DRC_DRAWS       := build/drc_draws
 
-.PHONY: drc-draws drc-draws-slice drc-draws-tile drc-draws-slice-overrun
+.PHONY: drc-draws drc-draws-slice drc-draws-tile
 
-drc-draws-slice drc-draws-tile drc-draws-slice-overrun: drc-draws-%:
+drc-draws-slice drc-draws-tile: drc-draws-%:
 	@mkdir -p $(DRC_DRAWS)
 	@for seed in $(DRC_SEEDS_$*); do \
 	    $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(DRC_DRAWS)/$*_$$seed \
@@ -135,18 +126,16 @@ drc-draws-slice drc-draws-tile drc-draws-slice-overrun: drc-draws-%:
 	    > $(DRC_DRAWS)/$*_windows.txt || { cat $(DRC_DRAWS)/$*_windows.txt; exit 1; }
 	@cat $(DRC_DRAWS)/$*_windows.txt
 
-drc-draws: drc-draws-slice drc-draws-tile drc-draws-slice-overrun
+drc-draws: drc-draws-slice drc-draws-tile
 
 # ---------------------------------------------------------------------
 # Tile views
 # ---------------------------------------------------------------------
 
-# The hand-off is release 1.1: the released tile with the slice of the
-# overrun change. Release 1.0's views stay in the 1.0 build folders.
-HANDOFF_SLICE := $(OVERRUN)/slice
-HANDOFF_VIEWS := $(OVERRUN_VIEW_DIR)
-HANDOFF_TILE  := $(OVERRUN)/tile
-HANDOFF_TESTS := $(OVERRUN_RELEASE)
+HANDOFF_SLICE := build/slice
+HANDOFF_VIEWS := build/slice/abstract
+HANDOFF_TILE  := build/tile
+HANDOFF_TESTS := $(RELEASE)
 
 # The tile is placed once a reticle row, so integration needs its
 # abstract and timing views as the tile needs the slice's.

@@ -129,3 +129,40 @@ build/slice/routed.png: build/slice/6_final.def scripts/layout_picture.tcl
 	@mkdir -p build/slice/logs
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 PICTURE_LEFS= \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/slice/logs/routed_picture.log 2>&1
+
+# ---------------------------------------------------------------------
+# Functional ECO
+# ---------------------------------------------------------------------
+
+# A late change on the final slice, given as change files that find
+# their cells and nets by RTL name. The result has its own folder, so
+# the final layout stays as make built it.
+FUNCTIONAL_ECO ?= build/functional_eco
+
+.PHONY: functional-eco-slice
+
+functional-eco-slice: $(SLICE_FINAL)
+	@test -n "$(FUNCTIONAL_ECO_CHANGES)" || { echo "functional-eco-slice: FUNCTIONAL_ECO_CHANGES names no change file"; exit 1; }
+	@mkdir -p $(FUNCTIONAL_ECO)/slice/logs
+	BUILD_DIR=$(FUNCTIONAL_ECO)/slice SDC_FILE=$(SLICE_SDC) START_DB=build/slice/6_final.odb \
+	    START_SPEF=build/slice/6_final.spef ECO_CHANGES="$(FUNCTIONAL_ECO_CHANGES)" \
+	    $(PNR) -exit flow/slice/functional_eco.tcl > $(FUNCTIONAL_ECO)/slice/logs/functional_eco.log 2>&1 \
+	    || { tail -20 $(FUNCTIONAL_ECO)/slice/logs/functional_eco.log; exit 1; }
+	@grep -E '^eco:' $(FUNCTIONAL_ECO)/slice/logs/functional_eco.log | grep -v 'eco: rerouted'
+
+# ---------------------------------------------------------------------
+# View changes
+# ---------------------------------------------------------------------
+
+# The tables of the slice's timing views that moved most against the
+# views in VIEWS_BEFORE, corner by corner. It fails when a table is in
+# one view alone.
+.PHONY: view-changes
+
+view-changes: $(foreach corner,SS TT FF,build/slice/abstract/wsi_slice_$(corner).lib) scripts/view_changes.py
+	@test -n "$(VIEWS_BEFORE)" || { echo "view-changes: VIEWS_BEFORE names no folder"; exit 1; }
+	@status=0; for corner in SS TT FF; do \
+	    echo "view_changes: corner $$corner"; \
+	    $(PYTHON) scripts/view_changes.py $(VIEWS_BEFORE)/wsi_slice_$$corner.lib \
+	        build/slice/abstract/wsi_slice_$$corner.lib 3 || status=1; \
+	done; exit $$status

@@ -132,3 +132,22 @@ $(FLAT_REPORTS) &: $(FLAT_INPUTS)
 
 flat-timing: $(FLAT_REPORTS)
 	@grep -hE '^(timing|arrival|worst|path|violators|flat):' $^
+
+# ---------------------------------------------------------------------
+# Functional ECO
+# ---------------------------------------------------------------------
+
+# The final tile judged and repaired with the views of a slice changed
+# by functional-eco-slice
+.PHONY: functional-eco-tile
+
+FUNCTIONAL_ECO_VIEWS ?= $(FUNCTIONAL_ECO)/slice/abstract
+
+functional-eco-tile: $(TILE_FINAL)
+	@test -f $(FUNCTIONAL_ECO_VIEWS)/wsi_slice_SS.lib || { echo "functional-eco-tile: no slice views in $(FUNCTIONAL_ECO_VIEWS)"; exit 1; }
+	@mkdir -p $(FUNCTIONAL_ECO)/tile/logs
+	BUILD_DIR=$(FUNCTIONAL_ECO)/tile SDC_FILE=$(TILE_SDC) SLICE_VIEW_DIR=$(FUNCTIONAL_ECO_VIEWS) \
+	    START_DB=build/tile/6_final.odb START_SPEF=build/tile/6_final.spef \
+	    $(PNR) -exit flow/tile/functional_eco.tcl > $(FUNCTIONAL_ECO)/tile/logs/functional_eco.log 2>&1 \
+	    || { tail -20 $(FUNCTIONAL_ECO)/tile/logs/functional_eco.log; exit 1; }
+	@grep -E '^eco:' $(FUNCTIONAL_ECO)/tile/logs/functional_eco.log | grep -v 'eco: rerouted'

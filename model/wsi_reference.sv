@@ -83,6 +83,7 @@ package wsi_reference;
   localparam int SPINE_ROW_STATE   = 'h040;
 
   localparam logic [31:0] GROUP_MAP_RESET = 32'h00FA_C688;
+  localparam int          STATUS_OVERRUN  = 17;
 
   typedef enum {
     REG_NONE,
@@ -129,7 +130,7 @@ package wsi_reference;
         found.writable = 32'hFFFF_FFFF;
       end else if (offset == SLICE_STATUS) begin
         found.kind     = REG_STATUS;
-        found.readable = 32'h0001_0FFF;
+        found.readable = 32'h0003_0FFF;
       end else if (offset >= SLICE_SEQ && offset < SLICE_SEQ + 4 * STREAMS) begin
         found.kind     = REG_SEQ;
         found.index    = (offset - SLICE_SEQ) / 4;
@@ -172,25 +173,30 @@ package wsi_reference;
   // =====================================================================
 
   // The sender holds LINK_CREDITS once the slice is ready, spends one a
-  // flit and must never see more credits than flits it has sent.
+  // flit and must never see more credits than flits it has sent. A flit
+  // sent past the credits and discarded as an overrun is never credited,
+  // so the sender keeps one credit fewer until the next core reset.
   class link_credit_model;
     int  credits;
     bit  active;
     longint sent;
     longint returned;
+    longint discarded;
 
     function new();
-      credits  = 0;
-      active   = 0;
-      sent     = 0;
-      returned = 0;
+      credits   = 0;
+      active    = 0;
+      sent      = 0;
+      returned  = 0;
+      discarded = 0;
     endfunction
 
     function void start();
-      credits  = LINK_CREDITS;
-      active   = 1;
-      sent     = 0;
-      returned = 0;
+      credits   = LINK_CREDITS;
+      active    = 1;
+      sent      = 0;
+      returned  = 0;
+      discarded = 0;
     endfunction
 
     function void stop();
@@ -210,19 +216,36 @@ package wsi_reference;
       return "";
     endfunction
 
+    function void send_past_credits();
+      credits--;
+      sent++;
+    endfunction
+
+    function void flit_discarded();
+      discarded++;
+    endfunction
+
+    function bit settled();
+      return credits == LINK_CREDITS - discarded;
+    endfunction
+
     function string credit();
       if (!active)
         return "link credit returned while the link is not ready";
       if (credits >= LINK_CREDITS)
         return $sformatf("link credit beyond the flits sent (%0d sent, %0d returned)", sent, returned + 1);
+      if (credits >= LINK_CREDITS - discarded)
+        return $sformatf("link credit for a discarded flit (%0d sent, %0d discarded, %0d returned)",
+                         sent, discarded, returned + 1);
       credits++;
       returned++;
       return "";
     endfunction
 
     function string final_check();
-      if (active && credits != LINK_CREDITS)
-        return $sformatf("%0d of %0d link credits not returned", LINK_CREDITS - credits, LINK_CREDITS);
+      if (active && !settled())
+        return $sformatf("%0d of %0d link credits not returned, %0d flits discarded", LINK_CREDITS - credits - discarded,
+                         LINK_CREDITS - discarded, discarded);
       return "";
     endfunction
   endclass
@@ -231,10 +254,14 @@ package wsi_reference;
   // Slice scoreboard of checks, stamps, order and drops
   // =====================================================================
 
+  // A flit sent past the link credits is decided by the staging model
+  // at its drop decision edge, three edges after the west pins.
   typedef struct {
     flit_t  flit;
     longint sent;
     bit     accepted;
+    bit     decided;
+    bit     overrun;
   } link_record_t;
 
   class slice_reference;
@@ -260,6 +287,11 @@ package wsi_reference;
     longint          accepted_sent;
     int              worst_latency;
 
+    // OVERRUN: decision edges since reset and the last clear's edges
+    longint          overrun_edges [$];
+    longint          clear_low;
+    longint          clear_high;
+
     function new(int index);
       slice = index;
       reset();
@@ -283,29 +315,61 @@ package wsi_reference;
       delivered              = 0;
       accepted_sent          = 0;
       worst_latency          = 0;
+      overrun_edges.delete();
+      clear_low              = -1;
+      clear_high             = -1;
     endfunction
 
-    // Link side
-    function void link_flit(flit_t flit, longint cycle);
-      link_record_t record;
-      record.flit     = flit;
-      record.sent     = cycle;
-      record.accepted = crc_passes(flit);
-      pending.push_back(record);
-      stream_sent[stream_field(flit)]++;
-      if (record.accepted)
+    function void account(inout link_record_t record);
+      record.decided = 1;
+      if (record.overrun)
+        record.accepted = 0;
+      else if (crc_passes(record.flit)) begin
+        record.accepted = 1;
         accepted_sent++;
-      else begin
+      end else begin
+        record.accepted = 0;
         drops_sent++;
-        drop_cycles.push_back(cycle);
+        drop_cycles.push_back(record.sent);
       end
     endfunction
 
-    // A dropped flit advances its stream without leaving the tile
+    // Link side
+    function void link_flit(flit_t flit, longint cycle, bit past_credits);
+      link_record_t record;
+      record.flit     = flit;
+      record.sent     = cycle;
+      record.accepted = 0;
+      record.decided  = 0;
+      record.overrun  = 0;
+      stream_sent[stream_field(flit)]++;
+      if (!past_credits)
+        account(record);
+      pending.push_back(record);
+    endfunction
+
+    // Decision of a flit sent past the credits, an empty string when found
+    function string decide(longint sent, bit overrun, longint decision_cycle);
+      for (int index = pending.size() - 1; index >= 0; index--)
+        if (pending[index].sent == sent && !pending[index].decided) begin
+          link_record_t record = pending[index];
+          record.overrun = overrun;
+          account(record);
+          pending[index] = record;
+          if (overrun)
+            overrun_edges.push_back(decision_cycle);
+          return "";
+        end
+      return $sformatf("no undecided flit sent in cycle %0d", sent);
+    endfunction
+
+    // A dropped flit advances its stream without leaving the tile, and
+    // an overrun leaves no trace but OVERRUN
     function void retire_drops();
-      while (pending.size() > 0 && !pending[0].accepted) begin
+      while (pending.size() > 0 && pending[0].decided && !pending[0].accepted) begin
         int stream = stream_field(pending[0].flit);
-        sequence_count[stream]++;
+        if (!pending[0].overrun)
+          sequence_count[stream]++;
         void'(pending.pop_front());
       end
     endfunction
@@ -410,6 +474,32 @@ package wsi_reference;
         if (stream_field(pending[index].flit) == stream)
           count++;
       return count;
+    endfunction
+
+    // A STATUS write with bit 17 high, acting at an edge between the two
+    function void overrun_cleared(longint low_edge, longint high_edge);
+      clear_low  = low_edge;
+      clear_high = high_edge;
+    endfunction
+
+    function bit overrun_between(longint first, longint last);
+      foreach (overrun_edges[index])
+        if (overrun_edges[index] >= first && overrun_edges[index] <= last)
+          return 1;
+      return 0;
+    endfunction
+
+    // Whether bit 17 of a STATUS read sampled at an edge between the two
+    // may hold the value. A read and an overrun at one edge may return
+    // either value, and an overrun at the edge of a clear survives it.
+    function bit overrun_readable(bit value, longint low_edge, longint high_edge);
+      if (value)
+        return overrun_between(clear_low, high_edge);
+      return !overrun_between(clear_high, low_edge - 1);
+    endfunction
+
+    function int overruns();
+      return overrun_edges.size();
     endfunction
 
     function string final_check();
@@ -519,6 +609,209 @@ package wsi_reference;
         if (credit_line[row].size() >= CREDIT_TO_ROW)
           usable[row] += credit_line[row].pop_front();
       end
+    endfunction
+  endclass
+
+  // =====================================================================
+  // Staging occupancy and read timing
+  // =====================================================================
+
+  // Edge by edge from the slice stages: decision at edge 4, macro write
+  // at edge 5, and a read sampled while the occupancy is above zero and
+  // O - P + 1 <= EB_DEPTH. The release register of a row loads at the
+  // edge after a cycle in which its whole group has a credit and it has
+  // an announced flit, counting the pulses of that cycle. step() runs at
+  // the bench's sampling edge N on the pin values that the tile samples
+  // there, and the state between calls is that of cycle N. The tile's row
+  // flits and STATUS reads are held to this model edge by edge, so an
+  // overrun that meets a read or a register request here meets it in the
+  // tile as well.
+  typedef struct {
+    bit     valid;
+    bit     past_credits;
+    bit     crc_ok;
+    longint sent;
+  } stage_t;
+
+  typedef struct {
+    bit     valid;
+    bit     past_credits;
+    bit     full;
+    bit     overrun;
+    longint sent;
+  } decision_t;
+
+  localparam int DECISION_EDGE  = 3;     // edges from the west pins to the drop decision
+  localparam int RELEASE_TO_ROW = 3;     // edges from the release register to row_valid seen
+  localparam int LOG_EDGES      = 1024;
+
+  class staging_timing;
+    int     occupancy   [SLICES];
+    int     outstanding [SLICES];
+    bit     write_held  [SLICES];
+    bit     releasing   [SLICES];
+    bit     announcing  [SLICES];
+    bit     crediting   [SLICES];
+    int     row_credits [SLICES];
+    int     announced   [SLICES];
+    stage_t stages      [SLICES][DECISION_EDGE];
+    longint arrivals    [SLICES][$];
+    longint occupancy_edge [SLICES][$];
+    int     occupancy_log  [SLICES][$];
+
+    // STATUS request expected to act at one edge
+    longint request_edge  [SLICES];
+    bit     request_clear [SLICES];
+
+    // Overrun meetings, kept over core resets
+    int     read_meetings   [SLICES];
+    int     crc_meetings    [SLICES];
+    int     clear_meetings  [SLICES];
+    int     status_meetings [SLICES];
+
+    function new();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        read_meetings[slice]   = 0;
+        crc_meetings[slice]    = 0;
+        clear_meetings[slice]  = 0;
+        status_meetings[slice] = 0;
+      end
+      reset();
+    endfunction
+
+    function void reset();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        occupancy[slice]   = 0;
+        outstanding[slice] = 0;
+        write_held[slice]  = 0;
+        releasing[slice]   = 0;
+        announcing[slice]  = 0;
+        crediting[slice]   = 0;
+        row_credits[slice] = 0;
+        announced[slice]   = 0;
+        request_edge[slice]  = -1;
+        request_clear[slice] = 0;
+        for (int stage = 0; stage < DECISION_EDGE; stage++)
+          stages[slice][stage] = '{default: 0};
+        arrivals[slice].delete();
+        occupancy_edge[slice].delete();
+        occupancy_log[slice].delete();
+      end
+    endfunction
+
+    function void step(longint cycle, logic [SLICES-1:0] link_valid, logic [SLICES-1:0] crc_ok,
+                       logic [SLICES-1:0] past_credits, logic [SLICES-1:0] credit_pins, logic [23:0] group_map,
+                       output decision_t decisions [SLICES]);
+      bit read       [SLICES];
+      bit accept     [SLICES];
+      bit release_on [SLICES];
+      bit group_ready[GROUPS];
+
+      // Drop decision and read rule, from the state of the cycle before
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_t deciding = stages[slice][DECISION_EDGE-1];
+        decisions[slice].valid        = deciding.valid;
+        decisions[slice].past_credits = deciding.past_credits;
+        decisions[slice].sent         = deciding.sent;
+        decisions[slice].full         = occupancy[slice] >= STAGE_DEPTH ||
+                                        (occupancy[slice] == STAGE_DEPTH - 1 && write_held[slice]);
+        decisions[slice].overrun      = deciding.valid && deciding.past_credits && decisions[slice].full;
+        accept[slice] = deciding.valid && !decisions[slice].overrun && deciding.crc_ok;
+        read[slice]   = occupancy[slice] > 0 && outstanding[slice] - int'(releasing[slice]) + 1 <= EB_DEPTH_PLANNED;
+
+        // Meetings at this edge
+        if (decisions[slice].overrun) begin
+          if (read[slice])
+            read_meetings[slice]++;
+          if (!deciding.crc_ok)
+            crc_meetings[slice]++;
+          if (request_edge[slice] == cycle && request_clear[slice])
+            clear_meetings[slice]++;
+          if (request_edge[slice] == cycle && !request_clear[slice])
+            status_meetings[slice]++;
+        end
+      end
+
+      // Group release decided in the cycle before
+      for (int group = 0; group < GROUPS; group++)
+        group_ready[group] = 1;
+      for (int row = 0; row < SLICES; row++)
+        if (row_credits[row] + int'(crediting[row]) < 1)
+          group_ready[group_of(group_map, row)] = 0;
+      for (int row = 0; row < SLICES; row++)
+        release_on[row] = group_ready[group_of(group_map, row)] && announced[row] + int'(announcing[row]) >= 1;
+
+      // State of cycle N
+      for (int slice = 0; slice < SLICES; slice++) begin
+        occupancy[slice]   += int'(write_held[slice]) - int'(read[slice]);
+        outstanding[slice] += int'(read[slice]) - int'(releasing[slice]);
+        write_held[slice]   = accept[slice];
+        row_credits[slice] += int'(crediting[slice]) - int'(release_on[slice]);
+        announced[slice]   += int'(announcing[slice]) - int'(release_on[slice]);
+        releasing[slice]    = release_on[slice];
+        announcing[slice]   = read[slice];
+        crediting[slice]    = credit_pins[slice];
+        if (release_on[slice])
+          arrivals[slice].push_back(cycle + RELEASE_TO_ROW);
+        for (int stage = DECISION_EDGE - 1; stage > 0; stage--)
+          stages[slice][stage] = stages[slice][stage-1];
+        stages[slice][0].valid        = link_valid[slice];
+        stages[slice][0].past_credits = past_credits[slice];
+        stages[slice][0].crc_ok       = crc_ok[slice];
+        stages[slice][0].sent         = cycle;
+        occupancy_edge[slice].push_back(cycle);
+        occupancy_log[slice].push_back(occupancy[slice]);
+        if (occupancy_log[slice].size() > LOG_EDGES) begin
+          void'(occupancy_edge[slice].pop_front());
+          void'(occupancy_log[slice].pop_front());
+        end
+      end
+    endfunction
+
+    // A STATUS read, or a write with bit 17 high, acting at the edge
+    function void request_acts(int slice, longint acting, bit clear);
+      request_edge[slice]  = acting;
+      request_clear[slice] = clear;
+    endfunction
+
+    function int meetings(int slice, string meeting);
+      case (meeting)
+        "read":   return read_meetings[slice];
+        "crc":    return crc_meetings[slice];
+        "clear":  return clear_meetings[slice];
+        "status": return status_meetings[slice];
+        default:  return -1;
+      endcase
+    endfunction
+
+    // Row flit expected at this sampling cycle, an empty string when the
+    // row agrees
+    function string row_check(int row, bit row_valid, longint cycle);
+      bit expected;
+      if (arrivals[row].size() > 0 && arrivals[row][0] < cycle)
+        return $sformatf("the staging model's row flit of cycle %0d was never checked", arrivals[row].pop_front());
+      expected = arrivals[row].size() > 0 && arrivals[row][0] == cycle;
+      if (expected)
+        void'(arrivals[row].pop_front());
+      if (row_valid && !expected)
+        return $sformatf("row flit at cycle %0d, the staging model expected %s", cycle,
+                         arrivals[row].size() > 0 ? $sformatf("the next at cycle %0d", arrivals[row][0]) : "none");
+      if (!row_valid && expected)
+        return $sformatf("no row flit at cycle %0d, where the staging model expected one", cycle);
+      return "";
+    endfunction
+
+    // Edge whose read returned this occupancy, or -1 when the value was
+    // held over more than one cycle or not seen
+    function longint read_edge(int slice, int value);
+      longint found = -1;
+      for (int index = 0; index < occupancy_log[slice].size(); index++)
+        if (occupancy_log[slice][index] == value) begin
+          if (found >= 0)
+            return -1;
+          found = occupancy_edge[slice][index] + 1;
+        end
+      return found;
     endfunction
   endclass
 

@@ -13,6 +13,7 @@ module sequence_stamper
   input  logic                          valid,
   input  logic                          crc_match,
   input  logic [STREAMS-1:0]            stream_select,
+  input  logic                          full,
 
   input  logic [STREAMS-1:0]            sequence_write,
   input  logic                          drop_count_write,
@@ -21,18 +22,24 @@ module sequence_stamper
   output logic [FLIT_W-1:0]             stamped_flit,
   output logic                          write_enable,
   output logic                          drop,
+  output logic                          overrun,
 
   output logic [STREAMS-1:0][SEQ_W-1:0] sequence_count,
   output logic [31:0]                   drop_count
 );
 
+  logic             arrive;
   logic             accept;
   logic             reject;
   logic [SEQ_W-1:0] current;
   logic [SEQ_W-1:0] following;
 
-  assign accept = valid & crc_match;
-  assign reject = valid & ~crc_match;
+  // An overrun flit is discarded before any decision, so it neither
+  // writes, drops, counts nor advances its stream.
+  assign overrun = valid & full;
+  assign arrive  = valid & ~full;
+  assign accept  = arrive & crc_match;
+  assign reject  = arrive & ~crc_match;
 
   // Counter read
   always_comb begin
@@ -54,14 +61,15 @@ module sequence_stamper
   // Stream counters
   // =================================================================
 
-  // Every flit advances its stream, dropped or not. A register write at
-  // the same edge takes priority and the increment is lost.
+  // Every flit but an overrun advances its stream, dropped or not. A
+  // register write at the same edge takes priority and the increment is
+  // lost.
   for (genvar n = 0; n < STREAMS; n++) begin : stream
     logic             load;
     logic             counter_clock;
     logic [SEQ_W-1:0] count;
 
-    assign load = reset | sequence_write[n] | (valid & stream_select[n]);
+    assign load = reset | sequence_write[n] | (arrive & stream_select[n]);
 
     clock_gate counter_gate (
       .clock       (clock),

@@ -20,6 +20,7 @@ module slice_registers
   input  logic [STREAMS-1:0][SEQ_W-1:0] sequence_count,
   input  logic [7:0]                    occupancy,
   input  logic [3:0]                    buffer_entries,
+  input  logic                          overrun,
 
   output logic [STREAMS-1:0]            sequence_write,
   output logic                          drop_count_write,
@@ -38,6 +39,8 @@ module slice_registers
   logic [STREAMS-1:0] sequence_select;
   logic               sequence_hit;
   logic [31:0]        read_value;
+  logic               overrun_clear;
+  logic               overrun_flag;
 
   // =================================================================
   // Pin registers
@@ -68,6 +71,20 @@ module slice_registers
   end
 
   // =================================================================
+  // Overrun flag
+  // =================================================================
+
+  // Write one to clear. An overrun at the same edge wins.
+  assign overrun_clear = request & ~read_request & (request_address == STATUS_WORD) & write_data[17];
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      overrun_flag <= 1'b0;
+    else
+      overrun_flag <= overrun | (overrun_flag & ~overrun_clear);
+  end
+
+  // =================================================================
   // Reads
   // =================================================================
 
@@ -78,7 +95,7 @@ module slice_registers
     if (request_address == DROP_COUNT_WORD)
       read_value = drop_count;
     if (request_address == STATUS_WORD)
-      read_value = {15'd0, test_mode, 4'd0, buffer_entries, occupancy};
+      read_value = {14'd0, overrun_flag, test_mode, 4'd0, buffer_entries, occupancy};
     if (sequence_hit)
       read_value = {16'd0, sequence_count[request_address[3:0]]};
   end

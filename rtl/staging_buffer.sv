@@ -19,6 +19,7 @@ module staging_buffer
   output logic                    merge_announce,
   output logic [FLIT_W-1:0]       read_flit,
   output logic [7:0]              occupancy,
+  output logic                    full,
 
   input  logic                    bist_run,
   input  logic                    bist_write,
@@ -89,6 +90,10 @@ module staging_buffer
     else if (read_enable)
       read_address <= read_address + STAGE_ADDR_W'(1);
   end
+
+  // No entry for a flit at the stamper's edge. A read at that edge is
+  // not counted, which keeps merge_release out of the decision.
+  assign full = occupancy[7] | ((occupancy[6:0] == 7'h7F) & write_enable);
 
   // =================================================================
   // Memory test pin registers

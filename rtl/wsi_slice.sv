@@ -87,6 +87,8 @@ module wsi_slice
   logic [STREAMS-1:0]            sequence_write;
   logic                          drop_count_write;
   logic [31:0]                   register_data;
+  logic                          staging_full;
+  logic                          overrun;
 
   link_receiver receiver (
     .clock      (core_clk),
@@ -119,12 +121,14 @@ module wsi_slice
     .valid            (checked_valid),
     .crc_match        (crc_match),
     .stream_select    (stream_select),
+    .full             (staging_full),
     .sequence_write   (sequence_write),
     .drop_count_write (drop_count_write),
     .write_data       (register_data),
     .stamped_flit     (stamped_flit),
     .write_enable     (write_enable),
     .drop             (drop),
+    .overrun          (overrun),
     .sequence_count   (sequence_count),
     .drop_count       (drop_count)
   );
@@ -149,6 +153,7 @@ module wsi_slice
     .merge_announce (merge_announce),
     .read_flit      (read_flit),
     .occupancy      (occupancy),
+    .full           (staging_full),
     .bist_run       (bist_run),
     .bist_write     (bist_write),
     .bist_read      (bist_read),
@@ -231,6 +236,7 @@ module wsi_slice
     .sequence_count   (sequence_count),
     .occupancy        (occupancy),
     .buffer_entries   (buffer_entries),
+    .overrun          (overrun),
     .sequence_write   (sequence_write),
     .drop_count_write (drop_count_write),
     .write_data       (register_data)

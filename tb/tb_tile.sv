@@ -142,15 +142,17 @@ module tb_tile;
   // =====================================================================
 
   int     error_count;
+  int     errors_before_case;
   longint cycle;
 
   initial begin
-    error_count = 0;
+    error_count        = 0;
+    errors_before_case = 0;
   end
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= LOG_LIMIT)
+    if (error_count - errors_before_case <= LOG_LIMIT)
       $display("ERROR cycle %0d (%0t): %s", cycle, $time, message);
   endfunction
 
@@ -165,6 +167,7 @@ module tb_tile;
   slice_reference   slice_model  [SLICES];
   link_credit_model sender       [SLICES];
   release_reference spine_model;
+  staging_timing    staging_model;
 
   typedef enum {IN_RESET, WAIT_READY, RUNNING} core_state_e;
 
@@ -190,6 +193,15 @@ module tb_tile;
   bit [63:0] send_history [SLICES];
   bit [63:0] drop_history [SLICES];
 
+  // Sending past the credits and holding credits back, one a slice
+  int     past_credit_flits [SLICES];
+  int     past_credit_wait  [SLICES];
+  longint past_credit_cycle [SLICES];
+  bit     past_credit_bad   [SLICES];
+  int     credit_reserve    [SLICES];
+  longint reserve_until     [SLICES];
+  longint send_limit        [SLICES];
+
   // Row settings, one a row
   int     row_space      [SLICES];
   int     row_turnaround [SLICES];
@@ -198,6 +210,8 @@ module tb_tile;
   int     row_free       [SLICES];
   int     row_space_used [SLICES];
   longint row_returns    [SLICES][$];
+  int     row_grants     [SLICES];
+  longint row_grant_cycle[SLICES];
 
   // Flits and row credits offered on every link and row whose ready
   // output has not been seen high, in core reset and in memory test mode
@@ -215,8 +229,11 @@ module tb_tile;
   longint    row_deliveries [SLICES];
   longint    last_delivery  [SLICES];
   longint    sender_empty_since [SLICES];
+  bit        timing_check;
 
+  logic [SLICES-1:0]        link_past_credits;
   logic [SLICES-1:0]        next_link_valid;
+  logic [SLICES-1:0]        next_link_past_credits;
   logic [SLICES*FLIT_W-1:0] next_link_flit;
   logic [SLICES-1:0]        next_row_credit;
 
@@ -245,8 +262,13 @@ module tb_tile;
       row_deliveries[index] = 0;
       last_delivery[index]  = -1;
       sender_empty_since[index] = -1;
+      row_grant_cycle[index] = 0;
     end
+    clear_overrun_knobs();
     spine_model           = new();
+    staging_model         = new();
+    timing_check          = 0;
+    link_past_credits     = '0;
     core_state            = IN_RESET;
     ready_delay           = 0;
     reset_fall_cycle      = 0;
@@ -286,6 +308,19 @@ module tb_tile;
     return flit;
   endfunction
 
+  function automatic void clear_overrun_knobs();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      past_credit_flits[slice] = 0;
+      past_credit_wait[slice]  = 0;
+      past_credit_cycle[slice] = -1;
+      past_credit_bad[slice]   = 0;
+      credit_reserve[slice]    = 0;
+      reserve_until[slice]     = 0;
+      send_limit[slice]        = -1;
+      row_grants[slice]        = 0;
+    end
+  endfunction
+
   function automatic bit choose_drop(int slice);
     if (burst_left[slice] > 0) begin
       burst_left[slice]--;
@@ -317,6 +352,7 @@ module tb_tile;
       sender_empty_since[index] = -1;
     end
     spine_model.reset();
+    staging_model.reset();
   endfunction
 
   function automatic void check_quiet_outputs();
@@ -356,7 +392,10 @@ module tb_tile;
         void'(row_returns[row].pop_front());
         row_free[row]++;
       end
-      if (!row_hold[row] && row_free[row] > 0) begin
+      if (row_hold[row] && row_grants[row] > 0 && cycle >= row_grant_cycle[row]) begin
+        row_grants[row]--;
+        next_row_credit[row] = 1'b1;
+      end else if (!row_hold[row] && row_free[row] > 0) begin
         row_free[row]--;
         next_row_credit[row] = 1'b1;
       end
@@ -364,10 +403,38 @@ module tb_tile;
     return next_row_credit;
   endfunction
 
+  // A link of an overrun case sends past its credits, a set number of
+  // cycles after they ran out or in one chosen cycle
+  function automatic void send_past_credits(int slice, inout logic [SLICES-1:0] next_link_valid,
+                                            inout logic [SLICES-1:0] next_link_past_credits,
+                                            inout logic [SLICES*FLIT_W-1:0] next_link_flit);
+    if (past_credit_flits[slice] == 0)
+      return;
+    if (past_credit_cycle[slice] >= 0 && cycle != past_credit_cycle[slice])
+      return;
+    if (past_credit_cycle[slice] < 0 && past_credit_wait[slice] > 0) begin
+      past_credit_wait[slice]--;
+      return;
+    end
+    past_credit_flits[slice]--;
+    sender[slice].send_past_credits();
+    next_link_valid[slice]        = 1'b1;
+    next_link_past_credits[slice] = 1'b1;
+    next_link_flit[slice*FLIT_W +: FLIT_W] = make_flit(slice, past_credit_bad[slice]);
+  endfunction
+
+  function automatic bit holding_credits(int slice);
+    if (cycle < reserve_until[slice] && sender[slice].credits <= credit_reserve[slice])
+      return 1;
+    return send_limit[slice] >= 0 && sender[slice].sent >= send_limit[slice];
+  endfunction
+
   function automatic void drive_links(output logic [SLICES-1:0] next_link_valid,
+                                      output logic [SLICES-1:0] next_link_past_credits,
                                       inout logic [SLICES*FLIT_W-1:0] next_link_flit);
 
     // Leaders first
+    next_link_past_credits = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
       bit send = 0;
       bit bad  = 0;
@@ -380,7 +447,13 @@ module tb_tile;
         end
         continue;
       end
-      if (leader[slice] >= 0 || !link_started[slice] || !sender[slice].can_send())
+      if (leader[slice] >= 0 || !link_started[slice])
+        continue;
+      if (!sender[slice].can_send()) begin
+        send_past_credits(slice, next_link_valid, next_link_past_credits, next_link_flit);
+        continue;
+      end
+      if (holding_credits(slice))
         continue;
       if (send_on_ready[slice] && sender[slice].sent == 0)
         send = 1;
@@ -429,7 +502,7 @@ module tb_tile;
           fail($sformatf("link %0d: %s", slice, problem));
       end
       if (link_valid[slice] && link_started[slice])
-        slice_model[slice].link_flit(link_flit[slice*FLIT_W +: FLIT_W], cycle);
+        slice_model[slice].link_flit(link_flit[slice*FLIT_W +: FLIT_W], cycle, link_past_credits[slice]);
       if (link_started[slice] && sender[slice].credits == 0) begin
         if (sender_empty_since[slice] < 0)
           sender_empty_since[slice] = cycle;
@@ -471,6 +544,38 @@ module tb_tile;
     spine_model.step(row_credit & row_ready, row_valid, waiting, faults);
     foreach (faults[index])
       fail(faults[index]);
+
+    step_staging();
+  endfunction
+
+  // Flits sent past the credits are decided here, and with the timing
+  // check on every row flit must come in the cycle the model gives
+  function automatic void step_staging();
+    decision_t         decisions [SLICES];
+    logic [SLICES-1:0] taken;
+    logic [SLICES-1:0] crc_ok;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      taken[slice]  = link_valid[slice] && link_started[slice];
+      crc_ok[slice] = taken[slice] && crc_passes(link_flit[slice*FLIT_W +: FLIT_W]);
+    end
+    staging_model.step(cycle, taken, crc_ok, link_past_credits & taken, row_credit & row_ready, spine_model.group_map,
+                       decisions);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      string problem;
+      if (decisions[slice].valid && decisions[slice].past_credits) begin
+        problem = slice_model[slice].decide(decisions[slice].sent, decisions[slice].overrun, cycle);
+        if (problem != "")
+          fail($sformatf("slice %0d: %s", slice, problem));
+        if (decisions[slice].overrun)
+          sender[slice].flit_discarded();
+      end else if (timing_check && decisions[slice].valid && decisions[slice].full)
+        fail($sformatf("slice %0d: the flit sent with a credit in cycle %0d finds a full staging buffer in the model",
+                       slice, decisions[slice].sent));
+      problem = staging_model.row_check(slice, row_valid[slice], cycle);
+      if (timing_check && problem != "")
+        fail($sformatf("row %0d: %s", slice, problem));
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -509,7 +614,7 @@ module tb_tile;
           end
       end
       if (offer_while_not_ready) begin
-        drive_links(next_link_valid, next_link_flit);
+        drive_links(next_link_valid, next_link_past_credits, next_link_flit);
         next_row_credit = drive_rows();
       end
     end else begin
@@ -561,13 +666,14 @@ module tb_tile;
       end else
         observe_functional();
 
-      drive_links(next_link_valid, next_link_flit);
+      drive_links(next_link_valid, next_link_past_credits, next_link_flit);
       next_row_credit = drive_rows();
     end
 
-    link_valid <= next_link_valid;
-    link_flit  <= next_link_flit;
-    row_credit <= next_row_credit;
+    link_valid        <= next_link_valid;
+    link_past_credits <= next_link_past_credits;
+    link_flit         <= next_link_flit;
+    row_credit        <= next_row_credit;
   end
 
   // =====================================================================
@@ -576,6 +682,8 @@ module tb_tile;
 
   longint last_ack_cycle;
   longint last_request_cycle;
+  longint last_raise_cycle;
+  event   request_raised;
   bit     cfg_reset_active;
   int     access_count;
 
@@ -622,6 +730,8 @@ module tb_tile;
     reg_addr  <= address;
     reg_wdata <= data;
     reg_req   <= 1'b1;
+    last_raise_cycle = cycle;
+    -> request_raised;
     resets_before = core_reset_count;
     core_settled  = core_state == RUNNING && cycle - release_cycle > 20;
     @(posedge cfg_clk);
@@ -754,6 +864,7 @@ module tb_tile;
     int waited = 0;
     bit busy;
     set_traffic(0, 0, 1);
+    clear_overrun_knobs();
     for (int row = 0; row < SLICES; row++) begin
       row_hold[row] = 0;
       if (row_space[row] < 1)
@@ -765,7 +876,7 @@ module tb_tile;
       busy = 0;
       for (int slice = 0; slice < SLICES; slice++)
         if (slice_model[slice].has_accepted_pending() ||
-            (link_started[slice] && sender[slice].credits != LINK_CREDITS))
+            (link_started[slice] && !sender[slice].settled()))
           busy = 1;
     end while (busy && waited < 3000);
     wait_cycles(20);
@@ -790,11 +901,24 @@ module tb_tile;
       if (data < slice_model[slice].drop_count_low() || data > slice_model[slice].drop_count_high())
         fail($sformatf("slice %0d DROP_COUNT %h, expected %h to %h", slice, data,
                        slice_model[slice].drop_count_low(), slice_model[slice].drop_count_high()));
-      expect_read(slice_address(slice, SLICE_STATUS), {15'h0, memory_mode, 16'h0}, $sformatf("slice %0d STATUS at rest", slice));
+      check_status(slice, 0, 0, $sformatf("slice %0d STATUS at rest", slice));
     end
     for (int row = 0; row < SLICES; row++)
       expect_read(spine_address(SPINE_ROW_STATE + 4 * row), {24'h0, 8'(spine_model.outstanding(row))},
                   $sformatf("ROW_STATE[%0d] at rest", row));
+  endtask
+
+  // STATUS with bit 17 as the model allows it between the request and
+  // the acknowledge, and the other fields as given
+  task automatic check_status(input int slice, input int occupancy, input int entries, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    register_read(slice_address(slice, SLICE_STATUS), data);
+    expected = {14'h0, data[STATUS_OVERRUN], memory_mode, 4'h0, 4'(entries), 8'(occupancy)};
+    if (data !== expected)
+      fail($sformatf("%s: read %h, expected %h", what, data, expected));
+    if (!slice_model[slice].overrun_readable(data[STATUS_OVERRUN], last_raise_cycle, last_ack_cycle))
+      fail($sformatf("%s: OVERRUN reads %b, which the model does not allow", what, data[STATUS_OVERRUN]));
   endtask
 
   task automatic check_sequence_registers(input int slice);
@@ -1784,6 +1908,463 @@ module tb_tile;
   endtask
 
   // =====================================================================
+  // Overrun case files
+  // =====================================================================
+
+  string case_file;
+  string case_words [string][$];
+
+  // Spaces and control characters separate words, and # starts a comment
+  function automatic void split_words(string text, ref string words [$]);
+    string word = "";
+    for (int index = 0; index < text.len(); index++) begin
+      byte code = text[index];
+      if (code == "#")
+        break;
+      if (code <= 8'd32) begin
+        if (word != "")
+          words.push_back(word);
+        word = "";
+      end else
+        word = {word, text.substr(index, index)};
+    end
+    if (word != "")
+      words.push_back(word);
+  endfunction
+
+  task automatic read_case();
+    int    file;
+    string line;
+    case_words.delete();
+    file = $fopen(case_file, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open the case file %s", case_file));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      string words [$];
+      split_words(line, words);
+      if (words.size() > 0)
+        case_words[words[0]] = words[1:$];
+    end
+    $fclose(file);
+  endtask
+
+  // One case path a line
+  task automatic read_case_list(input string list_file, ref string files [$]);
+    int    file;
+    string line;
+    file = $fopen(list_file, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open the case list %s", list_file));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      string words [$];
+      split_words(line, words);
+      foreach (words[index])
+        files.push_back(words[index]);
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int case_count(string key);
+    return case_words.exists(key) ? case_words[key].size() : 0;
+  endfunction
+
+  function automatic string case_text(string key, int index = 0);
+    if (index >= case_count(key)) begin
+      fail($sformatf("case %s has no word %0d for %s", case_file, index, key));
+      return "";
+    end
+    return case_words[key][index];
+  endfunction
+
+  function automatic int case_number(string key, int index = 0);
+    int value = 0;
+    if (case_text(key, index) != "" && $sscanf(case_words[key][index], "%d", value) != 1)
+      fail($sformatf("case %s: %s is not a number", case_file, key));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] case_data(string key, int index);
+    logic [31:0] value = '0;
+    if (case_text(key, index) != "" && $sscanf(case_words[key][index], "%h", value) != 1)
+      fail($sformatf("case %s: %s is not hexadecimal", case_file, key));
+    return value;
+  endfunction
+
+  // 0, 1, or -1 for x, either value
+  function automatic int case_bit(string key, int index);
+    string word = case_text(key, index);
+    if (word == "x")
+      return -1;
+    return case_number(key, index);
+  endfunction
+
+  function automatic string bit_text(int value);
+    return value < 0 ? "either value" : $sformatf("%0d", value);
+  endfunction
+
+  // =====================================================================
+  // Overrun run
+  // =====================================================================
+
+  // Bit 17 that the model allows for a read between two edges, or -1
+  // when it allows both
+  function automatic int model_overrun(int slice, longint low_edge, longint high_edge);
+    bit one  = slice_model[slice].overrun_readable(1, low_edge, high_edge);
+    bit zero = slice_model[slice].overrun_readable(0, low_edge, high_edge);
+    return one && zero ? -1 : int'(one);
+  endfunction
+
+  function automatic void compare_case(int model_value, int case_value, string what);
+    if (model_value != case_value)
+      fail($sformatf("%s: the model gives OVERRUN %s where the case expects %s", what, bit_text(model_value),
+                     bit_text(case_value)));
+  endfunction
+
+  // STATUS of a settled slice, held to the model and the model to the case
+  task automatic check_overrun(input int slice, input int expected, input string what);
+    check_status(slice, staging_model.occupancy[slice], staging_model.outstanding[slice], what);
+    compare_case(model_overrun(slice, last_raise_cycle, last_ack_cycle), expected, what);
+  endtask
+
+  task automatic check_discards(input int slice, input int earlier, input int expected, input string what);
+    int found = slice_model[slice].overruns() - earlier;
+    if (found != expected)
+      fail($sformatf("%s: the model discarded %0d flits where the case expects %0d", what, found, expected));
+  endtask
+
+  task automatic clear_overrun(input int slice);
+    register_write(slice_address(slice, SLICE_STATUS), 32'h1 << STATUS_OVERRUN);
+    slice_model[slice].overrun_cleared(last_raise_cycle, last_ack_cycle);
+    check_overrun(slice, 0, "STATUS after a clear");
+  endtask
+
+  // The link, its credits and the row quiet for 20 cycles, and nothing
+  // scheduled
+  task automatic wait_settled(input int slice);
+    int quiet  = 0;
+    int waited = 0;
+    while (quiet < 20 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      if (link_valid[slice] || link_credit[slice] || row_valid[slice] || row_credit[slice] ||
+          past_credit_flits[slice] > 0 || row_grants[slice] > 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (waited >= 3000)
+      fail($sformatf("slice %0d did not settle in 3,000 cycles", slice));
+  endtask
+
+  // With the row held the staging buffer fills as far as the credits go
+  task automatic fill_staging(input int slice);
+    send_percent[slice] = 100;
+    wait_settled(slice);
+    send_percent[slice] = 0;
+  endtask
+
+  task automatic check_sent(input int slice, input string what);
+    if (past_credit_flits[slice] != 0)
+      fail($sformatf("%s: link %0d did not send its flit past the credits", what, slice));
+  endtask
+
+  // One flit past the credits a trial, each trial after a core reset
+  task automatic run_past_credits(input int slice);
+    for (int trial = 0; trial < case_count("gap"); trial++) begin
+      int    gap = case_number("gap", trial);
+      string what = $sformatf("gap %0d", gap);
+      if (trial > 0) begin
+        core_reset(16);
+        wait_running();
+      end
+      past_credit_flits[slice] = 1;
+      past_credit_wait[slice]  = gap;
+      past_credit_bad[slice]   = case_number("bad");
+      fill_staging(slice);
+      check_sent(slice, what);
+      check_discards(slice, 0, case_number("discard", trial), what);
+      check_overrun(slice, case_bit("value", trial), $sformatf("STATUS, %s", what));
+      if (slice_model[slice].drop_count_low() != 32'(case_number("drops", trial)))
+        fail($sformatf("%s: the model counts %0d drops where the case expects %0d", what,
+                       slice_model[slice].drop_count_low(), case_number("drops", trial)));
+      expect_read(slice_address(slice, SLICE_DROP_COUNT), slice_model[slice].drop_count_low(),
+                  $sformatf("DROP_COUNT, %s", what));
+      $display("NOTE %s: %0d discarded, %0d sent, %0d credits back", what, slice_model[slice].overruns(),
+               sender[slice].sent, sender[slice].returned);
+
+      // Every staged flit leaves intact and in order
+      row_hold[slice] = 0;
+      wait_settled(slice);
+      row_hold[slice] = 1;
+      check_overrun(slice, case_bit("value", trial), $sformatf("STATUS after the staged flits left, %s", what));
+      check_sequence_registers(slice);
+    end
+  endtask
+
+  // A link that keeps to its credits with the row held
+  task automatic run_compliant(input int slice);
+    send_limit[slice] = case_number("send");
+    fill_staging(slice);
+    if (sender[slice].sent != send_limit[slice])
+      fail($sformatf("link %0d sent %0d flits on its credits, the case needs %0d", slice, sender[slice].sent,
+                     send_limit[slice]));
+    check_discards(slice, 0, case_number("discard"), "row held");
+    check_overrun(slice, case_bit("value", 0), "STATUS with the row held");
+    row_hold[slice] = 0;
+    wait_settled(slice);
+    row_hold[slice] = 1;
+    check_overrun(slice, case_bit("value", 0), "STATUS after the flits left");
+  endtask
+
+  // The last credit is spent in cycle t and the row grants again from
+  // t + offset, for every offset of the window
+  task automatic run_compliant_sweep(input int slice);
+    int first = case_number("offset", 0);
+    int last  = case_number("offset", 1);
+    credit_reserve[slice] = 1;
+    reserve_until[slice]  = cycle + 1_000_000;
+    fill_staging(slice);
+    if (sender[slice].credits != 1)
+      fail($sformatf("link %0d holds %0d credits before the sweep, expected 1", slice, sender[slice].credits));
+    for (int offset = first; offset <= last; offset++) begin
+      longint spend = cycle + 4;
+      reserve_until[slice]   = spend;
+      row_grants[slice]      = case_number("burst");
+      row_grant_cycle[slice] = spend + offset;
+      send_percent[slice]    = 100;
+      wait_settled(slice);
+
+      // One credit held back again for the next offset
+      reserve_until[slice]   = cycle + 1_000_000;
+      row_grants[slice]      = 1;
+      row_grant_cycle[slice] = cycle;
+      wait_settled(slice);
+      send_percent[slice] = 0;
+    end
+    $display("NOTE offsets %0d to %0d: %0d sent, %0d discarded", first, last, sender[slice].sent,
+             slice_model[slice].overruns());
+    check_discards(slice, 0, case_number("discard"), "sweep");
+    check_overrun(slice, case_bit("value", 0), "STATUS after the sweep");
+  endtask
+
+  // The flit past the credits is decided at edge send + 4, and a row
+  // credit driven in cycle g has its read sampled at g + 3
+  task automatic run_read_meeting(input int slice);
+    fill_staging(slice);
+    check_overrun(slice, 0, "STATUS with the staging buffer full");
+    for (int trial = 0; trial < case_count("offset"); trial++) begin
+      int     offset = case_number("offset", trial);
+      string  what   = $sformatf("read offset %0d", offset);
+      int     earlier = slice_model[slice].overruns();
+      longint send   = cycle + 4;
+      past_credit_flits[slice] = 1;
+      past_credit_cycle[slice] = send;
+      row_grants[slice]        = 1;
+      row_grant_cycle[slice]   = send + 1 + offset;
+      wait_settled(slice);
+      check_sent(slice, what);
+      check_discards(slice, earlier, case_number("discard", trial), what);
+      check_overrun(slice, case_bit("value", trial), $sformatf("STATUS, %s", what));
+      $display("NOTE %s: %0d discarded", what, slice_model[slice].overruns() - earlier);
+      clear_overrun(slice);
+
+      // An entry freed by the read is taken by a flit past the credits
+      if (staging_model.occupancy[slice] < STAGE_DEPTH) begin
+        past_credit_flits[slice] = 1;
+        past_credit_cycle[slice] = -1;
+        wait_settled(slice);
+        check_discards(slice, earlier + case_number("discard", trial), 0, $sformatf("refill, %s", what));
+      end
+    end
+  endtask
+
+  // A STATUS read while the staging buffer fills one entry a cycle gives
+  // the edge at which the slice acts on a request, counted from the
+  // cfg_clk edge that raises reg_req. Each trial then places the overrun
+  // decision at that edge plus the offset.
+  task automatic run_register_meeting(input int slice);
+    string       access = case_text("access");
+    logic [31:0] data;
+    longint      found;
+    int          delay;
+
+    send_percent[slice] = 100;
+    while (staging_model.occupancy[slice] < 16)
+      @(posedge core_clk);
+    register_read(slice_address(slice, SLICE_STATUS), data);
+    found = staging_model.read_edge(slice, int'(data[7:0]));
+    wait_settled(slice);
+    send_percent[slice] = 0;
+    if (found < 0) begin
+      fail($sformatf("the STATUS read of occupancy %0d matches no single edge of the fill", data[7:0]));
+      return;
+    end
+    delay = int'(found - last_raise_cycle);
+    $display("NOTE slice %0d acts on a request %0d core edges after reg_req rises", slice, delay);
+
+    for (int trial = 0; trial < case_count("offset"); trial++) begin
+      int     offset = case_number("offset", trial);
+      string  what   = $sformatf("%s offset %0d", access, offset);
+      longint acting;
+      if (model_overrun(slice, cycle, cycle) != 0)
+        clear_overrun(slice);
+      repeat (3) @(posedge cfg_clk);
+      fork
+        if (access == "clear")
+          register_write(slice_address(slice, SLICE_STATUS), 32'h1 << STATUS_OVERRUN);
+        else
+          register_read(slice_address(slice, SLICE_STATUS), data);
+        begin
+          @(request_raised);
+          staging_model.request_acts(slice, last_raise_cycle + delay, access == "clear");
+          past_credit_cycle[slice] = last_raise_cycle + delay + offset - 4;
+          past_credit_flits[slice] = 1;
+          if (past_credit_cycle[slice] <= cycle)
+            fail($sformatf("%s: the flit would have to be sent before the request", what));
+        end
+      join
+      acting = last_raise_cycle + delay;
+      wait_settled(slice);
+      check_sent(slice, what);
+      if (access == "clear") begin
+        slice_model[slice].overrun_cleared(acting, acting);
+        check_overrun(slice, case_bit("value", trial), $sformatf("STATUS after the %s", what));
+      end else begin
+        $display("NOTE %s: OVERRUN read %b", what, data[STATUS_OVERRUN]);
+        if (!slice_model[slice].overrun_readable(data[STATUS_OVERRUN], acting, acting))
+          fail($sformatf("%s: OVERRUN reads %b, which the model does not allow", what, data[STATUS_OVERRUN]));
+        compare_case(model_overrun(slice, acting, acting), case_bit("value", trial), what);
+        for (int later = 0; later < 2; later++)
+          check_overrun(slice, case_bit("later", trial), $sformatf("STATUS read %0d after the %s", later + 1, what));
+      end
+    end
+  endtask
+
+  // Writes of STATUS with OVERRUN set, each followed by a read
+  task automatic run_status_write(input int slice);
+    fill_staging(slice);
+    for (int trial = 0; trial < case_count("data"); trial++) begin
+      logic [31:0] data = case_data("data", trial);
+      if (model_overrun(slice, cycle, cycle) != 1) begin
+        past_credit_flits[slice] = 1;
+        wait_settled(slice);
+        check_sent(slice, "overrun before a write");
+        check_overrun(slice, 1, "STATUS after an overrun");
+      end
+      register_write(slice_address(slice, SLICE_STATUS), data);
+      if (data[STATUS_OVERRUN])
+        slice_model[slice].overrun_cleared(last_raise_cycle, last_ack_cycle);
+      check_overrun(slice, case_bit("value", trial), $sformatf("STATUS after writing %h", data));
+    end
+  endtask
+
+  // OVERRUN set, then a core reset, then traffic on a full set of credits
+  task automatic run_status_reset(input int slice);
+    fill_staging(slice);
+    past_credit_flits[slice] = 1;
+    wait_settled(slice);
+    check_sent(slice, "overrun before the reset");
+    check_overrun(slice, case_bit("value", 0), "STATUS before the core reset");
+    core_reset(16);
+    @(posedge cfg_clk);
+    check_overrun(slice, case_bit("value", 1), "STATUS in the first cfg_clk cycle after the core reset");
+    wait_running();
+    row_hold[slice]     = 0;
+    send_percent[slice] = 100;
+    wait_cycles(300);
+    send_percent[slice] = 0;
+    wait_settled(slice);
+    if (sender[slice].sent < 300 - 20)
+      fail($sformatf("link %0d sent %0d flits in 300 cycles after the core reset", slice, sender[slice].sent));
+    check_overrun(slice, case_bit("value", 1), "STATUS after traffic");
+  endtask
+
+  // The sweep must reach its meeting at one edge of the staging model
+  function automatic void check_cover(int slice, string meeting, int earlier);
+    int count;
+    if (meeting == "none")
+      return;
+    count = staging_model.meetings(slice, meeting);
+    if (count < 0) begin
+      fail($sformatf("unknown meeting %s", meeting));
+      return;
+    end
+    $display("NOTE the %s meeting came at %0d edges", meeting, count - earlier);
+    if (count == earlier)
+      fail($sformatf("the %s meeting never happened in any trial", meeting));
+  endfunction
+
+  task automatic run_case();
+    string mode;
+    int    slice;
+    int    earlier;
+    read_case();
+    if (error_count > errors_before_case)
+      return;
+    mode    = case_text("mode");
+    slice   = case_number("slice");
+    earlier = staging_model.meetings(slice, case_text("cover"));
+    $display("NOTE case %s, %s on slice %0d", case_file, mode, slice);
+    set_rows(8, 1);
+    set_traffic(0, 0, 1);
+    row_hold[slice] = 1;
+    timing_check    = 1;
+    wait_settled(slice);
+    case (mode)
+      "past_credits":     run_past_credits(slice);
+      "compliant":        run_compliant(slice);
+      "compliant_sweep":  run_compliant_sweep(slice);
+      "read_meeting":     run_read_meeting(slice);
+      "register_meeting": run_register_meeting(slice);
+      "status_write":     run_status_write(slice);
+      "status_reset":     run_status_reset(slice);
+      default:            fail($sformatf("unknown case mode %s", mode));
+    endcase
+    drain();
+    check_sequence_registers(slice);
+    check_rest_registers();
+    check_cover(slice, case_text("cover"), earlier);
+    final_checks();
+  endtask
+
+  // One case from +case=FILE, or every case of the list in +cases=FILE
+  // with a core reset before each but the first
+  task automatic run_overrun();
+    string list_file;
+    string files [$];
+    int    passed = 0;
+    if ($value$plusargs("cases=%s", list_file))
+      read_case_list(list_file, files);
+    else if ($value$plusargs("case=%s", case_file))
+      files.push_back(case_file);
+    if (files.size() == 0) begin
+      fail("the overrun test needs +case=FILE or +cases=LIST");
+      return;
+    end
+
+    foreach (files[index]) begin
+      if (index > 0) begin
+        core_reset(16);
+        wait_running();
+      end
+      errors_before_case = error_count;
+      case_file          = files[index];
+      run_case();
+      if (error_count == errors_before_case) begin
+        passed++;
+        $display("CASE %s pass", case_file);
+      end else
+        $display("CASE %s FAIL, error count %0d", case_file, error_count - errors_before_case);
+    end
+    errors_before_case = error_count;
+    $display("NOTE %0d of %0d cases passed", passed, files.size());
+  endtask
+
+  // =====================================================================
   // Random mixture run
   // =====================================================================
 
@@ -1882,6 +2463,7 @@ module tb_tile;
       "memory_test":  run_memory_test();
       "random":       run_random();
       "macro_faults": run_macro_faults();
+      "overrun":      run_overrun();
       "xprop": begin
         set_rows(8, 1);
         set_traffic(100, 10, 2);

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =====================================================================
-# run_cases.sh        Overrun cases on release 1.0 and patched RTL
+# run_cases.sh        Overrun cases one run each
 # =====================================================================
 
 set -euo pipefail
@@ -13,45 +13,38 @@ make_value() {
 SIM=${SIM:-$(make_value SIM)}
 SIM_FLAGS=${SIM_FLAGS:-$(make_value SIM_FLAGS)}
 
-rtl_patch=$(realpath "${RTL_PATCH:-eco/overrun/rtl.patch}")
-bench_patch=$(realpath "${BENCH_PATCH:-eco/overrun/bench.patch}")
 folder=${BENCH_DIR:-build/overrun_cases}
 seed=${SEED:-31}
-for needed in "$rtl_patch" "$bench_patch" design.json tb/scan_clock_gate_cell.sv; do
+for needed in design.json tb/scan_clock_gate_cell.sv; do
     if [ ! -f "$needed" ]; then
         echo "run_cases: $needed is missing" >&2
         exit 2
     fi
 done
 
-# Trees from the committed sources, since the bench may be edited in place
+# Tree from the committed sources, since the bench may be edited in place
 rm -rf "$folder"
-mkdir -p "$folder/release" "$folder/patched"
-git archive HEAD rtl model tb | tar -x -C "$folder/release"
-(cd "$folder/release" && patch -s -p1 < "$bench_patch")
-cp -r "$folder/release/." "$folder/patched/"
-(cd "$folder/patched" && patch -s -p1 < "$rtl_patch")
+mkdir -p "$folder/tree"
+git archive HEAD rtl model tb | tar -x -C "$folder/tree"
 
 # The clock gate wrapper instantiates the library cell by name
 sed 's/module scan_clock_gate_cell/module ICGx1_ASAP7_75t_R/' tb/scan_clock_gate_cell.sv > "$folder/gate_cell.sv"
 
 # Sources in the order of design.json
-for tree in release patched; do
-    {
-        python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]' |
-            while read -r file; do echo "$folder/$tree/rtl/$(basename "$file")"; done
-        echo "$folder/$tree/model/fakeregfile_128x64.sv"
-        echo "$folder/gate_cell.sv"
-        python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]' |
-            while read -r file; do echo "$folder/$tree/$file"; done
-    } > "$folder/$tree.f"
-done
+{
+    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]' |
+        while read -r file; do echo "$folder/tree/rtl/$(basename "$file")"; done
+    echo "$folder/tree/model/fakeregfile_128x64.sv"
+    echo "$folder/gate_cell.sv"
+    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]' |
+        while read -r file; do echo "$folder/tree/$file"; done
+} > "$folder/tree.f"
 
-# One run a case and tree
+# One run a case
 verdict() {
-    local tree=$1 case_file=$2 log=$3
+    local case_file=$1 log=$2
     local flags=${SIM_FLAGS//@TOP@/tb_tile}
-    flags=${flags//@LIST@/$folder/$tree.f}
+    flags=${flags//@LIST@/$folder/tree.f}
     if $SIM $flags +test=overrun +seed="$seed" +case="$case_file" > "$log" 2>&1 && grep -qx "BENCH PASS" "$log"; then
         echo pass
     else
@@ -60,16 +53,15 @@ verdict() {
 }
 
 status=0
-rule="=======================  ===========  ======="
+rule="=======================  ======="
 echo "$rule"
-printf '%-23s  %-11s  %s\n' Case "Release 1.0" Patched
+printf '%-23s  %s\n' Case Verdict
 echo "$rule"
 for case_file in tests/cases/overrun/*.case; do
     name=$(basename "$case_file" .case)
-    release=$(verdict release "$case_file" "$folder/${name}_release.log")
-    patched=$(verdict patched "$case_file" "$folder/${name}_patched.log")
-    printf '%-23s  %-11s  %s\n' "$name" "$release" "$patched"
-    if [ "$patched" != pass ]; then
+    result=$(verdict "$case_file" "$folder/$name.log")
+    printf '%-23s  %s\n' "$name" "$result"
+    if [ "$result" != pass ]; then
         status=1
     fi
 done

@@ -12,41 +12,37 @@ controller for all 40 macros and the register port.
 <img src="doc/tile_layout.png" width="150" alt="Routed tile, M2 to M7">
 
 The routed tile of release 1.0, whose layout release 1.1 keeps, M2 to
-M7 (`make readme-picture`): slices 0 to 3 upright above the spine, 4 to 7 mirrored below it, spine
-buses on M7 over the west third.
+M7 (`make readme-picture`): slices 0 to 3 upright above the spine, 4 to
+7 mirrored below it, spine buses on M7 over the west third.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on
-the released layouts. A flit that a link partner sends without credit,
-when the staging buffer has no entry for it, is now discarded and
-flagged in `OVERRUN`, bit 17 of each slice's `STATUS` register (write
-one to clear), where release 1.0 wrote it over the oldest staged flit
-and left no trace. No port changed at either level.
+| Release | Built from commit | Record | Content |
+|---|---|---|---|
+| 1.0 | 802c03d | `runs/release-1.0.rst` | the first release of both levels |
+| 1.1 | 0bc4c2b | `runs/release-1.1.rst` | 1.0 with the credit overrun rule, as an ECO on the 1.0 layouts |
+| 1.2 | in progress | | the overrun rule in the RTL, both levels laid out again for area, power and margin |
 
-- The frozen RTL and the 1.0 stages are unchanged, so `make signoff`
-  still builds release 1.0 in `build/slice` and `build/tile`, and
-  `make release-1.0-match` checks its GDS and netlists against the
-  SHA256 sums of the Release 1.0 record.
-- The change is a patch in `eco/overrun/`, which make applies to a copy
-  in `build/overrun/src`, and a change file, `eco/overrun/slice.tcl`,
-  which the slice's functional ECO stage applies to the released slice
-  database: 15 gates and one scan flop, no start cell moved.
-- The released tile was judged with the changed slice's views and
-  needed no repair, so its DEF and netlist are release 1.0's byte for
-  byte (`make tile-unchanged`).
-- The ECO's sign-off configurations are `signoff/slice-overrun.toml`
-  and `signoff/tile-overrun.toml`, and `make handoff` now gives the
-  views of release 1.1.
+A flit that a link partner sends without credit, when the staging
+buffer has no entry for it, is discarded and flagged in `OVERRUN`, bit
+17 of each slice's `STATUS` register (write one to clear). Release 1.1
+made this change as an ECO on the released layouts. It is now part of
+the RTL, the reference model and the bench, and every build carries it,
+so the ECO's patches, change file and sign-off configurations are gone
+from the tree. Each level's functional ECO stage stays as the flow's
+method for late changes (`make functional-eco-slice`).
 
-The run records are Credit overrun ECO (`runs/eco-overrun.rst`) and
-Release 1.1 (`runs/release-1.1.rst`).
+An earlier release is rebuilt by checking out its commit into a clean
+tree and running `make signoff` and `make handoff` there. The rebuild
+is checked by comparing `build/handoff/*/SHA256SUMS` with the sums in
+the release's record.
 
 ## Targets and results
 
-Release 1.1 was built from a clean checkout of commit 0bc4c2b by
-`make signoff` and `make handoff` (runs/release-1.1.rst), which also
-rebuilt release 1.0 byte for byte. A second clean run, of commit
+The figures below are those of release 1.1, built from a clean checkout
+of commit 0bc4c2b by `make signoff` and `make handoff`
+(runs/release-1.1.rst), which also rebuilt release 1.0 byte for byte.
+Release 1.2 has no figures yet. A second clean run, of commit
 2ee0c5e, gave the same verdicts and the same hand-off SHA256SUMS. Every
 figure below comes from that
 run and its own checks, or from the bench that it ran, but for the
@@ -54,7 +50,7 @@ overrun cases on release 1.0, which come from their own run
 (`tests/cases/overrun/README.rst`). Under the
 release bars, `slice`, `tile` and `slice-overrun` gave SIGNOFF PASS;
 `tile-overrun` failed its frozen check alone, which the sign-off command
-refuses to run on an unchanged layout (see Status). Release 1.1 is
+refuses to run on an unchanged layout (Release 1.1, section 1). Release 1.1 is
 therefore not signed off in full.
 
 | Target | Specification | Release 1.1 | Release 1.0 |
@@ -100,56 +96,39 @@ match the estimate, and the cells around them came out fewer.
 ## Status
 
 Closed: specification, interface specification and review table,
-protocol models, RTL (frozen at commit c8f13a6) and reference model,
-self-checking bench with coverage and mutants, constraints in three
-modes, both levels from synthesis through an ECO stage to GDS, the
-sign-off of both levels, flat timing across both levels with the clock
-arrival table, scan shift through every chain, the BIST and scan map with
-the collar bound, the own target checks, and the hand-off of both levels
-(release 1.0). For release 1.1: the specification of the overrun, its
-cases (failing on release 1.0, passing on the patch), the patched RTL,
-model and bench, the slice's functional ECO with its sign-off, flat
-timing, scan shift and target checks on the ECO build, and the hand-off
-of release 1.1. There is no `tb/pending`.
+protocol models, RTL (frozen at commit c8f13a6, with the overrun rule
+folded in for release 1.2) and reference model, self-checking bench with
+coverage and mutants, constraints in three modes, both levels from
+synthesis through an ECO stage to GDS, the sign-off of both levels, flat
+timing across both levels with the clock arrival table, scan shift
+through every chain, the BIST and scan map with the collar bound, the
+own target checks, and the hand-offs of releases 1.0 and 1.1. There is
+no `tb/pending`, and `signoff/pending` is empty.
 
-Open and known weak points:
+Open: release 1.2, whose layouts, sign-off run and figures are not yet
+made. Until then the weak points of release 1.1 stand:
 
-- `signoff/pending` holds one row, `tile-overrun:frozen`. The sign-off
-  command refuses a frozen start that equals the final layout ("frozen.
-  start is the final layout itself"), and the tile's layout needed no
-  repair, so its DEF is release 1.0's byte for byte. Retried with
-  sign-off command 1.6d on the release 1.1 build, with the same result.
-  `make tile-unchanged` compares the DEF and netlist in its place. Under
-  the release bars the open item fails, so release 1.1 is not signed
-  off in full.
-- The slice's worst setup path is now the overrun decision into the
-  drop counter, +120.1 ps, and the router moved the wires of two nets
-  whose pins did not change (46 rerouted for 44 changed).
+- The tile's setup margin is +31.9 ps, on the `scan_in[112]` path above.
 - The FF spread of the mean clock arrivals, 10.5 ps, is set by the legs'
   structure: pads move a leg between SS and FF along nearly one line, so
   the wire-heavy legs to slices 6 and 7 stay late at FF (Tile clock
   arrival, section 3).
 - The slice's static drop on VDD is 0.49% against its 0.5% share, at the
-  north rows of column 1's channel where the collar now sits.
-- The tile's setup margin is +31.9 ps, on the `scan_in[112]` path above.
+  north rows of column 1's channel where the collar sits.
 - Half of the slice's hold buffers, 1,018 of 2,098 in release 1.0, are
   in the port class, 879 of them behind `link_flit`, because the minimum
   input delay counts 0 from the mean clock arrival (Hold buffers by
-  class, section 8). Nothing was changed for it in release 1.1.
+  class, section 8).
 - The tile's IR drop treats each slice as point loads at its pins. No
   flat drop analysis with the slices' cells was run.
-- Two mutants survive in each release, both in release 1.0's logic:
-  the slice's (no reset on the stamper's write enable) and the tile's
-  (no reset on a slice's `merge_credit`, number 26 in `tile` and 27 in
-  `tile-overrun`). Each differs only at the first edge of a reset,
-  which the interface specification holds for at least four cycles, and
-  no bench run shows either of them. No mutant of the new logic
-  survived.
+- Two mutants survive, both in release 1.0's logic: the slice's (no
+  reset on the stamper's write enable) and the tile's (no reset on a
+  slice's `merge_credit`). Each differs only at the first edge of a
+  reset, which the interface specification holds for at least four
+  cycles, and no bench run shows either of them.
 - DRC runs on samples of windows, LVS by connectivity alone, and the
-  staging macros are black boxes with a typical timing view. Six draws
-  on the changed slice covered 80 of its 96 windows, every one with a
-  new cell among them. The hand-off note lists every check that was and
-  was not run.
+  staging macros are black boxes with a typical timing view. The
+  hand-off note lists every check that was and was not run.
 
 ## Use
 
@@ -173,18 +152,15 @@ inputs changes. Run one make at a time in a build tree.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench with coverage and mutants on the 1.0 and the patched sources, slice synthesis and placement, equivalence, early checks of both levels, depth, four-state and floorplan checks |
-| `make signoff` | release 1.0 from a clean checkout through the ECO stage to GDS, the overrun ECO on its layouts, all four sign-off runs under the release bars, and the own checks |
-| `make handoff` | after `make signoff`: the hand-off of release 1.1 of each level into `build/handoff/` |
-| `make drc-draws` | after `make signoff`: further seeded DRC samples of both 1.0 levels and of the changed slice, with the count of distinct windows |
-| `make overrun-src` | the patched copy of the sources in `build/overrun/src` |
-| `make bench-overrun` | the bench, coverage and mutants on the patched sources |
-| `make release-1.0-match` | the rebuilt 1.0 GDS and netlists against the Release 1.0 record's SHA256 sums |
-| `make tile-unchanged` | the tile's ECO DEF and netlist against release 1.0's, byte for byte |
-| `make view-changes-overrun` | after `make signoff`: the changed slice's timing views against release 1.0's |
-| `make eco-picture` | after `make signoff`: the picture of the change in `runs/` |
+| `make ci` | bench with coverage and mutants, slice synthesis and placement, equivalence, early checks of both levels, depth, four-state and floorplan checks |
+| `make signoff` | both levels from a clean checkout through the ECO stage to GDS, both sign-off runs under the release bars, and the own checks |
+| `make handoff` | after `make signoff`: the hand-off of each level into `build/handoff/` |
+| `make drc-draws` | after `make signoff`: further seeded DRC samples of both levels, with the count of distinct windows |
+| `make functional-eco-slice FUNCTIONAL_ECO_CHANGES=FILES` | a late change on the final slice, in `build/functional_eco` (`functional-eco-tile` judges the tile with its views) |
+| `make view-changes VIEWS_BEFORE=DIR` | after `make signoff`: the slice's timing views against those in DIR |
+| `tests/cases/overrun/run_cases.sh` | each overrun case alone on the committed sources |
 | `make unit-sizes layout-cells` | cell counts by RTL unit and by what the layout added |
-| `make hold-ports` | after `make signoff`: the 1.0 slice's port-class hold buffers by port |
+| `make hold-ports` | after `make signoff`: the slice's port-class hold buffers by port |
 | `make model` | the protocol models (outside CI) |
 | `make readme-picture` | after `make signoff`: the tile picture above |
 
@@ -192,10 +168,8 @@ The hand-off of each level holds its GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC for func, shift and mbist, pin order, the BIST
 and scan map by macro and chain, and a SHA256SUMS file. The integration
 notes say how each is made and what it assumes and, in section 9, what
-release 1.1 changed for the integrator; doc/handoff.rst says what was
-and was not run on the release build. The 1.0 views stay in
-`build/slice`, `build/tile` and their `abstract` folders, and release
-1.1's in `build/overrun`.
+each release changed for the integrator; doc/handoff.rst says what was
+and was not run on the release build.
 
 ## Layout of the repository
 
@@ -207,8 +181,8 @@ and was not run on the release build. The 1.0 views stay in
 | `formal/` | Murphi models of the link messages and release pipeline |
 | `constraints/` | one SDC a level, mode by `SIGNOFF_MODE` |
 | `flow/` | setup, floorplan, grid, placement, clock, routing and ECO scripts by level |
-| `eco/` | change lists that the ECO stage applies, by level, and the overrun change of release 1.1 (`eco/overrun`: RTL and bench patches, layout change file) |
-| `designs/` | design descriptions that the sign-off configurations name, those of the ECO on the patched sources among them |
+| `eco/` | change lists that the ECO stage applies, by level |
+| `designs/` | the slice's design description, which its sign-off configuration names |
 | `tests/` | test inputs: the overrun cases and the planted faults |
 | `scripts/` | own checks, reports and pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
