@@ -166,3 +166,32 @@ view-changes: $(foreach corner,SS TT FF,build/slice/abstract/wsi_slice_$(corner)
 	    $(PYTHON) scripts/view_changes.py $(VIEWS_BEFORE)/wsi_slice_$$corner.lib \
 	        build/slice/abstract/wsi_slice_$$corner.lib 3 || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Hold gap
+# ---------------------------------------------------------------------
+
+# Hold slack lost from the placement estimate to extraction at FF, by
+# class of endpoint, on the final slice, which sets the repair's margin
+.PHONY: hold-gap
+
+hold-gap: $(SLICE_FINAL) scripts/hold_gap.tcl scripts/hold_gap.py
+	@mkdir -p build/slice/reports/hold_gap build/slice/logs
+	@BUILD_DIR=build/slice HOLD_STAGE=6_final HOLD_SPEF=build/slice/6_final.spef HOLD_GAP_DIR=build/slice/reports/hold_gap \
+	    SDC_FILE=$(SLICE_SDC) $(PNR) -exit scripts/hold_gap.tcl > build/slice/logs/hold_gap.log 2>&1 \
+	    || { tail -5 build/slice/logs/hold_gap.log; exit 1; }
+	@$(PYTHON) scripts/hold_gap.py build/slice/reports/hold_gap
+
+# ---------------------------------------------------------------------
+# Macro clocks
+# ---------------------------------------------------------------------
+
+# The macros' clock offsets from the mean register arrival, and the worst
+# slack into their inputs and out of their read data, on the final slice
+.PHONY: macro-slack
+
+macro-slack: $(SLICE_FINAL) scripts/macro_slack.tcl
+	@mkdir -p build/slice/logs
+	@BUILD_DIR=build/slice SDC_FILE=$(SLICE_SDC) $(PNR) -exit scripts/macro_slack.tcl > build/slice/logs/macro_slack.log 2>&1 \
+	    || { tail -5 build/slice/logs/macro_slack.log; exit 1; }
+	@grep -E '^(clock|macro_slack):' build/slice/logs/macro_slack.log

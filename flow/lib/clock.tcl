@@ -96,10 +96,9 @@ proc latest_arrival {iterms corner} {
 
 # Each macro gets a leaf buffer of its own beside its clock pins. Its
 # feed is the net, among those above the nearest leaf buffer of the
-# register tree, that brings the pins nearest the mean register arrival
-# at the given corner. The 50 fF of clock pins make the macro's buffer
-# slower than a register leaf, so the feed is often a level higher.
-proc attach_macro_clocks {detached buffer_cell corner} {
+# register tree, that brings the pins nearest the target offset from the
+# mean register arrival at the given corner, in ps.
+proc attach_macro_clocks {detached buffer_cell corner target} {
     set leaves [leaf_buffers]
     if {![llength $leaves]} {
         error "clock: the tree has no free leaf buffer to feed the macro clock pins"
@@ -143,14 +142,12 @@ proc attach_macro_clocks {detached buffer_cell corner} {
         $buffer setLocation [expr {$x - 2 * $dbu - [$master getWidth]}] $y
         $buffer setPlacementStatus PLACED
 
-        # The nets next to the root are left out: a branch there would
-        # load the trunk of every register
         set best ""
-        foreach feed [lrange [clock_ancestors $nearest] 0 end-2] {
+        foreach feed [clock_ancestors $nearest] {
             [$buffer findITerm A] connect $feed
             estimate_parasitics -placement
             set gap [expr {[latest_arrival $iterms $corner] - [mean_clock_arrival core_clk $corner]}]
-            if {$best eq "" || abs($gap) < abs($best_gap)} {
+            if {$best eq "" || abs($gap - $target) < abs($best_gap - $target)} {
                 set best $feed
                 set best_gap $gap
             }

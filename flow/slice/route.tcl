@@ -29,7 +29,8 @@ global_route \
 # Repair on global routes
 # ---------------------------------------------------------------------
 
-set hold_margin    15
+# The same margin as the clock stage
+set hold_margin    8
 set buffer_percent 50
 
 global_route -start_incremental
@@ -38,7 +39,10 @@ repair_design
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -global_routing
-    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+    repair_timing -setup -max_buffer_percent $buffer_percent
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent {*}$::hold_repair_options
+    set_dont_use $delay_cells
     report_corner_timing $mode
 }
 

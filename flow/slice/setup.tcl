@@ -16,6 +16,10 @@ set corner [lindex $corners 0]
 read_kit $corners
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx*}
 
+# The xp pattern bars the delay cells too. Hold repair takes them again,
+# since one delay cell stands for two or three buffers there.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set top wsi_slice
 
 set path_groups {
