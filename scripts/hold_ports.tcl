@@ -88,3 +88,6 @@ foreach group [lsort [dict keys $buffers]] {
     puts [format "hold_ports: %-6s %-16s %5d buffers on %4d ports, %5.2f a port" {*}$group $count $width \
         [expr {double($count) / $width}]]
 }
+
+# Every hold buffer of the layout by class
+report_hold_buffers

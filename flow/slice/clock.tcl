@@ -61,10 +61,10 @@ report_corner_timing tree
 # leaves are known, and the hops are reported before any repair.
 #
 # The hold margin covers the largest drop from the placement estimate to
-# extraction at FF, which make hold-gap measures by class of endpoint;
-# it was 5.4 ps at most but at the first flop of each chain, which the
-# ECO stage repairs on the extracted layout.
-set hold_margin 8
+# extraction at FF, which make hold-gap measures by class of endpoint.
+# It was 8.8 ps at most, at the ports, but at the first flop of each
+# chain, which the ECO stage repairs on the extracted layout.
+set hold_margin 10
 report_scan_hops FF $hold_margin
 order_scan_chains_by_leaf
 estimate_parasitics -placement

@@ -30,7 +30,7 @@ global_route \
 # ---------------------------------------------------------------------
 
 # The same margin as the clock stage
-set hold_margin    8
+set hold_margin    10
 set buffer_percent 50
 
 global_route -start_incremental

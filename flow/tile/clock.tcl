@@ -23,6 +23,13 @@ proc clock_cell {name master x y input} {
     set inst [odb::dbInst_create [block] $cell $name]
     $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
+
+    # A cell in the spine joins its fence, or legalizing moves it out to
+    # the nearest channel
+    set group [[block] findGroup spine]
+    if {$y >= $::spine_bottom && $y <= $::spine_top && $group ne "NULL"} {
+        $group addInst $inst
+    }
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create [block] "${name}_clock"]
     $output setSigType CLOCK
@@ -88,8 +95,18 @@ foreach slice $slices {
             lappend channels [expr {[lindex [box_um $inner] 1] - $pin_clearance}]
         }
     }
+    # One repeater, in the channel nearest halfway to the slice's pin.
+    # A leg that crosses one slice or none takes none.
+    lassign [center [$slice findITerm core_clk]] pin_x pin_y
+    set halfway [expr {($spine_middle + double($pin_y) / $dbu) / 2}]
+    set repeaters {}
+    foreach y [lrange $channels 0 end-1] {
+        if {![llength $repeaters] || abs($y - $halfway) < abs([lindex $repeaters 0] - $halfway)} {
+            set repeaters [list $y]
+        }
+    }
     set stage 0
-    foreach y $channels {
+    foreach y $repeaters {
         set net [clock_cell clock_leg_${index}_$stage $trunk_cell $trunk_x $y $net]
         incr stage
     }
@@ -128,11 +145,11 @@ read_mode_constraints func
 # is mostly cells, which scale apart between the corners, so each leg
 # is padded towards the pair of targets that leaves the least error at
 # both. Each pad changes the load on the root, so a second pass settles
-# the legs that the later pads moved. Every group takes at least 10 ps
-# of pads, so that the ECO stage can move it either way on the
-# extracted layout.
+# the legs that the later pads moved, and may take pads out again. The
+# latest leg takes no pad, and the ECO stage brings the others to it on
+# the extracted layout.
 set clock_groups [clock_groups]
-balance_clock $clock_groups -placement 10.0
+balance_clock $clock_groups -placement 0.0
 balance_clock $clock_groups -placement -20.0
 set_dont_touch [get_cells clock_*]
 
@@ -150,8 +167,11 @@ set buffer_percent 50
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -placement
-    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
+    repair_timing -setup -max_buffer_percent $buffer_percent
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
         {*}$::hold_repair_options
+    set_dont_use $delay_cells
 }
 
 detailed_placement

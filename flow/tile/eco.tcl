@@ -188,8 +188,10 @@ if {[llength $changes] || [llength [dict get $before failing]] || $balance} {
                 -skip_pin_swap -skip_gate_cloning {*}$::eco_move_options
         }
         if {[dict get $result hold] < $hold_floor} {
+            unset_dont_use $delay_cells
             repair_timing -hold -hold_margin $hold_floor \
                 {*}$::hold_repair_options {*}$::eco_move_options
+            set_dont_use $delay_cells
         }
     }
 

@@ -207,8 +207,10 @@ for {set round 1} {$round <= $repair_rounds && [llength [dict get $after failing
                 -skip_pin_swap -skip_gate_cloning {*}$::eco_move_options
         }
         if {[dict get $result hold] < $hold_floor} {
+            unset_dont_use $delay_cells
             repair_timing -hold -hold_margin $hold_floor \
                 {*}$::hold_repair_options {*}$::eco_move_options
+            set_dont_use $delay_cells
         }
     }
     place_new_cells $before_repair

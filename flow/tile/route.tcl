@@ -47,8 +47,11 @@ repair_design -slew_margin 10
 foreach mode {shift mbist func} {
     read_mode_constraints $mode
     estimate_parasitics -global_routing
-    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
+    repair_timing -setup -max_buffer_percent $buffer_percent
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
         {*}$::hold_repair_options
+    set_dont_use $delay_cells
     report_corner_timing $mode
 }
 detailed_placement

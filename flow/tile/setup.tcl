@@ -26,6 +26,11 @@ if {[llength $corners] == 1} {
 
 set top wsi_tile
 
+# Delay cells serve hold repair alone. Elsewhere the repair takes them as
+# repeaters on long wires, where each costs three times a buffer's delay.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set_dont_use $delay_cells
+
 # Tile nets cross the slices on M7 alone and turn in the channels, so
 # vertical wire is priced as M7 and horizontal wire as M4.
 set signal_wire_layers {M4 M7}
@@ -102,47 +107,69 @@ proc balance_error {arrival target} {
 }
 
 # Padding moves a group along a line of slope ratio, FF against SS, so
-# the two corners cannot both be met where the legs scale apart. The
-# target pair is the centre that leaves the smallest worst error, each
-# group taking its best delay, from lowest, that padding can give it.
-# Words: dict of group arrivals, ratio, lowest change in ps
+# the two corners cannot both be met where the legs scale apart. Each
+# group takes the delay, from lowest, that padding can give it best, and
+# the target pair is the earliest whose worst error is within the
+# tolerance, or the smallest worst error where that is larger. Words:
+# dict of group arrivals, ratio, lowest change in ps
 proc balance_target {arrivals ratio lowest} {
     set late_values  [lmap pair [dict values $arrivals] { lindex $pair 0 }]
     set early_values [lmap pair [dict values $arrivals] { lindex $pair 1 }]
-    set best ""
     set late_from  [expr {[tcl::mathfunc::min {*}$late_values] + min($lowest, 0.0)}]
     set late_to    [expr {[tcl::mathfunc::max {*}$late_values] + 20.0}]
     set early_from [expr {[tcl::mathfunc::min {*}$early_values] + min($lowest, 0.0)}]
     set early_to   [expr {[tcl::mathfunc::max {*}$early_values] + 20.0}]
+    set best ""
+    set found {}
     for {set late_target $late_from} {$late_target <= $late_to} {set late_target [expr {$late_target + 1.0}]} {
         for {set early_target $early_from} {$early_target <= $early_to} {set early_target [expr {$early_target + 1.0}]} {
-            set worst 0.0
-            foreach pair [dict values $arrivals] {
-                set late_gap  [expr {$late_target - [lindex $pair 0]}]
-                set early_gap [expr {$early_target - [lindex $pair 1]}]
-                set error ""
-                foreach delay [list $lowest $late_gap [expr {$early_gap / $ratio}] \
-                        [expr {($late_gap + $early_gap) / (1.0 + $ratio)}] \
-                        [expr {($late_gap - $early_gap) / (1.0 - $ratio)}]] {
-                    set delay [expr {max($delay, $lowest)}]
-                    set trial [expr {max(abs($late_gap - $delay), abs($early_gap - $ratio * $delay))}]
-                    if {$error eq "" || $trial < $error} {
-                        set error $trial
-                    }
-                }
-                set worst [expr {max($worst, $error)}]
-                if {$best ne "" && $worst >= $best} {
-                    break
-                }
-            }
+            set worst [target_error $arrivals $ratio $lowest $late_target $early_target $best]
             if {$best eq "" || $worst < $best} {
                 set best $worst
-                set target [list $late_target $early_target]
             }
+            lappend found [list $late_target $early_target $worst]
         }
     }
-    return $target
+
+    # The earliest target whose worst error stays within the tolerance,
+    # since every ps of the target is latency that the derate charges
+    set limit [expr {max($best, $::balance_tolerance)}]
+    foreach entry $found {
+        lassign $entry late_target early_target worst
+        if {$worst <= $limit} {
+            return [list $late_target $early_target]
+        }
+    }
 }
+
+# Worst distance of the groups from a target pair, each group taking the
+# pad delay that fits it best. It stops once over the given bound.
+proc target_error {arrivals ratio lowest late_target early_target bound} {
+    set worst 0.0
+    foreach pair [dict values $arrivals] {
+        set late_gap  [expr {$late_target - [lindex $pair 0]}]
+        set early_gap [expr {$early_target - [lindex $pair 1]}]
+        set error ""
+        foreach delay [list $lowest $late_gap [expr {$early_gap / $ratio}] \
+                [expr {($late_gap + $early_gap) / (1.0 + $ratio)}] \
+                [expr {($late_gap - $early_gap) / (1.0 - $ratio)}]] {
+            set delay [expr {max($delay, $lowest)}]
+            set trial [expr {max(abs($late_gap - $delay), abs($early_gap - $ratio * $delay))}]
+            if {$error eq "" || $trial < $error} {
+                set error $trial
+            }
+        }
+        set worst [expr {max($worst, $error)}]
+        if {$bound ne "" && $worst > max($bound, $::balance_tolerance) + 1.0} {
+            break
+        }
+    }
+    return $worst
+}
+
+# Error in ps that a target may leave a group, well inside the 15 ps
+# bound on the spread of the group arrivals
+set balance_tolerance 4.0
 
 # One buffer ahead of the first cell of a leg, beside it. An ECO
 # legalizes the new pads itself with every other cell held.
@@ -155,6 +182,10 @@ proc pad_leg {start cell} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${start}_pad -net_name ${start}_pad]
     [[[[block] findInst $start] findITerm A] getNet] setSigType CLOCK
+    set group [[[block] findInst $start] getGroup]
+    if {$group ne "NULL"} {
+        $group addInst [[block] findInst [get_full_name $pad]]
+    }
     if {$::pad_legalize} {
         detailed_placement
     }
