@@ -225,3 +225,50 @@ the synthesized and final netlists (gatesim), equiv and rtl of
 ``tile-overrun`` was refused by the sign-off command on a start equal to
 the final layout; it stays on ``signoff/pending``, with ``make
 tile-unchanged`` passing in its place.
+
+3 Review of the power and area recovery
+=======================================
+
+Release 1.2 folds the overrun rule into the RTL and lays out both levels
+again on the same outlines, pins and macro places, with a clock and a
+hold repair that need fewer buffers. The request for it was reviewed in
+the same way before it was filed, hunting steps that break when carried
+out as written. Rows F1 to F5 come from that review and were fixed in the
+request.
+
+The findings are given in the following table. The last column names
+the run of release 1.2 that covers each one. The recovery record and the
+Release 1.2 record are under ``runs/``.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+F1    Clocking the west pin registers   Minor     The lever is judged on the slice's  Recovery record,
+      early moves their hold buffers              total hold buffers. The pin         sections 3 and 5
+      onto the plain copy into                    registers stay at the mean, and
+      ``sum_flit``, which has +4.6 to             ``row_credit``'s register is left
+      +20.6 ps of hold at FF, and an              alone. Only the macros are
+      offset on ``row_credit``'s                  clocked off the mean, each listed
+      register costs the                          with its offset and the slack on
+      ``merge_credit`` output's hold.             both sides.
+F2    The record check would fail the   Minor     Both levels were run with           make signoff of
+      clean release run: taking out               ``--record`` on the final layouts   release 1.2
+      the hold buffers moves cell                 and ``runs/signoff.csv`` was
+      area and power by more than 2%,             committed before the release run.
+      and the file held release 1.0's
+      slice setup.
+F3    Landing the fold alone breaks CI  Minor     The first commit removes every      CI on commit 95b9600
+      and ``make signoff``: the                   ECO and release 1.0 step and
+      overrun steps apply patches                 points the hand-off at the full
+      that ``patch -N`` then skips                builds.
+      with exit status 1.
+F4    The slice's sign-off bench would  Minor     ``designs/slice.json`` runs the     coverage and mutants
+      lose the overrun run, so no                 overrun cases as ``design.json``    of ``slice`` in the
+      slice run sets ``OVERRUN`` and              does.                               release run
+      a mutant that ties the decision
+      to 0 survives.
+F5    The README would name the shared  Minor     The README names the release        README
+      lock to explain the old                     commits, and a rebuild is checked
+      releases' bench.                            against its record's SHA256SUMS.
+====  ================================  ========  ==================================  ======================
+

@@ -721,18 +721,21 @@ pins. Spine buses reach the farther slices on M7 over the nearer ones.
 ============
 
 ``core_clk`` enters at the spine on the west edge. A trunk runs from the
-spine to the clock pin at the middle of each slice's pin edge, on M7 over
-the nearer slices with its buffers in the channels it crosses. The trunk
-legs are given in the following table, measured from the middle of the
-spine strip.
+root in the middle of the spine strip to the clock pin at the middle of
+each slice's pin edge, on M7 over the nearer slices. The root, the leg
+buffers beside it and their pads are members of the spine's fence, so
+they stay in the spine. A leg that crosses two or three slices has one
+repeater, in the channel nearest halfway to its slice's pin, and the
+other legs have none. The trunk legs are given in the following table,
+measured from the middle of the spine strip.
 
 =====================  ========
 Slices                 Leg (um)
 =====================  ========
 3 and 4                12
-2 and 5                80
-1 and 6                148
-0 and 7                216
+2 and 5                73
+1 and 6                135
+0 and 7                197
 =====================  ========
 
 Each slice leg and the leg of the spine's tree carry pad buffers that
@@ -742,15 +745,24 @@ slice's mean register latency at that corner, which is written beside
 its timing views. The legs to the near slices are mostly pads and those
 to the far slices mostly wire, and the two scale apart between the
 corners, so the pads are chosen from three threshold flavours to suit
-both. The clock stage sets them on placement estimates and the ECO stage
+both. The target is the earliest pair of arrivals at SS and FF that
+leaves every group within 4 ps, so the latest leg takes no pad, since
+each ps of arrival is charged the 5% derate at every boundary and port.
+The clock stage sets the pads on placement estimates and the ECO stage
 again on the extracted layout. The registers on both sides of a slice
 boundary then see the same mean arrival, within 15 ps, and the port
 budgets of section 11 count from it.
 
-The macros' ``rclk`` and ``wclk`` pins hang on the slice's register tree,
-not on a separate macro tree. A separate macro tree clocks the macros well
-before the flops around them and costs many hold buffers on the macro
-inputs. ``cfg_clk`` has a separate small tree in the spine.
+The slice's tree is built from BUFx8 to BUFx24 cells in clusters of 30
+sinks. The macros' ``rclk`` and ``wclk`` pins hang on the slice's
+register tree, not on a separate macro tree, which would clock them well
+before the flops around them. Each macro has a buffer of its own, fed
+from the level of the tree that brings its pins nearest 30 ps ahead of
+the mean arrival at FF (about 55 ps at SS). The macro inputs need 50 ps
+of hold, which this lead covers, while the writes and the read enable
+keep over 200 ps of setup at SS and the read into the read register
+gains the same time. ``cfg_clk`` has a separate small tree in the
+spine.
 
 10 Power grid and IR drop
 =========================
@@ -880,7 +892,7 @@ flops, clock gates, the derates and the setup uncertainty.
 The requirements estimate a slice at about 24,000 cells as placed, the
 tile level at about 12,000 and the whole tile at about 204,000. The slice
 has the estimated number of flops, so its function is complete, but it
-places at 0.64 of the estimated cells. The plan is therefore corrected to
+places at 0.57 of the estimated cells. The plan is therefore corrected to
 the counts below, and nothing is added or removed to meet a size. Counts
 are of standard cells, without macros, slice blocks, taps and fillers.
 
@@ -888,38 +900,42 @@ The counts come from two reports. ``make unit-sizes`` at commit 59efe6c
 synthesizes each level a second time with every module border kept and
 counts the cells of each RTL unit (RTL of commit c8f13a6, ``EB_DEPTH``
 6). ``make layout-cells`` compares each level's synthesized netlist with
-its final layout in the build of commit 51970ce.
+its final layout, in the build of commit 51970ce for release 1.0 and of
+commit 61b617a for release 1.2.
 
 12.1 Estimate and corrected plan
 --------------------------------
 
 The estimate and the corrected plan are given in the following table.
 The corrected figures are rounded to the hundred, and sections 12.2 to
-12.4 give the counts behind them.
+12.4 give the counts behind them. Release 1.2 took out most of the hold
+buffers (section 9 and the Power and area recovery record), so the plan
+is corrected by the buffers taken out. No function was cut and nothing
+was added to meet a size.
 
 ================================  ========  =========  ===========================
 Quantity                          Estimate  Corrected  Basis of the correction
 ================================  ========  =========  ===========================
-Slice cells as placed             24,000    15,500     11,453 synthesized, 3,998
+Slice cells as placed             24,000    13,800     11,488 synthesized, 2,301
                                                        added by the layout
-Slice flops at EB_DEPTH 6         4,840     4,801      Synthesized slice
+Slice flops at EB_DEPTH 6         4,840     4,802      Synthesized slice
 One elastic buffer entry          700       460        Synthesized slice at depth
                                                        4 against depth 6
-Slice hold buffers                2,000     2,100      Final slice layout
+Slice hold buffers                2,000     400        Final slice layout
 Spine cells                       4,000     1,900      Synthesized tile level
 Spine flops                       350       356        Synthesized tile level
 Tile port buffers                 5,200     5,500      Final tile layout
-Tile repeaters, trunk and repair  2,800     3,400      Final tile layout
-Tile hold buffers                 none      800        Final tile layout
-Tile level cells                  12,000    11,600     1,907 synthesized, 9,680
+Tile repeaters, trunk and repair  2,800     3,100      Final tile layout
+Tile hold buffers                 none      100        Final tile layout
+Tile level cells                  12,000    10,500     1,907 synthesized, 8,590
                                                        added by the layout
-Whole tile                        204,000   135,600    8 x 15,500 + 11,600
+Whole tile                        204,000   120,900    8 x 13,800 + 10,500
 ================================  ========  =========  ===========================
 
-The build measures 15,451 cells a slice, 11,587 at the tile level and
-135,195 for the whole tile. Before the hold repair of the tile level was
-limited to endpoints that miss, padding of narrowly met endpoints moved
-its count by several thousand between builds.
+The release 1.2 build measures 13,789 cells a slice, 10,497 at the tile
+level and 120,809 for the whole tile. Release 1.1 measured 15,467,
+11,587 and 135,323, of which 2,098 a slice and 817 at the tile level were
+hold buffers.
 
 12.2 Slice units
 ----------------
@@ -980,32 +996,34 @@ Synthesized tile level         1,907   356    0      484        3        1,064
 ------------------------------
 
 The cells that the layout adds to each level's synthesized netlist are
-given in the following table, by class. Scan flops replace the
-synthesized flops one for one (4,801 in the slice and 349 at the tile
-level), and 670 and 749 cells are resized or change threshold voltage,
-so neither changes the count. Taps (1,912 and 7,642) are not counted.
+given in the following table, by class, for release 1.2 and release 1.0,
+whose layouts release 1.1 kept with 16 cells added to the slice. Scan
+flops replace the synthesized flops one for one (4,802 in the slice and
+349 at the tile level in release 1.2), and 899 and 703 cells are resized
+or change threshold voltage, so neither changes the count. Taps (1,912
+and 7,642) are not counted.
 
-================================  =======  ==========
-Class                             Slice    Tile level
-================================  =======  ==========
-Synthesized cells                 11,453   1,907
-Port buffers                      +759     +5,459
-Clock tree buffers                +188     +87
-Hold buffers                      +2,098   +817
-Repair buffers and repeaters      +701     +3,322
-Logic rebuilt by timing repair    +18      +131
-Tie cells                         +319     +2
-Scan lockup latch                 0        +1
-Synthesized cells removed         -85      -139
-Placed cells                      15,451   11,587
-================================  =======  ==========
+================================  =======  ==========  =======  ==========
+Class                             Slice    Tile level  Slice    Tile level
+                                  1.2      1.2         1.0      1.0
+================================  =======  ==========  =======  ==========
+Synthesized cells                 11,488   1,907       11,453   1,907
+Port buffers                      +758     +5,467      +759     +5,459
+Clock tree buffers                +194     +55         +188     +87
+Hold buffers                      +391     +54         +2,098   +817
+Repair buffers and repeaters      +734     +3,022      +701     +3,322
+Logic rebuilt by timing repair    +32      +118        +18      +131
+Tie cells                         +319     +2          +319     +2
+Scan lockup latch                 0        +1          0        +1
+Synthesized cells removed         -127     -129        -85      -139
+Placed cells                      13,789   10,497      15,451   11,587
+================================  =======  ==========  =======  ==========
 
-The slice's tie cells hold the macros' write masks at one. Of the
-slice's hold buffers, 1,150 lie in chains that end at a flop's data
-input, 854 at logic, 61 at a scan input, 31 directly at a macro pin and
-2 at pins of several kinds. The scan inputs took 1,917 before the chains
-were ordered by leaf buffer after the clock tree. The tile level's clock tree buffers
-include the trunk and its balancing buffers.
+The slice's tie cells hold the macros' write masks at one. In release
+1.2, 358 of the slice's hold buffers lie in chains that end at a flop's
+data input, 21 at a scan input and 12 at logic. Each ``link_flit`` input
+has one, most of them delay cells. The tile level's clock tree buffers
+include the trunk and its balancing pads.
 
 12.5 Causes of the difference
 -----------------------------
@@ -1036,14 +1054,16 @@ The elastic buffer is 3,293 cells at depth 6. The trial synthesis
 (Trial synthesis and placement, section 2) gave the slice 912 more cells
 at depth 6 than at depth 4, so an entry costs about 460 cells with its
 share of the head multiplexer, against 700 estimated. The hold buffers
-come to 2,098 against 2,000. At the tile level the spine synthesizes to
+came to 2,098 against 2,000 in release 1.0, and to 391 in release 1.2,
+once the macros were clocked ahead of their write registers and the hold
+repair took delay cells. At the tile level the spine synthesizes to
 1,907 cells against 4,000, the port buffers and repair cells are near
-the estimate, and 817 hold buffers that it did not count bring the level
-to 11,587.
+the estimate, and the hold buffers, which it did not count, were 817 in
+release 1.0 and 54 in release 1.2, for 10,497 cells.
 
 ``EB_DEPTH`` was to be set within 2 to 6 to bring the placed slice
 nearest 24,000 cells. It is set at 6, the deepest accepted, and the
-slice still places at 0.64 of the estimate. The outline and the chain
+slice still places at 0.57 of the estimate. The outline and the chain
 length follow from the measured area and flop counts. The sign-off cell
 ceilings are 48,000 for the slice and 24,000 for the tile level, twice
 each estimate, because synthesis settings alone can move a count by
@@ -1103,8 +1123,8 @@ Tile             162.864 x 496.8  --               80,911       eight slices, 10
                                                                 23.76 um spine strip and the margins
 ===============  ===============  ===============  ===========  =====================================
 
-The slice places at 54.7% and routes at 57.8% utilization, since the
-clock tree, timing repair and 2,098 hold buffers come after the outline
-is fixed. Both outlines are smaller than the planned ones because the
-slice measures about 15,500 cells as routed against the estimated
-24,000.
+The slice places at 54.7% and routes at 56.6% utilization in release
+1.2 (57.8% in release 1.0, with 2,098 hold buffers), since the clock
+tree, timing repair and hold buffers come after the outline is fixed.
+Both outlines are smaller than the planned ones because the slice
+measures about 13,800 cells as routed against the estimated 24,000.
