@@ -16,7 +16,8 @@ of them short of real tracks. DRC counts the markers of the router's
 checker and of the kit's deck, and area is the cell area without taps and
 fillers. A partial run judged only the checks that its record names. Tile
 run 7 and release 1.1 failed on one check alone, the tile's frozen
-check, which is on ``signoff/pending`` as a fault of the command. The
+check, a fault of the command, which stayed on ``signoff/pending`` until
+release 1.2 retired the ECO's configurations. The
 slice's functional ECO routes only the changed nets incrementally and
 keeps no overflow count. The
 figures of the last full run of each level are also kept in
@@ -45,4 +46,13 @@ tile 6    51970ce  Sign-off, pass  +31.9     0         +8.7       0         0   
 slice 10  0bc4c2b  Release, pass   +120.1    0         +11.6      not kept  0        2,785.0     Release 1.1; overrun ECO
 tile 7    0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1, section 1
 1.1       0bc4c2b  Release, fail   +31.9     0         +8.7       0         0        1,017.6     Release 1.1
+slice 11  aa49ad0  Partial, pass   +187.0    0         +10.5      0         not run  not run     Power and area recovery,
+                                                                                                    section 2
+tile 8    aa49ad0  Partial, pass   +49.6     0         +7.5       0         not run  not run     Power and area recovery,
+                                                                                                    section 2
+slice 12  61b617a  Sign-off, pass  +170.8    0         +3.8       0         0        2,641.7     Power and area recovery,
+                                                                                                    section 7
+tile 9    61b617a  Sign-off, pass  +87.4     0         +2.2       0         0        983.8       Power and area recovery,
+                                                                                                    section 7
+1.2       f9ef822  Release, pass   +87.4     0         +2.2       0         0        983.8       Release 1.2
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
