@@ -1,40 +1,32 @@
 ..
    =====================================================================
-   handoff.rst          Checks run and not run on release 1.1
+   handoff.rst          Checks run and not run on release 1.2
    =====================================================================
 
 ########################################
-Tupungato-WSI hand-off note, release 1.1
+Tupungato-WSI hand-off note, release 1.2
 ########################################
 
 1 Release build
 ===============
 
-Release 1.1 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
-checkout of commit 0bc4c2b with an empty build folder, by ``make
+Release 1.2 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
+checkout of commit f9ef822 with an empty build folder, by ``make
 signoff`` and then ``make handoff`` in the same tree. ``make signoff``
-rebuilt release 1.0 and judged it again, then made the credit overrun
-change on the released layouts and judged the changed slice
-(``slice-overrun``) and the released tile with it (``tile-overrun``).
-Every sign-off run applied the release bars, under which an open item
-fails. The run, its stage times, verdicts and the SHA256SUMS of both
-hand-off folders are recorded in Release 1.1 under ``runs/``, and the
-change in the Credit overrun ECO record. The hand-off items and what
-each assumes are given in the Tupungato-WSI integration notes (Views),
-and what changed for the integrator in their section 9.
+built both levels from the RTL, with the overrun rule in it, to GDS and
+judged each with the release bars, under which an open item fails, and
+with its record check against ``runs/signoff.csv``. The run, its stage
+times, verdicts and the SHA256SUMS of both hand-off folders are recorded
+in Release 1.2 under ``runs/``, and the clock and hold changes in the
+Power and area recovery record. The hand-off items and what each assumes
+are given in the Tupungato-WSI integration notes (Views), and what
+changed for the integrator in their section 9.
 
-For the integrator, release 1.1 changes no pin, outline or supply. The
-slice gains ``OVERRUN``, bit 17 of ``STATUS``, written one to clear, and
-its GDS, netlist, SPEF and timing views are new. The tile's own layout,
-netlist and SPEF are release 1.0's; its GDS merges the new slice and its
-timing views are written with the new slice's.
-
-Release 1.1 is not signed off in full. ``slice``, ``tile`` and
-``slice-overrun`` gave SIGNOFF PASS. ``tile-overrun`` passed 31 checks
-and failed its frozen check alone, which is on ``signoff/pending`` as a
-fault of the command: it refuses a start that equals the final layout,
-and the tile needed no repair. ``make tile-unchanged`` compares the
-tile's DEF and netlist with release 1.0's in its place, and passed.
+For the integrator, release 1.2 changes no pin, pin order, outline or
+supply: both LEF files, both pin files and every SDC are release 1.1's
+byte for byte. The GDS, netlist, SPEF and timing views of each level are
+new. Both levels gave SIGNOFF
+PASS, and flat timing and every own check passed.
 
 2 Checks run
 ============
@@ -42,56 +34,52 @@ tile's DEF and netlist with release 1.0's in its place, and passed.
 2.1 Sign-off command
 --------------------
 
-The sign-off command judged each configuration in one whole run. The
-checks of ``slice-overrun`` and ``tile-overrun`` are given in the
-following table, with the tool that ran each and its result on the
-release build. Every check passed at both levels unless the table says
-otherwise. The release 1.0 configurations, ``slice`` and ``tile``, gave
-the results of the Release 1.0 record again.
+The sign-off command judged each level in one whole run. Its checks are
+given in the following table, with the tool that ran each and its result
+on the release build. Every check passed at both levels.
 
 ============  ==================  ===================  =================  ====================================
 Check         Tool                Modes                Corners            Result, slice and tile
 ============  ==================  ===================  =================  ====================================
+lock          Sign-off command    None                 None               Bench, model, cases and limits equal
+                                                                          the locked copies
 bench         Verilator           12 tile bench runs   None               15 and 16 items, all passed
 coverage      Verilator           All runs             None               100% lines, 100% branches
 mutants       Verilator           All runs             None               Slice 30 of 30 and 19 of 20, tile
-                                                                          29 of 30 and 20 of 20; no survivor
-                                                                          in the new logic
+                                                                          29 of 30 and 20 of 20
 gatesim       Verilator           All runs, no delays  None               Synthesized and final netlists,
                                                                           from three random starts and ones
 equiv         Sign-off command    scan_enable at 0     None               Final netlist equal to synthesis
-                                                                          of the patched RTL
-rtl           Sign-off command    scan_enable at 0     None               Equal to the patched RTL; 127 of
-                                                                          15,500 slice compare points rest
-                                                                          on 20,000 random cycles
-frozen        Sign-off command    None                 None               Slice: placement, pins, pin order
-                                                                          and outline unchanged, 16 cells
-                                                                          added, 0 moved, 46 nets rerouted.
-                                                                          Tile: refused, a fault of the
-                                                                          command (section 1)
+rtl           Sign-off command    scan_enable at 0     None               Equal to the RTL; 127 of 15,500
+                                                                          slice compare points rest on
+                                                                          20,000 random cycles
 structure     Sign-off command    None                 None               No unlisted latch, loop or
                                                                           floating net
 crossings     Sign-off command    func, mbist          None               Every crossing has its scheme
 placement,    OpenROAD            None                 None               Legal, taps, macros on the grid
 macros, grid
 routing       OpenROAD            None                 None               No open, short or rule fault
-power, ir     OpenROAD            func, workload       TT                 Slice 26.0 mW, 0.49% VDD, 0.33%
-                                                                          VSS; tile 211.9 mW, 2.11% VDD, 2.28% VSS
+power, ir     OpenROAD            func, workload       TT                 Slice 25.5 mW, 0.43% VDD, 0.31%
+                                                                          VSS; tile 208.1 mW, 2.07% VDD,
+                                                                          2.24% VSS
 drc           KLayout deck        None                 None               On a sample of windows (section 3)
 lvs           Sign-off command    None                 None               Connectivity only (section 3)
 parasitics    OpenROAD            None                 SS, TT, FF         Every loaded net annotated
-slack         OpenSTA             func, shift, mbist   SS, TT, FF         Slice setup +120.1 ps, hold
-                                                                          +11.6 ps; tile setup +31.9 ps, hold +8.7 ps
-clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port skew in bounds
+slack         OpenSTA             func, shift, mbist   SS, TT, FF         Slice setup +170.8 ps, hold
+                                                                          +3.8 ps; tile setup +87.4 ps, hold
+                                                                          +2.2 ps
+clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port registers near
+                                                                          the mean
 electrical    OpenSTA             func, shift, mbist   SS, TT, FF         Slew and capacitance in limits
 sdc,          OpenSTA             func, shift, mbist   SS, TT, FF         Limits as specified, every
 constrained,                                                              exception with a reason
 exceptions
 levels        Sign-off command    None                 None               Tile only: the slice's run on the
                                                                           same GDS
-goals         Sign-off command    None                 None               Outlines within the locked bounds;
-                                                                          slice 0 cells moved and at most 16
-                                                                          added, tile cell area of 1.0
+goals         Sign-off command    None                 None               Outlines within the locked bounds,
+                                                                          bench figures within the targets
+faults        Sign-off command    None                 None               Tile only: the planted stuck bit
+                                                                          fails the bench
 record        Sign-off command    None                 None               Figures within 2% of the record
 ============  ==================  ===================  =================  ====================================
 
@@ -99,23 +87,19 @@ record        Sign-off command    None                 None               Figure
 --------------
 
 The project's own checks are given in the following table. ``make
-signoff`` runs the first seven on release 1.0 and again on release 1.1
-(the floorplan check on release 1.0 alone, since the change keeps the
-floorplan) and the next two once, and CI runs the two after them on
-every landing. The last three run outside both: the view comparison
-and the protocol models ran in the release tree after ``make handoff``,
-and the overrun cases on both sources as the Credit overrun cases
-(``tests/cases/overrun``) give.
+signoff`` runs the first seven, and CI runs the two after them on every
+landing. The last four ran outside both, in the working tree on the same
+layouts: the recovery's measurements after the build of commit 61b617a,
+and the protocol models.
 
 ====================  =================  ==================  ========  ====================================
 Check                 Tool               Modes               Corners   Result
 ====================  =================  ==================  ========  ====================================
-Flat timing           sta, one session   func, shift, mbist  SS, FF    1.1: setup +44.1 ps (SS), hold
-                      a corner                                         +7.0 ps (FF); 1.0: +44.9 and +7.3 ps;
-                                                                       arrival spread 8.4 ps (SS) and
-                                                                       10.5 ps (FF) in both
+Flat timing           sta, one session   func, shift, mbist  SS, FF    Setup +90.9 ps (SS), hold +8.5 ps
+                      a corner                                         (FF); arrival spread 6.5 ps (SS)
+                                                                       and 12.8 ps (FF)
 Scan shift            Verilator          Shift, no delays    None      113 chains shift through; the
-                                                                       slice's 14 of 342 to 344 flops
+                                                                       slice's 14 of 343 flops
 Targets               Script             None                None      Utilization, SLVT, chains and
                                                                        channels, 7 passed
 Four-state reset      Four-state         Reset, then idle    None      No control output unknown
@@ -124,22 +108,20 @@ Elastic buffer        Verilator          Workload            None      1,000 fli
 depths                                                                 depths 2, 4 and 6
 Floorplan             Script             None                None      Pins, macros, layers and chains,
                                                                        53 passed
-Test map              Script             None                None      Collars within 5.5 um of their
+Test map              Script             None                None      Collars within 5.4 um of their
                                                                        macros
-Tile unchanged        cmp                None                None      The tile's DEF and netlist equal
-                                                                       release 1.0's
-Release 1.0 match     sha256sum          None                None      Rebuilt 1.0 GDS and netlists of
-                                                                       both levels equal the recorded sums
-Equivalence, slice    Equivalence tool   scan_enable at 0    None      Placed 1.0 netlist equal to the
-                                                                       frozen RTL
-View changes          Script             None                SS, TT,   Port tables within 3.2 ps of 1.0's;
-                                                             FF        core_clk minimum period +54.6 ps
-Overrun cases         Two-state and      Overrun test        None      9 of 11 fail on the 1.0 sources,
-                      four-state                                       all 11 pass on the patched copy
-                      simulators
+Equivalence, slice    Equivalence tool   scan_enable at 0    None      Placed netlist equal to the RTL
 Early sign-off        Sign-off command   func, shift, mbist  None      Taps, constraints and exceptions of
                                                                        the placed slice and tile, with
                                                                        ideal clocks
+Hold gap              Script             shift, func         FF        Largest drop from estimate to
+                                                                       extraction 8.8 ps but at chain
+                                                                       heads (18.3 ps)
+Macro clocks          Script             func, mbist         SS, FF    Macros 54 to 58 ps ahead at SS,
+                                                                       ren_in setup +228.7 ps
+View changes          Script             None                SS, TT,   Against release 1.1's slice views;
+                                                             FF        core_clk minimum period -47.0 ps
+                                                                       at SS
 Protocol models       rumur              None                None      3 models passed, 7 seeded faults
                                                                        caught
 ====================  =================  ==================  ========  ====================================
@@ -154,22 +136,13 @@ in the following table with the reason.
 Item                                Extent and reason
 ==================================  ==============================================================
 DRC                                 The deck runs on a sample of 10 um windows: 36 of the slice's
-                                    96 and 170 of the tile's 850 in a run. Further draws (``make
-                                    drc-draws``) on the release 1.0 GDS raised this to 80
-                                    distinct windows of the slice in six draws and 329 of the
-                                    tile in three, and on the release 1.1 slice to 80 windows
-                                    in six draws, covering every window that holds a new cell,
-                                    with no violation in the judged rules. ASAP7 has
-                                    no sign-off deck, and markers in the rules that stock blocks
-                                    break are not judged.
-Frozen check of the tile            Refused by the sign-off command, which takes a start equal to
-                                    the final layout for an error; the tile needed no repair, so
-                                    its DEF is release 1.0's. ``make tile-unchanged`` compares
-                                    the DEF and netlist byte for byte in its place. The item is
-                                    on ``signoff/pending``.
-Overflow of the ECO's route         The slice's functional ECO routes the 44 changed nets by an
-                                    incremental global route and keeps no count of overflowed
-                                    gcell edges; the detailed router left no marker.
+                                    96 and 170 of the tile's 850 in a run. ASAP7 has no sign-off
+                                    deck, and markers in the rules that stock blocks break are
+                                    not judged. Five further draws of the release 1.2 slice
+                                    (``make drc-draws-slice``) each passed, but the project's
+                                    count of distinct windows stopped: it placed two of the
+                                    sign-off run's 36 windows on one place of its grid, so no
+                                    count is given. The tile had no further draw.
 LVS                                 The GDS's metal and vias are traced to the cells' pins. No
                                     device is extracted, since ASAP7 has no LVS deck, and the
                                     slices are traced to their pins at the tile.

@@ -39,11 +39,9 @@ are given in the Tupungato-WSI design specification.
 
 The hand-off of each level is built by ``make handoff`` after ``make
 signoff``, into ``build/handoff/slice`` and ``build/handoff/tile``, with a
-``SHA256SUMS`` file in each folder. It holds release 1.1, the released
-tile with the slice of the credit overrun change (section 9). The views
-of release 1.0 are still built by ``make signoff`` in ``build/slice``,
-``build/tile`` and their ``abstract`` folders. Its items are given in the following
-table. TOP is ``wsi_slice`` or ``wsi_tile``.
+``SHA256SUMS`` file in each folder. It holds release 1.2 (section 9).
+Its items are given in the following table. TOP is ``wsi_slice`` or
+``wsi_tile``.
 
 ==============  =========================  ====================================  ================================
 Item            File                       Made by                               Assumes
@@ -150,8 +148,9 @@ cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
 the spine's registers and all eight slices to one mean arrival at SS and
 at FF, from which the port budgets of section 5.2 count. Flat timing
 holds the means of the nine groups within 15 ps of one another, and the
-release build reads 8.4 ps at SS and 10.5 ps at FF. The tile's clock
-latency is given in its timing views.
+release 1.2 build reads 6.5 ps at SS and 12.8 ps at FF. The mean arrival
+is 392.4 ps after the tile's clock pin at SS, 276.0 ps at TT and
+210.0 ps at FF, and the tile's timing views give its clock latency.
 
 4.2 Sequencing
 --------------
@@ -247,8 +246,8 @@ the slices as timing views, and flat timing takes it over the registers
 of both levels. The two means lie within the spread above, so a
 chip-level check against the tile's timing views reads the port budgets
 as flat timing does. Flat hold at the core_clk inputs is at least
-+7.0 ps at FF, at ``link_flit[1819]`` into slice 5, and +13.3 ps at
-``row_credit`` (release 1.1; release 1.0 read +7.3 and +13.6 ps).
++8.5 ps at FF, at ``link_flit[2463]`` into slice 7, and +15.5 ps at
+``row_credit`` (release 1.2; release 1.1 read +7.0 and +13.3 ps).
 
 6 Register port
 ===============
@@ -325,11 +324,40 @@ Total    3.0%    Of the supply on each rail
 =======  ======  =================================================
 
 Each macro is counted at 3 mW, 120 mW for the tile. In the sustained
-workload the tile draws 211.9 mW, about 2.6 W/mm2, and its drop reads
-2.11% on VDD and 2.28% on VSS (releases 1.0 and 1.1).
+workload the tile draws 208.1 mW, about 2.6 W/mm2, and its drop reads
+2.07% on VDD and 2.24% on VSS (release 1.2; 2.11% and 2.28% in releases
+1.0 and 1.1).
 
-9 Changes in release 1.1
-========================
+9 Changes
+=========
+
+9.1 Release 1.2
+---------------
+
+Release 1.2 holds the function of release 1.1, with the overrun rule now
+in the RTL, and lays out both levels again with fewer hold buffers and a
+shorter clock (Power and area recovery record). For the integrator it
+changes the following.
+
+- No pin, pin order, outline, obstruction or supply changes at either
+  level. Both LEF files, both pin files and every SDC of the hand-off
+  are release 1.1's byte for byte.
+- The GDS files, netlists, SPEF files and timing views of both levels
+  are new, and so are the test map and the chain report.
+- The tile's mean register arrival fell from 523 to 392.4 ps at SS and
+  from 287 to 210.0 ps at FF, as sign-off measures it. The slice's own mean register latency moved from 200.5 to
+  193.1 ps at SS (late arrival) and from 109.5 to 110.0 ps at FF, as
+  its latency files beside the views give.
+- In the slice's timing views, ``make view-changes`` against release
+  1.1's reads the largest change on the scan outputs' transition tables,
+  up to 747 ps lower, since their drivers changed; the minimum period of
+  core_clk moved from 888.5 to 841.6 ps at SS.
+- The staging macros inside each slice are clocked 54 to 58 ps ahead of
+  the mean register arrival at SS (26 to 30 ps at FF). This is inside
+  the hardened slice and changes no port budget.
+
+9.2 Release 1.1
+---------------
 
 Release 1.1 discards a flit that a link partner sends without credit
 when the staging buffer has no entry for it, and flags it in
@@ -361,29 +389,28 @@ so the recovery is a core reset of the tile and its partners.
 =========
 
 Each item of the hand-off is given in the following table with its
-status on the build of release 1.1 (runs/release-1.1.rst). The tile's
-sign-off failed on its frozen check alone: the command refuses a start
-that equals the final layout, and the tile's layout is release 1.0's
-byte for byte, which ``make tile-unchanged`` showed in its place.
+status on the build of release 1.2 (runs/release-1.2.rst).
 
 ==========================================  ============  ===========================
 Item                                        Status        Figure
 ==========================================  ============  ===========================
-Testbench runs on the patched RTL           Passed        12 runs, overrun among them
-Overrun cases, patched / release 1.0        Passed        11 cases; 9 fail on 1.0
+Testbench runs on the RTL                   Passed        12 runs, overrun among them
+Overrun cases                               Passed        11 cases
 Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
 Elastic buffer depths 2, 4 and 6            Passed        full rate at each
 Four-state reset check                      Passed
 Protocol models                             Passed        each fault caught
-Slice layout, ECO on release 1.0's          Done          15,467 cells, 0 moved
-Tile layout                                 Release 1.0   11,587 cells at the tile
-Equivalence of the slice to patched RTL     Passed        equiv and rtl, sign-off
+Slice layout                                Done          13,789 cells, 391 hold
+                                                          buffers
+Tile layout                                 Done          10,497 cells at the tile
+                                                          level, 54 hold buffers
+Equivalence of both levels to the RTL       Passed        equiv and rtl, sign-off
 Routing of both levels                      Done          no marker
-Sign-off of the slice (slice-overrun)       SIGNOFF PASS  release bars
-Sign-off of the tile (tile-overrun)         SIGNOFF FAIL  frozen alone, a tool fault
-Flat timing of both levels                  Passed        setup +44.1 ps SS, hold
-                                                          +7.0 ps FF
-Static IR drop                              Passed        slice 0.49%, tile 2.28%
+Sign-off of the slice                       SIGNOFF PASS  release bars
+Sign-off of the tile                        SIGNOFF PASS  release bars
+Flat timing of both levels                  Passed        setup +90.9 ps SS, hold
+                                                          +8.5 ps FF
+Static IR drop                              Passed        slice 0.43%, tile 2.24%
 Scan shift through every chain              Passed        113 chains
 Memory test on all 40 macros                Passed        1,299 cycles
 Hand-off views (make handoff)               Built         SHA256SUMS in each folder

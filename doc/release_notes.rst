@@ -1,16 +1,76 @@
 ..
    =====================================================================
-   release_notes.rst    Contents and weak points of releases 1.0 and 1.1
+   release_notes.rst    Contents and weak points of each release
    =====================================================================
 
 #################################################
-Tupungato-WSI release notes, releases 1.0 and 1.1
+Tupungato-WSI release notes
 #################################################
+
+Release 1.2
+###########
+
+1 Contents
+==========
+
+Release 1.2 holds the same function as release 1.1, with the overrun
+rule now in the RTL, the reference model and the bench, and both levels
+laid out again from synthesis on the same outlines, pins, pin order,
+macro places and grid. It was built from a clean checkout of commit
+f9ef822 by ``make signoff`` and ``make handoff``
+(runs/release-1.2.rst). Both levels gave SIGNOFF PASS under the release
+bars, and flat timing and every own check passed.
+
+The layouts were recovered for area, power and margin, as the Power and
+area recovery record gives in full. The changes are given in the
+following list.
+
+- Slice clock: a tree of BUFx8 to BUFx24 cells in clusters of 30 sinks,
+  and the macros clocked about 30 ps ahead of the mean arrival at FF.
+- Slice hold repair: only endpoints that miss are padded, delay cells
+  may be used, and the margin is 10 ps, which covers the largest drop
+  from estimate to extraction measured on the layout but at the first
+  flop of each chain.
+- Tile clock: the root, legs and pads stay inside the spine's fence, a
+  leg that crosses two or three slices has one repeater, and the balance
+  takes the earliest target within 4 ps.
+- Both levels use delay cells for hold repair alone, not as repeaters.
+- RTL: the overrun rule of release 1.1 is folded in. No port changed.
+
+The main figures of release 1.2 are given in the following table.
+
+============================  ==================  ==================
+Figure                        Slice               Tile
+============================  ==================  ==================
+Outline (um)                  150.768 x 50.760    162.864 x 496.800
+Cells as placed               13,789              10,497 at the tile
+                                                  level, 120,809 in all
+Hold buffers                  391                 54 at the tile level
+Setup WNS, SS                 +170.8 ps           +87.4 ps
+Hold WNS, FF                  +3.8 ps             +2.2 ps
+Mean clock arrival, SS        193.8 ps            392.4 ps
+Static IR drop                0.43%               2.24%
+Power, workload at TT         25.5 mW             208.1 mW
+Logic power, without macros   10.46 mW            3.90 mW, 87.5 mW in all
+Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
+============================  ==================  ==================
+
+2 Known weak points
+===================
+
+- Hold is tight at FF: +3.8 ps at the slice's first flop of a chain and
+  +2.2 ps at the tile's ``link_flit`` inputs.
+- The FF spread of the mean clock arrivals is 12.8 ps, against 10.5 ps
+  in release 1.1 and the 15 ps bound.
+- The macros are clocked 54 to 58 ps ahead of the mean at SS, with
+  +228.7 ps of setup left on ``ren_in``.
+- The weak points of release 1.0 below stand but for the tile's setup
+  margin and the slice's drop, which improved to +87.4 ps and 0.43%.
 
 Release 1.1
 ###########
 
-1 Contents
+3 Contents
 ==========
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
@@ -27,12 +87,15 @@ slice, release 1.0's tile and the changed slice (``slice-overrun``) gave
 SIGNOFF PASS under the release bars. The tile with the changed slice
 (``tile-overrun``) passed every check but one: the frozen check, which
 the sign-off command refuses to run on a start equal to the final
-layout, as the tile's is here. That item stays open on
-``signoff/pending``, and release 1.1 is not signed off in full until the
-command can judge it. ``make tile-unchanged`` compares the tile's DEF
-and netlist with release 1.0's in its place, and passed.
+layout, as the tile's is here. That item stayed open on
+``signoff/pending``, so release 1.1 is not signed off in full. Release
+1.2 retired that configuration with the ECO. ``make tile-unchanged``
+compared the tile's DEF and netlist with release 1.0's in its place, and
+passed.
 
-The change is given in the following list.
+The change is given in the following list. Its patches, change file
+and sign-off configurations were retired in release 1.2, when the rule
+entered the RTL, and remain at commit 0bc4c2b.
 
 - RTL: ``eco/overrun/rtl.patch`` on a copy of the frozen sources. The
   staging buffer gains a ``full`` output, the sequence stamper masks its
@@ -65,11 +128,11 @@ Power, workload at TT         26.0 mW             211.9 mW
 Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 ============================  ==================  ==================
 
-2 Known weak points
+4 Known weak points
 ===================
 
 - The tile's sign-off is open on its frozen check alone, a fault of the
-  sign-off command (section 1).
+  sign-off command (section 3).
 - The slice's worst setup path is now the overrun decision into the drop
   counter, at +120.1 ps, 38.9 ps less than release 1.0's.
 - A partner that overruns stays one credit short until a core reset,
@@ -85,7 +148,7 @@ Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 Release 1.0
 ###########
 
-3 Contents
+5 Contents
 ==========
 
 Release 1.0 holds the hardened slice ``wsi_slice`` and the tile
@@ -110,7 +173,7 @@ Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
 Power, workload at TT         26.0 mW             211.9 mW
 ============================  ==================  ==================
 
-4 Changes since the first sign-off
+6 Changes since the first sign-off
 ==================================
 
 The first sign-off of both levels (slice run 5, tile run 4) was followed
@@ -132,7 +195,7 @@ by these changes, each recorded under ``runs/``:
 - The design specification gives the corrected planned size with its
   counts by unit.
 
-5 Known weak points
+7 Known weak points
 ===================
 
 - The slice's static drop on VDD, 0.49%, is within 0.01% of its share.

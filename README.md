@@ -11,9 +11,9 @@ controller for all 40 macros and the register port.
 
 <img src="doc/tile_layout.png" width="150" alt="Routed tile, M2 to M7">
 
-The routed tile of release 1.0, whose layout release 1.1 keeps, M2 to
-M7 (`make readme-picture`): slices 0 to 3 upright above the spine, 4 to
-7 mirrored below it, spine buses on M7 over the west third.
+The routed tile of release 1.2, M2 to M7 (`make readme-picture`):
+slices 0 to 3 upright above the spine, 4 to 7 mirrored below it, spine
+buses on M7 over the west third.
 
 ## Releases
 
@@ -21,16 +21,24 @@ M7 (`make readme-picture`): slices 0 to 3 upright above the spine, 4 to
 |---|---|---|---|
 | 1.0 | 802c03d | `runs/release-1.0.rst` | the first release of both levels |
 | 1.1 | 0bc4c2b | `runs/release-1.1.rst` | 1.0 with the credit overrun rule, as an ECO on the 1.0 layouts |
-| 1.2 | in progress | | the overrun rule in the RTL, both levels laid out again for area, power and margin |
+| 1.2 | f9ef822 | `runs/release-1.2.rst` | the overrun rule in the RTL, both levels laid out again with fewer hold buffers and a shorter clock |
 
 A flit that a link partner sends without credit, when the staging
 buffer has no entry for it, is discarded and flagged in `OVERRUN`, bit
 17 of each slice's `STATUS` register (write one to clear). Release 1.1
-made this change as an ECO on the released layouts. It is now part of
-the RTL, the reference model and the bench, and every build carries it,
-so the ECO's patches, change file and sign-off configurations are gone
-from the tree. Each level's functional ECO stage stays as the flow's
-method for late changes (`make functional-eco-slice`).
+made this change as an ECO on the released layouts. From release 1.2 it
+is part of the RTL, the reference model and the bench. Each level's
+functional ECO stage stays as the flow's method for late changes (`make
+functional-eco-slice`).
+
+Release 1.2 lays out both levels again on the same outlines, pins, pin
+order, macro places and grid. The slice's macros are clocked about 30 ps
+ahead of the mean arrival at FF, its hold repair pads only missed
+endpoints, with delay cells and a 10 ps margin, and its tree is built of
+stronger cells. The tile's trunk stays inside the spine's fence, its far
+legs have one repeater each, and the clock balance takes the earliest
+target within 4 ps. The Power and area recovery record
+(`runs/recovery.rst`) gives each cause, fix and trial.
 
 An earlier release is rebuilt by checking out its commit into a clean
 tree and running `make signoff` and `make handoff` there. The rebuild
@@ -39,59 +47,61 @@ the release's record.
 
 ## Targets and results
 
-The figures below are those of release 1.1, built from a clean checkout
-of commit 0bc4c2b by `make signoff` and `make handoff`
-(runs/release-1.1.rst), which also rebuilt release 1.0 byte for byte.
-Release 1.2 has no figures yet. A second clean run, of commit
-2ee0c5e, gave the same verdicts and the same hand-off SHA256SUMS. Every
-figure below comes from that
-run and its own checks, or from the bench that it ran, but for the
-overrun cases on release 1.0, which come from their own run
-(`tests/cases/overrun/README.rst`). Under the
-release bars, `slice`, `tile` and `slice-overrun` gave SIGNOFF PASS;
-`tile-overrun` failed its frozen check alone, which the sign-off command
-refuses to run on an unchanged layout (Release 1.1, section 1). Release 1.1 is
-therefore not signed off in full.
+Release 1.2 was built from a clean checkout of commit f9ef822 by `make
+signoff` and `make handoff` (runs/release-1.2.rst). Both levels gave
+SIGNOFF PASS under the release bars, and flat timing and every own check
+passed. Every figure below comes from that run and its own checks, or
+from the bench that it ran.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
+| Target | Specification | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +120.1 ps, tile +31.9 ps | slice +159.0 ps, tile +31.9 ps |
-| Hold, SS, TT and FF | slack >= 0 | slice +11.6 ps, tile +8.7 ps (both at FF) | slice +11.8 ps, tile +8.7 ps |
-| Flat timing of both levels, all modes | slack >= 0 | setup +44.1 ps (SS), hold +7.0 ps (FF) | +44.9 ps, +7.3 ps |
-| Mean clock arrival, spine and slices | within 15 ps (own bound) | 8.4 ps at SS, 10.5 ps at FF | the same |
-| Credit overrun | discarded and flagged | 11 of 11 cases pass | 9 of the 11 cases fail |
+| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +170.8 ps, tile +87.4 ps | slice +120.1 ps, tile +31.9 ps |
+| Hold, SS, TT and FF, all modes | slack >= 0 | slice +3.8 ps, tile +2.2 ps (both at FF) | slice +11.6 ps, tile +8.7 ps |
+| Flat timing of both levels, all modes | slack >= 0 | setup +90.9 ps (SS), hold +8.5 ps (FF) | +44.1 ps, +7.0 ps |
+| Mean clock arrival, spine and slices | within 15 ps (own bound) | 6.5 ps at SS, 12.8 ps at FF | 8.4 ps, 10.5 ps |
+| Credit overrun | discarded and flagged | 11 of 11 cases pass | the same |
 | Throughput | 1,000 flits in 1,000 cycles a slice | 1,000 at depths 2, 4 and 6 | the same |
 | West-to-east latency | at most 12 cycles | 9 | 9 |
 | Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, planted faults found | the same |
-| Collars beside their macros | within 12 um (own bound) | 4.6 to 5.5 um | the same |
-| Scan chains | at most 600 flops, within 10% | 113 chains of 342 to 349 (2%) | the same |
-| Slice utilization at RTL freeze | 53% | 54.7% placed, 57.8% routed | the same |
-| SLVT share | at most 35% | slice 0.3%, tile level 7.6%, whole tile 0.9% | the same |
-| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.49%, tile 2.11% VDD and 2.28% VSS | the same |
+| Collars beside their macros | within 12 um (own bound) | 4.8 to 5.4 um | 4.6 to 5.5 um |
+| Scan chains | at most 600 flops, within 10% | 113 chains of 343 to 349 (1.7%) | 113 chains of 342 to 349 (2%) |
+| Slice utilization at RTL freeze | 53% | 54.7% placed, 56.6% routed | 54.7%, 57.8% |
+| SLVT share | at most 35% | slice 0.4%, tile level 6.2%, whole tile 0.9% | slice 0.3%, tile level 7.6%, whole tile 0.9% |
+| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.43%, tile 2.24% | slice 0.49%, tile 2.28% |
 | Coverage | 90% lines and branches | 100% and 100% | the same |
 | Mutants | 85% all, 70% control | slice 100% and 95%, tile 96.7% and 100% | the same |
-| ECO | no start cell moved | 0 moved, 16 added, 46 nets rerouted | |
 
-The tile's worst setup path, +31.9 ps in func and mbist at SS, is
-`scan_in[112]` into the SI pin of the spine register port's
-`hold_wdata_q[30]`, with `scan_enable` held at 0. The timer keeps it
-because the scan flop's Liberty view gives SI a setup arc with no
-condition on SE, so case analysis does not remove it, and because
-core_clk, which the scan inputs are timed against, and cfg_clk, which
-clocks that register, are not declared asynchronous. No exception was
-added. The worst functional path of each mode, func and mbist, is the
-spine's `u_register_bridge.addr_q[7]` into slice 6's `csr_addr[7]`, at
-+45.3 ps (Release 1.1, section 4).
+The recovery targets of release 1.2 are given below, with the figures of
+releases 1.0 and 1.1 that they started from. Power is at the TT
+workload and excludes the macros.
+
+| Figure | Releases 1.0 and 1.1 | Target | Release 1.2 |
+|---|---|---|---|
+| Slice hold buffers | 2,098 | at most 1,000 | 391 |
+| Tile level hold buffers | 817 | at most 400 | 54 |
+| core_clk mean register arrival, SS | 523 ps | at most 400 ps | 392.4 ps |
+| Slice logic power | 10.94 mW | at most 10.6 mW | 10.46 mW |
+| Whole tile logic power | 91.4 mW | at most 88.5 mW | 87.5 mW |
+| Setup slack: slice, tile, flat | +120.1, +31.9, +44.1 ps | no lower | +170.8, +87.4, +90.9 ps |
+| Hold slack, every corner and mode | >= 0 | >= 0 | slice +3.8, tile +2.2, flat +8.5 ps |
+
+The slice's worst setup path is `receiver.flit[65]` into the CRC's
+`checking.partial[52]`, and its worst hold path `scan_in[7]` into the
+first flop of a chain at FF. The tile's worst setup path, +87.4 ps in
+func and mbist at SS, is slice 7's scan output to the tile's
+`scan_out[104]`, and its worst hold path `link_flit[2455]` into slice 7
+at FF. The `scan_in[112]` path that bound release 1.1 gained from the
+shorter clock, since its input delay counts from the mean arrival.
 
 The cell counts against the requirements' estimate and the corrected
 plan of the design specification (Sizes) are given below. The flops
 match the estimate, and the cells around them came out fewer.
 
-| Level | Estimate | Corrected plan | Release 1.1 | Release 1.0 |
+| Level | Estimate | Corrected plan | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
-| Slice | 24,000 | 15,500 | 15,467 | 15,451 |
-| Tile level | 12,000 | 11,600 | 11,587 | 11,587 |
-| Whole tile | 204,000 | 135,600 | 135,323 | 135,195 |
+| Slice | 24,000 | 13,800 | 13,789 | 15,467 |
+| Tile level | 12,000 | 10,500 | 10,497 | 11,587 |
+| Whole tile | 204,000 | 120,900 | 120,809 | 135,323 |
 
 ## Status
 
@@ -102,23 +112,25 @@ coverage and mutants, constraints in three modes, both levels from
 synthesis through an ECO stage to GDS, the sign-off of both levels, flat
 timing across both levels with the clock arrival table, scan shift
 through every chain, the BIST and scan map with the collar bound, the
-own target checks, and the hand-offs of releases 1.0 and 1.1. There is
-no `tb/pending`, and `signoff/pending` is empty.
+own target checks, the recovery targets of release 1.2, and the
+hand-offs of releases 1.0, 1.1 and 1.2. There is no `tb/pending`, and
+`signoff/pending` is empty.
 
-Open: release 1.2, whose layouts, sign-off run and figures are not yet
-made. Until then the weak points of release 1.1 stand:
+Known weak points:
 
-- The tile's setup margin is +31.9 ps, on the `scan_in[112]` path above.
-- The FF spread of the mean clock arrivals, 10.5 ps, is set by the legs'
-  structure: pads move a leg between SS and FF along nearly one line, so
-  the wire-heavy legs to slices 6 and 7 stay late at FF (Tile clock
-  arrival, section 3).
-- The slice's static drop on VDD is 0.49% against its 0.5% share, at the
-  north rows of column 1's channel where the collar sits.
-- Half of the slice's hold buffers, 1,018 of 2,098 in release 1.0, are
-  in the port class, 879 of them behind `link_flit`, because the minimum
-  input delay counts 0 from the mean clock arrival (Hold buffers by
-  class, section 8).
+- Hold is tight at FF on both levels: +3.8 ps at the slice's first flop
+  of a chain, whose estimate lost up to 18 ps to extraction and which
+  the ECO stage repairs to a 3 ps floor, and +2.2 ps at the tile's
+  `link_flit` inputs. The tile's hold repair adds about one buffer to
+  each slice's `link_flit` pins when the slice's own repair leaves
+  little slack there.
+- The FF spread of the mean clock arrivals, 12.8 ps, is wider than
+  release 1.1's 10.5 ps, within the 15 ps bound. The spine's tree is
+  mostly cells and the far legs mostly wire, so they scale apart between
+  the corners, and the ECO stage's balance left the spine 8.1 ps from its
+  target at FF.
+- The macros are clocked 54 to 58 ps ahead of the mean at SS. Their
+  tightest input, `ren_in`, keeps +228.7 ps of setup.
 - The tile's IR drop treats each slice as point loads at its pins. No
   flat drop analysis with the slices' cells was run.
 - Two mutants survive, both in release 1.0's logic: the slice's (no
@@ -144,7 +156,7 @@ The project needs:
 - for the pictures alone, a Python with the `klayout` module, named by
   `PYTHON_EXE` (default `python3`).
 
-`make signoff` took 73 minutes on 8 threads and fills about 12 GB, so
+`make signoff` took 47 minutes on 8 threads and fills about 12 GB, so
 link `build/` to a roomy folder first if you like; every result rebuilds
 from committed files, and a stage is redone only when the content of its
 inputs changes. Run one make at a time in a build tree.
@@ -160,7 +172,9 @@ inputs changes. Run one make at a time in a build tree.
 | `make view-changes VIEWS_BEFORE=DIR` | after `make signoff`: the slice's timing views against those in DIR |
 | `tests/cases/overrun/run_cases.sh` | each overrun case alone on the committed sources |
 | `make unit-sizes layout-cells` | cell counts by RTL unit and by what the layout added |
-| `make hold-ports` | after `make signoff`: the slice's port-class hold buffers by port |
+| `make hold-ports` | after `make signoff`: the slice's hold buffers by class and the port class by port |
+| `make hold-gap` | after `make signoff`: the slice's hold slack lost from estimate to extraction, by class |
+| `make macro-slack` | after `make signoff`: the macros' clock offsets and slack on both sides |
 | `make model` | the protocol models (outside CI) |
 | `make readme-picture` | after `make signoff`: the tile picture above |
 
