@@ -51,7 +51,9 @@ Release 1.2 was built from a clean checkout of commit f9ef822 by `make
 signoff` and `make handoff` (runs/release-1.2.rst). Both levels gave
 SIGNOFF PASS under the release bars, and flat timing and every own check
 passed. Every figure below comes from that run and its own checks, or
-from the bench that it ran.
+from the bench that it ran, but for the hold buffer counts, which `make
+hold-ports` and `make layout-cells` read on the build of commit 61b617a,
+whose GDS and netlists the release run rebuilt byte for byte.
 
 | Target | Specification | Release 1.2 | Release 1.1 |
 |---|---|---|---|
@@ -65,7 +67,7 @@ from the bench that it ran.
 | Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, planted faults found | the same |
 | Collars beside their macros | within 12 um (own bound) | 4.8 to 5.4 um | 4.6 to 5.5 um |
 | Scan chains | at most 600 flops, within 10% | 113 chains of 343 to 349 (1.7%) | 113 chains of 342 to 349 (2%) |
-| Slice utilization at RTL freeze | 53% | 54.7% placed, 56.6% routed | 54.7%, 57.8% |
+| Slice utilization at RTL freeze | 53% | 54.8% placed, 56.6% routed | 54.7%, 57.8% |
 | SLVT share | at most 35% | slice 0.4%, tile level 6.2%, whole tile 0.9% | slice 0.3%, tile level 7.6%, whole tile 0.9% |
 | Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.43%, tile 2.24% | slice 0.49%, tile 2.28% |
 | Coverage | 90% lines and branches | 100% and 100% | the same |
@@ -141,6 +143,10 @@ Known weak points:
 - DRC runs on samples of windows, LVS by connectivity alone, and the
   staging macros are black boxes with a typical timing view. The
   hand-off note lists every check that was and was not run.
+- `make drc-draws-slice` stops on release 1.2's slice after its five
+  further draws pass: the project's count of distinct windows places two
+  of the sign-off run's 36 windows on one place of its grid, so no count
+  of the windows covered is given (Release 1.2, section 7).
 
 ## Use
 
