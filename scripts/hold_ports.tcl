@@ -4,6 +4,7 @@
 
 source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/spares.tcl
 source flow/lib/report.tcl
 
 set layout $::env(HOLD_LAYOUT)

@@ -22,10 +22,15 @@ proc report_placed {} {
     set macro_area 0.0
     set flavors {R 0 L 0 SL 0}
     set flops 0
+    set spares 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [master_area $master]
-        if {[$master isBlock]} {
+        if {[is_spare $inst]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        } elseif {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
         } elseif {[is_tap $master]} {
@@ -51,14 +56,15 @@ proc report_placed {} {
         set box [$row getBBox]
         set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
     }
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set with_taps [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+    set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+    set with_taps [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
     puts "---------------------------------------------------------------------"
     puts [format "placed cells          %8d" $cells]
     puts [format "  flops               %8d" $flops]
     puts [format "  RVT / LVT / SLVT    %8d %8d %8d (SLVT %.1f%%)" \
         [dict get $flavors R] [dict get $flavors L] [dict get $flavors SL] \
         [expr {100.0 * [dict get $flavors SL] / max($cells, 1)}]]
+    puts [format "spares and their ties %8d (%.1f um2)" $spares $spare_area]
     puts [format "taps                  %8d" $taps]
     puts [format "fillers               %8d" $fillers]
     puts [format "macros                %8d" $macros]
@@ -67,8 +73,8 @@ proc report_placed {} {
     puts [format "core area             %10.1f um2 (%.3f x %.3f um)" $core_area \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
     puts [format "utilization           %8.1f %% (%.1f %% with taps)" $utilization $with_taps]
-    puts [format "row area              %10.1f um2, %.1f %% filled with cells and taps" $row_area \
-        [expr {100.0 * ($cell_area + $tap_area) / $row_area}]]
+    puts [format "row area              %10.1f um2, %.1f %% filled with cells, spares and taps" $row_area \
+        [expr {100.0 * ($cell_area + $spare_area + $tap_area) / $row_area}]]
     puts "---------------------------------------------------------------------"
 }
 

@@ -362,6 +362,7 @@ proc order_scan_chains_by_leaf {} {
     set feed {}
     set heads {}
     foreach flop [instances_of SDFHx*] {
+        if {[is_spare $flop]} continue
         set source [source_cell [$flop findITerm SI]]
         if {$source eq ""} {
             error "scan: [$flop getName] has no scan source"
@@ -470,6 +471,7 @@ proc leaf_of {flop} {
 proc report_scan_hops {corner margin {path ""}} {
     set rows {}
     foreach flop [instances_of SDFHx*] {
+        if {[is_spare $flop]} continue
         set launch [source_cell [$flop findITerm SI]]
         if {![is_scan_flop $launch]} continue
         set launch_leaf  [leaf_of $launch]

@@ -40,6 +40,83 @@ buffer_held_inputs {core_clk cfg_clk}
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design -case_ports
+
+# ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+
+# Six clusters in two rows among the spine's registers join the spine's
+# group, since the legalizer treats the spine as a fence for any cell
+# outside it. Each holds a flop on either clock. Clusters further east
+# would stretch the spine's clock tree, whose latency every slice leg is
+# padded to. The spine east of its registers, the slice channels and the
+# two pin columns get a spare inverter and buffer every 40 um.
+set spine_recipe {
+    {flop    SDFHx1_ASAP7_75t_R  1}
+    {cfgflop SDFHx1_ASAP7_75t_R  1}
+    {inv     INVx2_ASAP7_75t_R   3}
+    {buf     BUFx2_ASAP7_75t_R   2}
+    {nand2   NAND2x1_ASAP7_75t_R 2}
+    {nor2    NOR2x1_ASAP7_75t_R  2}
+    {aoi21   AOI21x1_ASAP7_75t_R 2}
+    {oai21   OAI21x1_ASAP7_75t_R 2}
+    {xor2    XOR2x2_ASAP7_75t_R  1}
+    {xnor2   XNOR2x2_ASAP7_75t_R 1}
+    {select  AO221x1_ASAP7_75t_R 2}
+}
+set channel_recipe {
+    {inv INVx2_ASAP7_75t_R 1}
+    {buf BUFx2_ASAP7_75t_R 1}
+}
+
+set dbu    [[block] getDbUnitsPerMicron]
+set die    [[block] getDieArea]
+set slices [lsort -real -index 1 [lmap slice [instances_of wsi_slice] {
+    set box [$slice getBBox]
+    list $slice [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+}]]
+set half [expr {[llength $slices] / 2}]
+set spine_middle [expr {([lindex $slices [expr {$half - 1}] 2] + [lindex $slices $half 1]) / 2}]
+
+set spine_clusters {}
+set index 0
+foreach offset {-6.0 6.0} {
+    foreach x {9.0 23.0 37.0} {
+        lappend spine_clusters [list s$index $x [expr {$spine_middle + $offset}] $spine_recipe 2]
+        incr index
+    }
+}
+place_spares $spine_clusters [[block] findGroup spine] \
+    [dict create flop [port_net core_clk] cfgflop [port_net cfg_clk]]
+
+set spine_groups {}
+set index 0
+foreach x {65.0 105.0 145.0} {
+    lappend spine_groups [list hs$index $x $spine_middle $channel_recipe 1]
+    incr index
+}
+place_spares $spine_groups [[block] findGroup spine] {}
+
+set channel_groups {}
+set channel 0
+for {set lower 0} {$lower < [llength $slices] - 1} {incr lower} {
+    if {$lower == $half - 1} continue
+    set y [expr {([lindex $slices $lower 2] + [lindex $slices [expr {$lower + 1}] 1]) / 2}]
+    foreach x {25.0 65.0 105.0 145.0} suffix {a b c d} {
+        lappend channel_groups [list h$channel$suffix $x $y $channel_recipe 1]
+    }
+    incr channel
+}
+set west_x [expr {[lindex $slices 0 3] / 2}]
+set east_x [expr {([lindex $slices 0 4] + double([$die xMax]) / $dbu) / 2}]
+for {set index 0} {20.0 + 40.0 * $index < double([$die yMax]) / $dbu} {incr index} {
+    set y [expr {20.0 + 40.0 * $index}]
+    lappend channel_groups [list w[format %02d $index] $west_x $y $channel_recipe 1]
+    lappend channel_groups [list e[format %02d $index] $east_x $y $channel_recipe 1]
+}
+place_spares $channel_groups "" {}
+
 detailed_placement
 
 # The nets that cross the slices to the farther copies, scan outputs and

@@ -5,6 +5,7 @@
 source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 set_thread_count $::env(PNR_THREADS)
 
@@ -111,13 +112,14 @@ proc balance_error {arrival target} {
 # group takes the delay, from lowest, that padding can give it best, and
 # the target pair is the earliest whose worst error is within the
 # tolerance, or the smallest worst error where that is larger. Words:
-# dict of group arrivals, ratio, lowest change in ps
+# dict of group arrivals, ratio, dict of each group's lowest change in ps
 proc balance_target {arrivals ratio lowest} {
     set late_values  [lmap pair [dict values $arrivals] { lindex $pair 0 }]
     set early_values [lmap pair [dict values $arrivals] { lindex $pair 1 }]
-    set late_from  [expr {[tcl::mathfunc::min {*}$late_values] + min($lowest, 0.0)}]
+    set floor [tcl::mathfunc::min 0.0 {*}[dict values $lowest]]
+    set late_from  [expr {[tcl::mathfunc::min {*}$late_values] + $floor}]
     set late_to    [expr {[tcl::mathfunc::max {*}$late_values] + 20.0}]
-    set early_from [expr {[tcl::mathfunc::min {*}$early_values] + min($lowest, 0.0)}]
+    set early_from [expr {[tcl::mathfunc::min {*}$early_values] + $floor}]
     set early_to   [expr {[tcl::mathfunc::max {*}$early_values] + 20.0}]
     set best ""
     set found {}
@@ -146,14 +148,15 @@ proc balance_target {arrivals ratio lowest} {
 # pad delay that fits it best. It stops once over the given bound.
 proc target_error {arrivals ratio lowest late_target early_target bound} {
     set worst 0.0
-    foreach pair [dict values $arrivals] {
+    dict for {start pair} $arrivals {
+        set floor [dict get $lowest $start]
         set late_gap  [expr {$late_target - [lindex $pair 0]}]
         set early_gap [expr {$early_target - [lindex $pair 1]}]
         set error ""
-        foreach delay [list $lowest $late_gap [expr {$early_gap / $ratio}] \
+        foreach delay [list $floor $late_gap [expr {$early_gap / $ratio}] \
                 [expr {($late_gap + $early_gap) / (1.0 + $ratio)}] \
                 [expr {($late_gap - $early_gap) / (1.0 - $ratio)}]] {
-            set delay [expr {max($delay, $lowest)}]
+            set delay [expr {max($delay, $floor)}]
             set trial [expr {max(abs($late_gap - $delay), abs($early_gap - $ratio * $delay))}]
             if {$error eq "" || $trial < $error} {
                 set error $trial
@@ -337,20 +340,42 @@ proc clock_spread {groups} {
     return $spread
 }
 
+# SS delay of the pads ahead of a leg's first cell, which taking them
+# all out would save
+proc pad_delay {start} {
+    set first ""
+    foreach inst [[block] getInsts] {
+        if {![string match ${start}_pad* [$inst getName]]} continue
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver eq "" || ![string match ${start}_pad* [[$driver getInst] getName]]} {
+            set first $inst
+        }
+    }
+    if {$first eq ""} {
+        return 0.0
+    }
+    expr {[clock_arrival [get_pins $start/A] core_clk SS] \
+        - [clock_arrival [get_pins [$first getName]/A] core_clk SS]}
+}
+
 # The spine's registers and every slice's registers to one mean arrival
-# at both corners. Words: leg and group pins as a dict, the option that
+# at both corners. A group can come earlier by no more than its own pads
+# give back. Words: leg and group pins as a dict, the option that
 # estimates the parasitics or none, lowest change of a group in ps
 proc balance_clock {groups parasitics lowest} {
     update_parasitics $parasitics
     set arrivals [dict create]
+    set floors [dict create]
     dict for {start pins} $groups {
         dict set arrivals $start [group_arrival $pins]
+        dict set floors $start [expr {max($lowest, -[pad_delay $start])}]
     }
     set spine [dict get $arrivals clock_spine]
     set ratio [expr {[lindex $spine 1] / [lindex $spine 0]}]
-    set target [balance_target $arrivals $ratio $lowest]
+    set target [balance_target $arrivals $ratio $floors]
     dict for {start arrival} $arrivals {
-        puts [format "clock: %-14s SS %6.1f ps, FF %6.1f ps" $start {*}$arrival]
+        puts [format "clock: %-14s SS %6.1f ps, FF %6.1f ps, pads %5.1f ps" $start {*}$arrival \
+            [expr {-[dict get $floors $start]}]]
     }
     puts [format "clock: target SS %.1f ps, FF %.1f ps, ratio %.3f" {*}$target $ratio]
     dict for {start pins} $groups {
