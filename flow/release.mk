@@ -44,6 +44,32 @@ $(TEST_MAP) &: $(CHAIN_REPORT) build/slice/6_final.def build/tile/6_final.def bu
 test-map: $(TEST_MAP)
 
 # ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+
+.PHONY: spare-report
+
+SPARE_LISTS    := $(RELEASE)/spares_slice.csv $(RELEASE)/spares_tile.csv
+SPARE_PICTURES := build/slice/spares.png build/tile/spares.png
+
+# The figures of each level go beside its list
+$(RELEASE)/spares_%.csv: build/%/6_final.def scripts/spare_cells.py scripts/check_floorplan.py
+	@mkdir -p $(RELEASE)
+	@$(PYTHON) scripts/spare_cells.py --level $* --def $< --output $@ > $(RELEASE)/spares_$*.txt \
+	    || { cat $(RELEASE)/spares_$*.txt; exit 1; }
+	@cat $(RELEASE)/spares_$*.txt
+
+build/slice/spares.png: build/slice/6_final.def scripts/spare_picture.py scripts/check_floorplan.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/spare_picture.py --level slice --def $< --png $@
+
+build/tile/spares.png: build/tile/6_final.def build/slice/abstract/wsi_slice.lef scripts/spare_picture.py \
+                       scripts/check_floorplan.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/spare_picture.py --level tile --def $< \
+	    --lef build/slice/abstract/wsi_slice.lef --png $@
+
+spare-report: $(SPARE_LISTS) $(SPARE_PICTURES)
+
+# ---------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------
 
@@ -123,7 +149,7 @@ drc-draws-slice drc-draws-tile: drc-draws-%:
 	    grep -q '^PASS  drc' $(DRC_DRAWS)/$*_$$seed.log || { tail -5 $(DRC_DRAWS)/$*_$$seed.log; exit 1; }; \
 	done
 	$(PYTHON_LAYOUT) scripts/drc_windows.py $(SIGNOFF_OUT_$*) $(foreach seed,$(DRC_SEEDS_$*),$(DRC_DRAWS)/$*_$(seed)) \
-	    > $(DRC_DRAWS)/$*_windows.txt || { cat $(DRC_DRAWS)/$*_windows.txt; exit 1; }
+	    $(addprefix --lef ,$(if $(filter tile,$*),$(TILE_GDS_LEFS),$(SLICE_GDS_LEFS))) > $(DRC_DRAWS)/$*_windows.txt || { cat $(DRC_DRAWS)/$*_windows.txt; exit 1; }
 	@cat $(DRC_DRAWS)/$*_windows.txt
 
 drc-draws: drc-draws-slice drc-draws-tile
@@ -179,7 +205,7 @@ mode_sdc = sed -e '3a \# Written by flow/release.mk from $(1) for the $(2) mode'
 # Slice
 SLICE_HANDOFF := $(addprefix $(HANDOFF)/slice/,wsi_slice.gds wsi_slice.lef wsi_slice.v wsi_slice.spef \
                  $(foreach corner,$(VIEW_CORNERS),wsi_slice_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_slice_$(mode).sdc) \
-                 wsi_slice_pins.csv $(HANDOFF_SHARED))
+                 wsi_slice_pins.csv wsi_slice_spares.csv $(HANDOFF_SHARED))
 
 $(HANDOFF)/slice/wsi_slice.%: $(HANDOFF_SLICE)/6_final.%
 	@mkdir -p $(@D)
@@ -201,10 +227,14 @@ $(HANDOFF)/slice/wsi_slice_pins.csv: $(HANDOFF_SLICE)/6_final.def scripts/pin_or
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< $@
 
+$(HANDOFF)/slice/wsi_slice_spares.csv: $(RELEASE)/spares_slice.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Tile
 TILE_HANDOFF := $(addprefix $(HANDOFF)/tile/,wsi_tile.gds wsi_tile.lef wsi_tile.v wsi_tile.spef \
                 $(foreach corner,$(VIEW_CORNERS),wsi_tile_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wsi_tile_$(mode).sdc) \
-                wsi_tile_pins.csv $(HANDOFF_SHARED))
+                wsi_tile_pins.csv wsi_tile_spares.csv $(HANDOFF_SHARED))
 
 $(HANDOFF)/tile/wsi_tile.%: $(HANDOFF_TILE)/6_final.%
 	@mkdir -p $(@D)
@@ -225,6 +255,10 @@ $(HANDOFF)/tile/wsi_tile_%.sdc: constraints/wsi_tile.sdc
 $(HANDOFF)/tile/wsi_tile_pins.csv: $(HANDOFF_TILE)/6_final.def scripts/pin_order.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< $@
+
+$(HANDOFF)/tile/wsi_tile_spares.csv: $(RELEASE)/spares_tile.csv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Test map and chain report, the same at both levels. The views above
 # take precedence, since make prefers the pattern with the shorter stem.

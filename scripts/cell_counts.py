@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import section, statements  # noqa: E402
+from check_floorplan import section, spare_parts, statements  # noqa: E402
 
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -101,6 +101,13 @@ def base_module(name):
     return re.sub(r"(\$\d+|__[0-9a-f]+)$", "", name)
 
 
+def spare_counts(names):
+    """Spares and their ties among instance names, counted apart."""
+    kinds = [spare_parts(name) for name in names]
+    ties = sum(1 for parts in kinds if parts and parts[1] == "tie")
+    return sum(1 for parts in kinds if parts) - ties, ties
+
+
 def unit_counts(modules, top, folded):
     if top not in modules:
         raise CountError("no module %s in the netlist" % top)
@@ -111,6 +118,8 @@ def unit_counts(modules, top, folded):
             units[unit] = {"module": base_module(module), "cells": 0, "flop": 0, "gate": 0, "inverter": 0,
                            "buffer": 0, "logic": 0, "macro": 0}
         for master, instance in modules[module]:
+            if spare_parts(instance):
+                continue
             if master in modules:
                 child = path + [instance]
                 walk(master, child, unit if base_module(master) in folded else "/".join(child))
@@ -151,6 +160,8 @@ def report_units(arguments):
             total[key] += counts[key]
     print("%-28s %-20s %7d %7d %6d %9d %8d %7d %6d" % (("total", arguments.top) +
                                                      tuple(total[key] for key in columns)))
+    spares, ties = spare_counts(instance for cells in modules.values() for _, instance in cells)
+    print("%-28s %d spare cells and %d tie cells, not counted" % ("spares", spares, ties))
 
     # The synthesis run counts the same netlist in its own way
     totals = read_totals(arguments.totals)
@@ -245,7 +256,10 @@ def report_layout(arguments):
     taps = fillers = 0
     blocks = 0
     kept = resized = swapped = removed = 0
+    spares, ties = spare_counts(components)
     for name, master in components.items():
+        if spare_parts(name):
+            continue
         if master.startswith("TAPCELL"):
             taps += 1
         elif master.startswith(PHYSICAL):
@@ -277,7 +291,8 @@ def report_layout(arguments):
 
     synthesized_cells = sum(1 for master in synthesized.values() if kind(master) != "macro")
     print("%-44s %s" % ("Layout of " + arguments.top, arguments.def_file))
-    placed = sum(1 for master in components.values() if not master.startswith(PHYSICAL) and kind(master) != "macro")
+    placed = sum(1 for name, master in components.items()
+                 if not master.startswith(PHYSICAL) and kind(master) != "macro" and not spare_parts(name))
     added = sum(classes.values())
     print("%-44s %7d" % ("Synthesized cells", synthesized_cells))
     print("%-44s %7d" % ("  of which scan flops swapped in", swapped))
@@ -290,6 +305,8 @@ def report_layout(arguments):
     print("%-44s %7d" % ("Taps (not counted)", taps))
     print("%-44s %7d" % ("Fillers (not counted)", fillers))
     print("%-44s %7d" % ("Macros and blocks (not counted)", blocks))
+    print("%-44s %7d" % ("Spare cells (not counted)", spares))
+    print("%-44s %7d" % ("Spare tie cells (not counted)", ties))
     ends = hold_ends(components, loads)
     for label in sorted(ends, key=lambda label: -ends[label]):
         print("%-44s %7d" % ("Hold buffers ending at " + label, ends[label]))
@@ -298,11 +315,16 @@ def report_layout(arguments):
         raise CountError("%d hold buffers in chains, %d placed" % (sum(ends.values()), classes["Hold buffers"]))
     if synthesized_cells + added - removed != placed:
         raise CountError("classes add up to %d, %d placed" % (synthesized_cells + added - removed, placed))
+    # The stage log may count the spares and ties in with the design
     if arguments.log:
         logged = placed_count(arguments.log)
-        if logged != placed:
-            raise CountError("%s reports %d placed cells, the DEF holds %d" % (arguments.log, logged, placed))
-        print("placed cells agree with %s" % arguments.log)
+        if logged == placed:
+            print("placed cells agree with %s" % arguments.log)
+        elif logged == placed + spares + ties and spares + ties:
+            print("placed cells agree with %s, which counts the %d spares and ties in" % (arguments.log, spares + ties))
+        else:
+            raise CountError("%s reports %d placed cells, the DEF holds %d and %d spares and ties"
+                             % (arguments.log, logged, placed, spares + ties))
 
 
 # ---------------------------------------------------------------------

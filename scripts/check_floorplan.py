@@ -24,6 +24,37 @@ SLICE_MASTER = "wsi_slice"
 SLICES = 8
 ROW_HEIGHT_UM = 0.27
 
+# Spare cells by kind, with the ties that hold their inputs low
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_([a-z]+[0-9]*)_([0-9]+)$")
+SPARE_MASTERS = {
+    "flop":    "SDFHx1_ASAP7_75t_R",
+    "cfgflop": "SDFHx1_ASAP7_75t_R",
+    "inv":     "INVx2_ASAP7_75t_R",
+    "buf":     "BUFx2_ASAP7_75t_R",
+    "nand2":   "NAND2x1_ASAP7_75t_R",
+    "nor2":    "NOR2x1_ASAP7_75t_R",
+    "aoi21":   "AOI21x1_ASAP7_75t_R",
+    "oai21":   "OAI21x1_ASAP7_75t_R",
+    "xor2":    "XOR2x2_ASAP7_75t_R",
+    "xnor2":   "XNOR2x2_ASAP7_75t_R",
+    "select":  "AO221x1_ASAP7_75t_R",
+    "tie":     "TIELOx1_ASAP7_75t_R",
+}
+SLICE_SPARES = {"flop": 15, "inv": 45, "buf": 30, "nand2": 30, "nor2": 30, "aoi21": 30, "oai21": 30,
+                "xor2": 15, "xnor2": 15, "select": 30}
+TILE_SPARES = {"flop": 6, "cfgflop": 6, "inv": 69, "buf": 63, "nand2": 12, "nor2": 12, "aoi21": 12,
+               "oai21": 12, "xor2": 6, "xnor2": 6, "select": 12}
+SLICE_SPARE_TIES = 30
+TILE_SPARE_TIES = 63
+SLICE_CLUSTER_KINDS = ("flop", "inv", "buf", "nand2", "nor2", "aoi21", "oai21", "xor2", "xnor2", "select")
+TILE_CLUSTER_KINDS = SLICE_CLUSTER_KINDS + ("cfgflop",)
+SPARE_FLOP_REACH_UM = 30.0
+SPARE_GATE_REACH_UM = 40.0
+SLICE_FLOPS = ("SDFH", "DFF")
+TILE_FLOPS = ("SDFH", "DFF", "DLL")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
 
 # ---------------------------------------------------------------------
 # LEF and DEF reading
@@ -149,6 +180,139 @@ def bus(design, name):
 
 
 # ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+
+def spare_parts(name):
+    """Cluster and kind of a spare or tie, or None for any other cell."""
+    match = SPARE_NAME.match(name.replace("\\", ""))
+    return (match.group(1), match.group(2)) if match else None
+
+
+def is_spare(name):
+    return spare_parts(name) is not None
+
+
+def spare_plan(level):
+    if level == "slice":
+        return SLICE_SPARES, SLICE_SPARE_TIES, SLICE_CLUSTER_KINDS, SLICE_FLOPS
+    return TILE_SPARES, TILE_SPARE_TIES, TILE_CLUSTER_KINDS, TILE_FLOPS
+
+
+def centre(design, name):
+    x0, y0, x1, y1 = design.box(name)
+    return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+
+class Spares:
+    """Spares and ties of one level, their clusters and the distances
+    that the plan bounds."""
+
+    def __init__(self, design, level):
+        self.design = design
+        self.level = level
+        self.counts, self.ties_planned, self.cluster_kinds, self.flop_masters = spare_plan(level)
+        self.cells = {}
+        self.strays = []
+        self.unplaced = []
+        for name, component in design.components.items():
+            plain = name.replace("\\", "")
+            if not plain.startswith("spare_"):
+                continue
+            parts = spare_parts(plain)
+            if parts is None:
+                self.strays.append(plain)
+                continue
+            if component["at"] is None:
+                self.unplaced.append(plain)
+                continue
+            self.cells[plain] = {"name": name, "cluster": parts[0], "kind": parts[1],
+                                 "master": component["master"], "at": centre(design, name),
+                                 "corner": component["at"], "orient": component["orient"]}
+
+    def of_kind(self, kind):
+        return [c for c in self.cells.values() if c["kind"] == kind]
+
+    def kind_counts(self):
+        counts = defaultdict(int)
+        for cell in self.cells.values():
+            counts[cell["kind"]] += 1
+        return counts
+
+    def wrong_masters(self):
+        return sorted(name for name, c in self.cells.items() if SPARE_MASTERS.get(c["kind"]) != c["master"])
+
+    def clusters(self):
+        """Spares of each cluster, ties left out, with the centroid and
+        whether the cluster holds every kind of the level's recipe."""
+        found = defaultdict(list)
+        for cell in self.cells.values():
+            if cell["kind"] != "tie":
+                found[cell["cluster"]].append(cell)
+        clusters = {}
+        for name, members in found.items():
+            xs = [m["at"][0] for m in members]
+            ys = [m["at"][1] for m in members]
+            kinds = {m["kind"] for m in members}
+            clusters[name] = {"members": members, "centroid": (sum(xs) / len(xs), sum(ys) / len(ys)),
+                              "complete": set(self.cluster_kinds) <= kinds}
+        return clusters
+
+    def flop_reach(self):
+        """Largest distance from a flop that is no spare to the farthest
+        member of its best complete cluster, with that flop and cluster."""
+        # Manhattan distance is the larger of |du| and |dv| with u = x + y
+        # and v = x - y, so a cluster reduces to the extremes of u and v.
+        spans = []
+        for name, cluster in self.clusters().items():
+            if not cluster["complete"]:
+                continue
+            us = [m["at"][0] + m["at"][1] for m in cluster["members"]]
+            vs = [m["at"][0] - m["at"][1] for m in cluster["members"]]
+            spans.append((name, min(us), max(us), min(vs), max(vs)))
+        worst, worst_flop, worst_cluster = 0.0, None, None
+        for name, component in self.design.components.items():
+            if not component["master"].startswith(self.flop_masters) or is_spare(name):
+                continue
+            x, y = centre(self.design, name)
+            u, v = x + y, x - y
+            best, best_cluster = float("inf"), None
+            for cluster, u0, u1, v0, v1 in spans:
+                distance = max(u - u0, u1 - u, v - v0, v1 - v)
+                if distance < best:
+                    best, best_cluster = distance, cluster
+            if best > worst or worst_flop is None:
+                worst, worst_flop, worst_cluster = best, name.replace("\\", ""), best_cluster
+        return worst, worst_flop, worst_cluster
+
+    def gate_reach(self, kind):
+        """Largest distance from a standard cell to its nearest spare of
+        one kind, with that cell."""
+        targets = [c["at"] for c in self.of_kind(kind)]
+        worst, worst_cell = 0.0, None
+        for name, component in self.design.components.items():
+            master = component["master"]
+            if not STANDARD_CELL.search(master) or master.startswith(PHYSICAL) or is_spare(name):
+                continue
+            x, y = centre(self.design, name)
+            nearest = min((abs(x - tx) + abs(y - ty) for tx, ty in targets), default=float("inf"))
+            if nearest > worst or worst_cell is None:
+                worst, worst_cell = nearest, name.replace("\\", "")
+        return worst, worst_cell
+
+    def area(self):
+        return sum(self.design.sizes[c["master"]][0] * self.design.sizes[c["master"]][1] for c in self.cells.values())
+
+
+def distance_text(value):
+    return "%.1f um" % value if value != float("inf") else "none placed"
+
+
+def kind_line(counts, kinds):
+    return " ".join("%s %d" % (kind, counts.get(kind, 0)) for kind in kinds)
+
+
+# ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
 
@@ -257,16 +421,21 @@ def check_slice(checks, design):
     core_area = (x1 - x0) * (y1 - y0)
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
     for name, component in design.components.items():
         width, height = design.sizes[component["master"]]
         if component["master"] in design.blocks:
             macro_area += width * height
+        elif is_spare(name):
+            spare_area += width * height
         elif not component["master"].startswith("TAPCELL"):
             cell_area += width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
     checks.expect(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                   "slice: utilization %.1f%%, target %.0f%% within %.0f points"
                   % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    print("      slice: spares and their ties add %.2f points of utilization, not counted above"
+          % (100.0 * spare_area / core_area))
     unplaced = [n for n, c in design.components.items() if c["status"] is None]
     checks.expect(not unplaced, "slice: %d instances unplaced" % len(unplaced))
     check_taps(checks, design, level)
@@ -353,13 +522,48 @@ def check_tile(checks, design):
     check_layers(checks, design, level, TILE_TOP_LAYER)
 
 
+def check_spares(checks, design, level, label):
+    spares = Spares(design, level)
+    counts = spares.kind_counts()
+    planned = spares.counts
+    total = sum(counts[k] for k in counts if k != "tie")
+    others = sorted(k for k in counts if k not in planned and k != "tie")
+    checks.expect(not spares.strays, "%s spares: %d cells named spare_ outside the naming rule%s"
+                  % (label, len(spares.strays), (" (" + spares.strays[0] + ")") if spares.strays else ""))
+    checks.expect(not spares.unplaced, "%s spares: %d unplaced%s" % (label, len(spares.unplaced),
+                  (" (" + spares.unplaced[0] + ")") if spares.unplaced else ""))
+    checks.expect(all(counts.get(k, 0) == n for k, n in planned.items()) and not others,
+                  "%s spares: %d by kind %s%s, plan %d by kind %s"
+                  % (label, total, kind_line(counts, planned), "".join(" %s %d" % (k, counts[k]) for k in others),
+                     sum(planned.values()), kind_line(planned, planned)))
+    checks.expect(counts.get("tie", 0) == spares.ties_planned, "%s spares: %d tie cells, plan %d"
+                  % (label, counts.get("tie", 0), spares.ties_planned))
+    wrong = spares.wrong_masters()
+    checks.expect(not wrong, "%s spares: %d cells on another master than their kind's%s"
+                  % (label, len(wrong), (" (%s is %s)" % (wrong[0], spares.cells[wrong[0]]["master"])) if wrong else ""))
+    clusters = spares.clusters()
+    complete = sum(1 for c in clusters.values() if c["complete"])
+    print("      %s spares: %d clusters, %d of them complete" % (label, len(clusters), complete))
+    reach, flop, cluster = spares.flop_reach()
+    checks.expect(reach <= SPARE_FLOP_REACH_UM, "%s spares: largest flop to complete cluster %s (bound %.0f)%s"
+                  % (label, distance_text(reach), SPARE_FLOP_REACH_UM,
+                     "" if reach <= SPARE_FLOP_REACH_UM else " at %s, nearest %s" % (flop, cluster or "none")))
+    inverter, inverter_cell = spares.gate_reach("inv")
+    buffer, buffer_cell = spares.gate_reach("buf")
+    passed = inverter <= SPARE_GATE_REACH_UM and buffer <= SPARE_GATE_REACH_UM
+    checks.expect(passed, "%s spares: largest cell to spare inverter %s, to spare buffer %s (bound %.0f)%s"
+                  % (label, distance_text(inverter), distance_text(buffer), SPARE_GATE_REACH_UM,
+                     "" if passed else " at %s" % (inverter_cell if inverter > SPARE_GATE_REACH_UM else buffer_cell)))
+
+
 # ---------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------
 
 def trace_chain(design, start, end_port):
+    """Scan flops of a chain in order, or None where it breaks."""
     net = design.net_of.get(("PIN", start))
-    length = 0
+    members = []
     seen = set()
     while net is not None and net not in seen:
         seen.add(net)
@@ -370,12 +574,12 @@ def trace_chain(design, start, end_port):
             for inst, pin in design.nets[current]:
                 if inst == "PIN":
                     if pin == end_port:
-                        return length
+                        return members
                     continue
                 master = design.components[inst]["master"]
                 if pin == "SI" and master.startswith("SDFH"):
                     following = design.net_of.get((inst, "QN"))
-                    length += 1
+                    members.append(inst)
                     break
                 if (pin == "A" and master.startswith(("BUF", "HB", "INV"))) or (pin == "D" and master.startswith("DLL")):
                     output = design.net_of.get((inst, "Y" if pin == "A" else "Q"))
@@ -388,16 +592,30 @@ def trace_chain(design, start, end_port):
 
 def check_chains(checks, design, level, count):
     inputs, outputs = bus(design, "scan_in"), bus(design, "scan_out")
-    lengths = []
+    chains = []
     for port_in, port_out in zip(inputs, outputs):
-        length = trace_chain(design, port_in, port_out)
-        checks.expect(length is not None, "%s: chain %s to %s traced%s" % (level, port_in, port_out,
-                      "" if length is None else ", %d flops" % length))
-        lengths.append(length or 0)
+        members = trace_chain(design, port_in, port_out)
+        checks.expect(members is not None, "%s: chain %s to %s traced%s" % (level, port_in, port_out,
+                      "" if members is None else ", %d flops" % len(members)))
+        chains.append(members or [])
     checks.expect(len(inputs) == count, "%s: %d chains, %d planned" % (level, len(inputs), count))
-    flops = sum(1 for c in design.components.values() if c["master"].startswith("SDFH"))
-    checks.expect(sum(lengths) == flops, "%s: %d of %d scan flops on chains" % (level, sum(lengths), flops))
-    return lengths
+    check_chain_members(checks, design, level, chains)
+    return [len(members) for members in chains]
+
+
+def check_chain_members(checks, design, level, chains):
+    """Every scan flop but the spares on a chain, and no spare on one."""
+    flops = {n for n, c in design.components.items() if c["master"].startswith("SDFH")}
+    spares = {n for n in flops if is_spare(n)}
+    chained = {n for members in chains for n in members}
+    own = len((flops - spares) & chained)
+    checks.expect(own == len(flops - spares), "%s: %d of %d scan flops on chains" % (level, own, len(flops - spares)))
+    stray = sorted(spares & chained)
+    if stray:
+        checks.expect(False, "%s: %d of %d scan flops of spare cells on a chain (%s)"
+                      % (level, len(stray), len(spares), stray[0].replace("\\", "")))
+    else:
+        print("      %s spares: %d scan flops of spare cells, on no chain" % (level, len(spares)))
 
 
 # ---------------------------------------------------------------------
@@ -405,11 +623,18 @@ def check_chains(checks, design, level, count):
 # ---------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds placed DEFs to the floorplan and scan targets.")
-    parser.add_argument("--slice", required=True, help="placed slice DEF")
-    parser.add_argument("--tile", help="placed tile DEF")
+    parser = argparse.ArgumentParser(description="Holds placed DEFs to the floorplan and scan targets, "
+                                                 "and final DEFs to the spare plan.")
+    parser.add_argument("--slice", help="placed slice DEF")
+    parser.add_argument("--tile", help="placed tile DEF, checked with the slice")
     parser.add_argument("--slice-lef", default="build/slice/abstract/wsi_slice.lef")
+    parser.add_argument("--slice-final", help="final slice DEF, held to the spare plan alone")
+    parser.add_argument("--tile-final", help="final tile DEF, held to the spare plan alone")
     arguments = parser.parse_args()
+    if not (arguments.slice or arguments.slice_final or arguments.tile_final):
+        parser.error("no DEF to check")
+    if arguments.tile and not arguments.slice:
+        parser.error("--tile needs --slice, since the chain balance spans both levels")
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -417,32 +642,43 @@ def main():
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", STAGING_MACRO + ".lef")]
     checks = Checks()
-
     sizes, blocks = read_lef_sizes(lefs)
-    slice_design = Design(arguments.slice, sizes, blocks)
-    check_slice(checks, slice_design)
-    slice_chains = check_chains(checks, slice_design, "slice", package_value("SLICE_CHAINS"))
-    all_chains = list(slice_chains)
+
+    # Placed layouts
+    if arguments.slice:
+        slice_design = Design(arguments.slice, sizes, blocks)
+        check_slice(checks, slice_design)
+        check_spares(checks, slice_design, "slice", "slice")
+        slice_chains = check_chains(checks, slice_design, "slice", package_value("SLICE_CHAINS"))
+        all_chains = list(slice_chains)
 
     if arguments.tile:
         tile_sizes, tile_blocks = read_lef_sizes(lefs + [arguments.slice_lef])
         tile_design = Design(arguments.tile, tile_sizes, tile_blocks)
         check_tile(checks, tile_design)
+        check_spares(checks, tile_design, "tile", "tile")
         spine_in = bus(tile_design, "scan_in")[-package_value("SPINE_CHAINS"):]
         spine_out = bus(tile_design, "scan_out")[-package_value("SPINE_CHAINS"):]
+        spine_chains = []
         for port_in, port_out in zip(spine_in, spine_out):
-            length = trace_chain(tile_design, port_in, port_out)
-            checks.expect(length is not None, "tile: spine chain %s to %s traced%s" % (port_in, port_out,
-                          "" if length is None else ", %d flops" % length))
-            all_chains.append(length or 0)
-        flops = sum(1 for c in tile_design.components.values() if c["master"].startswith("SDFH"))
-        checks.expect(sum(all_chains[len(slice_chains):]) == flops,
-                      "tile: %d of %d spine scan flops on chains" % (sum(all_chains[len(slice_chains):]), flops))
+            members = trace_chain(tile_design, port_in, port_out)
+            checks.expect(members is not None, "tile: spine chain %s to %s traced%s" % (port_in, port_out,
+                          "" if members is None else ", %d flops" % len(members)))
+            spine_chains.append(members or [])
+            all_chains.append(len(members or []))
+        check_chain_members(checks, tile_design, "tile", spine_chains)
 
-    longest, shortest = max(all_chains), min(all_chains)
-    checks.expect(longest <= CHAIN_MAX_FLOPS, "chains: longest %d flops, limit %d" % (longest, CHAIN_MAX_FLOPS))
-    checks.expect(shortest > 0 and longest <= (1 + CHAIN_BALANCE) * shortest,
-                  "chains: %d to %d flops, balanced within %.0f%%" % (shortest, longest, 100 * CHAIN_BALANCE))
+    if arguments.slice:
+        longest, shortest = max(all_chains), min(all_chains)
+        checks.expect(longest <= CHAIN_MAX_FLOPS, "chains: longest %d flops, limit %d" % (longest, CHAIN_MAX_FLOPS))
+        checks.expect(shortest > 0 and longest <= (1 + CHAIN_BALANCE) * shortest,
+                      "chains: %d to %d flops, balanced within %.0f%%" % (shortest, longest, 100 * CHAIN_BALANCE))
+
+    # Final layouts, held to the spare plan alone. Standard cells are told
+    # by their master's name, so the tile needs no slice view here.
+    for level, path in (("slice", arguments.slice_final), ("tile", arguments.tile_final)):
+        if path:
+            check_spares(checks, Design(path, sizes, blocks), level, level + " final")
 
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

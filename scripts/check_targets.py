@@ -12,12 +12,12 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (CHAIN_BALANCE, CHAIN_MAX_FLOPS, CHANNEL_MAX_UM, SLICE_MASTER,  # noqa: E402
                              STAGING_MACRO, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, Checks, Design,
-                             package_value, read_lef_sizes)
+                             is_spare, package_value, read_lef_sizes, spare_parts)
 
 SLVT_MAX_PCT = 35.0
 SLICE_CELLS_PLANNED = 24000
 TILE_CELLS_PLANNED = 12000
-CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s", re.M)
+CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+(\\\S+|\S+)", re.M)
 
 
 def physical_only(master):
@@ -25,15 +25,22 @@ def physical_only(master):
 
 
 def placed_cells(design):
-    return sum(1 for c in design.components.values()
-               if c["master"] not in design.blocks and not physical_only(c["master"]))
+    return sum(1 for n, c in design.components.items()
+               if c["master"] not in design.blocks and not physical_only(c["master"]) and not is_spare(n))
 
 
-def utilization(design):
+def spare_cells(names):
+    """Spares and their ties, which every count leaves out."""
+    kinds = [spare_parts(name) for name in names]
+    ties = sum(1 for parts in kinds if parts and parts[1] == "tie")
+    return sum(1 for parts in kinds if parts) - ties, ties
+
+
+def utilization(design, spares=False):
     x0, y0, x1, y1 = design.core()
     area = 0.0
-    for component in design.components.values():
-        if not physical_only(component["master"]):
+    for name, component in design.components.items():
+        if not physical_only(component["master"]) and is_spare(name) == spares:
             width, height = design.sizes[component["master"]]
             area += width * height
     return 100.0 * area / ((x1 - x0) * (y1 - y0))
@@ -42,9 +49,12 @@ def utilization(design):
 def flavours(path):
     with open(path) as handle:
         counts = {"R": 0, "L": 0, "SL": 0}
+        names = []
         for match in CELL.finditer(handle.read()):
-            counts[match.group(2)] += 1
-    return counts
+            names.append(match.group(3))
+            if not is_spare(match.group(3)):
+                counts[match.group(2)] += 1
+    return counts, spare_cells(names)
 
 
 def share(counts):
@@ -90,15 +100,19 @@ def main():
                   "slice utilization as placed %.1f%%, target %.0f%% within %.0f points"
                   % (placed_pct, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
     print("      slice utilization as routed %.1f%%, with the clock tree and hold repair" % utilization(final_slice))
+    print("      slice spares and their ties add %.2f points as placed and %.2f as routed, not counted above"
+          % (utilization(placed, True), utilization(final_slice, True)))
 
     # SLVT share
-    slice_flavours = flavours(arguments.slice_netlist)
-    tile_flavours = flavours(arguments.tile_netlist)
+    slice_flavours, slice_spares = flavours(arguments.slice_netlist)
+    tile_flavours, tile_spares = flavours(arguments.tile_netlist)
     whole = {key: slices * slice_flavours[key] + tile_flavours[key] for key in slice_flavours}
     for level, counts in (("slice", slice_flavours), ("tile level", tile_flavours),
                           ("whole tile, %d slices" % slices, whole)):
         checks.expect(share(counts) <= SLVT_MAX_PCT, "SLVT %s: %d of %d cells, %.1f%%, limit %.0f%%"
                       % (level, counts["SL"], sum(counts.values()), share(counts), SLVT_MAX_PCT))
+    for level, (spares, ties) in (("slice", slice_spares), ("tile level", tile_spares)):
+        print("      SLVT %s: %d spare cells and %d tie cells of the netlist not counted" % (level, spares, ties))
 
     # Scan chains over the whole tile
     with open(arguments.chains) as handle:
@@ -131,9 +145,12 @@ def main():
                                    ("tile level", tile, TILE_CELLS_PLANNED)):
         count = placed_cells(design)
         print("      %s: %d cells as routed, %.2f of the %d estimated" % (level, count, count / planned, planned))
+        print("      %s: %d spare cells and %d tie cells as routed, not counted" % ((level,) + spare_cells(design.components)))
     total = slices * placed_cells(final_slice) + placed_cells(tile)
     planned = slices * SLICE_CELLS_PLANNED + TILE_CELLS_PLANNED
     print("      whole tile: %d cells, %.2f of the %d estimated" % (total, total / planned, planned))
+    spares = [slices * a + b for a, b in zip(spare_cells(final_slice.components), spare_cells(tile.components))]
+    print("      whole tile: %d spare cells and %d tie cells, not counted" % tuple(spares))
 
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

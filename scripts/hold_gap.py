@@ -11,7 +11,11 @@ drop of their slack from the placement estimate to extraction at FF.
 """
 
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import is_spare  # noqa: E402
 
 CLASSES = ("macro pins", "scan hops", "first flop of a chain", "ports", "functional")
 
@@ -44,6 +48,11 @@ def read_checks(path):
         if endpoint not in slacks or slack < slacks[endpoint][0]:
             slacks[endpoint] = (slack, startpoint)
     return slacks
+
+
+def on_spare(endpoint):
+    parts = endpoint.split("/")
+    return len(parts) > 1 and is_spare(parts[-2])
 
 
 def endpoint_class(endpoint, startpoint):
@@ -79,8 +88,12 @@ def main(arguments):
         return 1
     counts = {name: 0 for name in CLASSES}
     drops = {name: None for name in CLASSES}
+    spares = 0
     for endpoint, (slack, startpoint) in estimate.items():
         if slack >= window:
+            continue
+        if on_spare(endpoint):
+            spares += 1
             continue
         name = endpoint_class(endpoint, startpoint)
         counts[name] += 1
@@ -93,6 +106,7 @@ def main(arguments):
     for name in CLASSES:
         drop = "-" if drops[name] is None else f"{drops[name]:+.1f} ps"
         print(f"hold_gap: {name:24s} {counts[name]:6d}  {drop}")
+    print(f"hold_gap: {'spare cells, not counted':24s} {spares:6d}")
     return 0
 
 

@@ -12,8 +12,12 @@ by class come from make hold-ports, which this script does not run.
 """
 
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import spare_parts  # noqa: E402
 
 MODES = ("func", "shift", "mbist")
 CORNERS = ("SS", "TT", "FF")
@@ -63,6 +67,15 @@ def clock_cells(found):
     return len(tree), len(macro), len(trunk), len(pads)
 
 
+def spare_cells(found):
+    """Spares and their ties, which no figure above counts. The ties'
+    nets take names of the same form, and are told apart by the word
+    after the name."""
+    kinds = [spare_parts(name) for name, master in found if master not in ("(", "+")]
+    ties = sum(1 for parts in kinds if parts and parts[1] == "tie")
+    return sum(1 for parts in kinds if parts) - ties, ties
+
+
 def group_arrivals(log_path):
     """Last arrival of each clock group that the tile's ECO stage prints."""
     text = read(log_path)
@@ -87,8 +100,11 @@ def main(arguments):
         }
         for level, (report_path, def_path) in levels.items():
             values = figures(report_path)
-            tree, macro, trunk, pads = clock_cells(components(def_path))
+            found = components(def_path)
+            tree, macro, trunk, pads = clock_cells(found)
             print(f"row: {level} clock cells: tree {tree}, macro buffers {macro}, trunk {trunk}, pads {pads}")
+            spares, ties = spare_cells(found)
+            print(f"row: {level} spare cells {spares}, spare tie cells {ties}, counted apart")
             latency = figure(values, "clock_latency_ns", report_path) * 1000
             arrivals = [figure(values, f"clock_arrival_core_clk_func_{corner}_ns", report_path) * 1000
                         for corner in CORNERS]

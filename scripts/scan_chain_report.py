@@ -16,6 +16,7 @@ LOCKUP_LATCH = re.compile(r"DLL")
 BUFFERS = re.compile(r"(BUF|HB)")
 INVERTERS = re.compile(r"INV")
 CLOCK_GATES = re.compile(r"ICG")
+SPARE = re.compile(r"^spare_([a-z0-9]+)_([a-z]+[0-9]*)_([0-9]+)$")
 HIERARCHY = "/"
 
 
@@ -250,14 +251,21 @@ def trace_module(module, directions, modules, blocks):
         raise ChainError("%s: %d scan inputs and %d scan outputs" % (module.name, len(inputs), len(outputs)))
     chains = [trace(wiring, scan_in, scan_out, blocks) for scan_in, scan_out in zip(inputs, outputs)]
 
-    # Every scan flop of the module itself sits on one chain
-    own = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
+    # Every scan flop of the module itself sits on one chain, but the
+    # spares, which sit on none
+    flops = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
+    spares = {name for name in flops if SPARE.match(name)}
+    own = flops - spares
     chained = {flop for chain in chains for flop, _, _ in chain.flops if HIERARCHY not in flop}
+    if spares & chained:
+        stray = sorted(spares & chained)
+        raise ChainError("%s: %d of %d scan flops of spare cells on a chain (%s)" % (module.name, len(stray),
+                         len(spares), stray[0]))
     if own != chained:
         missing = sorted(own - chained)
         raise ChainError("%s: %d of %d scan flops on no chain%s" % (module.name, len(missing), len(own),
                          (" (" + missing[0] + ")") if missing else ""))
-    return wiring, inputs, outputs, chains
+    return wiring, inputs, outputs, chains, len(spares)
 
 
 # ---------------------------------------------------------------------
@@ -292,10 +300,10 @@ def main():
             raise ChainError("no module %s in %s" % (TILE_MODULE, arguments.tile))
 
         # Slice partition alone, then the tile around its copies
-        _, slice_in, slice_out, slice_chains = trace_module(modules[SLICE_MODULE], directions, {}, {})
+        _, slice_in, slice_out, slice_chains, slice_spares = trace_module(modules[SLICE_MODULE], directions, {}, {})
         blocks = {SLICE_MODULE: slice_chains}
-        _, tile_in, tile_out, tile_chains = trace_module(modules[TILE_MODULE], directions,
-                                                          {SLICE_MODULE: modules[SLICE_MODULE]}, blocks)
+        _, tile_in, tile_out, tile_chains, tile_spares = trace_module(modules[TILE_MODULE], directions,
+                                                                       {SLICE_MODULE: modules[SLICE_MODULE]}, blocks)
     except ChainError as problem:
         print("scan_chain_report: %s" % problem)
         return 1
@@ -331,10 +339,11 @@ def main():
                 writer.writerow([row["design"], row["chain"], position, flop, cell, clock])
 
     # Summary
-    for design in (SLICE_MODULE, TILE_MODULE):
+    for design, spares in ((SLICE_MODULE, slice_spares), (TILE_MODULE, tile_spares)):
         lengths = [row["length"] for row in rows if row["design"] == design]
         print("%-10s %3d chains, %d flops, lengths %d to %d" % (design, len(lengths), sum(lengths),
                                                                  min(lengths), max(lengths)))
+        print("%-10s spares: %d scan flops of spare cells, on no chain" % (design, spares))
     for row in rows:
         if row["lockup_latches"] != "-":
             print("%-10s chain %d: clocks %s, lockup latches %s" % (row["design"], row["chain"], row["clocks"],

@@ -11,7 +11,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Design, read_lef_sizes, natural_key  # noqa: E402
+from check_floorplan import Design, is_spare, read_lef_sizes, natural_key  # noqa: E402
 
 STAGING_MACRO = "fakeregfile_128x64"
 SLICE_MASTER = "wsi_slice"
@@ -149,6 +149,11 @@ def main():
 
     with open(arguments.flops) as handle:
         flops = list(csv.DictReader(handle))
+    spares = [f["flop"] for f in flops if is_spare(f["flop"].split(HIERARCHY)[-1])]
+    if spares:
+        print("test_map: %d spare flops in %s, which lists chain flops alone (%s)"
+              % (len(spares), arguments.flops, spares[0]))
+        return 1
     collar_chains = defaultdict(set)
     collar_flops = Counter()
     for flop in flops:
