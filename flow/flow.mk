@@ -11,7 +11,8 @@ SLICE_SDC ?= constraints/wsi_slice.sdc
 TILE_SDC  ?= constraints/wsi_tile.sdc
 PYTHON    ?= python3
 
-FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
+# The metal-only ECO's own library is read by that stage alone
+FLOW_LIB   := $(filter-out flow/lib/metal_eco.tcl,$(sort $(wildcard flow/lib/*.tcl))) $(PNR_HOOKS)
 FLOW_MODES := func mbist
 
 .PHONY: floorplan-slice timing-slice abstract-slice floorplan-tile place-tile \
@@ -26,13 +27,18 @@ run_stage = mkdir -p build/$(1)/logs build/$(1)/reports && start=$$(date +%s) \
 
 include flow/slice.mk
 include flow/tile.mk
+include flow/metal_eco.mk
 
 # ---------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------
 
-floorplan-check: build/slice/3_place.def build/tile/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --slice build/slice/3_place.def --tile build/tile/3_place.def
+# Final layouts that the build holds, as the release's does, are held to
+# the spare plan too. A build through placement alone has none.
+floorplan-check: build/slice/3_place.def build/tile/3_place.def $(wildcard build/slice/6_final.def build/tile/6_final.def)
+	$(PYTHON) scripts/check_floorplan.py --slice build/slice/3_place.def --tile build/tile/3_place.def \
+	    $(if $(wildcard build/slice/6_final.def),--slice-final build/slice/6_final.def) \
+	    $(if $(wildcard build/tile/6_final.def),--tile-final build/tile/6_final.def)
 
 build/%/placed.png: build/%/3_place.def scripts/layout_picture.tcl
 	@mkdir -p build/$*/logs

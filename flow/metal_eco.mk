@@ -1,0 +1,152 @@
+# =====================================================================
+# metal_eco.mk        Metal-only changes and the release drills
+# =====================================================================
+
+# A change folder holds the RTL patch, the bench patch and one change
+# file per level (slice.tcl or tile.tcl) that maps each new gate onto a
+# named spare. The drills of the release run on the final layouts of
+# both levels; make may be given another folder with METAL_ECO.
+DRILL_slice := eco/crc-seen
+DRILL_tile  := eco/map-lock
+
+METAL_ECO_FILES := flow/lib/metal_eco.tcl scripts/splice_nets.py scripts/metal_only_check.py
+
+.PHONY: metal-eco-slice metal-eco-tile drills
+
+# ---------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------
+
+ALL_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+# Words: change folder
+change_patches = $(1)/rtl.patch $(wildcard $(1)/bench.patch)
+
+build/%/src.sha256: FORCE
+	$(call hash_inputs,$(ALL_SOURCES) $(call change_patches,eco/$*),patch --version | head -n 1)
+
+build/%/src/patched: build/%/src.sha256
+	rm -rf build/$*/src
+	mkdir -p build/$*/src
+	cp -r rtl model tb build/$*/src/
+	for file in $(call change_patches,eco/$*); do \
+	    patch -d build/$*/src -p1 -s -N --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+.PRECIOUS: build/%/src.sha256 build/%/src/patched
+
+# The package first, as for the released sources. Words: change folder
+patched_rtl = $(addprefix build/$(notdir $(1))/src/,rtl/wsi_pkg.sv $(filter-out rtl/wsi_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# ---------------------------------------------------------------------
+# One level
+# ---------------------------------------------------------------------
+
+# Words: level, top, constraints
+define metal_eco_level
+
+METAL_ECO_$(1) ?= $$(DRILL_$(1))
+METAL_$(1)     := build/$$(notdir $$(METAL_ECO_$(1)))/$(1)
+METAL_SRC_$(1) := build/$$(notdir $$(METAL_ECO_$(1)))/src
+
+# Synthesis of the patched RTL, which the equivalence check compares
+$$(METAL_$(1))/synth.sha256: $$(METAL_SRC_$(1))/patched FORCE
+	$$(call hash_inputs,$$(call patched_rtl,$$(METAL_ECO_$(1))) $(3) $$(SYNTH_FILES),$$(SYNTH_VERSION))
+
+$$(METAL_$(1))/1_synth.v: $$(METAL_$(1))/synth.sha256
+	$$(call synthesize,$(1),$(2),$$(METAL_$(1)),$(3),$$(call patched_rtl,$$(METAL_ECO_$(1))))
+
+# The change on the final layout
+$$(METAL_$(1))/eco.sha256: build/$(1)/eco.sha256 FORCE
+	$$(call hash_inputs,$$< $$(METAL_ECO_$(1))/$(1).tcl flow/$(1)/setup.tcl flow/$(1)/metal_eco.tcl \
+	    $$(METAL_ECO_FILES) $$(FLOW_LIB) $(3),$$(PNR) -version)
+
+METAL_FINAL_$(1) := $$(foreach suffix,odb def v spef,$$(METAL_$(1))/6_final.$$(suffix))
+
+$$(METAL_FINAL_$(1)) &: $$(METAL_$(1))/eco.sha256 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef
+	@mkdir -p $$(METAL_$(1))/logs $$(METAL_$(1))/metal_eco
+	@start=$$$$(date +%s); \
+	for step in apply route; do \
+	    METAL_ECO_STEP=$$$$step BUILD_DIR=$$(METAL_$(1)) SDC_FILE=$(3) START_DB=build/$(1)/6_final.odb \
+	        START_SPEF=build/$(1)/6_final.spef METAL_ECO_CHANGES=$$(METAL_ECO_$(1))/$(1).tcl \
+	        $$(PNR) -exit flow/$(1)/metal_eco.tcl > $$(METAL_$(1))/logs/metal_eco_$$$$step.log 2>&1 \
+	        || { tail -20 $$(METAL_$(1))/logs/metal_eco_$$$$step.log; exit 1; }; \
+	done; \
+	$$(PYTHON) scripts/splice_nets.py $$(METAL_$(1))/metal_eco/patched.def $$(METAL_$(1))/metal_eco/routed.def \
+	    $$(METAL_$(1))/metal_eco/changed_nets.txt $$(METAL_$(1))/metal_eco/spliced.def || exit 1; \
+	METAL_ECO_STEP=final BUILD_DIR=$$(METAL_$(1)) SDC_FILE=$(3) METAL_ECO_DEF=$$(METAL_$(1))/metal_eco/spliced.def \
+	    $$(PNR) -exit flow/$(1)/metal_eco.tcl > $$(METAL_$(1))/logs/metal_eco_final.log 2>&1 \
+	    || { tail -20 $$(METAL_$(1))/logs/metal_eco_final.log; exit 1; }; \
+	echo "stage: $(1) metal ECO $$$$(($$$$(date +%s) - $$$$start)) s"
+	@grep -h '^metal_eco:' $$(METAL_$(1))/logs/metal_eco_apply.log $$(METAL_$(1))/logs/metal_eco_route.log \
+	    $$(METAL_$(1))/logs/metal_eco_final.log
+	$$(PYTHON) scripts/metal_only_check.py build/$(1)/6_final.def $$(METAL_$(1))/6_final.def \
+	    $$(METAL_$(1))/metal_eco/changed_nets.txt
+
+metal-eco-$(1): $$(METAL_FINAL_$(1)) $$(METAL_$(1))/1_synth.v $$(METAL_$(1))/6_final.gds
+
+endef
+
+$(eval $(call metal_eco_level,slice,wsi_slice,$(SLICE_SDC)))
+$(eval $(call metal_eco_level,tile,wsi_tile,$(TILE_SDC)))
+
+# ---------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------
+
+$(METAL_slice)/6_final.gds: $(METAL_slice)/6_final.def $(SLICE_GDS_LEFS) $(SLICE_GDS_CELLS) flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_slice -rd def_file=$(METAL_slice)/6_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_GDS_LEFS)" \
+	    -rd cell_gds="$(SLICE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > $(METAL_slice)/logs/gds.log 2>&1 \
+	    || { tail -20 $(METAL_slice)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(METAL_slice)/logs/gds.log
+
+# The tile drill keeps the released slices
+$(METAL_tile)/6_final.gds: $(METAL_tile)/6_final.def $(TILE_GDS_CELLS) flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=$(METAL_tile)/6_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
+	    -rd cell_gds="$(TILE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > $(METAL_tile)/logs/gds.log 2>&1 \
+	    || { tail -20 $(METAL_tile)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(METAL_tile)/logs/gds.log
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+
+# One corner a session, as for the released views
+METAL_VIEWS_slice := $(METAL_slice)/abstract/wsi_slice.lef \
+                     $(foreach corner,SS FF TT,$(METAL_slice)/abstract/wsi_slice_$(corner).lib)
+
+$(METAL_slice)/abstract/wsi_slice.lef: $(METAL_FINAL_slice) flow/slice/abstract.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(METAL_slice) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=SS VIEW_LEF=$@ \
+	    $(PNR) -exit flow/slice/abstract.tcl > $(METAL_slice)/logs/abstract_lef.log 2>&1
+
+$(METAL_slice)/abstract/wsi_slice_%.lib: $(METAL_FINAL_slice) flow/slice/abstract.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(METAL_slice) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* VIEW_LIB=$@ \
+	    VIEW_LATENCY=$(METAL_slice)/abstract/wsi_slice_$*.latency \
+	    $(PNR) -exit flow/slice/abstract.tcl > $(METAL_slice)/logs/abstract_$*.log 2>&1
+
+METAL_VIEWS_tile := $(METAL_tile)/abstract/wsi_tile.lef \
+                    $(foreach corner,SS FF TT,$(METAL_tile)/abstract/wsi_tile_$(corner).lib)
+
+# Words: view variable, file, corner
+metal_tile_view = BUILD_DIR=$(METAL_tile) SLICE_VIEW_DIR=build/slice/abstract SDC_FILE=$(TILE_SDC) \
+    TIMING_VIEW=1 CORNER=$(3) $(1)=$(2) $(PNR) -exit scripts/tile_abstract.tcl \
+    > $(METAL_tile)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(METAL_tile)/logs/$(notdir $(2)).log; exit 1; }
+
+$(METAL_tile)/abstract/wsi_tile.lef: $(METAL_FINAL_tile) scripts/tile_abstract.tcl $(SLICE_VIEWS)
+	@mkdir -p $(@D)
+	$(call metal_tile_view,VIEW_LEF,$@,SS)
+
+$(METAL_tile)/abstract/wsi_tile_%.lib: $(METAL_FINAL_tile) scripts/tile_abstract.tcl $(SLICE_VIEWS)
+	@mkdir -p $(@D)
+	$(call metal_tile_view,VIEW_LIB,$@,$*)
+
+metal-eco-slice: $(METAL_VIEWS_slice)
+
+metal-eco-tile: $(METAL_VIEWS_tile)
+
+drills: metal-eco-slice metal-eco-tile

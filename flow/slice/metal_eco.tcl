@@ -1,0 +1,26 @@
+# =====================================================================
+# metal_eco.tcl       Metal-only change on the final slice
+# =====================================================================
+
+set corners {SS FF}
+source flow/slice/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/metal_eco.tcl
+
+# The changed nets route on the signal layers of the slice's own route
+set route_layers {M2 M3 M4 M5 M6}
+
+switch $::env(METAL_ECO_STEP) {
+    apply {
+        metal_eco_apply $::env(START_DB) $::env(START_SPEF) $::env(METAL_ECO_CHANGES)
+    }
+    route {
+        metal_eco_route $route_layers
+    }
+    final {
+        metal_eco_final $::env(METAL_ECO_DEF)
+    }
+    default {
+        error "metal_eco: no step $::env(METAL_ECO_STEP)"
+    }
+}
