@@ -7,8 +7,9 @@ source flow/slice/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/metal_eco.tcl
 
-# The changed nets route on the signal layers of the slice's own route
-set route_layers {M2 M3 M4 M5 M6}
+# The changed nets route below M5, which then keeps the long wires of
+# the slice as they are
+set route_layers {M2 M3 M4}
 
 switch $::env(METAL_ECO_STEP) {
     apply {

@@ -7,8 +7,9 @@ source flow/tile/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/metal_eco.tcl
 
-# The changed nets route on the signal layers of the tile's own route
-set route_layers {M2 M3 M4 M5 M6 M7}
+# The changed nets route below M7, which then keeps the slice legs and
+# the tile's other long wires as they are
+set route_layers {M2 M3 M4 M5 M6}
 
 switch $::env(METAL_ECO_STEP) {
     apply {
