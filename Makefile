@@ -195,7 +195,7 @@ xprop-check:
 
 # Every step runs, and the summary counts the misses
 CI_STEPS := bench synth-slice place-slice lec-slice early-slice synth-tile early-tile \
-            depth-check xprop-check floorplan-check
+            depth-check xprop-check floorplan-check drill-cases
 
 ci:
 	@passed=0; failed=0; \

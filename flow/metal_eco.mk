@@ -11,7 +11,7 @@ DRILL_tile  := eco/map-lock
 
 METAL_ECO_FILES := flow/lib/metal_eco.tcl scripts/splice_nets.py scripts/metal_only_check.py
 
-.PHONY: metal-eco-slice metal-eco-tile drills
+.PHONY: metal-eco-slice metal-eco-tile drills drill-cases
 
 # ---------------------------------------------------------------------
 # Patched sources
@@ -150,3 +150,10 @@ metal-eco-slice: $(METAL_VIEWS_slice)
 metal-eco-tile: $(METAL_VIEWS_tile)
 
 drills: metal-eco-slice metal-eco-tile
+
+# Each drill's test fails on the released sources and passes on the
+# drilled ones
+drill-cases:
+	@status=0; for drill in $(notdir $(DRILL_slice) $(DRILL_tile)); do \
+	    bash tests/cases/drills/run_drill.sh $$drill || status=1; \
+	done; exit $$status

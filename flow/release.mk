@@ -18,7 +18,7 @@ export YOSYS
 RELEASE_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/release.mk
 
 .PHONY: readme-picture scan-chains test-map scan-shift target-check tile-abstract signoff signoff-run-slice \
-        signoff-run-tile handoff handoff-slice handoff-tile
+        signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock handoff handoff-slice handoff-tile
 
 # ---------------------------------------------------------------------
 # Chain report and test map
@@ -88,19 +88,22 @@ target-check: $(TARGET_INPUTS)
 
 # Every level is built to GDS before any check, since none can run
 # without it. The checks then all run, and the summary names the misses.
-SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
-SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile scan-shift test-map target-check flat-timing xprop-check \
-                  depth-check floorplan-check
+SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile drills
+SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock \
+                  scan-shift test-map target-check flat-timing xprop-check depth-check floorplan-check \
+                  drill-cases spare-report
 
 # The tile's run reads the slice's report from the slice's own folder
 SIGNOFF_OUT_slice := build/slice/signoff
 SIGNOFF_OUT_tile  := build/signoff/tile
+SIGNOFF_OUT_slice-crc-seen := build/signoff/slice-crc-seen
+SIGNOFF_OUT_tile-map-lock  := build/signoff/tile-map-lock
 
 # Only a verdict of SIGNOFF PASS counts, and the release bars apply, so
 # an open item fails the run
 SIGNOFF_THREADS ?= 8
 
-signoff-run-slice signoff-run-tile: signoff-run-%:
+signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock: signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
 	@status=0; $(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_$*) \
 	    > $(RELEASE)/logs/signoff_$*.log 2>&1 \
