@@ -11,7 +11,7 @@ DRILL_tile  := eco/map-lock
 
 METAL_ECO_FILES := flow/lib/metal_eco.tcl scripts/splice_nets.py scripts/metal_only_check.py
 
-.PHONY: metal-eco-slice metal-eco-tile drills drill-cases
+.PHONY: metal-eco-slice metal-eco-tile drills drill-cases drill-pictures
 
 # ---------------------------------------------------------------------
 # Patched sources
@@ -157,3 +157,18 @@ drill-cases:
 	@status=0; for drill in $(notdir $(DRILL_slice) $(DRILL_tile)); do \
 	    bash tests/cases/drills/run_drill.sh $$drill || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------
+
+# Words: level, LEFs
+drill_picture = QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/metal_eco_picture.py \
+    --def $(METAL_$(1))/6_final.def --changed $(METAL_$(1))/metal_eco/changed_nets.txt \
+    --spares $(METAL_$(1))/metal_eco/spares_used.txt --lef $(2) --png $(METAL_$(1))/changed_nets.png
+
+# The drills are drawn as they stand. The target has no prerequisites
+# because a picture must never start the metal-only stage again.
+drill-pictures:
+	$(call drill_picture,slice,$(SLICE_GDS_LEFS))
+	$(call drill_picture,tile,$(TILE_GDS_LEFS))
