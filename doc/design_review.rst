@@ -272,3 +272,52 @@ F5    The README would name the shared  Minor     The README names the release  
       releases' bench.                            against its record's SHA256SUMS.
 ====  ================================  ========  ==================================  ======================
 
+
+4 Review of the spare cells and metal-only stage
+================================================
+
+Release 1.3 lays out both levels again with spare cells, on the same
+RTL, outlines, pins, macro places, grid and clock plan, and adds a
+metal-only ECO stage proven by one drill on each level. The request for
+it was reviewed in the same way before it was filed. Rows G1 to G5 come
+from that review and were fixed in the request.
+
+The findings are given in the following table. The last column names
+the run of release 1.3 that covers each one. The spare cells record and
+the Release 1.3 record are under ``runs/``.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+G1    The chain scripts count every     Minor     Both scripts leave cells named as   CI's floorplan check
+      scan flop as a chain member, so             spares out of chain membership,     and scan-shift of the
+      one spare flop off the chains               report them on a line of their      release run
+      fails the floorplan check and               own, and stop on a spare that is
+      stops the chain report, the                 on a chain.
+      scan shift, the test map and
+      the hand-off's chain list.
+G2    A tied-off spare flop is an       Minor     Each spare flop hangs on the        ``constrained`` and
+      unclocked register and fails                ungated tree of its own clock,      power of the release
+      ``constrained``, and the power              and the headroom is stated for      run, whole-tile logic
+      headroom was given as the                   the whole tile (0.96 mW), shared    power in its record
+      slice's 0.14 mW, while the                  by the slices and the tile level.
+      whole-tile bound leaves 0.12 mW
+      a slice.
+G3    The 30 um bound cannot be met:    Minor     The channels between macro          floorplan-check's
+      collar registers at the north               columns have clusters of their      distance lines on the
+      ends of the macro channels are              own, and the spine's spares join    final layouts
+      32 and 41 um from the bands,                the spine's group.
+      and spares outside the spine's
+      group are pushed out of its
+      fence.
+G4    A drill that cannot close was     Minor     A drill that misses leaves one      Verdict lines of the
+      to stay pending while every                 miss in ``make signoff``, and the   release run
+      configuration passed under the              README and the release record say
+      release bars, where nothing may             that the release is not signed off
+      be open.                                    in full.
+G5    The slice drill left two          Minor     ``CRC_SEEN`` sets on exactly the    The ``crc_seen`` run
+      guesses: whether an overrun                 drops that ``DROP_COUNT`` counts,   on the drilled
+      flit with a bad CRC sets                    and a read at the setting edge      netlist in
+      ``CRC_SEEN``, and what a read at            may return either value. Both are   ``slice-crc-seen``
+      the setting edge returns.                   rows of the drill's meeting table.
+====  ================================  ========  ==================================  ======================

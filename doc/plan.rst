@@ -1128,3 +1128,200 @@ The slice places at 54.7% and routes at 56.6% utilization in release
 tree, timing repair and hold buffers come after the outline is fixed.
 Both outlines are smaller than the planned ones because the slice
 measures about 13,800 cells as routed against the estimated 24,000.
+
+15 Spare cells
+==============
+
+Both levels carry spare cells, so that a fix found after the base layers
+are made can be made in the metal masks alone. The spares serve no
+function of the release. Every size, cell count and hold buffer figure
+counts them apart from the design's cells, and the planned sizes of
+section 12 do not change for them.
+
+15.1 Kinds
+----------
+
+The kinds are taken from the functions that each level's netlist already
+uses, at drive strengths that the flow allows, so that a fix maps onto
+its own kind of logic. The platform bars the ``xp`` cells, so a function
+that the tile level uses only in an ``xp`` size (two-input NAND, AOI and
+OAI) takes the smallest allowed size. The kinds are given in the
+following table.
+
+=========  =====================  ===========================================
+Kind       Cell                   Use
+=========  =====================  ===========================================
+flop       SDFHx1_ASAP7_75t_R     Register on the ungated ``core_clk`` tree
+cfgflop    SDFHx1_ASAP7_75t_R     Register on the ``cfg_clk`` tree, tile only
+inv        INVx2_ASAP7_75t_R      Inverter, also the select's complement
+buf        BUFx2_ASAP7_75t_R      Buffer or delay
+nand2      NAND2x1_ASAP7_75t_R    Two-input NAND
+nor2       NOR2x1_ASAP7_75t_R     Two-input NOR
+aoi21      AOI21x1_ASAP7_75t_R    AND-OR-invert
+oai21      OAI21x1_ASAP7_75t_R    OR-AND-invert
+xor2       XOR2x2_ASAP7_75t_R     Two-input XOR
+xnor2      XNOR2x2_ASAP7_75t_R    Two-input XNOR
+select     AO221x1_ASAP7_75t_R    Two-way select with an inverter (the third
+                                  term stays low), or a plain AND
+=========  =====================  ===========================================
+
+Every input of a spare is held low by a ``TIELOx1_ASAP7_75t_R`` tie cell
+of its cluster, and every output is left open. The spares are
+``dont_touch``, so no repair, resizing or scan stitching uses them. The
+spare flops are the exception, because the tree builder must take their
+clock pins onto its leaves. Each hangs on the ungated tree of its own
+clock, since an unclocked register would fail the ``constrained`` check,
+and none is on a scan chain. A spare is named
+``spare_CLUSTER_KIND_INDEX`` and a tie cell ``spare_CLUSTER_tie_INDEX``.
+
+15.2 Clusters and count
+-----------------------
+
+The spares stand in clusters, and a complete cluster holds every kind of
+its level. The cluster contents are given in the following table.
+
+=========================  ==========================================  =====  ====
+Cluster                    Spares                                      Count  Ties
+=========================  ==========================================  =====  ====
+Slice                      flop 1, inv 3, buf 2, nand2 2, nor2 2,      18     2
+                           aoi21 2, oai21 2, xor2 1, xnor2 1,
+                           select 2
+Spine                      as the slice, and cfgflop 1                 19     2
+Channel group (tile)       inv 1, buf 1                                2      1
+=========================  ==========================================  =====  ====
+
+The count is about 2% of each level's cells. Release 1.2 placed 13,789
+cells a slice and 10,497 at the tile level, so 2% is 276 and 210. The
+slice has 15 clusters, or 270 spares (1.96%), and the tile level six
+spine clusters and 51 channel groups, or 216 spares (2.06%). Both are
+above the floor of 1.5%.
+
+Each flop of a level lies within 30 um (Manhattan, centre to centre) of
+every member of one complete cluster, and each standard cell within
+40 um of a spare inverter and of a spare buffer. The places are given in
+the following table (centres in um).
+
+=====================  ======================================================
+Level and area         Clusters
+=====================  ======================================================
+Slice, west band       c00 (9.0, 12.7), c01 (9.0, 38.1), c02 (27.0, 12.7),
+                       c03 (27.0, 38.1)
+Slice, under macros    c04 (44.0, 8.0), c05 (70.0, 8.0), c06 (96.0, 8.0)
+Slice, macro channels  c07 (48.1, 36.0), c08 (62.4, 36.0), c09 (76.6, 36.0),
+                       c10 (91.1, 36.0)
+Slice, east band       c11 (114.0, 12.7), c12 (114.0, 38.1), c13 (138.0,
+                       12.7), c14 (138.0, 38.1)
+Spine registers        s0 to s2 at x 9, 23 and 37, 6 um below the spine's
+                       middle, s3 to s5 at the same x, 6 um above it
+Spine, east part       groups hs0 to hs2 at x 65, 105 and 145 on its middle
+Slice channels         groups hCa to hCd at x 25, 65, 105 and 145 on the
+                       middle of channel C (0 to 5 from the south)
+Pin columns            groups w00 to w11 and e00 to e11 in the middle of the
+                       west and east columns, at y 20 + 40 k
+=====================  ======================================================
+
+The collar registers at the north ends of the channels between macro
+columns are about 32 um from the west band and 41 um from the east band,
+so those channels have clusters of their own. At the tile level the
+legalizer treats the spine's region as a fence for any cell outside its
+group, so the spine's spares join that group, as the clock trunk's cells
+do. The spine's clusters stand among its registers. Clusters further east
+along the spine lengthened the spine's clock tree, to which every slice
+leg is padded, and a first layout with three of them there put the
+balance target at SS 27 ps later.
+
+15.3 Placement and headroom
+---------------------------
+
+The spares are placed after the timing-driven global placement and
+before the clock tree, each cluster as a block of rows around its place,
+and the legalizer takes them from there. The spare flops spend part of
+the headroom that the targets leave. A flop on the tree costs about
+1.6 uW at the TT workload (Power and area recovery record, section 7),
+so the slice's 15 cost about 0.024 mW of the 0.14 mW under the slice's
+bound, and the whole tile's 126 core_clk spares about 0.2 mW of the
+0.96 mW under the whole tile's bound (88.5 mW against
+8 x 10.455 + 3.900). The 15 flops are 0.3% of the slice's registers and
+join leaves that the tree builds anyway.
+
+15.4 Metal-only fixes
+---------------------
+
+A fix is made by ``make metal-eco-slice METAL_ECO=FOLDER`` or
+``metal-eco-tile``. The folder holds the RTL and bench patches and a
+change file per level, which names each spare that it takes and wires it
+to the released nets, found by the pins of the cells that drive them.
+The stage stops if a cell is added, removed, moved, turned or resized. It
+routes only the nets whose pins changed and holds every other wire, as
+section 16 describes, and writes the DEF, GDS, netlist and views. Because
+timing repair may swap the two inverters of a pair, which keeps their
+names but not their polarity, every signal that a change file reads is
+traced in the final netlist, and a register's output is preferred.
+
+16 Metal-only drills
+====================
+
+Two drills prove the metal-only stage of section 15.4, one on each
+level. Each is a real change with a test of its own, made on a copy of
+the sources, and neither is function of any release. Each changes only
+metal and via layers, adds, moves and removes no cell, and is signed
+off against its level's released layout as the start of a frozen check.
+
+16.1 CRC_SEEN
+-------------
+
+The slice drill adds ``STATUS`` bit 18, ``CRC_SEEN``, a flag of the CRC
+drops that ``DROP_COUNT`` counts. Its next state is
+
+    CRC_SEEN' = not reset and (drop or (CRC_SEEN and not clear)),
+
+where ``drop`` is the stamper's decision to drop a flit for a CRC
+failure, taken at the edge at which ``DROP_COUNT`` counts it, also once
+``DROP_COUNT`` has saturated, and ``clear`` is a registered ``STATUS``
+write with data bit 18 high, which acts as ``OVERRUN``'s clear does
+(section 3.5). The flag is reset by a core reset and read in ``STATUS``
+bit 18. The outcome where requests meet on it is given in the following
+table.
+
+=============================================  ==============================================
+Meeting                                        Outcome
+=============================================  ==============================================
+An overrun flit whose CRC also fails           It is discarded as an overrun, is not counted
+                                               in DROP_COUNT and does not set CRC_SEEN.
+A counted drop and a STATUS write with bit     The drop wins and CRC_SEEN is set.
+18 high at the same edge
+A STATUS write with bit 18 low                 CRC_SEEN is kept.
+A STATUS read and a counted drop at the        Either order. The read returns bit 18 from
+same edge                                      before or after the drop, and every later
+                                               read returns 1 until CRC_SEEN is cleared.
+A counted drop with DROP_COUNT saturated       CRC_SEEN is set.
+=============================================  ==============================================
+
+The change takes twelve spares of cluster c02 beside the register block,
+the flop among them, and forms the drop again from the CRC check's
+register and the arrival term, as the drop register's own input is
+routed on M5 and M6.
+
+16.2 MAP_LOCK
+-------------
+
+The tile drill adds ``GROUP_MAP`` bit 31, ``MAP_LOCK``. A ``GROUP_MAP``
+write with bit 31 high writes the map, as every unlocked write does, and
+sets the lock. While the lock is set, every ``GROUP_MAP`` write is
+ignored, the map and the lock stay as they are, and only a core reset
+clears the lock and restores the reset map. A cfg_clk reset alone keeps
+it. The lock reads back in ``GROUP_MAP`` bit 31. The change takes seven
+spares of the spine clusters s3 and s4. The map's write enable already
+holds the core reset, and the hold term of every map bit is the NOR of
+the reset and that enable, so moving the enable's loads onto the enable
+gated by the lock gates both terms of every bit.
+
+16.3 Held layers
+----------------
+
+The changed nets route below M5 in the slice and below M7 at the tile,
+so the layers above them keep every shape. ASAP7's cell pins lie on M1,
+so every pin that a change connects takes a new VIA12, whose enclosure
+is on M1, and M1 cannot be held. A released net that gains a pin is
+routed again in full, so its old wires leave every layer that it used.
+The held layers are V5 to M9 at the slice and V6 to M9 at the tile.
