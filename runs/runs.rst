@@ -55,4 +55,12 @@ slice 12  61b617a  Sign-off, pass  +170.8    0         +3.8       0         0   
 tile 9    61b617a  Sign-off, pass  +87.4     0         +2.2       0         0        983.8       Power and area recovery,
                                                                                                     section 7
 1.2       f9ef822  Release, pass   +87.4     0         +2.2       0         0        983.8       Release 1.2
+slice 13  6d8e0f1  Sign-off, pass  +179.8    0         +7.5       0         0        2,677.4     Spare cells and drills,
+                                                                                                    section 4
+tile 10   6d8e0f1  Sign-off, pass  +84.5     0         +6.2       0         0        984.8       Spare cells and drills,
+                                                                                                    section 4
+crc-seen  651d60c  Sign-off, pass  +177.0    0         +8.8       0         0        2,677.4     Spare cells and drills,
+                                                                                                    section 5
+map-lock  651d60c  Sign-off, pass  +84.5     0         +6.2       0         0        984.8       Spare cells and drills,
+                                                                                                    section 5
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================

@@ -2,31 +2,62 @@ name,figure,value
 slice,bench_bist_cycles,1299
 slice,bench_flits_per_kcycle,1000
 slice,bench_latency_cycles,9
-slice,cell_area_um2,2641.66
+slice,cell_area_um2,2677.37
 slice,core_area_um2,7243.34
 slice,die_area_um2,7652.98
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.003802
+slice,hold_slack_ns,0.007507
 slice,period_ns,1
-slice,power_mw,25.5219
-slice,setup_slack_ns,0.170767
+slice,power_mw,25.5122
+slice,setup_slack_ns,0.179751
 slice,synth_cells,11488
 slice,timed_endpoints,31252
-slice,wire_length_um,121570
+slice,wire_length_um,122108
+slice-crc-seen,bench_bist_cycles,1299
+slice-crc-seen,bench_flits_per_kcycle,1000
+slice-crc-seen,bench_latency_cycles,9
+slice-crc-seen,cell_area_um2,2677.37
+slice-crc-seen,core_area_um2,7243.34
+slice-crc-seen,die_area_um2,7652.98
+slice-crc-seen,excepted_endpoints,0
+slice-crc-seen,exceptions,4
+slice-crc-seen,hold_slack_ns,0.008756
+slice-crc-seen,period_ns,1
+slice-crc-seen,power_mw,25.5125
+slice-crc-seen,setup_slack_ns,0.176996
+slice-crc-seen,synth_cells,11481
+slice-crc-seen,timed_endpoints,31255
+slice-crc-seen,wire_length_um,122301
 tile,bench_bist_cycles,1299
 tile,bench_flits_per_kcycle,1000
 tile,bench_latency_cycles,9
-tile,cell_area_um2,983.756
+tile,cell_area_um2,984.835
 tile,core_area_um2,79704.3
 tile,die_area_um2,80910.8
 tile,excepted_endpoints,634
 tile,exceptions,16
-tile,hold_slack_ns,0.002194
+tile,hold_slack_ns,0.006179
 tile,max_delays_ns,1
 tile,period_ns,1
-tile,power_mw,208.076
-tile,setup_slack_ns,0.087397
+tile,power_mw,208.001
+tile,setup_slack_ns,0.084505
 tile,synth_cells,1907
 tile,timed_endpoints,19428
-tile,wire_length_um,155217
+tile,wire_length_um,151658
+tile-map-lock,bench_bist_cycles,1299
+tile-map-lock,bench_flits_per_kcycle,1000
+tile-map-lock,bench_latency_cycles,9
+tile-map-lock,cell_area_um2,984.835
+tile-map-lock,core_area_um2,79704.3
+tile-map-lock,die_area_um2,80910.8
+tile-map-lock,excepted_endpoints,634
+tile-map-lock,exceptions,16
+tile-map-lock,hold_slack_ns,0.006167
+tile-map-lock,max_delays_ns,1
+tile-map-lock,period_ns,1
+tile-map-lock,power_mw,208.001
+tile-map-lock,setup_slack_ns,0.084488
+tile-map-lock,synth_cells,1880
+tile-map-lock,timed_endpoints,19431
+tile-map-lock,wire_length_um,151739
