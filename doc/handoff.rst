@@ -1,32 +1,34 @@
 ..
    =====================================================================
-   handoff.rst          Checks run and not run on release 1.2
+   handoff.rst          Checks run and not run on release 1.3
    =====================================================================
 
 ########################################
-Tupungato-WSI hand-off note, release 1.2
+Tupungato-WSI hand-off note, release 1.3
 ########################################
 
 1 Release build
 ===============
 
-Release 1.2 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
-checkout of commit f9ef822 with an empty build folder, by ``make
+Release 1.3 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
+checkout of commit 4cff6c3 with an empty build folder, by ``make
 signoff`` and then ``make handoff`` in the same tree. ``make signoff``
-built both levels from the RTL, with the overrun rule in it, to GDS and
-judged each with the release bars, under which an open item fails, and
-with its record check against ``runs/signoff.csv``. The run, its stage
-times, verdicts and the SHA256SUMS of both hand-off folders are recorded
-in Release 1.2 under ``runs/``, and the clock and hold changes in the
-Power and area recovery record. The hand-off items and what each assumes
-are given in the Tupungato-WSI integration notes (Views), and what
-changed for the integrator in their section 9.
+built both levels from the RTL to GDS with their spare cells, then both
+drills of the metal-only stage on those layouts, and judged all four
+with the release bars, under which an open item fails, and with the
+record check against ``runs/signoff.csv``. The run, its stage times,
+verdicts and the SHA256SUMS of both hand-off folders are recorded in
+Release 1.3 under ``runs/``, and the spares and drills in the Spare cells
+and drills record. The hand-off items and what each assumes are given in
+the Tupungato-WSI integration notes (Views), and what changed for the
+integrator in their section 9.
 
-For the integrator, release 1.2 changes no pin, pin order, outline or
-supply: both LEF files, both pin files and every SDC are release 1.1's
+For the integrator, release 1.3 changes no pin, pin order, outline or
+supply: both LEF files, both pin files and every SDC are release 1.2's
 byte for byte. The GDS, netlist, SPEF and timing views of each level are
-new. Both levels gave SIGNOFF
-PASS, and flat timing and every own check passed.
+new and carry the spare cells, which each level's ``TOP_spares.csv``
+lists. The drills are not part of the hand-off. Both levels and both
+drills gave SIGNOFF PASS, and flat timing and every own check passed.
 
 2 Checks run
 ============
@@ -34,9 +36,10 @@ PASS, and flat timing and every own check passed.
 2.1 Sign-off command
 --------------------
 
-The sign-off command judged each level in one whole run. Its checks are
-given in the following table, with the tool that ran each and its result
-on the release build. Every check passed at both levels.
+The sign-off command judged each level and each drill in one whole run.
+Its checks are given in the following table, with the tool that ran each
+and its result on the release build. Every check passed in all four
+runs, and the drills' figures are in the Spare cells and drills record.
 
 ============  ==================  ===================  =================  ====================================
 Check         Tool                Modes                Corners            Result, slice and tile
@@ -60,14 +63,14 @@ placement,    OpenROAD            None                 None               Legal,
 macros, grid
 routing       OpenROAD            None                 None               No open, short or rule fault
 power, ir     OpenROAD            func, workload       TT                 Slice 25.5 mW, 0.43% VDD, 0.31%
-                                                                          VSS; tile 208.1 mW, 2.07% VDD,
+                                                                          VSS; tile 208.0 mW, 2.07% VDD,
                                                                           2.24% VSS
 drc           KLayout deck        None                 None               On a sample of windows (section 3)
 lvs           Sign-off command    None                 None               Connectivity only (section 3)
 parasitics    OpenROAD            None                 SS, TT, FF         Every loaded net annotated
-slack         OpenSTA             func, shift, mbist   SS, TT, FF         Slice setup +170.8 ps, hold
-                                                                          +3.8 ps; tile setup +87.4 ps, hold
-                                                                          +2.2 ps
+slack         OpenSTA             func, shift, mbist   SS, TT, FF         Slice setup +179.8 ps, hold
+                                                                          +7.5 ps; tile setup +84.5 ps, hold
+                                                                          +6.2 ps
 clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port registers near
                                                                           the mean
 electrical    OpenSTA             func, shift, mbist   SS, TT, FF         Slew and capacitance in limits
@@ -80,6 +83,9 @@ goals         Sign-off command    None                 None               Outlin
                                                                           bench figures within the targets
 faults        Sign-off command    None                 None               Tile only: the planted stuck bit
                                                                           fails the bench
+frozen        Sign-off command    None                 None               Drills only: base layers, pins, pin
+                                                                          order, outline and the held layers
+                                                                          as in the released layout
 record        Sign-off command    None                 None               Figures within 2% of the record
 ============  ==================  ===================  =================  ====================================
 
@@ -87,17 +93,16 @@ record        Sign-off command    None                 None               Figure
 --------------
 
 The project's own checks are given in the following table. ``make
-signoff`` runs the first seven, and CI runs the two after them on every
-landing. The last four ran outside both, in the working tree on the same
-layouts: the recovery's measurements after the build of commit 61b617a,
-and the protocol models.
+signoff`` runs the first ten, and CI runs the two after them on every
+landing. The last three ran outside both, in the working tree on the
+same layouts of commit 6d8e0f1.
 
 ====================  =================  ==================  ========  ====================================
 Check                 Tool               Modes               Corners   Result
 ====================  =================  ==================  ========  ====================================
-Flat timing           sta, one session   func, shift, mbist  SS, FF    Setup +90.9 ps (SS), hold +8.5 ps
-                      a corner                                         (FF); arrival spread 6.5 ps (SS)
-                                                                       and 12.8 ps (FF)
+Flat timing           sta, one session   func, shift, mbist  SS, FF    Setup +85.3 ps (SS), hold +10.1 ps
+                      a corner                                         (FF); arrival spread 10.3 ps (SS)
+                                                                       and 10.0 ps (FF)
 Scan shift            Verilator          Shift, no delays    None      113 chains shift through; the
                                                                        slice's 14 of 343 flops
 Targets               Script             None                None      Utilization, SLVT, chains and
@@ -106,24 +111,27 @@ Four-state reset      Four-state         Reset, then idle    None      No contro
                       simulator
 Elastic buffer        Verilator          Workload            None      1,000 flits in 1,000 cycles at
 depths                                                                 depths 2, 4 and 6
-Floorplan             Script             None                None      Pins, macros, layers and chains,
-                                                                       53 passed
+Floorplan             Script             None                None      Pins, macros, layers, chains and
+                                                                       the spare plan on the placed and
+                                                                       final layouts, 81 passed
+Drill cases           Four-state         Each drill's test   None      Fails on the released sources and
+                      simulator                                        passes on the drilled ones, both
+Metal-only check      Script             None                None      Each drill's DEF equals its start
+                                                                       but for the changed nets
+Spare report          Script             None                None      Spare lists of the hand-off, counts,
+                                                                       clusters and distances
 Test map              Script             None                None      Collars within 5.4 um of their
                                                                        macros
 Equivalence, slice    Equivalence tool   scan_enable at 0    None      Placed netlist equal to the RTL
 Early sign-off        Sign-off command   func, shift, mbist  None      Taps, constraints and exceptions of
                                                                        the placed slice and tile, with
                                                                        ideal clocks
-Hold gap              Script             shift, func         FF        Largest drop from estimate to
-                                                                       extraction 8.8 ps but at chain
-                                                                       heads (18.3 ps)
-Macro clocks          Script             func, mbist         SS, FF    Macros 54 to 58 ps ahead at SS,
-                                                                       ren_in setup +228.7 ps
-View changes          Script             None                SS, TT,   Against release 1.1's slice views;
-                                                             FF        core_clk minimum period -47.0 ps
-                                                                       at SS
-Protocol models       rumur              None                None      3 models passed, 7 seeded faults
-                                                                       caught
+DRC draws             KLayout deck,      None                None      Slice: six draws, 85.8% of the die
+                      script                                           and 96.6% of the cell area covered;
+                                                                       tile: three draws, 43.6% and 96.0%
+Hold buffers          Script             None                None      Slice 472, tile level 235, spares
+                                                                       apart
+Drill pictures        Script             None                None      The changed nets of each drill
 ====================  =================  ==================  ========  ====================================
 
 3 Not run, or run in part
@@ -138,11 +146,15 @@ Item                                Extent and reason
 DRC                                 The deck runs on a sample of 10 um windows: 36 of the slice's
                                     96 and 170 of the tile's 850 in a run. ASAP7 has no sign-off
                                     deck, and markers in the rules that stock blocks break are
-                                    not judged. Five further draws of the release 1.2 slice
-                                    (``make drc-draws-slice``) each passed, but the project's
-                                    count of distinct windows stopped: it placed two of the
-                                    sign-off run's 36 windows on one place of its grid, so no
-                                    count is given. The tile had no further draw.
+                                    not judged. Five further draws of the slice and two of the
+                                    tile (``make drc-draws``) each passed. All draws of a level
+                                    together cover 85.8% of the slice's die and 96.6% of its
+                                    cell area, and 43.6% of the tile's die and 96.0% of the tile
+                                    level's cell area. The rest of each die was not checked.
+Metal-only drills                   Signed off as changes of the released layouts. No timing or
+                                    drop analysis was run on the whole tile with the drilled
+                                    slice, since no drill is released. M1 is not held, because
+                                    every pin that a change connects takes a new VIA12.
 LVS                                 The GDS's metal and vias are traced to the cells' pins. No
                                     device is extracted, since ASAP7 has no LVS deck, and the
                                     slices are traced to their pins at the tile.

@@ -39,7 +39,7 @@ are given in the Tupungato-WSI design specification.
 
 The hand-off of each level is built by ``make handoff`` after ``make
 signoff``, into ``build/handoff/slice`` and ``build/handoff/tile``, with a
-``SHA256SUMS`` file in each folder. It holds release 1.2 (section 9).
+``SHA256SUMS`` file in each folder. It holds release 1.3 (section 9).
 Its items are given in the following table. TOP is ``wsi_slice`` or
 ``wsi_tile``.
 
@@ -63,6 +63,8 @@ Test map        test_map.csv,              Final netlists and DEFs of both      
                 scan_map.csv,              levels                                placed
                 test_map.rst,
                 scan_chains.csv
+Spares          TOP_spares.csv             Spare cells and their ties in the     Level's own coordinates
+                                           final DEF, with kind and cluster
 ==============  =========================  ====================================  ================================
 
 Each timing view is written in a session with one corner alone, because
@@ -331,7 +333,41 @@ workload the tile draws 208.1 mW, about 2.6 W/mm2, and its drop reads
 9 Changes
 =========
 
-9.1 Release 1.2
+9.1 Release 1.3
+---------------
+
+Release 1.3 holds the function of release 1.2 and lays out both levels
+again with spare cells, so that a later fix can be made in the metal
+layers alone (Tupungato-WSI design specification, sections 15 and 16).
+For the integrator it changes the following.
+
+- No pin, pin order, outline, obstruction or supply changes at either
+  level. Both LEF files, both pin files and every SDC of the hand-off
+  are release 1.2's byte for byte (Release 1.3 record).
+- The GDS files, netlists, SPEF files and timing views carry the spare
+  cells: 270 in each slice and 216 at the tile level, 2,376 in all, with
+  303 tie cells. Their inputs are tied low and their outputs open, and
+  the spare flops hang on the ungated trees of core_clk and cfg_clk and
+  are on no scan chain, so the chains, the test map and the scan map are
+  unchanged in length. Each level's hand-off lists its spares in
+  ``TOP_spares.csv``.
+- The tile's mean register arrival moved from 392.4 to 367.1 ps at SS,
+  as sign-off measures it, and the spread of the groups' means to
+  10.3 ps at SS and 10.0 ps at FF. The slice's own mean register latency
+  is 197.9 ps at SS (late arrival) and 114.0 ps at FF, as its latency
+  files give, against 193.1 and 110.0 ps in release 1.2.
+- A fix found after the base layers are made is made by the metal-only
+  ECO stage (``make metal-eco-slice METAL_ECO=FOLDER`` or
+  ``metal-eco-tile``). Its change file wires named spares to the
+  released nets, the stage routes only the nets whose pins changed and
+  holds every other wire, and the frozen check of its own sign-off
+  configuration holds the base layers, pins, pin order and outline of
+  the released layout. A slice changed so needs no new placement at the
+  tile, but its views are new and the tile is judged with them again.
+  The two drills of the release, which are not released, changed V1 to
+  M5 of the slice and V1 to M6 of the tile.
+
+9.2 Release 1.2
 ---------------
 
 Release 1.2 holds the function of release 1.1, with the overrun rule now
@@ -356,7 +392,7 @@ changes the following.
   the mean register arrival at SS (26 to 30 ps at FF). This is inside
   the hardened slice and changes no port budget.
 
-9.2 Release 1.1
+9.3 Release 1.1
 ---------------
 
 Release 1.1 discards a flit that a link partner sends without credit
@@ -389,7 +425,7 @@ so the recovery is a core reset of the tile and its partners.
 =========
 
 Each item of the hand-off is given in the following table with its
-status on the build of release 1.2 (runs/release-1.2.rst).
+status on the build of release 1.3 (runs/release-1.3.rst).
 
 ==========================================  ============  ===========================
 Item                                        Status        Figure
@@ -400,16 +436,18 @@ Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
 Elastic buffer depths 2, 4 and 6            Passed        full rate at each
 Four-state reset check                      Passed
 Protocol models                             Passed        each fault caught
-Slice layout                                Done          13,789 cells, 391 hold
-                                                          buffers
-Tile layout                                 Done          10,497 cells at the tile
-                                                          level, 54 hold buffers
+Slice layout                                Done          13,881 cells, 472 hold
+                                                          buffers, 270 spares
+Tile layout                                 Done          10,325 cells at the tile
+                                                          level, 235 hold buffers,
+                                                          216 spares
 Equivalence of both levels to the RTL       Passed        equiv and rtl, sign-off
 Routing of both levels                      Done          no marker
 Sign-off of the slice                       SIGNOFF PASS  release bars
 Sign-off of the tile                        SIGNOFF PASS  release bars
-Flat timing of both levels                  Passed        setup +90.9 ps SS, hold
-                                                          +8.5 ps FF
+Drills of the metal-only stage              SIGNOFF PASS  release bars, frozen
+Flat timing of both levels                  Passed        setup +85.3 ps SS, hold
+                                                          +10.1 ps FF
 Static IR drop                              Passed        slice 0.43%, tile 2.24%
 Scan shift through every chain              Passed        113 chains
 Memory test on all 40 macros                Passed        1,299 cycles

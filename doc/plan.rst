@@ -937,6 +937,19 @@ level and 120,809 for the whole tile. Release 1.1 measured 15,467,
 11,587 and 135,323, of which 2,098 a slice and 817 at the tile level were
 hold buffers.
 
+From release 1.3 each level also carries spare cells (section 15), which
+serve no function and are counted apart. The planned sizes do not change
+for them. The design's cells and the spares of the release 1.3 build are
+given in the following table.
+
+==========  ============  ======  ====  ============  ===============
+Level       Design cells  Spares  Ties  Hold buffers  Spares, share
+==========  ============  ======  ====  ============  ===============
+Slice       13,881        270     30    472           1.95%
+Tile level  10,325        216     63    235           2.09%
+Whole tile  121,373       2,376   303   4,011         1.96%
+==========  ============  ======  ====  ============  ===============
+
 12.2 Slice units
 ----------------
 
@@ -1096,6 +1109,11 @@ workload at ``EB_DEPTH`` 2, 4 and 6 and holds each depth to the first two
 limits. The link and release rules are model-checked, and the covering
 test of each review finding is given in the Tupungato-WSI design review.
 
+The two drills of section 16 have a bench run each (``crc_seen`` and
+``map_lock``), which the drills' patches add to copies of the bench and
+the reference model. Each run fails on the released sources and passes
+on the drilled ones.
+
 From release 1.1 the bench and the reference model also hold the
 overrun rule of section 3.5. A twelfth run reads the case files of
 ``tests/cases/overrun``, each a sender that spends its credits, a
@@ -1109,7 +1127,10 @@ The RTL is frozen at commit c8f13a6, the last change to the RTL sources,
 with ``EB_DEPTH`` 6 and fourteen scan chains a slice. Release 1.1 leaves
 the frozen sources as they are. Its overrun change is a patch under
 ``eco/overrun``, which make applies to a copy, and a change file on the
-released slice layout, so the outlines below hold for both releases. Later changes to the
+released slice layout, so the outlines below hold for both releases.
+Releases 1.2 and 1.3 keep the outlines, and the drills of release 1.3
+are patches under ``eco/crc-seen`` and ``eco/map-lock`` on copies of
+the sources. Later changes to the
 RTL need a reason from a report, a review or a failing test. The measured
 outlines that follow from it are given in the following table.
 

@@ -7,10 +7,80 @@
 Tupungato-WSI release notes
 #################################################
 
-Release 1.2
+Release 1.3
 ###########
 
 1 Contents
+==========
+
+Release 1.3 holds the function of release 1.2 and lays out both levels
+again with spare cells, on the same RTL, outlines, pins, pin order,
+macro places, grid and clock plan. It adds a metal-only ECO stage, which
+two drills prove and which are not released. It was built from a clean
+checkout of commit 4cff6c3 by ``make signoff`` and ``make handoff``
+(runs/release-1.3.rst). Both levels and both drills gave SIGNOFF PASS
+under the release bars, and flat timing and every own check passed.
+
+The changes are given in the following list.
+
+- Spares: 270 in each slice in 15 clusters, and 216 at the tile level in
+  six clusters among the spine's registers and 51 groups of an inverter
+  and a buffer along the channels, the spine and the pin columns. Each
+  cluster holds a flop, inverters, buffers, NAND2, NOR2, AOI21, OAI21,
+  XOR2, XNOR2 and AO221 selects, and each spine cluster a cfg_clk flop
+  too. The specification's section 15 gives the plan, and the floorplan
+  check holds both final layouts to it.
+- Metal-only ECO stage: ``make metal-eco-slice`` and ``metal-eco-tile``
+  wire named spares on the final database, route the changed nets alone
+  with every other wire held, and write the DEF, GDS, netlist and views.
+- Drills: ``STATUS`` bit 18 ``CRC_SEEN`` on the slice and ``GROUP_MAP``
+  bit 31 ``MAP_LOCK`` on the tile, each with its test and its sign-off
+  configuration, whose frozen check holds the released layout's base
+  layers, pins, pin order and outline.
+- Tile clock: each leg may come earlier in the balance by no more than
+  its own pads give back.
+- The DRC window count reports the area that the draws cover.
+
+The main figures of release 1.3 are given in the following table.
+
+============================  ==================  ==================
+Figure                        Slice               Tile
+============================  ==================  ==================
+Outline (um)                  150.768 x 50.760    162.864 x 496.800
+Cells, spares apart           13,881              10,325 at the tile
+                                                  level, 121,373 in all
+Spares and ties               270 and 30          216 and 63, 2,376 and
+                                                  303 in all
+Hold buffers                  472                 235 at the tile level
+Setup WNS, SS                 +179.8 ps           +84.5 ps
+Hold WNS, FF                  +7.5 ps             +6.2 ps
+Mean clock arrival, SS        193.8 ps            367.1 ps
+Static IR drop                0.43%               2.24%
+Power, workload at TT         25.5 mW             208.0 mW
+Logic power, without macros   10.45 mW            3.90 mW, 87.5 mW in all
+Flat setup / hold                                 +85.3 ps SS / +10.1 ps FF
+============================  ==================  ==================
+
+2 Known weak points
+===================
+
+- The tile level's hold buffers rose from 54 to 235, 185 of them at the
+  slices' pins, because the earlier clock target leaves less hold at the
+  ``link_flit`` inputs. The bound is 400.
+- The spread of the mean clock arrivals is 10.3 ps at SS, against
+  6.5 ps in release 1.2 and the 15 ps bound.
+- M1 cannot be held by a metal-only change, because every pin that it
+  connects takes a new VIA12, and a released net that gains a pin is
+  routed again in full.
+- The tile's largest distance from a cell to a spare inverter is
+  38.0 um against the 40 um bound.
+- The weak points of release 1.2 below stand but for hold, which is now
+  +7.5 ps at the slice and +6.2 ps at the tile.
+
+Release 1.2
+###########
+
+3 Contents
 ==========
 
 Release 1.2 holds the same function as release 1.1, with the overrun
@@ -55,7 +125,7 @@ Logic power, without macros   10.46 mW            3.90 mW, 87.5 mW in all
 Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 ============================  ==================  ==================
 
-2 Known weak points
+4 Known weak points
 ===================
 
 - Hold is tight at FF: +3.8 ps at the slice's first flop of a chain and
@@ -70,7 +140,7 @@ Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 Release 1.1
 ###########
 
-3 Contents
+5 Contents
 ==========
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
@@ -128,7 +198,7 @@ Power, workload at TT         26.0 mW             211.9 mW
 Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 ============================  ==================  ==================
 
-4 Known weak points
+6 Known weak points
 ===================
 
 - The tile's sign-off is open on its frozen check alone, a fault of the
@@ -148,7 +218,7 @@ Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 Release 1.0
 ###########
 
-5 Contents
+7 Contents
 ==========
 
 Release 1.0 holds the hardened slice ``wsi_slice`` and the tile
@@ -173,7 +243,7 @@ Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
 Power, workload at TT         26.0 mW             211.9 mW
 ============================  ==================  ==================
 
-6 Changes since the first sign-off
+8 Changes since the first sign-off
 ==================================
 
 The first sign-off of both levels (slice run 5, tile run 4) was followed
@@ -195,7 +265,7 @@ by these changes, each recorded under ``runs/``:
 - The design specification gives the corrected planned size with its
   counts by unit.
 
-7 Known weak points
+9 Known weak points
 ===================
 
 - The slice's static drop on VDD, 0.49%, is within 0.01% of its share.

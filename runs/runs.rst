@@ -63,4 +63,5 @@ crc-seen  651d60c  Sign-off, pass  +177.0    0         +8.8       0         0   
                                                                                                     section 5
 map-lock  651d60c  Sign-off, pass  +84.5     0         +6.2       0         0        984.8       Spare cells and drills,
                                                                                                     section 5
+1.3       4cff6c3  Release, pass   +84.5     0         +6.2       0         0        984.8       Release 1.3
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
