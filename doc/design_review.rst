@@ -283,7 +283,7 @@ it was reviewed in the same way before it was filed. Rows G1 to G5 come
 from that review and were fixed in the request.
 
 The findings are given in the following table. The last column names
-the run of release 1.3 that covers each one. The spare cells record and
+the run of release 1.3 that covers each one. The Spare cells and drills record and
 the Release 1.3 record are under ``runs/``.
 
 ====  ================================  ========  ==================================  ======================
