@@ -12,9 +12,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clocks
 # ---------------------------------------------------------------------
 
-# core_clk runs at 1.0 GHz but in scan shift, where it runs in phase
-# with cfg_clk at 100 MHz
-set core_period [dict get {func 1000 mbist 1000 shift 10000} $mode]
+# The speed grade: core_clk's period in func and mbist, in ps. A
+# variable CORE_PERIOD_PS, in Tcl or in the environment, sets another
+# grade. Scan shift runs core_clk in phase with cfg_clk at 100 MHz.
+set grade_period 1000
+if {[info exists ::CORE_PERIOD_PS]} {
+    set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set grade_period $::env(CORE_PERIOD_PS)
+}
+set core_period [dict get [list func $grade_period mbist $grade_period shift 10000] $mode]
 set cfg_period  10000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -16,7 +16,7 @@ FLOW_LIB   := $(filter-out flow/lib/metal_eco.tcl,$(sort $(wildcard flow/lib/*.t
 FLOW_MODES := func mbist
 
 .PHONY: floorplan-slice timing-slice abstract-slice floorplan-tile place-tile \
-        timing-tile floorplan-check layout-picture
+        timing-tile floorplan-check layout-picture timing-classes
 
 # Words: level, stage script, log name
 # Each stage prints its wall time for the run records
@@ -47,3 +47,27 @@ build/%/placed.png: build/%/3_place.def scripts/layout_picture.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1
 
 layout-picture: build/slice/placed.png build/tile/placed.png
+
+# ---------------------------------------------------------------------
+# Setup by class of path
+# ---------------------------------------------------------------------
+
+# The worst setup path of every endpoint of a final layout at SS, sorted
+# into the classes of the speed grade's record, in func and mbist. Give
+# CORE_PERIOD_PS to time another grade than the constraints' own.
+CLASS_MODES      := func mbist
+CLASS_MODES_LIST := func,mbist
+
+build/%/classes/report.txt: build/%/6_final.odb build/%/6_final.spef scripts/timing_classes.tcl \
+        scripts/timing_classes.py constraints/wsi_%.sdc $(FLOW_LIB)
+	@mkdir -p build/$*/logs build/$*/classes
+	for mode in $(CLASS_MODES); do \
+	    BLOCK=$* MODE=$$mode BUILD_DIR=build/$* SDC_FILE=constraints/wsi_$*.sdc CLASSES_DIR=build/$*/classes \
+	    $(PNR) -exit scripts/timing_classes.tcl > build/$*/logs/classes_$$mode.log 2>&1 \
+	    || { tail -20 build/$*/logs/classes_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/timing_classes.py report --block $* --modes $(CLASS_MODES_LIST) \
+	    --csv build/$*/classes/classes.csv build/$*/classes > $@.part && mv $@.part $@
+	cat $@
+
+timing-classes: build/slice/classes/report.txt build/tile/classes/report.txt
