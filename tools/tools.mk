@@ -49,8 +49,9 @@ LEC_VERSION   = $(LEC) --version
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT  := tools/synth.tcl
 
-# Words: level, top, output folder, constraints, sources
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(SYNTH_THREADS) $(5) > $(3)/synth.log 2>&1
+# Words: level, top, output folder, constraints, sources. The
+# constraints' period is the Makefile's SYNTH_PERIOD_PS.
+synthesize = CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(SYNTH_THREADS) $(5) > $(3)/synth.log 2>&1
 
 # ---------------------------------------------------------------------
 # Equivalence
