@@ -51,14 +51,21 @@ FORCE:
 
 SYNTH_FILES := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl
 
+# Synthesis runs with the constraints of the 1.0 GHz grade, which gives
+# release 1.3's netlists, so that the spares' drills, the equivalence and
+# the netlist figures carry over; the layout closes the grade's period
+# (design specification, Speed grades)
+SYNTH_PERIOD_PS := 1000
+SYNTH_STAMP     = $(SYNTH_VERSION); echo "core_clk period $(SYNTH_PERIOD_PS) ps"
+
 build/slice/synth.sha256: FORCE
-	$(call hash_inputs,$(RTL) $(SLICE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+	$(call hash_inputs,$(RTL) $(SLICE_SDC) $(SYNTH_FILES),$(SYNTH_STAMP))
 
 build/slice/1_synth.v: build/slice/synth.sha256
 	$(call synthesize,slice,wsi_slice,build/slice,$(SLICE_SDC),$(RTL))
 
 build/tile/synth.sha256: FORCE
-	$(call hash_inputs,$(RTL) $(TILE_SDC) $(SYNTH_FILES),$(SYNTH_VERSION))
+	$(call hash_inputs,$(RTL) $(TILE_SDC) $(SYNTH_FILES),$(SYNTH_STAMP))
 
 build/tile/1_synth.v: build/tile/synth.sha256
 	$(call synthesize,tile,wsi_tile,build/tile,$(TILE_SDC),$(RTL))

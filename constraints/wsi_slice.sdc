@@ -15,7 +15,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # The speed grade: core_clk's period in func and mbist, in ps. A
 # variable CORE_PERIOD_PS, in Tcl or in the environment, sets another
 # grade. Scan shift runs core_clk in phase with cfg_clk at 100 MHz.
-set grade_period 1000
+set grade_period 909
 if {[info exists ::CORE_PERIOD_PS]} {
     set grade_period $::CORE_PERIOD_PS
 } elseif {[info exists ::env(CORE_PERIOD_PS)]} {
@@ -76,28 +76,43 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Time outside the slice in ps, for func and mbist
-set budgets {
-    input   {link_flit* link_valid}                        450
-    input   {row_credit}                                   550
-    input   {merge_release}                                350
-    input   {csr_valid csr_write csr_addr* csr_wdata*}     400
-    input   {bist_mode bist_run bist_write bist_read}      400
-    input   {bist_addr* bist_data bist_check bist_expect}  400
-    input   {core_rst}                                     400
-    input   {scan_enable scan_in*}                         400
-    output  {link_credit link_ready}                       500
-    output  {row_flit* row_valid row_ready}                600
-    output  {merge_announce merge_credit}                  600
-    output  {csr_ready csr_rdata*}                         400
-    output  {bist_fail*}                                   400
-    output  {scan_out*}                                    400
+# Time outside the slice in ps, for func and mbist, by speed grade
+# (design specification, Timing budgets). The link and row budgets are
+# the tile's own plus the tile's port buffer and margin wire, at every
+# grade. The spine-facing budgets split the period between the two
+# levels, and test ports get 40% of core_clk's period. The 1,000 ps set
+# is release 1.3's.
+set test_budget [expr {0.4 * $core_period}]
+set spine_budgets [dict create \
+    909  {release 400 announce 670 status 590} \
+    1000 {release 350 announce 600 status 400}]
+if {![dict exists $spine_budgets $grade_period]} {
+    error "wsi_slice.sdc: no port budgets for a core_clk period of $grade_period ps"
 }
+set release  [dict get $spine_budgets $grade_period release]
+set announce [dict get $spine_budgets $grade_period announce]
+set status   [dict get $spine_budgets $grade_period status]
+set budgets [list \
+    input   {link_flit* link_valid}                        450 \
+    input   {row_credit}                                   550 \
+    input   {merge_release}                                $release \
+    input   {csr_valid csr_write csr_addr* csr_wdata*}     400 \
+    input   {bist_mode bist_run bist_write bist_read}      400 \
+    input   {bist_addr* bist_data bist_check bist_expect}  400 \
+    input   {core_rst}                                     400 \
+    input   {scan_enable scan_in*}                         $test_budget \
+    output  {link_credit link_ready}                       500 \
+    output  {row_flit* row_valid row_ready}                600 \
+    output  {merge_announce merge_credit}                  $announce \
+    output  {csr_ready csr_rdata*}                         $status \
+    output  {bist_fail*}                                   $status \
+    output  {scan_out*}                                    $test_budget \
+]
 
 # Scan shift gives every port 40% of its slow period
 foreach {direction names delay} $budgets {
     if {$mode eq "shift"} {
-        set delay [expr {0.4 * $core_period}]
+        set delay $test_budget
     }
     set ports [get_ports $names]
     set_${direction}_delay {*}$outside -max $delay $ports

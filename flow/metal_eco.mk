@@ -52,7 +52,7 @@ METAL_SRC_$(1) := build/$$(notdir $$(METAL_ECO_$(1)))/src
 
 # Synthesis of the patched RTL, which the equivalence check compares
 $$(METAL_$(1))/synth.sha256: $$(METAL_SRC_$(1))/patched FORCE
-	$$(call hash_inputs,$$(call patched_rtl,$$(METAL_ECO_$(1))) $(3) $$(SYNTH_FILES),$$(SYNTH_VERSION))
+	$$(call hash_inputs,$$(call patched_rtl,$$(METAL_ECO_$(1))) $(3) $$(SYNTH_FILES),$$(SYNTH_STAMP))
 
 $$(METAL_$(1))/1_synth.v: $$(METAL_$(1))/synth.sha256
 	$$(call synthesize,$(1),$(2),$$(METAL_$(1)),$(3),$$(call patched_rtl,$$(METAL_ECO_$(1))))

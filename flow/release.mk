@@ -291,4 +291,31 @@ PYTHON_LAYOUT    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 readme-picture: build/tile/6_final.gds scripts/gds_picture.py
 	$(PYTHON_LAYOUT) scripts/gds_picture.py $< $(LAYER_PROPERTIES) doc/tile_layout.png 300
 
+# ---------------------------------------------------------------------
+# The 1.0 GHz parts
+# ---------------------------------------------------------------------
+
+# The release layouts timed with core_clk at 1,000 ps, each level in a
+# folder of its own. The grade's design file states the 1.0 GHz clock,
+# since sign-off's sdc check needs the stated target met in some mode.
+GRADE_1GHZ := build/grade-1ghz
+GRADE_DESIGN_slice := designs/slice.json
+GRADE_DESIGN_tile  := design.json
+
+.PHONY: timing-1ghz timing-1ghz-slice timing-1ghz-tile
+
+$(GRADE_1GHZ)/slice.json $(GRADE_1GHZ)/tile.json: $(GRADE_1GHZ)/%.json: scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py $(GRADE_DESIGN_$*) 1.0 > $@.part && mv $@.part $@
+
+timing-1ghz-slice timing-1ghz-tile: timing-1ghz-%: $(GRADE_1GHZ)/%.json
+	@status=0; $(SIGNOFF) run signoff/$*.toml --only timing -j $(SIGNOFF_THREADS) \
+	    -D core_period_ps=1000 -D design_file=$< --out $(GRADE_1GHZ)/signoff_$* \
+	    > $(GRADE_1GHZ)/signoff_$*.log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(GRADE_1GHZ)/signoff_$*.log | tail -n 1); \
+	echo "$* at 1,000 ps: $${verdict:-no verdict}, exit status $$status, see $(GRADE_1GHZ)/signoff_$*.log"; \
+	test $$status -eq 0 && echo "$$verdict" | grep -q '^SIGNOFF PARTIAL' && ! grep -qE '^(FAIL|ERROR) ' $(GRADE_1GHZ)/signoff_$*.log
+
+timing-1ghz: timing-1ghz-slice timing-1ghz-tile
+
 endif

@@ -30,6 +30,11 @@ sdc  = ["constraints/wsi_slice.sdc"]
 # Port budgets outside the slice
 # ---------------------------------------------------------------------
 
+# The least outside time of each port over both speed grades, which the
+# constraints' budgets of each grade must reach: the 1.0 GHz set for the
+# spine-facing ports, whose 1.1 GHz budgets are larger (design
+# specification, Timing budgets)
+
 [[timing.port]]
 name     = ["link_flit*", "link_valid"]
 modes    = ["func", "mbist"]

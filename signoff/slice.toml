@@ -3,7 +3,14 @@
 # =====================================================================
 
 include = "signoff/slice.limits.toml"
-design  = "designs/slice.json"
+design  = "$design_file"
+
+# The speed grade: core_clk's period in ps for the constraints, and the
+# design file that states it. The 1.0 GHz parts are timed with
+# -D core_period_ps=1000 and the design file that make timing-1ghz writes.
+[vars]
+design_file    = "designs/slice.json"
+core_period_ps = "909"
 
 [files]
 synth = "build/slice/1_synth.v"
@@ -17,18 +24,26 @@ gds   = "build/slice/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/wsi_slice.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wsi_slice.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/wsi_slice.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 # ---------------------------------------------------------------------
 # Port budgets outside the slice
 # ---------------------------------------------------------------------
+
+# The least outside time of each port over both speed grades, which the
+# constraints' budgets of each grade must reach: the 1.0 GHz set for the
+# spine-facing ports, whose 1.1 GHz budgets are larger (design
+# specification, Timing budgets)
 
 [[timing.port]]
 name     = ["link_flit*", "link_valid"]

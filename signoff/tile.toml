@@ -3,7 +3,14 @@
 # =====================================================================
 
 include = "signoff/tile.limits.toml"
-design  = "design.json"
+design  = "$design_file"
+
+# The speed grade: core_clk's period in ps for the constraints, and the
+# design file that states it. The 1.0 GHz parts are timed with
+# -D core_period_ps=1000 and the design file that make timing-1ghz writes.
+[vars]
+design_file    = "design.json"
+core_period_ps = "909"
 
 [files]
 synth = "build/tile/1_synth.v"
@@ -17,14 +24,17 @@ gds   = "build/tile/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/wsi_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wsi_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/wsi_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 # ---------------------------------------------------------------------
 # Hardened slice and staging macro

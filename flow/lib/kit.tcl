@@ -80,9 +80,18 @@ proc save_stage {name} {
 # reads several modes, so every input is set free first. Behind a built
 # tree the port budgets follow the mean register arrival, which the
 # constraints measure only with ::clock_tree_built set.
+# Exceptions that the constraints set in some modes alone stay behind
+# too, so the constraints list them in mode_exceptions, and each is
+# taken back before the next mode is read.
 proc read_mode_constraints {mode} {
     set ::env(SIGNOFF_MODE) $mode
     unset_case_analysis [all_inputs]
+    if {[info exists ::mode_exceptions]} {
+        foreach words $::mode_exceptions {
+            unset_path_exceptions {*}[uplevel #0 "list $words"]
+        }
+        set ::mode_exceptions {}
+    }
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
