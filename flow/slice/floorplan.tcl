@@ -167,4 +167,76 @@ foreach macro [instances_of fakeregfile_128x64] {
 
 source flow/slice/pdn.tcl
 
+# ---------------------------------------------------------------------
+# Channel corners
+# ---------------------------------------------------------------------
+
+# The grid feeds the rows through M5 pairs every 2.7 um, but beside a
+# macro's keep-out the VDD strap of a pair can stop at the south band,
+# cut by the macro grid. The rows of a channel east of its last VDD
+# strap that reaches the top are then fed along the M1 and M2 rails
+# alone, and the rows north of the last M6 VDD strap are the far end of
+# that path: at 909 ps the slice's drop peaked there, at 0.73% against
+# its 0.5% share, under a macro's clock buffer and the collar logic.
+# Those rows are kept free of cells from half a pitch east of that VDD
+# strap to the keep-out.
+set vdd_m5 {}
+set vdd_m6_top 0.0
+foreach swire [[[block] findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+            continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {$layer eq "M5" && [$wire getDY] > [$wire getDX] && [$wire yMax] >= ($core_top - 1.0) * $dbu} {
+            lappend vdd_m5 [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        } elseif {$layer eq "M6"} {
+            set vdd_m6_top [expr {max($vdd_m6_top, double([$wire yMax]) / $dbu)}]
+        }
+    }
+}
+set vdd_m5 [lsort -real -unique $vdd_m5]
+if {![llength $vdd_m5] || $vdd_m6_top == 0.0} {
+    error "floorplan: no M5 and M6 VDD straps found"
+}
+set half_pitch 1.35
+set corner_south [expr {$core_bottom + [snap_up [expr {$vdd_m6_top - $core_bottom}] $row_height]}]
+set channel_west [expr {$core_left + $west_band}]
+set by_x [lmap macro [instances_of fakeregfile_128x64] { list [[$macro getBBox] xMin] $macro }]
+foreach entry [lsort -integer -index 0 $by_x] {
+    set macro [lindex $entry 1]
+    set box [$macro getBBox]
+    set channel_east [expr {double([$box xMin]) / $dbu - $macro_halo}]
+    set last ""
+    foreach x $vdd_m5 {
+        if {$x > $channel_west && $x < $channel_east} {
+            set last $x
+        }
+    }
+    if {$last eq ""} {
+        error "floorplan: no M5 VDD strap reaches the top of the channel west of [$macro getName]"
+    }
+    # The row-end tap cells stay where they are, west of the keep-out
+    set corner_west [expr {$last + $half_pitch}]
+    set corner_east $channel_east
+    foreach inst [[block] getInsts] {
+        if {![$inst isFixed] || [$inst isBlock]} {
+            continue
+        }
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] > $corner_west * $dbu && [$inst_box xMin] < $corner_east * $dbu
+                && [$inst_box yMax] > $corner_south * $dbu} {
+            set corner_east [expr {min($corner_east, double([$inst_box xMin]) / $dbu)}]
+        }
+    }
+    if {$corner_east - $corner_west >= 0.2} {
+        odb::dbBlockage_create [block] \
+            [expr {round($corner_west * $dbu)}] [expr {round($corner_south * $dbu)}] \
+            [expr {round($corner_east * $dbu)}] [expr {round($core_top * $dbu)}]
+        puts [format "floorplan: channel corner of %s kept free, x %.3f to %.3f, y %.3f to %.3f" \
+            [collar_path $macro] $corner_west $corner_east $corner_south $core_top]
+    }
+    set channel_west [expr {double([$box xMax]) / $dbu + $macro_halo}]
+}
+
 save_stage 2_floorplan

@@ -11,11 +11,77 @@ read_parasitics_model
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ---------------------------------------------------------------------
-# Scan chains by location
+# First placement
 # ---------------------------------------------------------------------
 
 set density 0.65
 global_placement -density $density
+
+# ---------------------------------------------------------------------
+# Merge port registers
+# ---------------------------------------------------------------------
+
+# The registers of merge_announce and merge_credit, and the inverter
+# between each and its pin, stand beside the pin on the south edge. The
+# tile's announce wire then starts at the register, and the wire inside
+# the slice moves to the register's input, where the slice's own paths
+# have room at the grade (Timing budgets). They are moved after the
+# first placement, so that the chains are stitched through them where
+# they stand, and held there through the timing-driven placement.
+proc place_beside_pin {port row_index} {
+    set dbu   [[block] getDbUnitsPerMicron]
+    set bterm [[block] findBTerm $port]
+    set pin_x [lindex [center_of_bterm $bterm] 0]
+    set core  [[block] getCoreArea]
+    set row   [[lindex [[block] getRows] 0] getSite]
+    set net   [$bterm getNet]
+    set chain {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            error "place: no driver of $port"
+        }
+        set inst [$driver getInst]
+        lappend chain $inst
+        if {[$inst findITerm CLK] ne "NULL"} {
+            break
+        }
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} {
+            error "place: [$inst getName] between $port and its register is not a buffer or inverter"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {[[lindex $chain end] findITerm CLK] eq "NULL"} {
+        error "place: no register within 8 cells of $port"
+    }
+    set ::beside_pins [concat $::beside_pins $chain]
+    # From the pin inward: inverter, then register, in one of the rows
+    # along the core's south edge, ending at the pin
+    set x [expr {$pin_x * $dbu}]
+    set y [expr {[$core yMin] + $row_index * [$row getHeight]}]
+    foreach inst $chain {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus FIRM
+        puts [format "place: %-40s beside %s at (%.2f, %.2f) um" [$inst getName] $port \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+
+proc center_of_bterm {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [[block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+set beside_pins {}
+place_beside_pin merge_announce 0
+place_beside_pin merge_credit 1
+
+# ---------------------------------------------------------------------
+# Scan chains by location
+# ---------------------------------------------------------------------
 
 set scan_band 2.16
 stitch_scan_chains [bus_ports scan_in] [bus_ports scan_out] {core_clk} $scan_band
@@ -29,6 +95,9 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 buffer_held_inputs {core_clk}
 
 global_placement -timing_driven -density $density
+foreach inst $beside_pins {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -9,7 +9,6 @@ load_stage 2_floorplan
 read_mode_constraints func
 read_parasitics_model
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx*}
 
 # ---------------------------------------------------------------------
 # Spine chain by location

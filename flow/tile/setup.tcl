@@ -27,8 +27,12 @@ if {[llength $corners] == 1} {
 
 set top wsi_tile
 
-# Delay cells serve hold repair alone. Elsewhere the repair takes them as
-# repeaters on long wires, where each costs three times a buffer's delay.
+# The platform's weak cells stay out of every stage, as in the slice:
+# setup and slew repair otherwise builds the long spine wires from them
+# (release 1.3 carried the announce wire on SL delay cells). Delay cells
+# of the R flavour serve hold repair alone, which frees them in turn;
+# elsewhere each costs three times a buffer's delay as a repeater.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx*}
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 
@@ -153,10 +157,18 @@ proc target_error {arrivals ratio lowest late_target early_target bound} {
         set late_gap  [expr {$late_target - [lindex $pair 0]}]
         set early_gap [expr {$early_target - [lindex $pair 1]}]
         set error ""
+        set delays {}
         foreach delay [list $floor $late_gap [expr {$early_gap / $ratio}] \
                 [expr {($late_gap + $early_gap) / (1.0 + $ratio)}] \
                 [expr {($late_gap - $early_gap) / (1.0 - $ratio)}]] {
             set delay [expr {max($delay, $floor)}]
+            if {$floor == 0.0 && $delay > 0.0 && $delay < $::balance_least_pad} {
+                lappend delays 0.0 $::balance_least_pad
+            } else {
+                lappend delays $delay
+            }
+        }
+        foreach delay $delays {
             set trial [expr {max(abs($late_gap - $delay), abs($early_gap - $ratio * $delay))}]
             if {$error eq "" || $trial < $error} {
                 set error $trial
@@ -173,6 +185,13 @@ proc target_error {arrivals ratio lowest late_target early_target bound} {
 # Error in ps that a target may leave a group, well inside the 15 ps
 # bound on the spread of the group arrivals
 set balance_tolerance 4.0
+
+# Least SS delay in ps that a pad gives: a group without pads can take
+# no delay between none and this. At 909 ps the target search took such
+# delays as free, set its target where the outer legs 0 and 7 needed
+# about 7 ps, and the one pad that each then took left the arrivals 17
+# ps apart at FF.
+set balance_least_pad 12.0
 
 # One buffer ahead of the first cell of a leg, beside it. An ECO
 # legalizes the new pads itself with every other cell held.
