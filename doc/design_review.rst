@@ -321,3 +321,58 @@ G5    The slice drill left two          Minor     ``CRC_SEEN`` sets on exactly t
       ``CRC_SEEN``, and what a read at            may return either value. Both are   ``slice-crc-seen``
       the setting edge returns.                   rows of the drill's meeting table.
 ====  ================================  ========  ==================================  ======================
+
+5 Review of the 1.1 GHz speed grade
+===================================
+
+Release 1.4 closes both levels with core_clk at 909 ps in func and
+mbist, on release 1.3's RTL, outlines, pins, spares and metal-only
+stage. The request for it was reviewed in the same way before it was
+filed, by a reviewer who timed nothing at 909 ps and worked from the
+reports of release 1.3's build. Rows H1 to H7 come from that review. Six
+were fixed in the request; H5 was shown wrong by a trial of the lock
+check and changed nothing.
+
+The findings are given in the following table. The last column names
+the case or run of release 1.4 that covers each one. The Baseline of the
+1.1 GHz grade record and the Release 1.4 record are under ``runs/``.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+H1    The spine chain's two links       Serious   Every path between core_clk and     The baseline's class
+      between the clocks had no bound:            cfg_clk in func and mbist has a     of paths between the
+      at 909 ps the clocks share no               bound with its reason (design       clocks, and the
+      edge within reach, so                       specification, section 11.3); the   release run's tile
+      ``scan_in[112]`` into the first             chain's two links get one core_clk  timing in func and
+      cfg_clk flop read about -759 ps             period in func and mbist, and       mbist
+      and the lockup latch into the               shift times them as before.
+      first core_clk flop about
+      -23 ps.
+H2    Moving the merge under the        Minor     The spare plan is kept, and a       floorplan-check's
+      slices' pins would take its                 cluster may move with the logic     distance lines on the
+      flops about 98 um from the                  that it serves. The merge was not   final layouts, and the
+      spine's spare clusters, and the             moved: the announce class closed    announce class of the
+      request moved the slice's                   with the repair's buffers and the   baseline beside its
+      announce pin, which it keeps.               slice's register beside its pin.    release figure
+H3    One bar on every ``xp`` cell at   Minor     The tile bars the ``xp`` cells      The release run's
+      every stage would take the hold             from setup and slew repair at       worst tile paths and
+      repair's delay cells away and               every stage and frees the R         hold-buffer counts
+      break the hold-buffer bounds.               delay cells for hold repair, as
+                                                  the slice does.
+H4    A design file with a 0.909 ns     Minor     The 1.0 GHz runs take a design      ``make timing-1ghz``
+      target fails the 1.0 GHz run's              file that ``make timing-1ghz``      in the release run
+      ``sdc`` check.                              writes with the 1.0 GHz clock,
+                                                  and a variable for the period.
+H5    A locked pending row of ``*``     None      Not taken: ``signoff lock`` on a    None needed
+      was said to let no item stand.              copy of the project passed with
+                                                  rows of both levels under the
+                                                  locked ``*``.
+H6    A drill that misses at 909 ps     Minor     A drill that cannot close           Verdict lines of the
+      was to stay pending while both              metal-only stays pending, leaves    release run
+      drills passed under the release             one miss in ``make signoff``, and
+      bars.                                       the README says that the release
+                                                  is not signed off in full.
+H7    The hold figures of the bounds    Minor     The row names the levels and the    None needed
+      table were labelled by corner.              corner.
+====  ================================  ========  ==================================  ======================

@@ -14,7 +14,8 @@ Tupungato-WSI is the weight-streaming ingress tile of the wafer-scale
 training engine. It terminates eight edge links on its west edge, checks
 the CRC of each flit, stamps a sequence number for its stream, stages it,
 and sends it on one of eight fabric rows on its east edge. Each link runs
-at one flit a cycle, which is 2 Tb/s of payload for the tile at 1.0 GHz.
+at one flit a cycle, which is 2.25 Tb/s of payload for the tile at the
+1.1 GHz grade (section 2.4) and 2 Tb/s at 1.0 GHz.
 The tile is built in ASAP7. Its ports, registers and the outcome of
 requests that meet are given in the Tupungato-WSI interface specification,
 and this document gives the design behind them.
@@ -75,9 +76,12 @@ asynchronous, and only the register handshake crosses between them.
 ==========  ==================  ==================  ===========================
 Clock       func, mbist         shift               Drives
 ==========  ==================  ==================  ===========================
-core_clk    1,000 ps (1.0 GHz)  10,000 ps           Slices, spine, all macros
+core_clk    909 ps (1.1 GHz)    10,000 ps           Slices, spine, all macros
 cfg_clk     10,000 ps           10,000 ps           cfg side of register port
 ==========  ==================  ==================  ===========================
+
+From release 1.4 core_clk runs at the 1.1 GHz grade. The 1.0 GHz parts
+run the same layouts at 1,000 ps (section 2.4).
 
 2.2 Modes
 ---------
@@ -108,6 +112,42 @@ Uncertainty             30 ps setup, 8 ps hold
 Derates                 5% early and late on cells and nets
 Macro derate            10% on fakeregfile_128x64, which has a typical view only
 ======================  ===================================================
+
+2.4 Speed grades
+----------------
+
+The design is closed at core_clk's 909 ps (1.1 GHz) in func and mbist,
+and the same layouts serve the 1.0 GHz parts at 1,000 ps. The
+constraints take the period from one variable, ``CORE_PERIOD_PS``, a
+Tcl or environment variable that is 909 where it is not given. The two
+grades differ in what the following table gives; the uncertainty, the
+derates, the corners, the tile's link, row and register budgets in ns
+and the shift mode are the same at both.
+
+===============================  =====================  =====================
+Item                             1.1 GHz grade          1.0 GHz grade
+===============================  =====================  =====================
+core_clk in func and mbist       909 ps                 1,000 ps
+Test port budgets (40%)          364 ps                 400 ps
+Slice's spine-facing budgets     Section 11.1           Section 11.1
+Bounds of the register           909 ps                 1,000 ps
+handshake and the chain links
+Slice logic power, bound         11.66 mW               10.6 mW
+Whole tile logic power, bound    97.35 mW               88.5 mW
+===============================  =====================  =====================
+
+The logic power bounds keep release 1.3's energy a cycle: 1.1 times the
+1.0 GHz bounds. The macros count 3 mW each at both grades, so the slice
+draws about 26.6 mW at the 1.1 GHz grade against 25.5 mW, and the
+static drop scales with it (section 10.4).
+
+Synthesis runs with the constraints of the 1.0 GHz grade, which give
+release 1.3's netlists byte for byte. The spares' metal-only drills name
+cells of those netlists, and the equivalence and netlist figures carry
+over. The layout stages, the views and sign-off work at 909 ps, and the
+layout closes the shorter period: at 909 ps release 1.3's layouts missed
+only on the announce wire, the scan outputs and the chain's two links
+between the clocks (Baseline of the 1.1 GHz grade record).
 
 3 Slice pipeline
 ================
@@ -634,6 +674,16 @@ macro row on M5 and M6.
 Mirroring the slice about the x axis (MX) keeps the pins of each macro on
 the west, facing its channel.
 
+From release 1.4 the registers of ``merge_announce`` and
+``merge_credit``, with the inverter between each and its pin, stand in
+the two rows along the south edge, ending at the pin's x. They are put
+there after the first placement, so that the chains are stitched through
+them where they stand, and held through the timing-driven placement. The
+tile's announce path then starts at the pin, and the wire inside the
+slice moves to the register's input, where the slice's own paths have
+room at 909 ps. Release 1.3 placed the announce register 52 um west of
+its pin.
+
 8.3 Slice pins
 --------------
 
@@ -746,8 +796,13 @@ its timing views. The legs to the near slices are mostly pads and those
 to the far slices mostly wire, and the two scale apart between the
 corners, so the pads are chosen from three threshold flavours to suit
 both. The target is the earliest pair of arrivals at SS and FF that
-leaves every group within 4 ps, so the latest leg takes no pad, since
-each ps of arrival is charged the 5% derate at every boundary and port.
+leaves every group within 4 ps, since each ps of arrival is charged the
+5% derate at every boundary and port, so the latest leg takes no pad.
+From release 1.4 the target search counts a group without pads as able
+to take no delay or at least one pad's 12 ps, never a delay between:
+at 909 ps it had set its target where the outer legs 0 and 7 needed
+about 7 ps, and the pad that each then took left the arrivals 17 ps
+apart at FF.
 The clock stage sets the pads on placement estimates and the ECO stage
 again on the extracted layout. The registers on both sides of a slice
 boundary then see the same mean arrival, within 15 ps, and the port
@@ -828,6 +883,30 @@ therefore names a copy of the view without its power groups, which a
 project script writes at run time. The copy is for the typical corner
 only, as the original is. Timing and its 10% derate are then unchanged.
 
+10.4 Power at the 1.1 GHz grade
+-------------------------------
+
+The logic's dynamic power follows the clock, while each macro counts
+3 mW at both grades. On release 1.3's layouts at 909 ps the slice drew
+26.56 mW, of which 11.49 mW logic, and dropped 0.471% on VDD, at the
+north row above the macro columns (Baseline of the 1.1 GHz grade
+record). The tile's run counts each slice at its own power, so its drop
+grows with the slices' by about 4%, to about 2.33% against the 2.5%
+share. The slice's M6 pins and the tile's straps stay, so the LEFs do
+not change, and the release run measures both drops against their
+shares.
+
+The first slice layout at 909 ps dropped 0.73% on VDD, at the north end
+of the channel between macro columns 0 and 1. Beside a macro's keep-out
+the VDD strap of an M5 pair can stop at the south band, cut by the macro
+grid, so the rows of a channel east of its last full-height VDD strap
+are fed along the M1 and M2 rails alone, and the rows north of the last
+M6 VDD strap lie at the far end of that path, where the macro's clock
+buffer and the collar logic sat. The floorplan keeps those rows free of
+cells from half a pitch east of that strap to the row-end tap cells:
+x 48.606 to 49.950 um in the channel of column 1 and a strip of 0.59 um
+in that of column 0, each from y 47.52 um to the core's top.
+
 11 Timing budgets
 =================
 
@@ -836,24 +915,51 @@ only, as the original is. Timing and its 10% derate are then unchanged.
 
 The slice's port budgets count from the mean clock arrival at the
 registers and are given in the following table as the delay outside the
-slice. For the link and row ports, each budget is the tile's port delay
-plus 50 ps for the tile's port buffer and the wire across the 6 um margin.
-The other ports face the spine, whose part of each path is the outside
-budget. Flat timing of both levels confirms the sums.
+slice, for each speed grade. For the link and row ports, each budget is
+the tile's port delay plus 50 ps for the tile's port buffer and the wire
+across the 6 um margin, at both grades, since the tile's own budgets are
+the world's outside it. The other ports face the spine, whose part of
+each path is the outside budget. Test ports get 40% of the period. Flat
+timing of both levels confirms the sums.
 
-======================================  =======  ==================================
-Slice port                              Outside  Made up of
-======================================  =======  ==================================
-link_flit, link_valid (in)              450 ps   Tile input delay 400 ps, tile 50 ps
-link_credit, link_ready (out)           500 ps   Tile output delay 450 ps, tile 50 ps
-row_flit, row_valid, row_ready (out)    600 ps   Tile output delay 550 ps, tile 50 ps
-row_credit (in)                         550 ps   Tile input delay 500 ps, tile 50 ps
-merge_release (in)                      350 ps   Spine register and wire
-merge_announce, merge_credit (out)      600 ps   Wire, release decision and setup
-csr\_ and bist\_ inputs                 400 ps   Spine register and wire
-csr\_ and bist\_ outputs                400 ps   Wire and spine register
-core_rst (in)                           400 ps   Spine register and wire
-======================================  =======  ==================================
+======================================  =======  =======  ==================================
+Slice port                              909 ps   1,000    Made up of
+                                                 ps
+======================================  =======  =======  ==================================
+link_flit, link_valid (in)              450 ps   450 ps   Tile input delay 400 ps, tile 50 ps
+link_credit, link_ready (out)           500 ps   500 ps   Tile output delay 450 ps, tile 50 ps
+row_flit, row_valid, row_ready (out)    600 ps   600 ps   Tile output delay 550 ps, tile 50 ps
+row_credit (in)                         550 ps   550 ps   Tile input delay 500 ps, tile 50 ps
+merge_release (in)                      400 ps   350 ps   Spine register and wire
+merge_announce, merge_credit (out)      670 ps   600 ps   Wire, release decision and setup
+csr\_ and bist\_ inputs                 400 ps   400 ps   Spine register and wire
+csr\_ and bist\_ outputs                590 ps   400 ps   Wire, status read and spine register
+core_rst (in)                           400 ps   400 ps   Spine register and wire
+scan_enable, scan_in (in), scan_out     364 ps   400 ps   40% of the period
+(out)
+======================================  =======  =======  ==================================
+
+The 1,000 ps set is release 1.3's. The 909 ps set was derived on release
+1.3's layouts timed at 909 ps (Baseline of the 1.1 GHz grade record).
+For each spine-facing crossing, the slice's part U is the period less
+the budget, the 30 ps uncertainty and the slice's slack, and the whole
+path's slack Z is the tile's. The new outside budget is the period less
+30 ps, U and half of Z, rounded down to 10 ps, so that the two levels
+share the path's slack:
+
+- ``merge_release``: U = 443.7 ps, Z = +63.0 ps, so 403.8 ps and 400 ps.
+- ``merge_announce`` and ``merge_credit``: U = 207.5 ps, Z = -10.9 ps,
+  so 676.9 ps and 670 ps. The slice then had +1.5 ps, which the
+  announce register beside its pin (section 8) brings to about +72 ps.
+- ``bist_fail`` and the csr outputs: U = 279.3 ps for ``bist_fail``,
+  Z = +6.1 ps, so 596.7 ps and 590 ps. ``csr_rdata`` and ``csr_ready``
+  had more slack on both sides and take the same budget.
+- The csr, bist and ``core_rst`` inputs had positive slack on both sides
+  (at least +19.4 ps at the tile and +90.2 ps at the slice) and keep
+  400 ps.
+
+The sign-off configuration of the slice lists the smaller budget of the
+two grades for each port, which the constraints of both reach.
 
 ``core_rst`` is registered at the slice pin and fanned out from there to
 about 4,800 synchronous resets. ``csr_ready`` and ``csr_rdata`` come from
@@ -882,9 +988,53 @@ Macro inputs    50 ps of hold at each corner (estimate), about five hold buffers
 ==============  ===================================================================
 
 The read enable has 620 ps inside the slice after the 350 ps outside and
-30 ps of uncertainty. The macro read path leaves about 650 ps of slack
+30 ps of uncertainty at 1,000 ps, and 479 ps after the 400 ps outside at
+909 ps. The macro read path leaves about 650 ps of slack at 1,000 ps
 (estimate). Release and announce must close at the slow corner with scan
 flops, clock gates, the derates and the setup uncertainty.
+
+At the tile, the announce and credit wires from the slices' pins to the
+merge are built by the repair from the platform's full-size buffers. The
+tile bars the ``xp`` cells from setup and slew repair at every stage, as
+the slice does, and frees the R-flavour delay cells for hold repair
+alone. In release 1.3 only the tile's placement barred them, and its
+later repair built slice 0's 300 um announce wire partly from SL delay
+cells, 477 ps of wire and repeaters at 909 ps.
+
+11.3 Paths between the clocks
+-----------------------------
+
+core_clk and cfg_clk are asynchronous. At 1,000 ps ten core_clk periods
+fill one cfg_clk period, so the timer's edges between them lined up; at
+909 ps they share no edge within reach, and every path between them
+needs a bound of its own. Each is given in the following table with its
+reason. Each bound is set with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``, and is one core_clk period of the grade.
+
+============================  ===========  =====================================
+Path                          Modes        Reason for the bound
+============================  ===========  =====================================
+bist_start, core_rst_n and    all          Asynchronous inputs into
+cfg_rst_n                                  synchronizers
+Request and acknowledge       all          Level into a two-flop synchronizer:
+levels of the register                     arriving within a cycle, it is seen
+handshake                                  at the next edge and acted on two
+                                           edges later
+Held request, read data       all          Sampled only behind the other side's
+                                           synchronized level, at least a cycle
+                                           after it settles
+scan_in into the spine        func, mbist  scan_enable is low, so the SI pin is
+chain's first cfg_clk flop                 not loaded; the bound holds the link
+                                           to a functional wire's length
+Lockup latch into the first   func, mbist  As above
+core_clk flop of the chain
+============================  ===========  =====================================
+
+In shift both clocks run at 10 ns in phase, and the chain's two links
+are timed as they are. The two chain bounds are the only exceptions of
+some modes alone; the constraints list them in ``mode_exceptions``, and
+the layout stages, which read several modes in one session, take them
+back before reading the next mode.
 
 12 Sizes
 ========
