@@ -33,6 +33,8 @@ take_spare spare_c02_inv_2    INVx2_ASAP7_75t_R
 # ---------------------------------------------------------------------
 
 # request_address == STATUS, as the upper bits zero and the lower bits 1
+# The 909 ps layout's repair rebuilt the arrival gate, _12837_ of the
+# synthesized netlist, as remap2466, which drives the same net _05605_
 set address_upper  [pin_net _12913_/Y]
 set address_lower  [pin_net _12919_/Y]
 set request        [pin_net _12921_/Y]
@@ -40,7 +42,7 @@ set no_read        [pin_net {registers.read_request$_SDFF_PP0_/QN}]
 set write_data_18  [pin_net _13762_/Y]
 set no_reset       [pin_net {reset$_DFF_P_/QN}]
 set crc_failed     [pin_net {checking.crc_match$_DFF_P_/QN}]
-set arrival        [pin_net _12837_/Y]
+set arrival        [pin_net remap2466/Y]
 set status_read    [pin_net _12942_/Y]
 set read_data_18   [pin_net _13142_/Y]
 

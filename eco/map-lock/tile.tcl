@@ -28,11 +28,14 @@ take_spare spare_s3_inv_0    INVx2_ASAP7_75t_R
 
 # GROUP_MAP write enable, reset, write data bit 31, GROUP_MAP read
 # select, and bit 31 of the read data ahead of the bridge's register
+# The 909 ps layout's repair rebuilt the read data's AO32, _03232_ of
+# the synthesized netlist, whose A2 and A3 both took bit 31, as the AO22
+# remap8438, whose B2 takes it beside the buffered select on B1
 set map_write     [pin_net _02630_/Y]
 set reset         [pin_net _02549_/Y]
 set write_data_31 [pin_net _02284_/Y]
 set map_read      [pin_net _02930_/Y]
-set read_data_31  [pin_net _03232_/A2]
+set read_data_31  [pin_net remap8438/B2]
 
 # ---------------------------------------------------------------------
 # Lock: set by a map write with bit 31 high, kept until a core reset
@@ -87,5 +90,4 @@ wire_pin spare_s3_inv_0/A $net
 
 set net [new_net map_lock_read]
 wire_pin spare_s3_inv_0/Y $net
-wire_pin _03232_/A2 $net
-wire_pin _03232_/A3 $net
+wire_pin remap8438/B2 $net
