@@ -185,6 +185,7 @@ set_false_path -hold -from $data_from -to $data_to
 # reads the next.
 set ::mode_exceptions {}
 if {$mode ne "shift"} {
+    # scan_in into the chain's first cfg_clk flop, one core_clk cycle
     set chain_entry [get_ports scan_in*]
     set_max_delay $grade_period -ignore_clock_latency -from $chain_entry -to [get_clocks cfg_clk]
     set_false_path -hold -from $chain_entry -to [get_clocks cfg_clk]
@@ -192,6 +193,7 @@ if {$mode ne "shift"} {
 
     set lockups [get_cells -quiet scan_lockup_*]
     if {[llength $lockups]} {
+        # The lockup latch into the chain's first core_clk flop, one cycle
         set_max_delay $grade_period -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
         set_false_path -hold -from $lockups -to [get_clocks core_clk]
         lappend ::mode_exceptions {-from [get_cells scan_lockup_*] -to [get_clocks core_clk]}
