@@ -1490,9 +1490,13 @@ gated by the lock gates both terms of every bit.
 16.3 Held layers
 ----------------
 
-The changed nets route below M5 in the slice and below M7 at the tile,
-so the layers above them keep every shape. ASAP7's cell pins lie on M1,
-so every pin that a change connects takes a new VIA12, whose enclosure
-is on M1, and M1 cannot be held. A released net that gains a pin is
-routed again in full, so its old wires leave every layer that it used.
-The held layers are V5 to M9 at the slice and V6 to M9 at the tile.
+The changed nets route on M2 to M6 in the slice and below M7 at the
+tile, so the layers above them keep every shape. ASAP7's cell pins lie
+on M1, so every pin that a change connects takes a new VIA12, whose
+enclosure is on M1, and M1 cannot be held. A released net that gains a
+pin is routed again in full, so its old wires leave every layer that it
+used. The held layers are V6 to M9 at the slice and V6 to M9 at the
+tile. Release 1.3 routed the slice's changed nets below M5 and held V5
+and M6 too; on the 909 ps layout the drill's ``crc_match`` net had been
+routed on M6, so its rerouted wires left a VIA56 behind, and the slice
+now routes on all of its signal layers.

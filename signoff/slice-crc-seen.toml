@@ -121,5 +121,5 @@ reason = "the chains are stitched after placement, and the RTL ties the scan out
 [frozen]
 start  = "build/slice/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the drill rewires spares of the final slice and reroutes the changed nets below M5, whose old and new wires reach every layer from V1 to M5"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the drill rewires spares of the final slice and reroutes the changed nets on M2 to M6, whose old and new wires reach every layer from V1 to M6"
