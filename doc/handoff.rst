@@ -1,33 +1,34 @@
 ..
    =====================================================================
-   handoff.rst          Checks run and not run on release 1.3
+   handoff.rst          Checks run and not run on release 1.4
    =====================================================================
 
 ########################################
-Tupungato-WSI hand-off note, release 1.3
+Tupungato-WSI hand-off note, release 1.4
 ########################################
 
 1 Release build
 ===============
 
-Release 1.3 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
-checkout of commit 4cff6c3 with an empty build folder, by ``make
+Release 1.4 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
+checkout of commit 1eab609 with an empty build folder, by ``make
 signoff`` and then ``make handoff`` in the same tree. ``make signoff``
-built both levels from the RTL to GDS with their spare cells, then both
+built both levels from the RTL to GDS with core_clk at 909 ps, then both
 drills of the metal-only stage on those layouts, and judged all four
 with the release bars, under which an open item fails, and with the
-record check against ``runs/signoff.csv``. The run, its stage times,
-verdicts and the SHA256SUMS of both hand-off folders are recorded in
-Release 1.3 under ``runs/``, and the spares and drills in the Spare cells
-and drills record. The hand-off items and what each assumes are given in
-the Tupungato-WSI integration notes (Views), and what changed for the
-integrator in their section 9.
+record check against ``runs/signoff.csv``. ``make timing-1ghz`` then
+timed the same layouts at 1,000 ps in the same tree. The run, its stage
+times, verdicts and the SHA256SUMS of both hand-off folders are
+recorded in Release 1.4 under ``runs/``. The hand-off items and what
+each assumes are given in the Tupungato-WSI integration notes (Views),
+and what changed for the integrator in their section 9.
 
-For the integrator, release 1.3 changes no pin, pin order, outline or
-supply: both LEF files, both pin files and every SDC are release 1.2's
-byte for byte. The GDS, netlist, SPEF and timing views of each level are
-new and carry the spare cells, which each level's ``TOP_spares.csv``
-lists. The drills are not part of the hand-off. Both levels and both
+For the integrator, release 1.4 changes no pin, pin order, outline or
+supply: both LEF files and both pin files are release 1.3's byte for
+byte. The SDC files are the 909 ps set, and the 1,000 ps set is read
+from the same files with ``CORE_PERIOD_PS`` at 1000 (integration notes,
+section 9.1). The GDS, netlist, SPEF and timing views of each level are
+new. The drills are not part of the hand-off. Both levels and both
 drills gave SIGNOFF PASS, and flat timing and every own check passed.
 
 2 Checks run
@@ -62,15 +63,15 @@ crossings     Sign-off command    func, mbist          None               Every 
 placement,    OpenROAD            None                 None               Legal, taps, macros on the grid
 macros, grid
 routing       OpenROAD            None                 None               No open, short or rule fault
-power, ir     OpenROAD            func, workload       TT                 Slice 25.5 mW, 0.43% VDD, 0.31%
-                                                                          VSS; tile 208.0 mW, 2.07% VDD,
-                                                                          2.24% VSS
+power, ir     OpenROAD            func, workload       TT                 At 909 ps: slice 26.64 mW, 0.36%
+                                                                          VDD, 0.39% VSS; tile 217.5 mW,
+                                                                          2.17% VDD, 2.34% VSS
 drc           KLayout deck        None                 None               On a sample of windows (section 3)
 lvs           Sign-off command    None                 None               Connectivity only (section 3)
 parasitics    OpenROAD            None                 SS, TT, FF         Every loaded net annotated
-slack         OpenSTA             func, shift, mbist   SS, TT, FF         Slice setup +179.8 ps, hold
-                                                                          +7.5 ps; tile setup +84.5 ps, hold
-                                                                          +6.2 ps
+slack         OpenSTA             func, shift, mbist   SS, TT, FF         At 909 ps: slice setup +99.4 ps,
+                                                                          hold +7.0 ps; tile setup +67.3 ps,
+                                                                          hold +8.0 ps
 clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port registers near
                                                                           the mean
 electrical    OpenSTA             func, shift, mbist   SS, TT, FF         Slew and capacitance in limits
@@ -95,14 +96,15 @@ record        Sign-off command    None                 None               Figure
 The project's own checks are given in the following table. ``make
 signoff`` runs the first ten, and CI runs the two after them on every
 landing. The last three ran outside both, in the working tree on the
-same layouts of commit 6d8e0f1.
+same layouts, which the release run rebuilt byte for byte; the DRC draws
+were not run on release 1.4's layouts.
 
 ====================  =================  ==================  ========  ====================================
 Check                 Tool               Modes               Corners   Result
 ====================  =================  ==================  ========  ====================================
-Flat timing           sta, one session   func, shift, mbist  SS, FF    Setup +85.3 ps (SS), hold +10.1 ps
-                      a corner                                         (FF); arrival spread 10.3 ps (SS)
-                                                                       and 10.0 ps (FF)
+Flat timing           sta, one session   func, shift, mbist  SS, FF    At 909 ps: setup +64.2 ps (SS), hold
+                      a corner                                         +8.6 ps (FF); arrival spread 11.7 ps
+                                                                       (SS) and 10.5 ps (FF)
 Scan shift            Verilator          Shift, no delays    None      113 chains shift through; the
                                                                        slice's 14 of 343 flops
 Targets               Script             None                None      Utilization, SLVT, chains and
@@ -120,17 +122,16 @@ Metal-only check      Script             None                None      Each dril
                                                                        but for the changed nets
 Spare report          Script             None                None      Spare lists of the hand-off, counts,
                                                                        clusters and distances
-Test map              Script             None                None      Collars within 5.4 um of their
+Test map              Script             None                None      Collars within 5.2 um of their
                                                                        macros
 Equivalence, slice    Equivalence tool   scan_enable at 0    None      Placed netlist equal to the RTL
 Early sign-off        Sign-off command   func, shift, mbist  None      Taps, constraints and exceptions of
                                                                        the placed slice and tile, with
                                                                        ideal clocks
-DRC draws             KLayout deck,      None                None      Slice: six draws, 85.8% of the die
-                      script                                           and 96.6% of the cell area covered;
-                                                                       tile: three draws, 43.6% and 96.0%
-Hold buffers          Script             None                None      Slice 472, tile level 235, spares
+Hold buffers          Script             None                None      Slice 497, tile level 192, spares
                                                                        apart
+Setup by class        Router's timer     func, mbist         SS        Every class of both levels positive
+                                                                       at 909 ps (Release 1.4 record)
 Drill pictures        Script             None                None      The changed nets of each drill
 ====================  =================  ==================  ========  ====================================
 
@@ -146,11 +147,10 @@ Item                                Extent and reason
 DRC                                 The deck runs on a sample of 10 um windows: 36 of the slice's
                                     96 and 170 of the tile's 850 in a run. ASAP7 has no sign-off
                                     deck, and markers in the rules that stock blocks break are
-                                    not judged. Five further draws of the slice and two of the
-                                    tile (``make drc-draws``) each passed. All draws of a level
-                                    together cover 85.8% of the slice's die and 96.6% of its
-                                    cell area, and 43.6% of the tile's die and 96.0% of the tile
-                                    level's cell area. The rest of each die was not checked.
+                                    not judged. The further draws (``make drc-draws``) were not
+                                    run on release 1.4's layouts; on release 1.3's, all draws of
+                                    a level together covered 85.8% of the slice's die and 43.6%
+                                    of the tile's. The rest of each die was not checked.
 Metal-only drills                   Signed off as changes of the released layouts. No timing or
                                     drop analysis was run on the whole tile with the drilled
                                     slice, since no drill is released. M1 is not held, because

@@ -142,17 +142,22 @@ each other.
 ==========  ============  ================  =================================
 Clock       func, mbist   shift             Notes
 ==========  ============  ================  =================================
-core_clk    1.0 GHz       100 MHz           Must run during a core reset
+core_clk    1.1 GHz       100 MHz           909 ps; 1.0 GHz parts 1,000 ps
 cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
 ==========  ============  ================  =================================
+
+``core_clk`` must run during a core reset. From release 1.4 the tile is
+closed at 909 ps (1.1 GHz), and the same layouts serve 1.0 GHz parts at
+1,000 ps (section 9.1).
 
 ``core_clk`` enters at the spine on the west edge. The tile's tree brings
 the spine's registers and all eight slices to one mean arrival at SS and
 at FF, from which the port budgets of section 5.2 count. Flat timing
 holds the means of the nine groups within 15 ps of one another, and the
-release 1.2 build reads 6.5 ps at SS and 12.8 ps at FF. The mean arrival
-is 392.4 ps after the tile's clock pin at SS, 276.0 ps at TT and
-210.0 ps at FF, and the tile's timing views give its clock latency.
+release 1.4 build reads 11.7 ps at SS and 10.5 ps at FF. The mean arrival
+is 370.5 ps after the tile's clock pin at SS, 262.7 ps at TT and
+201.7 ps at FF (release 1.4), and the tile's timing views give its clock
+latency.
 
 4.2 Sequencing
 --------------
@@ -231,16 +236,17 @@ link_flit, link_valid                         in         core_clk  400 ps
 link_credit, link_ready                       out        core_clk  450 ps
 row_credit                                    in         core_clk  500 ps
 row_flit, row_valid, row_ready                out        core_clk  550 ps
-bist_mode, scan_enable, scan_mode, scan_in    in         core_clk  400 ps
-bist_done, bist_fail, scan_out                out        core_clk  400 ps
+bist_mode, scan_enable, scan_mode, scan_in    in         core_clk  364 ps
+bist_done, bist_fail, scan_out                out        core_clk  364 ps
 reg_req, reg_write, reg_addr, reg_wdata       in         cfg_clk   4 ns
 reg_ack, reg_rdata                            out        cfg_clk   4 ns
 ============================================  =========  ========  =======
 
 The row budget of 550 ps leaves room for the first hop, which crosses a
 reticle stitch. ``bist_start``, ``core_rst_n`` and ``cfg_rst_n`` are
-asynchronous and pass synchronizers inside the tile. In scan shift each
-core_clk port has 4 ns outside. Each port is timed with a BUFx4_ASAP7_75t_R
+asynchronous and pass synchronizers inside the tile. The test ports get
+40% of core_clk's period: 364 ps at 909 ps and 400 ps at 1,000 ps. In
+scan shift each core_clk port has 4 ns outside. Each port is timed with a BUFx4_ASAP7_75t_R
 driver and a 5 fF load.
 
 The tile's own timing takes that mean over the spine's registers, with
@@ -333,7 +339,45 @@ workload the tile draws 208.1 mW, about 2.6 W/mm2, and its drop reads
 9 Changes
 =========
 
-9.1 Release 1.3
+9.1 Release 1.4
+---------------
+
+Release 1.4 is the 1.1 GHz grade: both levels are closed with core_clk
+at 909 ps in func and mbist, on release 1.3's RTL, netlists, outlines,
+pins, pin order, macro places and spare plan (Tupungato-WSI design
+specification, section 2.4). For the integrator it changes the
+following.
+
+- No pin, pin order, outline or obstruction changes at either level.
+  Both LEF files and both pin files are release 1.3's byte for byte
+  (Release 1.4 record).
+- The clock: core_clk runs at 909 ps in func and mbist; shift stays at
+  10 ns with cfg_clk in phase. The hand-off's SDC files are the 909 ps
+  set. The 1,000 ps set for 1.0 GHz parts is written by reading the same
+  files with the Tcl or environment variable ``CORE_PERIOD_PS`` set to
+  1000 first, for example ``set CORE_PERIOD_PS 1000`` ahead of
+  ``read_sdc``. A value other than 909 or 1000 stops the slice's file,
+  which holds a budget set for each of these two grades.
+- The port budgets: the link, row and register budgets are unchanged, in
+  ns, at both grades. The test ports (``bist_*``, ``scan_*``) get 40% of
+  the period, 364 ps at 909 ps. Inside the slice the spine-facing
+  budgets differ by grade (specification, section 11.1), which concerns
+  only a user of the slice's own views.
+- The paths between core_clk and cfg_clk each have a bound of one
+  core_clk period with its reason (specification, section 11.3). At
+  909 ps the two clocks share no edge within reach, so a chip-level
+  check that reads the tile's netlist needs these bounds; the hand-off's
+  SDC files carry them.
+- Power and drop: in the sustained workload at 909 ps each slice draws
+  26.64 mW, of which 11.57 mW logic, and the tile 217.5 mW, with
+  96.9 mW of logic in all against 87.5 mW at 1.0 GHz. The tile's drop
+  reads 2.17% on VDD and 2.34% on VSS against its 2.5% share, and the
+  slice's 0.36% and 0.39% against 0.5%. At 1.0 GHz the logic power falls
+  with the clock, and the macros count 3 mW each at both grades.
+- The GDS, netlists, SPEF and timing views are new. The tile's mean
+  register arrival is 370.5 ps at SS, as sign-off measures it.
+
+9.2 Release 1.3
 ---------------
 
 Release 1.3 holds the function of release 1.2 and lays out both levels
@@ -367,7 +411,7 @@ For the integrator it changes the following.
   The two drills of the release, which are not released, changed V1 to
   M5 of the slice and V1 to M6 of the tile.
 
-9.2 Release 1.2
+9.3 Release 1.2
 ---------------
 
 Release 1.2 holds the function of release 1.1, with the overrun rule now
@@ -392,7 +436,7 @@ changes the following.
   the mean register arrival at SS (26 to 30 ps at FF). This is inside
   the hardened slice and changes no port budget.
 
-9.3 Release 1.1
+9.4 Release 1.1
 ---------------
 
 Release 1.1 discards a flit that a link partner sends without credit
@@ -425,7 +469,7 @@ so the recovery is a core reset of the tile and its partners.
 =========
 
 Each item of the hand-off is given in the following table with its
-status on the build of release 1.3 (runs/release-1.3.rst).
+status on the build of release 1.4 (runs/release-1.4.rst), at 909 ps.
 
 ==========================================  ============  ===========================
 Item                                        Status        Figure
@@ -436,19 +480,21 @@ Throughput and latency (workload)           Passed        1,000 flits, 9 cycles
 Elastic buffer depths 2, 4 and 6            Passed        full rate at each
 Four-state reset check                      Passed
 Protocol models                             Passed        each fault caught
-Slice layout                                Done          13,881 cells, 472 hold
+Slice layout                                Done          13,938 cells, 497 hold
                                                           buffers, 270 spares
-Tile layout                                 Done          10,325 cells at the tile
-                                                          level, 235 hold buffers,
+Tile layout                                 Done          10,719 cells at the tile
+                                                          level, 192 hold buffers,
                                                           216 spares
 Equivalence of both levels to the RTL       Passed        equiv and rtl, sign-off
 Routing of both levels                      Done          no marker
 Sign-off of the slice                       SIGNOFF PASS  release bars
 Sign-off of the tile                        SIGNOFF PASS  release bars
 Drills of the metal-only stage              SIGNOFF PASS  release bars, frozen
-Flat timing of both levels                  Passed        setup +85.3 ps SS, hold
-                                                          +10.1 ps FF
-Static IR drop                              Passed        slice 0.43%, tile 2.24%
+Flat timing of both levels                  Passed        setup +64.2 ps SS, hold
+                                                          +8.6 ps FF
+Timing at 1,000 ps (1.0 GHz parts)          Passed        slice +190.4 ps, tile
+                                                          +133.1 ps setup at SS
+Static IR drop                              Passed        slice 0.39%, tile 2.34%
 Scan shift through every chain              Passed        113 chains
 Memory test on all 40 macros                Passed        1,299 cycles
 Hand-off views (make handoff)               Built         SHA256SUMS in each folder

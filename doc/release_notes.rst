@@ -7,10 +7,84 @@
 Tupungato-WSI release notes
 #################################################
 
-Release 1.3
+Release 1.4
 ###########
 
 1 Contents
+==========
+
+Release 1.4 is the 1.1 GHz grade: both levels are closed with core_clk
+at 909 ps in func and mbist, on release 1.3's RTL, netlists, outlines,
+pins, pin order, macro places and spare plan. The uncertainty, the
+derates, the corners and the tile's port budgets in ns are unchanged,
+and the same layouts serve 1.0 GHz parts at 1,000 ps. It was built from
+a clean checkout of commit 1eab609 by ``make signoff`` and ``make
+handoff`` (runs/release-1.4.rst). Both levels and both drills gave
+SIGNOFF PASS under the release bars at 909 ps, and flat timing and every
+own check passed.
+
+The changes are given in the following list.
+
+- Constraints: the period comes from ``CORE_PERIOD_PS`` (909 where not
+  given); test ports get 40% of it; the slice's spine-facing budgets
+  were derived again for 909 ps (specification, section 11.1); every
+  path between core_clk and cfg_clk has a bound of one core_clk period
+  with its reason, the spine chain's two links in func and mbist
+  included (section 11.3).
+- Synthesis runs with the 1.0 GHz set and gives release 1.3's netlists.
+- Slice: the ``merge_announce`` and ``merge_credit`` registers stand
+  beside their pins, and the channel rows that the grid feeds along the
+  rails alone are kept free of cells north of the last M6 VDD strap.
+- Tile: the ``xp`` cells are barred from setup and slew repair at every
+  stage, and the clock balance counts a leg without pads as taking no
+  delay or a whole pad.
+- Drills: both built again on the new layouts; the slice's metal-only
+  stage routes on M2 to M6.
+- ``make timing-classes`` sorts each level's setup paths by class, and
+  ``make timing-1ghz`` times the layouts at 1,000 ps.
+
+The main figures of release 1.4 are given in the following table.
+
+============================  ==================  ==================
+Figure                        Slice               Tile
+============================  ==================  ==================
+Outline (um)                  150.768 x 50.760    162.864 x 496.800
+core_clk                      909 ps              909 ps
+Cells, spares apart           13,938              10,719 at the tile
+                                                  level, 122,223 in all
+Spares and ties               270 and 30          216 and 63, 2,376 and
+                                                  303 in all
+Hold buffers                  497                 192 at the tile level
+Setup WNS, SS                 +99.4 ps            +67.3 ps
+Hold WNS, FF                  +7.0 ps             +8.0 ps
+Mean clock arrival, SS        196.1 ps            370.5 ps
+Static IR drop                0.39%               2.34%
+Power, workload at TT         26.64 mW            217.5 mW
+Logic power, without macros   11.57 mW            4.36 mW, 96.90 mW in all
+Flat setup / hold                                 +64.2 ps SS / +8.6 ps FF
+============================  ==================  ==================
+
+2 Known weak points
+===================
+
+- Synthesis runs at the 1.0 GHz set to keep release 1.3's netlists; the
+  layout alone closes 909 ps.
+- The drills name two cells that the 909 ps repair made (``remap2466``
+  and ``remap8438``); a later layout change can rename them.
+- The slice drill holds V6 to M9 only.
+- The logic power bounds are met with 0.09 mW a slice and 0.45 mW for
+  the whole tile to spare.
+- The router's timer reads the tile's output ports about 37 ps harsher
+  than sign-off.
+- The further DRC draws were not run on release 1.4's layouts.
+- The weak points of release 1.3 below stand but for the tile's hold
+  buffers, now 192, and its spare reach and arrival spread, whose figures
+  are in the Release 1.4 record.
+
+Release 1.3
+###########
+
+3 Contents
 ==========
 
 Release 1.3 holds the function of release 1.2 and lays out both levels
@@ -61,7 +135,7 @@ Logic power, without macros   10.45 mW            3.90 mW, 87.5 mW in all
 Flat setup / hold                                 +85.3 ps SS / +10.1 ps FF
 ============================  ==================  ==================
 
-2 Known weak points
+4 Known weak points
 ===================
 
 - The tile level's hold buffers rose from 54 to 235, 185 of them at the
@@ -80,7 +154,7 @@ Flat setup / hold                                 +85.3 ps SS / +10.1 ps FF
 Release 1.2
 ###########
 
-3 Contents
+5 Contents
 ==========
 
 Release 1.2 holds the same function as release 1.1, with the overrun
@@ -125,7 +199,7 @@ Logic power, without macros   10.46 mW            3.90 mW, 87.5 mW in all
 Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 ============================  ==================  ==================
 
-4 Known weak points
+6 Known weak points
 ===================
 
 - Hold is tight at FF: +3.8 ps at the slice's first flop of a chain and
@@ -140,7 +214,7 @@ Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 Release 1.1
 ###########
 
-5 Contents
+7 Contents
 ==========
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
@@ -198,7 +272,7 @@ Power, workload at TT         26.0 mW             211.9 mW
 Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 ============================  ==================  ==================
 
-6 Known weak points
+8 Known weak points
 ===================
 
 - The tile's sign-off is open on its frozen check alone, a fault of the
@@ -218,7 +292,7 @@ Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 Release 1.0
 ###########
 
-7 Contents
+9 Contents
 ==========
 
 Release 1.0 holds the hardened slice ``wsi_slice`` and the tile
@@ -243,8 +317,8 @@ Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
 Power, workload at TT         26.0 mW             211.9 mW
 ============================  ==================  ==================
 
-8 Changes since the first sign-off
-==================================
+10 Changes since the first sign-off
+===================================
 
 The first sign-off of both levels (slice run 5, tile run 4) was followed
 by these changes, each recorded under ``runs/``:
@@ -265,8 +339,8 @@ by these changes, each recorded under ``runs/``:
 - The design specification gives the corrected planned size with its
   counts by unit.
 
-9 Known weak points
-===================
+11 Known weak points
+====================
 
 - The slice's static drop on VDD, 0.49%, is within 0.01% of its share.
 - The tile's setup margin is +31.9 ps, on a scan input into the spine's

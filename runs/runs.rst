@@ -22,6 +22,11 @@ slice's functional ECO routes only the changed nets incrementally and
 keeps no overflow count. The
 figures of the last full run of each level are also kept in
 ``runs/signoff.csv``, which ``signoff run`` writes with ``--record``.
+The baseline row is release 1.3's layouts timed at 909 ps in the
+router's timer at SS alone, func mode, its TNS summed over the failing
+classes. Tile run 11 failed on the exceptions check alone, two chain
+bounds without a comment above them, which commit 4b82889 added; the
+layout did not change.
 
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
 Run       Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Record
@@ -64,4 +69,11 @@ crc-seen  651d60c  Sign-off, pass  +177.0    0         +8.8       0         0   
 map-lock  651d60c  Sign-off, pass  +84.5     0         +6.2       0         0        984.8       Spare cells and drills,
                                                                                                     section 5
 1.3       4cff6c3  Release, pass   +84.5     0         +6.2       0         0        984.8       Release 1.3
+baseline  d0716e5  Timing, fail    -796.2    -1,816.3  not run    0         not run  not run     Baseline of the 1.1 GHz
+                                                                                                    grade
+slice 14  d1efae7  Sign-off, pass  +99.4     0         +7.0       0         0        2,692.0     Release 1.4, section 3
+tile 11   d1efae7  Sign-off, fail  +67.3     0         +8.0       0         0        1,035.5     Release 1.4, section 3
+crc-seen  c50f4a3  Sign-off, pass  +99.4     0         +6.9       0         0        2,692.0     Release 1.4, section 6
+map-lock  662d554  Sign-off, pass  +66.9     0         +8.0       0         0        1,035.5     Release 1.4, section 6
+1.4       1eab609  Release, pass   +67.3     0         +8.0       0         0        1,035.5     Release 1.4
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================

@@ -1,7 +1,8 @@
 # Tupungato-WSI
 
 Tupungato-WSI is the weight-streaming ingress tile of a wafer-scale
-training engine, built in ASAP7 for 1.0 GHz at the SS corner. Eight
+training engine, built in ASAP7 for 1.1 GHz (core_clk at 909 ps) at the
+SS corner, and serving 1.0 GHz parts on the same layouts. Eight
 hardened slices each terminate one edge link of 320-bit flits, check the
 payload CRC-32, stamp a sequence number for each of 16 streams, stage up
 to 128 flits in five 128 x 64 register-file macros and drive one fabric
@@ -11,7 +12,7 @@ controller for all 40 macros and the register port.
 
 <img src="doc/tile_layout.png" width="150" alt="Routed tile, M2 to M7">
 
-The routed tile of release 1.3, M2 to M7 (`make readme-picture`):
+The routed tile of release 1.4, M2 to M7 (`make readme-picture`):
 slices 0 to 3 upright above the spine, 4 to 7 mirrored below it, spine
 buses on M7 over the west third.
 
@@ -23,6 +24,7 @@ buses on M7 over the west third.
 | 1.1 | 0bc4c2b | `runs/release-1.1.rst` | 1.0 with the credit overrun rule, as an ECO on the 1.0 layouts |
 | 1.2 | f9ef822 | `runs/release-1.2.rst` | the overrun rule in the RTL, both levels laid out again with fewer hold buffers and a shorter clock |
 | 1.3 | 4cff6c3 | `runs/release-1.3.rst` | both levels laid out again with spare cells, and a metal-only ECO stage proven by one drill a level |
+| 1.4 | 1eab609 | `runs/release-1.4.rst` | the 1.1 GHz grade: both levels closed with core_clk at 909 ps on release 1.3's RTL, outlines, pins and spares |
 
 A flit that a link partner sends without credit, when the staging
 buffer has no entry for it, is discarded and flagged in `OVERRUN`, bit
@@ -54,6 +56,24 @@ it and are not released: `STATUS` bit 18 `CRC_SEEN` on the slice
 15 and 16, and the Spare cells and drills record (`runs/spare-cells.rst`)
 the results.
 
+Release 1.4 closes both levels with core_clk at 909 ps (1.1 GHz) in
+func and mbist, on release 1.3's RTL and netlists, outlines, pins, pin
+order, macro places and spare plan; the uncertainty, derates, corners
+and the tile's port budgets in ns are unchanged, and test ports get 40%
+of the period (364 ps). The constraints take the period from one
+variable, `CORE_PERIOD_PS` (909 where not given), and the 1.0 GHz set
+is `CORE_PERIOD_PS=1000`. Synthesis runs with the 1.0 GHz set, which
+gives release 1.3's netlists byte for byte; the layouts close 909 ps.
+The Baseline of the 1.1 GHz grade record (`runs/grade-baseline.rst`)
+times release 1.3's layouts at 909 ps by class of path, and the design
+specification's section 2.4 gives the grade. At the slice the merge
+registers now stand beside their pins and two macro-channel corners are
+kept free of cells for the supply; at the tile the `xp` cells are barred
+from setup and slew repair at every stage, every path between the two
+clocks has a bound with its reason, and the clock balance counts a leg
+without pads as taking no delay or a whole pad. Both drills were built
+again on the new layouts.
+
 An earlier release is rebuilt by checking out its commit into a clean
 tree and running `make signoff` and `make handoff` there. The rebuild
 is checked by comparing `build/handoff/*/SHA256SUMS` with the sums in
@@ -61,94 +81,114 @@ the release's record.
 
 ## Targets and results
 
-Release 1.3 was built from a clean checkout of commit 4cff6c3 by `make
-signoff` and `make handoff` (runs/release-1.3.rst). Both levels and both
-drills gave SIGNOFF PASS under the release bars, and flat timing and
-every own check passed. Every figure below comes from that run and its
-own checks, or from the bench that it ran, but for the hold buffer
-counts, which `make layout-cells` read on the build of commit 6d8e0f1,
-whose layouts the release run rebuilt byte for byte. Spares and their
-tie cells are left out of every cell and hold buffer count.
+Release 1.4 was built from a clean checkout of commit 1eab609 by `make
+signoff` and `make handoff` (runs/release-1.4.rst). Both levels and both
+drills gave SIGNOFF PASS under the release bars at 909 ps, and flat
+timing and every own check passed. Every figure below comes from that
+run and its own checks, or from the bench that it ran, but for the hold
+buffer counts, which `make layout-cells` read on the working build of
+the same layouts, which the release run rebuilt byte for byte. Spares
+and their tie cells are left out of every cell and hold buffer count.
+The same layouts timed at 1,000 ps (`make timing-1ghz`, section 5 of the
+record) pass for the 1.0 GHz parts.
 
-| Target | Specification | Release 1.3 | Release 1.2 |
+| Target | Specification | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV, all modes | 1.0 GHz, slack >= 0 | slice +179.8 ps, tile +84.5 ps | slice +170.8 ps, tile +87.4 ps |
-| Hold, SS, TT and FF, all modes | slack >= 0 | slice +7.5 ps, tile +6.2 ps (both at FF) | slice +3.8 ps, tile +2.2 ps |
-| Flat timing of both levels, all modes | slack >= 0 | setup +85.3 ps (SS), hold +10.1 ps (FF) | +90.9 ps, +8.5 ps |
-| Mean clock arrival, spine and slices | within 15 ps (own bound) | 10.3 ps at SS, 10.0 ps at FF | 6.5 ps, 12.8 ps |
+| core_clk setup, SS with 5% OCV, func and mbist | 1.1 GHz (909 ps), slack >= 0 | slice +99.4 ps, tile +67.3 ps | at 1.0 GHz: slice +179.8 ps, tile +84.5 ps |
+| Setup in scan shift, 10 ns | slack >= 0 | slice +5,596 ps, tile +638 ps | +5,531 ps, +782 ps |
+| Hold, SS, TT and FF, all modes | slack >= 0 | slice +7.0 ps, tile +8.0 ps (both at FF) | +7.5 ps, +6.2 ps |
+| Flat timing of both levels, all modes | slack >= 0 | setup +64.2 ps (SS), hold +8.6 ps (FF) | +85.3 ps, +10.1 ps |
+| Mean clock arrival, spine and slices | within 15 ps (own bound) | 11.7 ps at SS, 10.5 ps at FF | 10.3 ps at SS, 10.0 ps at FF |
+| The same layouts at 1,000 ps | slack >= 0 | setup slice +190.4 ps, tile +133.1 ps; hold +7.0, +8.0 ps | none |
 | Credit overrun | discarded and flagged | 11 of 11 cases pass | the same |
 | Throughput | 1,000 flits in 1,000 cycles a slice | 1,000 at depths 2, 4 and 6 | the same |
 | West-to-east latency | at most 12 cycles | 9 | 9 |
 | Memory test | all 40 macros, at most 3,000 cycles | 1,299 cycles, planted faults found | the same |
-| Collars beside their macros | within 12 um (own bound) | 4.8 to 5.4 um | 4.8 to 5.4 um |
-| Scan chains | at most 600 flops, within 10% | 113 chains of 343 to 349 (1.7%), spare flops on none | the same |
-| Slice utilization at RTL freeze | 53% | 54.8% placed, spares apart (0.46 points more with them) | 54.8% |
-| SLVT share | at most 35% | slice 0.6%, tile level 6.5%, whole tile 1.1% | 0.4%, 6.2%, 0.9% |
-| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.43%, tile 2.24% | slice 0.43%, tile 2.24% |
+| Collars beside their macros | within 12 um (own bound) | 4.7 to 5.2 um | 4.8 to 5.4 um |
+| Scan chains | at most 600 flops, within 10% | 113 chains of 343 to 349 (1.7%), spare flops on none | 113 chains of 343 to 349 (1.7%) |
+| SLVT share | at most 35% | slice 0.4%, tile level 6.1%, whole tile 0.9% | slice 0.6%, tile level 6.5%, whole tile 1.1% |
+| Static IR drop | slice 0.5%, tile 2.5% of 0.7 V | slice 0.39%, tile 2.34% | slice 0.43%, tile 2.24% |
 | Coverage | 90% lines and branches | 100% and 100% | the same |
 | Mutants | 85% all, 70% control | slice 100% and 95%, tile 96.7% and 100% | the same |
-| Spare cells | about 2%, at least 1.5% of each level's cells | slice 270 (1.95%), tile level 216 (2.09%) | none |
-| Spare reach | every flop within 30 um of a complete cluster, every cell within 40 um of a spare inverter and buffer (own bounds) | flop 26.1 and 14.9 um, cell 24.2 and 38.0 um (slice, tile) | none |
-| Drills, metal only | SIGNOFF PASS, frozen base layers | both pass, no cell added or moved | none |
+| Spare cells | about 2%, at least 1.5% of each level's cells | slice 270 (1.94%), tile level 216 (2.02%) | 270 (1.95%), 216 (2.09%) |
+| Spare reach | every flop within 30 um of a complete cluster, every cell within 40 um of a spare inverter and buffer (own bounds) | flop 26.3 and 14.7 um, cell 24.2 and 38.1 um (slice, tile) | flop 26.1 and 14.9 um, cell 24.2 and 38.0 um |
+| Drills, metal only | SIGNOFF PASS, frozen base layers | both pass, no cell added or moved | the same |
 
-The bounds that release 1.3 keeps from release 1.2 are given below.
-Power is at the TT workload and excludes the macros.
+The bounds of release 1.4 are given below, beside release 1.3's figures
+at 1.0 GHz. Power is at the TT workload at the grade's clock and
+excludes the macros.
 
-| Figure | Release 1.2 | Bound for 1.3 | Release 1.3 |
+| Figure | Release 1.3, 1.0 GHz | Bound for 1.4, 909 ps | Release 1.4 |
 |---|---|---|---|
-| Setup slack: slice, tile, flat | +170.8, +87.4, +90.9 ps | at least +120.1, +31.9, +44.1 ps | +179.8, +84.5, +85.3 ps |
-| Hold slack, every corner and mode | +3.8, +2.2, +8.5 ps | >= 0 | +7.5, +6.2, +10.1 ps |
-| Slice hold buffers | 391 | at most 1,000 | 472 |
-| Tile level hold buffers | 54 | at most 400 | 235 |
-| core_clk mean register arrival, SS | 392.4 ps | at most 400 ps | 367.1 ps |
-| Arrival spread, SS and FF | 6.5, 12.8 ps | within 15 ps | 10.3, 10.0 ps |
-| Slice logic power | 10.46 mW | at most 10.6 mW | 10.45 mW |
-| Whole tile logic power | 87.5 mW | at most 88.5 mW | 87.5 mW |
+| Setup slack at SS, func and mbist: slice, tile, flat | +179.8, +84.5, +85.3 ps at 1,000 ps | >= 0 | +99.4, +67.3, +64.2 ps |
+| Setup slack in shift: slice, tile | +5,531, +782 ps | >= 0 | +5,596, +638 ps |
+| Hold slack, every corner and mode: slice, tile, flat | +7.5, +6.2, +10.1 ps (each at FF) | >= 0 | +7.0, +8.0, +8.6 ps |
+| Slice hold buffers | 472 | at most 1,000 | 497 |
+| Tile level hold buffers | 235 | at most 400 | 192 |
+| core_clk mean register arrival, SS | 367.1 ps | at most 400 ps | 370.5 ps |
+| Arrival spread, SS and FF | 10.3, 10.0 ps | within 15 ps | 11.7, 10.5 ps |
+| Slice logic power | 10.45 mW | at most 11.66 mW | 11.57 mW |
+| Whole tile logic power | 87.5 mW | at most 97.35 mW | 96.90 mW |
+| Static drop, slice and tile | 0.43%, 2.24% | within 0.5%, 2.5% | 0.39%, 2.34% |
 
-The slice's worst setup path is `receiver.flit[224]` into the CRC's
-`checking.partial[110]`. The tile's worst setup path, +84.5 ps at SS,
-is slice 0's `merge_announce` into the merge's `credit_count_q[5]`. The
-drills and their results are in the Spare cells and drills record,
-section 5.
+The slice's worst setup path is `receiver.flit[99]` into the CRC's
+`checking.partial[55]`. The tile's worst setup path, +67.3 ps at SS, is
+the bridge's `write_q` into slice 7's `csr_write`; the announce class,
+-10.9 ps on release 1.3's layout at 909 ps, now has +76.8 ps in the
+router's timer (Baseline of the 1.1 GHz grade record, and the Release
+1.4 record, section 4, class by class).
 
 The cell counts against the requirements' estimate and the corrected
 plan of the design specification (Sizes) are given below. The flops
 match the estimate, and the cells around them came out fewer.
 
-| Level | Estimate | Corrected plan | Release 1.3 | Spares and ties | Release 1.2 |
+| Level | Estimate | Corrected plan | Release 1.4 | Spares and ties | Release 1.3 |
 |---|---|---|---|---|---|
-| Slice | 24,000 | 13,800 | 13,881 | 270 and 30 | 13,789 |
-| Tile level | 12,000 | 10,500 | 10,325 | 216 and 63 | 10,497 |
-| Whole tile | 204,000 | 120,900 | 121,373 | 2,376 and 303 | 120,809 |
+| Slice | 24,000 | 13,800 | 13,938 | 270 and 30 | 13,881 |
+| Tile level | 12,000 | 10,500 | 10,719 | 216 and 63 | 10,325 |
+| Whole tile | 204,000 | 120,900 | 122,223 | 2,376 and 303 | 121,373 |
 
 ## Status
 
 Closed: specification, interface specification and review table,
 protocol models, RTL (frozen at commit c8f13a6, with the overrun rule
 folded in for release 1.2) and reference model, self-checking bench with
-coverage and mutants, constraints in three modes, both levels from
-synthesis through an ECO stage to GDS with their spare cells, the
-sign-off of both levels, the metal-only ECO stage with both drills
-signed off, flat timing across both levels with the clock arrival table,
+coverage and mutants, constraints in three modes at two speed grades,
+both levels from synthesis through an ECO stage to GDS with their spare
+cells, closed at 909 ps, the sign-off of both levels, the metal-only ECO
+stage with both drills signed off, flat timing across both levels with
+the clock arrival table, the timing of the same layouts at 1,000 ps,
 scan shift through every chain, the BIST and scan map with the collar
-bound, the own target checks, the DRC draws' covered area, the bounds of
-release 1.3, and the hand-offs of releases 1.0 to 1.3. There is no
-`tb/pending`, and `signoff/pending` is empty.
+bound, the own target checks, the bounds of release 1.4, and the
+hand-offs of releases 1.0 to 1.4. There is no `tb/pending` in the
+project, and `signoff/pending` is empty.
 
 Known weak points:
 
-- The tile level's hold buffers rose from 54 to 235, 185 of them at the
-  slices' pins: the earlier clock target leaves less hold at the
-  `link_flit` inputs, whose budgets count from the mean arrival.
-- The spread of the mean clock arrivals at SS is 10.3 ps, against
-  6.5 ps in release 1.2. Legs 0 and 7 have too few pads to reach the
-  target at FF, and the spine's tree and the far legs scale apart
-  between the corners.
+- Synthesis runs with the 1.0 GHz constraints, so that the netlists stay
+  release 1.3's and the drills, equivalence and netlist figures carry
+  over; the layout alone closes 909 ps. A netlist synthesized at 909 ps
+  was laid out once and closed as well (+67.9 ps at the slice in the
+  router's timer), but the drills' named cells do not exist in it.
+- The drills name two cells that the 909 ps repair made, `remap2466`
+  in the slice and `remap8438` at the tile, in place of synthesized
+  cells that it rebuilt. Any later change of either layout can rename
+  them, and the drills then stop with the missing cell's name.
+- The slice drill now holds only V6 to M9: the `crc_match` net that it
+  taps had been routed on M6, so rerouting it changes V1 to M6.
+- The power bounds are met with little room: the slice's logic draws
+  11.57 mW against 11.66 mW, and the whole tile 96.90 mW against
+  97.35 mW.
+- The router's timer reads the tile's output ports about 37 ps harsher
+  than sign-off (release 1.3's layout: `scan_out[102]` +50.2 against
+  +86.8 ps at 1,000 ps), so the tile's ECO stage can report a miss there
+  that sign-off does not see.
+- The slice's sign-off configuration lists for each spine-facing port
+  the smaller budget of the two grades, which the constraints of both
+  reach; the larger 909 ps budgets stand in the constraints alone.
 - A metal-only change cannot hold M1: every pin that it connects takes a
   new VIA12, and a released net that gains a pin is routed again in
-  full, so the drills changed V1 to M5 (slice) and V1 to M6 (tile).
-- The tile's farthest cell from a spare inverter is 38.0 um away,
-  against the 40 um bound.
+  full, so the drills changed V1 to M6 at both levels.
 - The tile's IR drop treats each slice as point loads at its pins. No
   flat drop analysis with the slices' cells was run.
 - Two mutants survive, both in release 1.0's logic: the slice's (no
@@ -157,11 +197,11 @@ Known weak points:
   reset, which the interface specification holds for at least four
   cycles, and no bench run shows either of them.
 - DRC runs on samples of windows, LVS by connectivity alone, and the
-  staging macros are black boxes with a typical timing view. Six draws
-  of the slice cover 85.8% of its die and 96.6% of its standard-cell
-  area, and three draws of the tile 43.6% of its die and 96.0% of its
-  cell area. The hand-off note lists every check that was and was not
-  run.
+  staging macros are black boxes with a typical timing view. The further
+  DRC draws (`make drc-draws`) were not run on release 1.4's layouts;
+  the covered area figures of release 1.3 (slice 85.8% of the die, tile
+  43.6%) are the last. The hand-off note lists every check that was and
+  was not run.
 
 ## Use
 
@@ -177,7 +217,7 @@ The project needs:
 - for the pictures alone, a Python with the `klayout` module, named by
   `PYTHON_EXE` (default `python3`).
 
-`make signoff` took 93 minutes on 8 threads and fills about 11 GB, so
+`make signoff` took 153 minutes on 8 threads and fills about 11 GB, so
 link `build/` to a roomy folder first if you like; every result rebuilds
 from committed files, and a stage is redone only when the content of its
 inputs changes. Run one make at a time in a build tree.
@@ -189,6 +229,8 @@ inputs changes. Run one make at a time in a build tree.
 | `make signoff` | both levels from a clean checkout through the ECO stage to GDS, both drills, the four sign-off runs under the release bars, and the own checks |
 | `make handoff` | after `make signoff`: the hand-off of each level into `build/handoff/` |
 | `make drc-draws` | after `make signoff`: further seeded DRC samples of both levels, with the area that all draws cover |
+| `make timing-1ghz` | after `make signoff`: the timing checks of both levels with core_clk at 1,000 ps, for the 1.0 GHz parts |
+| `make timing-classes` | after `make signoff`: each level's worst setup path by class, with its stage split |
 | `make metal-eco-slice METAL_ECO=FOLDER` | a metal-only change on the final slice's spares, in `build/FOLDER/slice` (`metal-eco-tile` for the tile); `make drills` builds both drills |
 | `make drill-cases` | each drill's test on the released and the drilled sources |
 | `make spare-report drill-pictures` | after `make signoff`: the spare lists and pictures, and the drills' changed nets |
@@ -218,7 +260,7 @@ and was not run on the release build.
 | `model/` | reference model and the staging macro's simulation model |
 | `tb/` | tile testbench and the scan shift bench |
 | `formal/` | Murphi models of the link messages and release pipeline |
-| `constraints/` | one SDC a level, mode by `SIGNOFF_MODE` |
+| `constraints/` | one SDC a level, mode by `SIGNOFF_MODE`, speed grade by `CORE_PERIOD_PS` |
 | `flow/` | setup, floorplan, grid, placement, clock, routing and ECO scripts by level |
 | `eco/` | change lists that the ECO stage applies, by level, and the drills' patches and change files |
 | `designs/` | the design descriptions of the slice and the drills, which their sign-off configurations name |
