@@ -8,6 +8,16 @@ export FLOW_HOME
 TCLSH  ?= tclsh
 PYTHON ?= python3
 
+# The slice outline, standard or narrow, and the build folder. Each
+# outline builds in a folder of its own (design specification, Narrow
+# outline).
+OUTLINE ?= standard
+BUILD   ?= $(if $(filter narrow,$(OUTLINE)),build/narrow,build)
+export OUTLINE
+
+# Sign-off configurations of the narrow outline carry its name
+CONFIG_SUFFIX := $(if $(filter narrow,$(OUTLINE)),-narrow)
+
 include tools/tools.mk
 include tools/units.mk
 -include flow/flow.mk
@@ -58,23 +68,23 @@ SYNTH_FILES := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl
 SYNTH_PERIOD_PS := 1000
 SYNTH_STAMP     = $(SYNTH_VERSION); echo "core_clk period $(SYNTH_PERIOD_PS) ps"
 
-build/slice/synth.sha256: FORCE
+$(BUILD)/slice/synth.sha256: FORCE
 	$(call hash_inputs,$(RTL) $(SLICE_SDC) $(SYNTH_FILES),$(SYNTH_STAMP))
 
-build/slice/1_synth.v: build/slice/synth.sha256
-	$(call synthesize,slice,wsi_slice,build/slice,$(SLICE_SDC),$(RTL))
+$(BUILD)/slice/1_synth.v: $(BUILD)/slice/synth.sha256
+	$(call synthesize,slice,wsi_slice,$(BUILD)/slice,$(SLICE_SDC),$(RTL))
 
-build/tile/synth.sha256: FORCE
+$(BUILD)/tile/synth.sha256: FORCE
 	$(call hash_inputs,$(RTL) $(TILE_SDC) $(SYNTH_FILES),$(SYNTH_STAMP))
 
-build/tile/1_synth.v: build/tile/synth.sha256
-	$(call synthesize,tile,wsi_tile,build/tile,$(TILE_SDC),$(RTL))
+$(BUILD)/tile/1_synth.v: $(BUILD)/tile/synth.sha256
+	$(call synthesize,tile,wsi_tile,$(BUILD)/tile,$(TILE_SDC),$(RTL))
 
-synth-slice: build/slice/1_synth.v
-	@cat build/slice/reports/synth_counts.txt
+synth-slice: $(BUILD)/slice/1_synth.v
+	@cat $(BUILD)/slice/reports/synth_counts.txt
 
-synth-tile: build/tile/1_synth.v
-	@cat build/tile/reports/synth_counts.txt
+synth-tile: $(BUILD)/tile/1_synth.v
+	@cat $(BUILD)/tile/reports/synth_counts.txt
 
 # ---------------------------------------------------------------------
 # Cell counts
@@ -84,43 +94,43 @@ synth-tile: build/tile/1_synth.v
 # counted in its own unit. No stage reads its netlist.
 UNIT_FILES := $(UNIT_SCRIPT) tools/units.mk /opt/signoff/sdc.tcl
 
-build/units/slice/units.v: $(RTL) $(SLICE_SDC) $(UNIT_FILES)
+$(BUILD)/units/slice/units.v: $(RTL) $(SLICE_SDC) $(UNIT_FILES)
 	@mkdir -p $(@D)
 	$(call synthesize_units,slice,wsi_slice,$(@D),$(SLICE_SDC),$(RTL))
 
-build/units/tile/units.v: $(RTL) $(TILE_SDC) $(UNIT_FILES)
+$(BUILD)/units/tile/units.v: $(RTL) $(TILE_SDC) $(UNIT_FILES)
 	@mkdir -p $(@D)
 	$(call synthesize_units,tile,wsi_tile,$(@D),$(TILE_SDC),$(RTL))
 
-build/units/%/unit_sizes.txt: build/units/%/units.v scripts/cell_counts.py
+$(BUILD)/units/%/unit_sizes.txt: $(BUILD)/units/%/units.v scripts/cell_counts.py
 	$(PYTHON) scripts/cell_counts.py units $< --top wsi_$* --totals $(@D)/unit_totals.txt > $@.new \
 	    || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-unit-sizes: build/units/slice/unit_sizes.txt build/units/tile/unit_sizes.txt
+unit-sizes: $(BUILD)/units/slice/unit_sizes.txt $(BUILD)/units/tile/unit_sizes.txt
 	@cat $^
 
 # Cells that the layout added to each level's synthesized netlist. The
 # target reads the final layouts as the build holds them and starts no
 # stage, so a stale layout shows as removed synthesized cells.
 layout-cells:
-	@mkdir -p build/units/slice build/units/tile
-	@$(PYTHON) scripts/cell_counts.py layout --top wsi_slice --synth build/slice/1_synth.v \
-	    --def build/slice/6_final.def --log build/slice/logs/eco.log > build/units/slice/layout_cells.txt \
-	    || { cat build/units/slice/layout_cells.txt; exit 1; }
-	@$(PYTHON) scripts/cell_counts.py layout --top wsi_tile --synth build/tile/1_synth.v \
-	    --def build/tile/6_final.def --log build/tile/logs/eco.log > build/units/tile/layout_cells.txt \
-	    || { cat build/units/tile/layout_cells.txt; exit 1; }
-	@cat build/units/slice/layout_cells.txt build/units/tile/layout_cells.txt
+	@mkdir -p $(BUILD)/units/slice $(BUILD)/units/tile
+	@$(PYTHON) scripts/cell_counts.py layout --top wsi_slice --synth $(BUILD)/slice/1_synth.v \
+	    --def $(BUILD)/slice/6_final.def --log $(BUILD)/slice/logs/eco.log > $(BUILD)/units/slice/layout_cells.txt \
+	    || { cat $(BUILD)/units/slice/layout_cells.txt; exit 1; }
+	@$(PYTHON) scripts/cell_counts.py layout --top wsi_tile --synth $(BUILD)/tile/1_synth.v \
+	    --def $(BUILD)/tile/6_final.def --log $(BUILD)/tile/logs/eco.log > $(BUILD)/units/tile/layout_cells.txt \
+	    || { cat $(BUILD)/units/tile/layout_cells.txt; exit 1; }
+	@cat $(BUILD)/units/slice/layout_cells.txt $(BUILD)/units/tile/layout_cells.txt
 
 # Port-class hold buffers of the final slice, by the port they sit
 # behind or in front of. Like layout-cells, it reads the layout as the
 # build holds it.
 hold-ports:
-	@mkdir -p build/units/slice
-	@HOLD_LAYOUT=build/slice/6_final.odb BUILD_DIR=build/slice $(PNR) -exit scripts/hold_ports.tcl \
-	    > build/units/slice/hold_ports.log 2>&1 || { tail -5 build/units/slice/hold_ports.log; exit 1; }
-	@grep '^hold_ports:' build/units/slice/hold_ports.log
+	@mkdir -p $(BUILD)/units/slice
+	@HOLD_LAYOUT=$(BUILD)/slice/6_final.odb BUILD_DIR=$(BUILD)/slice $(PNR) -exit scripts/hold_ports.tcl \
+	    > $(BUILD)/units/slice/hold_ports.log 2>&1 || { tail -5 $(BUILD)/units/slice/hold_ports.log; exit 1; }
+	@grep '^hold_ports:' $(BUILD)/units/slice/hold_ports.log
 
 # ---------------------------------------------------------------------
 # Staging macro view
@@ -128,12 +138,12 @@ hold-ports:
 
 # Sign-off adds the specified macro power to the view's own, so it
 # reads a copy without power groups.
-MACRO_VIEW := build/slice/macros/fakeregfile_128x64_typical.lib
+MACRO_VIEW := $(BUILD)/slice/macros/fakeregfile_128x64_typical.lib
 
-build/slice/macros/view.sha256: FORCE
+$(BUILD)/slice/macros/view.sha256: FORCE
 	$(call hash_inputs,$(KIT_MACRO) scripts/liberty_no_power.tcl,true)
 
-$(MACRO_VIEW): build/slice/macros/view.sha256
+$(MACRO_VIEW): $(BUILD)/slice/macros/view.sha256
 	$(TCLSH) scripts/liberty_no_power.tcl $(KIT_MACRO) $@
 
 macro-view: $(MACRO_VIEW)
@@ -143,8 +153,8 @@ macro-view: $(MACRO_VIEW)
 # ---------------------------------------------------------------------
 
 # The last netlist of the slice flow, scan outputs taken off
-LEC_SLICE_NETLIST ?= build/slice/3_place.v
-LEC_SLICE := build/lec/slice
+LEC_SLICE_NETLIST ?= $(BUILD)/slice/3_place.v
+LEC_SLICE := $(BUILD)/lec/slice
 
 $(LEC_SLICE)/reference.sha256: FORCE
 	$(call hash_inputs,$(RTL) tools/tools.mk,$(SYNTH_VERSION))
@@ -158,7 +168,7 @@ $(LEC_SLICE)/in/net.v: $(LEC_SLICE_NETLIST) scripts/drop_ports.tcl
 	@mkdir -p $(@D)
 	$(TCLSH) scripts/drop_ports.tcl $< $@ wsi_slice scan_out
 	rm -rf $(@D)/stages
-	cp -r build/slice/stages $(@D)/stages
+	cp -r $(BUILD)/slice/stages $(@D)/stages
 
 lec-slice: $(LEC_SLICE)/in/ref.v $(LEC_SLICE)/in/net.v $(LEC_JOB)
 	@$(call lec_job,wsi_slice,$(LEC_SLICE),'core_clk')
@@ -169,14 +179,14 @@ lec-slice: $(LEC_SLICE)/in/ref.v $(LEC_SLICE)/in/net.v $(LEC_JOB)
 # Sign-off checks
 # ---------------------------------------------------------------------
 
-SLICE_EARLY_INPUT ?= build/slice/3_place.def
-TILE_EARLY_INPUT  ?= build/tile/3_place.def
+SLICE_EARLY_INPUT ?= $(BUILD)/slice/3_place.def
+TILE_EARLY_INPUT  ?= $(BUILD)/tile/3_place.def
 
 early-slice: $(SLICE_EARLY_INPUT) $(MACRO_VIEW)
-	$(SIGNOFF) run signoff/slice.toml --early $<
+	$(SIGNOFF) run signoff/slice$(CONFIG_SUFFIX).toml --early $<
 
 early-tile: $(TILE_EARLY_INPUT) $(MACRO_VIEW)
-	$(SIGNOFF) run signoff/tile.toml --early $<
+	$(SIGNOFF) run signoff/tile$(CONFIG_SUFFIX).toml --early $<
 
 # Coverage and mutants join the bench from RTL freeze on
 BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
@@ -192,7 +202,7 @@ model:
 # Continuous integration
 # ---------------------------------------------------------------------
 
-place-slice: build/slice/3_place.def
+place-slice: $(BUILD)/slice/3_place.def
 
 depth-check:
 	bash scripts/eb_depth_check.sh
@@ -200,9 +210,20 @@ depth-check:
 xprop-check:
 	bash scripts/xprop_check.sh
 
-# Every step runs, and the summary counts the misses
+# The narrow outline in CI: the slice's placement, its early check and
+# its floorplan check, and the tile's early check on its synthesized
+# netlist, since the tile's placement needs the slice's final views
+NARROW_CI_STEPS := place-slice early-slice floorplan-check-slice early-tile
+
+.PHONY: $(addprefix narrow-,$(NARROW_CI_STEPS))
+
+$(addprefix narrow-,$(NARROW_CI_STEPS)): narrow-%:
+	+@$(MAKE) --no-print-directory OUTLINE=narrow TILE_EARLY_INPUT=build/narrow/tile/1_synth.v $*
+
+# Every step runs, and the summary counts the misses. The elastic buffer
+# depth check runs in make signoff alone (about 30 minutes).
 CI_STEPS := bench synth-slice place-slice lec-slice early-slice synth-tile early-tile \
-            depth-check xprop-check floorplan-check drill-cases
+            xprop-check floorplan-check drill-cases $(addprefix narrow-,$(NARROW_CI_STEPS))
 
 ci:
 	@passed=0; failed=0; \

@@ -20,9 +20,9 @@ FLOW_MODES := func mbist
 
 # Words: level, stage script, log name
 # Each stage prints its wall time for the run records
-run_stage = mkdir -p build/$(1)/logs build/$(1)/reports && start=$$(date +%s) \
-    && { BUILD_DIR=build/$(1) SDC_FILE=$(2) $(PNR) -exit flow/$(1)/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
-    || { tail -20 build/$(1)/logs/$(3).log; exit 1; }; } \
+run_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && start=$$(date +%s) \
+    && { BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(2) $(PNR) -exit flow/$(1)/$(3).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+    || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; } \
     && echo "stage: $(1) $(3) $$(($$(date +%s) - $$start)) s"
 
 include flow/slice.mk
@@ -35,18 +35,25 @@ include flow/metal_eco.mk
 
 # Final layouts that the build holds, as the release's does, are held to
 # the spare plan too. A build through placement alone has none.
-floorplan-check: build/slice/3_place.def build/tile/3_place.def $(wildcard build/slice/6_final.def build/tile/6_final.def)
-	$(PYTHON) scripts/check_floorplan.py --slice build/slice/3_place.def --tile build/tile/3_place.def \
-	    $(if $(wildcard build/slice/6_final.def),--slice-final build/slice/6_final.def) \
-	    $(if $(wildcard build/tile/6_final.def),--tile-final build/tile/6_final.def)
+floorplan-check: $(BUILD)/slice/3_place.def $(BUILD)/tile/3_place.def $(wildcard $(BUILD)/slice/6_final.def $(BUILD)/tile/6_final.def)
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --slice $(BUILD)/slice/3_place.def --tile $(BUILD)/tile/3_place.def \
+	    --slice-lef $(BUILD)/slice/abstract/wsi_slice.lef \
+	    $(if $(wildcard $(BUILD)/slice/6_final.def),--slice-final $(BUILD)/slice/6_final.def) \
+	    $(if $(wildcard $(BUILD)/tile/6_final.def),--tile-final $(BUILD)/tile/6_final.def)
 
-build/%/placed.png: build/%/3_place.def scripts/layout_picture.tcl
-	@mkdir -p build/$*/logs
+# The placed slice alone, as CI holds the narrow outline
+.PHONY: floorplan-check-slice
+
+floorplan-check-slice: $(BUILD)/slice/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --slice $<
+
+$(BUILD)/%/placed.png: $(BUILD)/%/3_place.def scripts/layout_picture.tcl
+	@mkdir -p $(BUILD)/$*/logs
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(if $(filter tile,$*),300,800) \
-	    PICTURE_LEFS="$(if $(filter tile,$*),build/slice/abstract/wsi_slice.lef)" \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1
+	    PICTURE_LEFS="$(if $(filter tile,$*),$(BUILD)/slice/abstract/wsi_slice.lef)" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
-layout-picture: build/slice/placed.png build/tile/placed.png
+layout-picture: $(BUILD)/slice/placed.png $(BUILD)/tile/placed.png
 
 # ---------------------------------------------------------------------
 # Setup by class of path
@@ -58,16 +65,16 @@ layout-picture: build/slice/placed.png build/tile/placed.png
 CLASS_MODES      := func mbist
 CLASS_MODES_LIST := func,mbist
 
-build/%/classes/report.txt: build/%/6_final.odb build/%/6_final.spef scripts/timing_classes.tcl \
+$(BUILD)/%/classes/report.txt: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef scripts/timing_classes.tcl \
         scripts/timing_classes.py constraints/wsi_%.sdc $(FLOW_LIB)
-	@mkdir -p build/$*/logs build/$*/classes
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/classes
 	for mode in $(CLASS_MODES); do \
-	    BLOCK=$* MODE=$$mode BUILD_DIR=build/$* SDC_FILE=constraints/wsi_$*.sdc CLASSES_DIR=build/$*/classes \
-	    $(PNR) -exit scripts/timing_classes.tcl > build/$*/logs/classes_$$mode.log 2>&1 \
-	    || { tail -20 build/$*/logs/classes_$$mode.log; exit 1; }; \
+	    BLOCK=$* MODE=$$mode BUILD_DIR=$(BUILD)/$* SDC_FILE=constraints/wsi_$*.sdc CLASSES_DIR=$(BUILD)/$*/classes \
+	    $(PNR) -exit scripts/timing_classes.tcl > $(BUILD)/$*/logs/classes_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/classes_$$mode.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/timing_classes.py report --block $* --modes $(CLASS_MODES_LIST) \
-	    --csv build/$*/classes/classes.csv build/$*/classes > $@.part && mv $@.part $@
+	    --csv $(BUILD)/$*/classes/classes.csv $(BUILD)/$*/classes > $@.part && mv $@.part $@
 	cat $@
 
-timing-classes: build/slice/classes/report.txt build/tile/classes/report.txt
+timing-classes: $(BUILD)/slice/classes/report.txt $(BUILD)/tile/classes/report.txt

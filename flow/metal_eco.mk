@@ -22,22 +22,22 @@ ALL_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 # Words: change folder
 change_patches = $(1)/rtl.patch $(wildcard $(1)/bench.patch)
 
-build/%/src.sha256: FORCE
+$(BUILD)/%/src.sha256: FORCE
 	$(call hash_inputs,$(ALL_SOURCES) $(call change_patches,eco/$*),patch --version | head -n 1)
 
-build/%/src/patched: build/%/src.sha256
-	rm -rf build/$*/src
-	mkdir -p build/$*/src
-	cp -r rtl model tb build/$*/src/
+$(BUILD)/%/src/patched: $(BUILD)/%/src.sha256
+	rm -rf $(BUILD)/$*/src
+	mkdir -p $(BUILD)/$*/src
+	cp -r rtl model tb $(BUILD)/$*/src/
 	for file in $(call change_patches,eco/$*); do \
-	    patch -d build/$*/src -p1 -s -N --no-backup-if-mismatch < $$file || exit 1; \
+	    patch -d $(BUILD)/$*/src -p1 -s -N --no-backup-if-mismatch < $$file || exit 1; \
 	done
 	touch $@
 
-.PRECIOUS: build/%/src.sha256 build/%/src/patched
+.PRECIOUS: $(BUILD)/%/src.sha256 $(BUILD)/%/src/patched
 
 # The package first, as for the released sources. Words: change folder
-patched_rtl = $(addprefix build/$(notdir $(1))/src/,rtl/wsi_pkg.sv $(filter-out rtl/wsi_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+patched_rtl = $(addprefix $(BUILD)/$(notdir $(1))/src/,rtl/wsi_pkg.sv $(filter-out rtl/wsi_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # ---------------------------------------------------------------------
 # One level
@@ -47,8 +47,8 @@ patched_rtl = $(addprefix build/$(notdir $(1))/src/,rtl/wsi_pkg.sv $(filter-out 
 define metal_eco_level
 
 METAL_ECO_$(1) ?= $$(DRILL_$(1))
-METAL_$(1)     := build/$$(notdir $$(METAL_ECO_$(1)))/$(1)
-METAL_SRC_$(1) := build/$$(notdir $$(METAL_ECO_$(1)))/src
+METAL_$(1)     := $(BUILD)/$$(notdir $$(METAL_ECO_$(1)))/$(1)
+METAL_SRC_$(1) := $(BUILD)/$$(notdir $$(METAL_ECO_$(1)))/src
 
 # Synthesis of the patched RTL, which the equivalence check compares
 $$(METAL_$(1))/synth.sha256: $$(METAL_SRC_$(1))/patched FORCE
@@ -58,18 +58,18 @@ $$(METAL_$(1))/1_synth.v: $$(METAL_$(1))/synth.sha256
 	$$(call synthesize,$(1),$(2),$$(METAL_$(1)),$(3),$$(call patched_rtl,$$(METAL_ECO_$(1))))
 
 # The change on the final layout
-$$(METAL_$(1))/eco.sha256: build/$(1)/eco.sha256 FORCE
+$$(METAL_$(1))/eco.sha256: $(BUILD)/$(1)/eco.sha256 FORCE
 	$$(call hash_inputs,$$< $$(METAL_ECO_$(1))/$(1).tcl flow/$(1)/setup.tcl flow/$(1)/metal_eco.tcl \
 	    $$(METAL_ECO_FILES) $$(FLOW_LIB) $(3),$$(PNR) -version)
 
 METAL_FINAL_$(1) := $$(foreach suffix,odb def v spef,$$(METAL_$(1))/6_final.$$(suffix))
 
-$$(METAL_FINAL_$(1)) &: $$(METAL_$(1))/eco.sha256 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef
+$$(METAL_FINAL_$(1)) &: $$(METAL_$(1))/eco.sha256 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.spef
 	@mkdir -p $$(METAL_$(1))/logs $$(METAL_$(1))/metal_eco
 	@start=$$$$(date +%s); \
 	for step in apply route; do \
-	    METAL_ECO_STEP=$$$$step BUILD_DIR=$$(METAL_$(1)) SDC_FILE=$(3) START_DB=build/$(1)/6_final.odb \
-	        START_SPEF=build/$(1)/6_final.spef METAL_ECO_CHANGES=$$(METAL_ECO_$(1))/$(1).tcl \
+	    METAL_ECO_STEP=$$$$step BUILD_DIR=$$(METAL_$(1)) SDC_FILE=$(3) START_DB=$(BUILD)/$(1)/6_final.odb \
+	        START_SPEF=$(BUILD)/$(1)/6_final.spef METAL_ECO_CHANGES=$$(METAL_ECO_$(1))/$(1).tcl \
 	        $$(PNR) -exit flow/$(1)/metal_eco.tcl > $$(METAL_$(1))/logs/metal_eco_$$$$step.log 2>&1 \
 	        || { tail -20 $$(METAL_$(1))/logs/metal_eco_$$$$step.log; exit 1; }; \
 	done; \
@@ -81,7 +81,7 @@ $$(METAL_FINAL_$(1)) &: $$(METAL_$(1))/eco.sha256 build/$(1)/6_final.odb build/$
 	echo "stage: $(1) metal ECO $$$$(($$$$(date +%s) - $$$$start)) s"
 	@grep -h '^metal_eco:' $$(METAL_$(1))/logs/metal_eco_apply.log $$(METAL_$(1))/logs/metal_eco_route.log \
 	    $$(METAL_$(1))/logs/metal_eco_final.log
-	$$(PYTHON) scripts/metal_only_check.py build/$(1)/6_final.def $$(METAL_$(1))/6_final.def \
+	$$(PYTHON) scripts/metal_only_check.py $(BUILD)/$(1)/6_final.def $$(METAL_$(1))/6_final.def \
 	    $$(METAL_$(1))/metal_eco/changed_nets.txt
 
 metal-eco-$(1): $$(METAL_FINAL_$(1)) $$(METAL_$(1))/1_synth.v $$(METAL_$(1))/6_final.gds
@@ -133,7 +133,7 @@ METAL_VIEWS_tile := $(METAL_tile)/abstract/wsi_tile.lef \
                     $(foreach corner,SS FF TT,$(METAL_tile)/abstract/wsi_tile_$(corner).lib)
 
 # Words: view variable, file, corner
-metal_tile_view = BUILD_DIR=$(METAL_tile) SLICE_VIEW_DIR=build/slice/abstract SDC_FILE=$(TILE_SDC) \
+metal_tile_view = BUILD_DIR=$(METAL_tile) SLICE_VIEW_DIR=$(BUILD)/slice/abstract SDC_FILE=$(TILE_SDC) \
     TIMING_VIEW=1 CORNER=$(3) $(1)=$(2) $(PNR) -exit scripts/tile_abstract.tcl \
     > $(METAL_tile)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(METAL_tile)/logs/$(notdir $(2)).log; exit 1; }
 

@@ -7,8 +7,8 @@
 ifndef release_mk_read
 release_mk_read := 1
 
-RELEASE         := build/release
-HANDOFF         := build/handoff
+RELEASE         := $(BUILD)/release
+HANDOFF         := $(BUILD)/handoff
 RELEASE_THREADS := 4
 PYTHON          ?= python3
 YOSYS           ?= yosys
@@ -18,27 +18,30 @@ export YOSYS
 RELEASE_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/release.mk
 
 .PHONY: readme-picture scan-chains test-map scan-shift target-check tile-abstract signoff signoff-run-slice \
-        signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock handoff handoff-slice handoff-tile
+        signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock signoff-run-slice-narrow \
+        signoff-run-tile-narrow handoff handoff-slice handoff-tile
 
 # ---------------------------------------------------------------------
 # Chain report and test map
 # ---------------------------------------------------------------------
 
-FINAL_NETLISTS := build/slice/6_final.v build/tile/6_final.v
+FINAL_NETLISTS := $(BUILD)/slice/6_final.v $(BUILD)/tile/6_final.v
 CHAIN_REPORT   := $(RELEASE)/scan_chains.csv $(RELEASE)/scan_chain_flops.csv
 
 $(CHAIN_REPORT) &: $(FINAL_NETLISTS) scripts/scan_chain_report.py
 	@mkdir -p $(RELEASE)
-	$(PYTHON) scripts/scan_chain_report.py --slice build/slice/6_final.v --tile build/tile/6_final.v \
+	$(PYTHON) scripts/scan_chain_report.py --slice $(BUILD)/slice/6_final.v --tile $(BUILD)/tile/6_final.v \
 	    --output $(RELEASE)/scan_chains.csv --flops $(RELEASE)/scan_chain_flops.csv
 
 scan-chains: $(CHAIN_REPORT)
 
 TEST_MAP := $(RELEASE)/test_map.csv $(RELEASE)/scan_map.csv $(RELEASE)/test_map.rst
 
-$(TEST_MAP) &: $(CHAIN_REPORT) build/slice/6_final.def build/tile/6_final.def build/slice/abstract/wsi_slice.lef \
+$(TEST_MAP) &: $(CHAIN_REPORT) $(BUILD)/slice/6_final.def $(BUILD)/tile/6_final.def $(BUILD)/slice/abstract/wsi_slice.lef \
                scripts/test_map.py scripts/check_floorplan.py $(wildcard rtl/*.sv)
 	$(PYTHON) scripts/test_map.py --chains $(RELEASE)/scan_chains.csv --flops $(RELEASE)/scan_chain_flops.csv \
+	    --slice-def $(BUILD)/slice/6_final.def --tile-def $(BUILD)/tile/6_final.def \
+	    --slice-lef $(BUILD)/slice/abstract/wsi_slice.lef \
 	    --output $(RELEASE)/test_map.csv --scan-output $(RELEASE)/scan_map.csv --summary $(RELEASE)/test_map.rst
 
 test-map: $(TEST_MAP)
@@ -50,22 +53,22 @@ test-map: $(TEST_MAP)
 .PHONY: spare-report
 
 SPARE_LISTS    := $(RELEASE)/spares_slice.csv $(RELEASE)/spares_tile.csv
-SPARE_PICTURES := build/slice/spares.png build/tile/spares.png
+SPARE_PICTURES := $(BUILD)/slice/spares.png $(BUILD)/tile/spares.png
 
 # The figures of each level go beside its list
-$(RELEASE)/spares_%.csv: build/%/6_final.def scripts/spare_cells.py scripts/check_floorplan.py
+$(RELEASE)/spares_%.csv: $(BUILD)/%/6_final.def scripts/spare_cells.py scripts/check_floorplan.py
 	@mkdir -p $(RELEASE)
 	@$(PYTHON) scripts/spare_cells.py --level $* --def $< --output $@ > $(RELEASE)/spares_$*.txt \
 	    || { cat $(RELEASE)/spares_$*.txt; exit 1; }
 	@cat $(RELEASE)/spares_$*.txt
 
-build/slice/spares.png: build/slice/6_final.def scripts/spare_picture.py scripts/check_floorplan.py
+$(BUILD)/slice/spares.png: $(BUILD)/slice/6_final.def scripts/spare_picture.py scripts/check_floorplan.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/spare_picture.py --level slice --def $< --png $@
 
-build/tile/spares.png: build/tile/6_final.def build/slice/abstract/wsi_slice.lef scripts/spare_picture.py \
+$(BUILD)/tile/spares.png: $(BUILD)/tile/6_final.def $(BUILD)/slice/abstract/wsi_slice.lef scripts/spare_picture.py \
                        scripts/check_floorplan.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/spare_picture.py --level tile --def $< \
-	    --lef build/slice/abstract/wsi_slice.lef --png $@
+	    --lef $(BUILD)/slice/abstract/wsi_slice.lef --png $@
 
 spare-report: $(SPARE_LISTS) $(SPARE_PICTURES)
 
@@ -74,13 +77,17 @@ spare-report: $(SPARE_LISTS) $(SPARE_PICTURES)
 # ---------------------------------------------------------------------
 
 scan-shift: $(CHAIN_REPORT) $(FINAL_NETLISTS) model/fakeregfile_128x64.sv
-	CHAIN_REPORT=$(RELEASE)/scan_chains.csv SHIFT_DIR=$(RELEASE)/shift bash scripts/scan_shift_check.sh
+	CHAIN_REPORT=$(RELEASE)/scan_chains.csv SHIFT_DIR=$(RELEASE)/shift SLICE_NETLIST=$(BUILD)/slice/6_final.v \
+	    TILE_NETLIST=$(BUILD)/tile/6_final.v bash scripts/scan_shift_check.sh
 
-TARGET_INPUTS := $(CHAIN_REPORT) $(FINAL_NETLISTS) build/slice/3_place.def build/slice/6_final.def \
-                 build/tile/6_final.def build/slice/abstract/wsi_slice.lef
+TARGET_INPUTS := $(CHAIN_REPORT) $(FINAL_NETLISTS) $(BUILD)/slice/3_place.def $(BUILD)/slice/6_final.def \
+                 $(BUILD)/tile/6_final.def $(BUILD)/slice/abstract/wsi_slice.lef
 
 target-check: $(TARGET_INPUTS)
-	$(PYTHON) scripts/check_targets.py --chains $(RELEASE)/scan_chains.csv
+	$(PYTHON) scripts/check_targets.py --outline $(OUTLINE) --chains $(RELEASE)/scan_chains.csv \
+	    --slice-placed $(BUILD)/slice/3_place.def --slice-def $(BUILD)/slice/6_final.def \
+	    --tile-def $(BUILD)/tile/6_final.def --slice-netlist $(BUILD)/slice/6_final.v \
+	    --tile-netlist $(BUILD)/tile/6_final.v --slice-lef $(BUILD)/slice/abstract/wsi_slice.lef
 
 # ---------------------------------------------------------------------
 # Sign-off
@@ -88,22 +95,35 @@ target-check: $(TARGET_INPUTS)
 
 # Every level is built to GDS before any check, since none can run
 # without it. The checks then all run, and the summary names the misses.
+# The drills and the depth check run with the standard outline alone:
+# the narrow outline carries the same spares and RTL.
+ifeq ($(OUTLINE),narrow)
+SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile
+SIGNOFF_CHECKS := signoff-run-slice-narrow signoff-run-tile-narrow scan-shift test-map target-check flat-timing \
+                  xprop-check floorplan-check spare-report
+else
 SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile drills
 SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock \
                   scan-shift test-map target-check flat-timing xprop-check depth-check floorplan-check \
                   drill-cases spare-report
+endif
 
 # The tile's run reads the slice's report from the slice's own folder
-SIGNOFF_OUT_slice := build/slice/signoff
-SIGNOFF_OUT_tile  := build/signoff/tile
-SIGNOFF_OUT_slice-crc-seen := build/signoff/slice-crc-seen
-SIGNOFF_OUT_tile-map-lock  := build/signoff/tile-map-lock
+SIGNOFF_OUT_slice := $(BUILD)/slice/signoff
+SIGNOFF_OUT_tile  := $(BUILD)/signoff/tile
+SIGNOFF_OUT_slice-crc-seen := $(BUILD)/signoff/slice-crc-seen
+SIGNOFF_OUT_tile-map-lock  := $(BUILD)/signoff/tile-map-lock
+SIGNOFF_OUT_slice-narrow   := $(BUILD)/slice/signoff
+SIGNOFF_OUT_tile-narrow    := $(BUILD)/signoff/tile
 
 # Only a verdict of SIGNOFF PASS counts, and the release bars apply, so
 # an open item fails the run
 SIGNOFF_THREADS ?= 8
 
-signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock: signoff-run-%:
+SIGNOFF_RUNS := signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock \
+                signoff-run-slice-narrow signoff-run-tile-narrow
+
+$(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(RELEASE)/logs
 	@status=0; $(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_$*) \
 	    > $(RELEASE)/logs/signoff_$*.log 2>&1 \
@@ -131,6 +151,16 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed$${misses:+, misses:$$misses}"; \
 	test $$failed -eq 0
 
+# The narrow outline's sign-off and hand-off, each in the narrow build
+# folder
+.PHONY: narrow narrow-handoff
+
+narrow:
+	+@$(MAKE) --no-print-directory OUTLINE=narrow signoff
+
+narrow-handoff:
+	+@$(MAKE) --no-print-directory OUTLINE=narrow handoff
+
 # ---------------------------------------------------------------------
 # Further DRC draws
 # ---------------------------------------------------------------------
@@ -140,7 +170,7 @@ signoff:
 # windows includes the sign-off run's own draw.
 DRC_SEEDS_slice ?= 1 2 3 4 5
 DRC_SEEDS_tile  ?= 1 2
-DRC_DRAWS       := build/drc_draws
+DRC_DRAWS       := $(BUILD)/drc_draws
 
 .PHONY: drc-draws drc-draws-slice drc-draws-tile
 
@@ -161,9 +191,9 @@ drc-draws: drc-draws-slice drc-draws-tile
 # Tile views
 # ---------------------------------------------------------------------
 
-HANDOFF_SLICE := build/slice
-HANDOFF_VIEWS := build/slice/abstract
-HANDOFF_TILE  := build/tile
+HANDOFF_SLICE := $(BUILD)/slice
+HANDOFF_VIEWS := $(BUILD)/slice/abstract
+HANDOFF_TILE  := $(BUILD)/tile
 HANDOFF_TESTS := $(RELEASE)
 
 # The tile is placed once a reticle row, so integration needs its
@@ -288,7 +318,7 @@ handoff: handoff-slice handoff-tile
 LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 PYTHON_LAYOUT    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-readme-picture: build/tile/6_final.gds scripts/gds_picture.py
+readme-picture: $(BUILD)/tile/6_final.gds scripts/gds_picture.py
 	$(PYTHON_LAYOUT) scripts/gds_picture.py $< $(LAYER_PROPERTIES) doc/tile_layout.png 300
 
 # ---------------------------------------------------------------------
@@ -298,7 +328,7 @@ readme-picture: build/tile/6_final.gds scripts/gds_picture.py
 # The release layouts timed with core_clk at 1,000 ps, each level in a
 # folder of its own. The grade's design file states the 1.0 GHz clock,
 # since sign-off's sdc check needs the stated target met in some mode.
-GRADE_1GHZ := build/grade-1ghz
+GRADE_1GHZ := $(BUILD)/grade-1ghz
 GRADE_DESIGN_slice := designs/slice.json
 GRADE_DESIGN_tile  := design.json
 
@@ -309,7 +339,7 @@ $(GRADE_1GHZ)/slice.json $(GRADE_1GHZ)/tile.json: $(GRADE_1GHZ)/%.json: scripts/
 	$(PYTHON) scripts/grade_design.py $(GRADE_DESIGN_$*) 1.0 > $@.part && mv $@.part $@
 
 timing-1ghz-slice timing-1ghz-tile: timing-1ghz-%: $(GRADE_1GHZ)/%.json
-	@status=0; $(SIGNOFF) run signoff/$*.toml --only timing -j $(SIGNOFF_THREADS) \
+	@status=0; $(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml --only timing -j $(SIGNOFF_THREADS) \
 	    -D core_period_ps=1000 -D design_file=$< --out $(GRADE_1GHZ)/signoff_$* \
 	    > $(GRADE_1GHZ)/signoff_$*.log 2>&1 || status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(GRADE_1GHZ)/signoff_$*.log | tail -n 1); \

@@ -10,7 +10,9 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION_PCT = 53.0
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outlines import OUTLINES, outline_value  # noqa: E402
+
 UTILIZATION_TOLERANCE_PCT = 4.0
 MACRO_HALO_UM = 1.0
 CHANNEL_MAX_UM = 12.0
@@ -415,8 +417,14 @@ def check_pin_column(checks, design, level, ports, edge, layers):
     checks.expect(descending, "%s: %d %s pins on the %s edge in bit order" % (level, len(ports), ports[0].split("[")[0], edge))
 
 
-def check_slice(checks, design):
+def utilization_target(outline):
+    """Slice utilization of an outline, in percent, from the flow's table."""
+    return 100.0 * float(outline_value(outline, "utilization"))
+
+
+def check_slice(checks, design, outline):
     level = "slice"
+    target = utilization_target(outline)
     x0, y0, x1, y1 = design.core()
     core_area = (x1 - x0) * (y1 - y0)
     cell_area = 0.0
@@ -431,9 +439,9 @@ def check_slice(checks, design):
         elif not component["master"].startswith("TAPCELL"):
             cell_area += width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    checks.expect(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  "slice: utilization %.1f%%, target %.0f%% within %.0f points"
-                  % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
+                  "slice: utilization %.1f%%, %s outline's target %.0f%% within %.0f points"
+                  % (utilization, outline, target, UTILIZATION_TOLERANCE_PCT))
     print("      slice: spares and their ties add %.2f points of utilization, not counted above"
           % (100.0 * spare_area / core_area))
     unplaced = [n for n, c in design.components.items() if c["status"] is None]
@@ -628,6 +636,7 @@ def main():
     parser.add_argument("--slice", help="placed slice DEF")
     parser.add_argument("--tile", help="placed tile DEF, checked with the slice")
     parser.add_argument("--slice-lef", default="build/slice/abstract/wsi_slice.lef")
+    parser.add_argument("--outline", choices=OUTLINES, default="standard", help="slice outline of the DEFs")
     parser.add_argument("--slice-final", help="final slice DEF, held to the spare plan alone")
     parser.add_argument("--tile-final", help="final tile DEF, held to the spare plan alone")
     arguments = parser.parse_args()
@@ -647,7 +656,7 @@ def main():
     # Placed layouts
     if arguments.slice:
         slice_design = Design(arguments.slice, sizes, blocks)
-        check_slice(checks, slice_design)
+        check_slice(checks, slice_design, arguments.outline)
         check_spares(checks, slice_design, "slice", "slice")
         slice_chains = check_chains(checks, slice_design, "slice", package_value("SLICE_CHAINS"))
         all_chains = list(slice_chains)

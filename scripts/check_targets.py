@@ -11,8 +11,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (CHAIN_BALANCE, CHAIN_MAX_FLOPS, CHANNEL_MAX_UM, SLICE_MASTER,  # noqa: E402
-                             STAGING_MACRO, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, Checks, Design,
-                             is_spare, package_value, read_lef_sizes, spare_parts)
+                             STAGING_MACRO, UTILIZATION_TOLERANCE_PCT, Checks, Design,
+                             is_spare, package_value, read_lef_sizes, spare_parts,
+                             utilization_target)
+from outlines import OUTLINES  # noqa: E402
 
 SLVT_MAX_PCT = 35.0
 SLICE_CELLS_PLANNED = 24000
@@ -75,6 +77,7 @@ def main():
     parser.add_argument("--tile-netlist", default="build/tile/6_final.v")
     parser.add_argument("--slice-lef", default="build/slice/abstract/wsi_slice.lef")
     parser.add_argument("--chains", default="build/release/scan_chains.csv", help="chain report")
+    parser.add_argument("--outline", choices=OUTLINES, default="standard", help="slice outline of the layouts")
     arguments = parser.parse_args()
 
     for path in (arguments.slice_placed, arguments.slice_def, arguments.tile_def, arguments.slice_netlist,
@@ -96,9 +99,10 @@ def main():
     placed = Design(arguments.slice_placed, sizes, blocks)
     final_slice = Design(arguments.slice_def, sizes, blocks)
     placed_pct = utilization(placed)
-    checks.expect(abs(placed_pct - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  "slice utilization as placed %.1f%%, target %.0f%% within %.0f points"
-                  % (placed_pct, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    target = utilization_target(arguments.outline)
+    checks.expect(abs(placed_pct - target) <= UTILIZATION_TOLERANCE_PCT,
+                  "slice utilization as placed %.1f%%, %s outline's target %.0f%% within %.0f points"
+                  % (placed_pct, arguments.outline, target, UTILIZATION_TOLERANCE_PCT))
     print("      slice utilization as routed %.1f%%, with the clock tree and hold repair" % utilization(final_slice))
     print("      slice spares and their ties add %.2f points as placed and %.2f as routed, not counted above"
           % (utilization(placed, True), utilization(final_slice, True)))

@@ -15,14 +15,19 @@ set scan_keep        {}
 set synth_cell_area  [cell_area *]
 set scan_swap_growth [scan_growth $scan_keep]
 set staging_area     [macro_area]
-set utilization      0.53
 set aspect_ratio     3.0
-set core_area        [expr {($synth_cell_area + $scan_swap_growth + $staging_area) / $utilization}]
 set row_height       0.27
 set height_step      2.16
 set width_step       0.432
 set core_bottom      [expr {4 * $row_height}]
-set core_top         [expr {round(($core_bottom + sqrt($core_area / $aspect_ratio)) / $height_step) * $height_step}]
+
+# The height is the frozen outline's in every outline, from 53% at 3:1.
+# An outline's own utilization then sets its width.
+set freeze_utilization 0.53
+set utilization      [outline_value utilization]
+set frozen_area      [expr {($synth_cell_area + $scan_swap_growth + $staging_area) / $freeze_utilization}]
+set core_area        [expr {($synth_cell_area + $scan_swap_growth + $staging_area) / $utilization}]
+set core_top         [expr {round(($core_bottom + sqrt($frozen_area / $aspect_ratio)) / $height_step) * $height_step}]
 set core_height      [expr {$core_top - $core_bottom}]
 set core_width       [snap_up [expr {$core_area / $core_height}] $width_step]
 set core_left        0.864
@@ -47,8 +52,8 @@ source $platform/openRoad/make_tracks.tcl
 # The pins stand on the west edge, reached from M5 above. A macro whose
 # edge falls between M5 tracks leaves the router no clean way into them,
 # so each macro edge is put on an M5 track.
-set west_band     30.0
-set channel_width 6.0
+set west_band     [outline_value west_band]
+set channel_width [outline_value channel_width]
 set macro_halo    1.0
 set column 0
 foreach macro [instances_of fakeregfile_128x64] {

@@ -121,12 +121,7 @@ set spare_recipe {
     {xnor2  XNOR2x2_ASAP7_75t_R 1}
     {select AO221x1_ASAP7_75t_R 2}
 }
-set spare_places {
-    c00   9.0 12.7    c01   9.0 38.1    c02  27.0 12.7    c03  27.0 38.1
-    c04  44.0  8.0    c05  70.0  8.0    c06  96.0  8.0
-    c07  48.1 36.0    c08  62.4 36.0    c09  76.6 36.0    c10  91.1 36.0
-    c11 114.0 12.7    c12 114.0 38.1    c13 138.0 12.7    c14 138.0 38.1
-}
+set spare_places [outline_value slice_spares]
 set spare_clusters {}
 foreach {cluster x y} $spare_places {
     lappend spare_clusters [list $cluster $x $y $spare_recipe 2]

@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/lib/outlines.tcl
 
 set_thread_count $::env(PNR_THREADS)
 

@@ -91,7 +91,7 @@ place_spares $spine_clusters [[block] findGroup spine] \
 
 set spine_groups {}
 set index 0
-foreach x {65.0 105.0 145.0} {
+foreach x [outline_value spine_groups] {
     lappend spine_groups [list hs$index $x $spine_middle $channel_recipe 1]
     incr index
 }
@@ -102,7 +102,7 @@ set channel 0
 for {set lower 0} {$lower < [llength $slices] - 1} {incr lower} {
     if {$lower == $half - 1} continue
     set y [expr {([lindex $slices $lower 2] + [lindex $slices [expr {$lower + 1}] 1]) / 2}]
-    foreach x {25.0 65.0 105.0 145.0} suffix {a b c d} {
+    foreach x [outline_value channel_groups] suffix {a b c d} {
         lappend channel_groups [list h$channel$suffix $x $y $channel_recipe 1]
     }
     incr channel
