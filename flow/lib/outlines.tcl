@@ -14,8 +14,9 @@
 #   slice_spares    slice spare clusters: name, x, y
 #   spine_groups    tile spine spare groups of an inverter and a buffer: x
 #   channel_groups  tile channel spare groups, one a suffix a to d: x
+#   tile_straps     tile M8 and M9 supply straps: width and spacing, um
 
-set outline_columns {utilization west_band channel_width slice_spares spine_groups channel_groups}
+set outline_columns {utilization west_band channel_width slice_spares spine_groups channel_groups tile_straps}
 
 set outline_rows {
     standard {
@@ -30,6 +31,7 @@ set outline_rows {
         }
         {65.0 105.0 145.0}
         {25.0 65.0 105.0 145.0}
+        {1.800 1.200}
     }
     narrow {
         0.60
@@ -43,6 +45,7 @@ set outline_rows {
         }
         {65.0 105.0 135.0}
         {25.0 65.0 105.0 135.0}
+        {2.000 1.000}
     }
 }
 

@@ -27,8 +27,10 @@ while {$core_left + $m7_offset < $port_margin} {
 # M8 and M9 carry no signals, so each is filled with straps of close to
 # the widest that the rules allow (2 um), a VDD and VSS pair every 6 um.
 # Every 10 um pad of the 40 um array then lies over straps of both nets.
-set strap_width   1.800
-set strap_spacing 1.200
+# The narrow outline takes the widest straps, since its slices' loads
+# stand further from the pads at the north end (design specification,
+# Narrow outline).
+lassign [outline_value tile_straps] strap_width strap_spacing
 set strap_pitch   [expr {2 * ($strap_width + $strap_spacing)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
