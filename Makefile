@@ -15,6 +15,11 @@ OUTLINE ?= standard
 BUILD   ?= $(if $(filter narrow,$(OUTLINE)),build/narrow,build)
 export OUTLINE
 
+# The tile's stages read the slice's views of their own outline; a stage
+# that takes other views sets this on its command line
+SLICE_VIEW_DIR ?= $(BUILD)/slice/abstract
+export SLICE_VIEW_DIR
+
 # Sign-off configurations of the narrow outline carry its name
 CONFIG_SUFFIX := $(if $(filter narrow,$(OUTLINE)),-narrow)
 

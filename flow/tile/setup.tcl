@@ -16,7 +16,7 @@ if {![info exists corners]} {
     set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 }
 set corner [lindex $corners 0]
-set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "[file dirname $build]/slice/abstract"}]
+set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/slice/abstract"}]
 if {[llength $corners] == 1} {
     read_kit $corner lef $slice_views/wsi_slice.lef lib $slice_views/wsi_slice_$corner.lib
 } else {
