@@ -376,3 +376,62 @@ H6    A drill that misses at 909 ps     Minor     A drill that cannot close     
 H7    The hold figures of the bounds    Minor     The row names the levels and the    None needed
       table were labelled by corner.              corner.
 ====  ================================  ========  ==================================  ======================
+
+6 Review of the narrow outline request
+======================================
+
+Release 1.5 adds a narrow outline beside the standard one, a derivative
+at 60% slice utilization and the same height. The request for it was
+reviewed before it was filed against the requirements, the plan, the
+locked limits, the released project and release 1.4's placed slice. Rows
+I1 to I6 come from that review. Five were fixed in the request and one,
+I2, was taken in part.
+
+The findings are given in the following table. The last column names
+the case or run of release 1.5 that covers each one. The narrow trial
+record and the Release 1.5 record are under ``runs/``.
+
+====  ================================  ========  ==================================  ======================
+Row   Failing case                      Severity  Fix, or reason for none             Covered by
+====  ================================  ========  ==================================  ======================
+I1    A byte-identical standard         Serious   Every value that differs between    The release run's
+      outline and no typed                        the outlines stands in one table    standard hand-off
+      coordinates cannot both hold:               with a row each (design             against release 1.4's
+      deriving the standard's bands,              specification, section 17); the     SHA256SUMS
+      spares and tile groups afresh               standard row keeps release 1.4's
+      moves its macros and spares,                values. If the standard outline
+      the repair renames cells and                did not rebuild byte for byte, it
+      both drills stop on the names               would be signed off again, with
+      they hold.                                  both drills, and reissued.
+I2    The 60% outline has no message    Minor     Taken in part: the narrow outline   The floorplan check of
+      of the requirements behind it,              is a derivative beside the          both outlines in the
+      and the floorplan check holds               specified product, which stays at   release run, and its
+      the slice to 53% within 4                   53%. The floorplan check holds      failure on each
+      points, so the narrow slice at              each outline to its own             outline's placement
+      about 62% fails it.                         utilization.                        under the other's
+                                                                                      target (narrow trial
+                                                                                      record, section 8)
+I3    Setup by class could not be       Minor     The trial reads setup by class      The narrow trial
+      read at placement:                          from ``make timing-slice            record, section 5
+      ``make timing-classes`` needs               timing-tile`` on the placed
+      the final database and SPEF.                databases; ``timing-classes``
+                                                  serves the final figures.
+I4    New locked files stop the         Minor     An earlier release is rebuilt       None in the project
+      rebuild of earlier releases                 beside the lock as it stood at
+      beside the lock: their commits              that release.
+      hold no copies of the two
+      narrow limits files.
+I5    CI took 30 to 40 minutes          Minor     The depth check runs in ``make      CI's own time on the
+      against the 20-minute aim, and              signoff`` alone. CI runs the        release commit
+      the narrow outline as first                 narrow slice's placement, its
+      asked would run the narrow                  early check and the floorplan
+      slice to its final views in CI.             check on that DEF alone, and the
+                                                  narrow tile's early check on its
+                                                  synthesized netlist.
+I6    The band widths needed placed     Minor     The bands are derived from          The narrow trial
+      areas: the unit counts are                  release 1.4's placed areas at the   record, sections 3
+      synthesized and from before the             placer's density of 0.65, and the   and 4
+      hold recovery.                              macro row's place, the channel
+                                                  width and the south rows were
+                                                  weighed by trial.
+====  ================================  ========  ==================================  ======================

@@ -1500,3 +1500,178 @@ tile. Release 1.3 routed the slice's changed nets below M5 and held V5
 and M6 too; on the 909 ps layout the drill's ``crc_match`` net had been
 routed on M6, so its rerouted wires left a VIA56 behind, and the slice
 now routes on all of its signal layers.
+
+17 Narrow outline
+=================
+
+The narrow outline is a derivative of the standard outline of sections
+8.1 to 8.5, from the same RTL, netlists, constraints, grade and flow
+scripts. The standard outline stays the product that the requirements
+specify, at 53% utilization. The narrow outline is its own target at
+60%, at the same height, and it changes nothing of the standard one.
+Both are built by one flow. ``OUTLINE`` chooses the outline (standard
+by default), and each outline builds in its own folder (``build/`` and
+``build/narrow/``). Every value that differs between the outlines
+stands in one table with a row per outline, ``flow/lib/outlines.tcl``,
+which the flow scripts and the checks read.
+
+17.1 Derivation
+---------------
+
+The narrow outline keeps the standard's core height and takes its width
+from 60% of the same frozen areas. The derivation is given in the
+following table, from the slice floorplan log.
+
+=============================  ===============  ==============================
+Item                           Value            Basis
+=============================  ===============  ==============================
+Synthesized cells              2,082.0 um2      The frozen netlist
+Scan growth                    350.1 um2        Flops swapped for scan flops
+Macros                         1,404.5 um2      5 x 8.36 x 33.6 um
+Cells and macros               3,836.6 um2
+Core height                    48.6 um          The frozen outline's, 53% at
+                                                3:1, on the 2.16 um step
+Core at 60%                    6,394 um2        3,836.6 / 0.60
+Core width                     131.76 um        6,394 / 48.6 = 131.57, snapped
+                                                up to the 0.432 um step
+Slice die                      133.488 x        Core and 2 x 0.864 um; 1.08 um
+                               50.760 um        north and south
+Slice die area                 6,775.9 um2      Lock's goal 6,700 to 6,780
+Tile die                       145.584 x        Slice and the two 6.048 um
+                               496.8 um         port margins; height as the
+                                                standard's
+Tile die area                  72,326 um2       Lock's goal 71,580 to 72,330
+=============================  ===============  ==============================
+
+The tile keeps its height and its west edge, so each west-edge tile of
+the wafer gives back 17.28 um of width and its west side does not
+change. The east edge moves west with the die.
+
+17.2 Table of outline values
+----------------------------
+
+The values that differ between the outlines are given in the following
+table. The standard row is release 1.4's.
+
+===================================  ===========================  ===========================
+Value                                Standard                     Narrow
+===================================  ===========================  ===========================
+Utilization (core over the frozen    53%                          60%
+netlist and macros)
+Slice west band, core edge to the    30.0 um                      22.4 um
+first macro channel
+Slice macro channel                  6.0 um                       6.0 um
+Slice spare clusters, west band      c00, c01 at x 9.0;           c00, c01 at x 7.0;
+                                     c02, c03 at x 27.0           c02, c03 at x 20.0
+Slice spare clusters, under the      c04, c05, c06 at x 44.0,     c04, c05, c06 at x 36.4,
+macros (y 8.0)                       70.0, 96.0                   62.4, 88.4
+Slice spare clusters, channels       c07 to c10 at x 48.1, 62.4,  c07 to c10 at x 40.5, 54.8,
+(y 36.0)                             76.6, 91.1                   69.0, 83.5
+Slice spare clusters, east band      c11, c12 at x 114.0;         c11, c12 at x 104.4;
+                                     c13, c14 at x 138.0          c13, c14 at x 123.6
+Tile spine spare groups (x)          65, 105, 145                 65, 105, 135
+Tile channel spare groups (x)        25, 65, 105, 145             25, 65, 105, 135
+===================================  ===========================  ===========================
+
+The west band clusters stand at y 12.7 and 38.1 um in both outlines, as
+do the east band's. The macro channel of 6.0 um holds each collar, its
+write and read registers and its hold buffers in both outlines (section
+8.2); the narrow outline keeps it, since a 5.4 um channel overflowed the
+global route beside and over macro columns 3 and 4 (narrow trial
+record, section 3).
+
+17.3 Regions
+------------
+
+The bands of the narrow slice are derived from release 1.4's placed
+slice, counted by cell centre: 758.5 um2 west of the macro row,
+666.8 um2 within it and 1,166.3 um2 east of it. At the placer's density
+of 0.65 over the 48.6 um core height, the west band needs at least
+24.0 um and the east band 36.9 um; with the 67.8 um macro row that is
+128.7 um of the 131.76 um core. The rows south of the macros hold about
+276 um2 more at 0.65, so part of the east band's logic places there.
+The regions are given in the following table, from the core's west
+edge.
+
+======================  ================  ==================================
+Region                  x (um)            Contents
+======================  ================  ==================================
+West band               0 to 27.2         Link register, CRC, stamper
+Macro row               27.2 to 95.0      Five macros and their channels
+South band              27.2 to 95.0      Flit path past the macros, y below
+                                          15.0 um
+East band               95.0 to 131.8     Elastic buffer, output stations
+======================  ================  ==================================
+
+The macros stand at x 29.052, 43.308, 57.564, 72.252 and 86.508 um of
+the die, each edge on an M5 track, flush with the north edge of the
+core, with their pins facing west. The west band is 3.2 um over its
+least width, and the east band 0.14 um under its least width at 0.65;
+the placement shows the density that each band reaches (55.6% west,
+51.2% in the macro row, 60.8% east, narrow trial record, section 4).
+The macro row stands 2.2 um east of the place that gives both bands
+their shares at 0.65, because there the rows south of macro column 2,
+which carry the read data of columns 0 to 2 and the checked flit east
+to the read selects under column 3, left two gcell edges over on M2.
+The flit still crosses the macro row on M5 and M6, and the macros' pins
+face west in both orientations. The channel corners follow the strap
+positions as in the standard outline.
+
+17.4 Pins
+---------
+
+The west edge is the standard's, pin for pin. The east-edge pins stand
+at the same y on the new edge. The south-edge groups keep their order
+and their places as shares of the die width (section 8.3), so they
+stand along the shorter edge as given in the following table, centres
+in um from the slice's west edge.
+
+======================  ========================  ========================
+Group                   Standard                  Narrow
+======================  ========================  ========================
+Scan pins               1.5 to 7.5                1.4 to 6.7
+csr bus                 10.6 to 45.2              9.3 to 40.0
+bist pins               49.7 to 67.8              44.0 to 60.1
+``core_clk``            75.4                      66.7
+``core_rst``            78.4                      69.4
+Merge pins              128.2 to 131.1            113.5 to 116.1
+======================  ========================  ========================
+
+At the tile, the slices' merge pins thus stand about 15 um further west,
+and the announce and release wires from the spine are shorter or as
+long. The tile's link pins stay on its west edge, and its row pins move
+west with the east edge, at the same y. The tile's register, scan,
+BIST, clock and reset pins at the spine stay on the west edge.
+
+17.5 Spine fence and channels
+-----------------------------
+
+The spine's fence spans the narrower core, 133.488 x 21.784 um
+(2,907.9 um2 against the standard's 3,284.3 um2), and holds its logic
+at about 12%. The channels stay 10.8 um, inside the limit of 12 um.
+
+17.6 Pads and power plan
+------------------------
+
+The grid is that of section 10.1 on the narrower die, and the pad model
+follows the same rule: pads of 10 um, VDD and VSS alternating on a 40 um
+grid starting half a pitch inside the die, each fed along its net's M9
+straps. On the 145.584 um die the rule gives the same 4 x 12 pads as on
+the standard's 162.864 um die, with centres at x 20, 60, 100 and 140 um,
+and the east column's straps inside the core (``scripts/pad_sources.py``
+prints the same feed points for both). The IR shares (section 10.2),
+the 3 mW of each macro and the logic power bounds of release 1.4 stand.
+A narrow slice holds the same logic at higher density, so its power and
+drop are expected at the standard's; the Release 1.5 record gives them.
+
+17.7 What stays
+---------------
+
+The RTL and synthesized netlists, the constraints and the grade, the
+slice's budget table, the tile's locked budgets, the uncertainty,
+derates and corners, pin sides and order, macro count and orientation,
+the spare plan (count by kind, clusters, both reach bounds), the scan
+plan and the channels are the standard's. No drill is built on the
+narrow outline; it carries the same spares, and the metal-only stage
+of section 16 applies to it unchanged, though no metal-only change was
+run on it.

@@ -29,6 +29,21 @@ slice-crc-seen,setup_slack_ns,0.099444
 slice-crc-seen,synth_cells,11481
 slice-crc-seen,timed_endpoints,31255
 slice-crc-seen,wire_length_um,122198
+slice-narrow,bench_bist_cycles,1299
+slice-narrow,bench_flits_per_kcycle,1000
+slice-narrow,bench_latency_cycles,9
+slice-narrow,cell_area_um2,2683.49
+slice-narrow,core_area_um2,6403.54
+slice-narrow,die_area_um2,6775.85
+slice-narrow,excepted_endpoints,0
+slice-narrow,exceptions,4
+slice-narrow,hold_slack_ns,0.006409
+slice-narrow,period_ns,0.909
+slice-narrow,power_mw,26.6426
+slice-narrow,setup_slack_ns,0.085746
+slice-narrow,synth_cells,11488
+slice-narrow,timed_endpoints,31252
+slice-narrow,wire_length_um,118458
 tile,bench_bist_cycles,1299
 tile,bench_flits_per_kcycle,1000
 tile,bench_latency_cycles,9
@@ -61,3 +76,19 @@ tile-map-lock,setup_slack_ns,0.066905
 tile-map-lock,synth_cells,1880
 tile-map-lock,timed_endpoints,19431
 tile-map-lock,wire_length_um,158759
+tile-narrow,bench_bist_cycles,1299
+tile-narrow,bench_flits_per_kcycle,1000
+tile-narrow,bench_latency_cycles,9
+tile-narrow,cell_area_um2,975.489
+tile-narrow,core_area_um2,71156.9
+tile-narrow,die_area_um2,72326.1
+tile-narrow,excepted_endpoints,642
+tile-narrow,exceptions,20
+tile-narrow,hold_slack_ns,0.007278
+tile-narrow,max_delays_ns,0.909
+tile-narrow,period_ns,0.909
+tile-narrow,power_mw,217.481
+tile-narrow,setup_slack_ns,0.069284
+tile-narrow,synth_cells,1907
+tile-narrow,timed_endpoints,19428
+tile-narrow,wire_length_um,148403

@@ -64,56 +64,56 @@ model = ["model/fakeregfile_128x64.sv"]
 # written by scripts/pad_sources.py from build/narrow/tile/6_final.def:
 # 4 x 12 pads of 10 um on a 40 um grid, 24 VDD and 24 VSS, each fed along its net's M9 straps
 sources.VDD = [
-    ["M9", 23.064, 15.000], ["M9", 23.064, 17.000], ["M9", 23.064, 19.000], ["M9", 23.064, 21.000], ["M9", 23.064, 23.000], ["M9", 23.064, 25.000], ["M9", 17.064, 15.000], ["M9", 17.064, 17.000], ["M9", 17.064, 19.000], ["M9", 17.064, 21.000], ["M9", 17.064, 23.000], ["M9", 17.064, 25.000],
-    ["M9", 101.064, 15.000], ["M9", 101.064, 17.000], ["M9", 101.064, 19.000], ["M9", 101.064, 21.000], ["M9", 101.064, 23.000], ["M9", 101.064, 25.000], ["M9", 95.064, 15.000], ["M9", 95.064, 17.000], ["M9", 95.064, 19.000], ["M9", 95.064, 21.000], ["M9", 95.064, 23.000], ["M9", 95.064, 25.000],
-    ["M9", 59.064, 55.000], ["M9", 59.064, 57.000], ["M9", 59.064, 59.000], ["M9", 59.064, 61.000], ["M9", 59.064, 63.000], ["M9", 59.064, 65.000],
-    ["M9", 143.064, 55.000], ["M9", 143.064, 57.000], ["M9", 143.064, 59.000], ["M9", 143.064, 61.000], ["M9", 143.064, 63.000], ["M9", 143.064, 65.000], ["M9", 137.064, 55.000], ["M9", 137.064, 57.000], ["M9", 137.064, 59.000], ["M9", 137.064, 61.000], ["M9", 137.064, 63.000], ["M9", 137.064, 65.000],
-    ["M9", 23.064, 95.000], ["M9", 23.064, 97.000], ["M9", 23.064, 99.000], ["M9", 23.064, 101.000], ["M9", 23.064, 103.000], ["M9", 23.064, 105.000], ["M9", 17.064, 95.000], ["M9", 17.064, 97.000], ["M9", 17.064, 99.000], ["M9", 17.064, 101.000], ["M9", 17.064, 103.000], ["M9", 17.064, 105.000],
-    ["M9", 101.064, 95.000], ["M9", 101.064, 97.000], ["M9", 101.064, 99.000], ["M9", 101.064, 101.000], ["M9", 101.064, 103.000], ["M9", 101.064, 105.000], ["M9", 95.064, 95.000], ["M9", 95.064, 97.000], ["M9", 95.064, 99.000], ["M9", 95.064, 101.000], ["M9", 95.064, 103.000], ["M9", 95.064, 105.000],
-    ["M9", 59.064, 135.000], ["M9", 59.064, 137.000], ["M9", 59.064, 139.000], ["M9", 59.064, 141.000], ["M9", 59.064, 143.000], ["M9", 59.064, 145.000],
-    ["M9", 143.064, 135.000], ["M9", 143.064, 137.000], ["M9", 143.064, 139.000], ["M9", 143.064, 141.000], ["M9", 143.064, 143.000], ["M9", 143.064, 145.000], ["M9", 137.064, 135.000], ["M9", 137.064, 137.000], ["M9", 137.064, 139.000], ["M9", 137.064, 141.000], ["M9", 137.064, 143.000], ["M9", 137.064, 145.000],
-    ["M9", 23.064, 175.000], ["M9", 23.064, 177.000], ["M9", 23.064, 179.000], ["M9", 23.064, 181.000], ["M9", 23.064, 183.000], ["M9", 23.064, 185.000], ["M9", 17.064, 175.000], ["M9", 17.064, 177.000], ["M9", 17.064, 179.000], ["M9", 17.064, 181.000], ["M9", 17.064, 183.000], ["M9", 17.064, 185.000],
-    ["M9", 101.064, 175.000], ["M9", 101.064, 177.000], ["M9", 101.064, 179.000], ["M9", 101.064, 181.000], ["M9", 101.064, 183.000], ["M9", 101.064, 185.000], ["M9", 95.064, 175.000], ["M9", 95.064, 177.000], ["M9", 95.064, 179.000], ["M9", 95.064, 181.000], ["M9", 95.064, 183.000], ["M9", 95.064, 185.000],
-    ["M9", 59.064, 215.000], ["M9", 59.064, 217.000], ["M9", 59.064, 219.000], ["M9", 59.064, 221.000], ["M9", 59.064, 223.000], ["M9", 59.064, 225.000],
-    ["M9", 143.064, 215.000], ["M9", 143.064, 217.000], ["M9", 143.064, 219.000], ["M9", 143.064, 221.000], ["M9", 143.064, 223.000], ["M9", 143.064, 225.000], ["M9", 137.064, 215.000], ["M9", 137.064, 217.000], ["M9", 137.064, 219.000], ["M9", 137.064, 221.000], ["M9", 137.064, 223.000], ["M9", 137.064, 225.000],
-    ["M9", 23.064, 255.000], ["M9", 23.064, 257.000], ["M9", 23.064, 259.000], ["M9", 23.064, 261.000], ["M9", 23.064, 263.000], ["M9", 23.064, 265.000], ["M9", 17.064, 255.000], ["M9", 17.064, 257.000], ["M9", 17.064, 259.000], ["M9", 17.064, 261.000], ["M9", 17.064, 263.000], ["M9", 17.064, 265.000],
-    ["M9", 101.064, 255.000], ["M9", 101.064, 257.000], ["M9", 101.064, 259.000], ["M9", 101.064, 261.000], ["M9", 101.064, 263.000], ["M9", 101.064, 265.000], ["M9", 95.064, 255.000], ["M9", 95.064, 257.000], ["M9", 95.064, 259.000], ["M9", 95.064, 261.000], ["M9", 95.064, 263.000], ["M9", 95.064, 265.000],
-    ["M9", 59.064, 295.000], ["M9", 59.064, 297.000], ["M9", 59.064, 299.000], ["M9", 59.064, 301.000], ["M9", 59.064, 303.000], ["M9", 59.064, 305.000],
-    ["M9", 143.064, 295.000], ["M9", 143.064, 297.000], ["M9", 143.064, 299.000], ["M9", 143.064, 301.000], ["M9", 143.064, 303.000], ["M9", 143.064, 305.000], ["M9", 137.064, 295.000], ["M9", 137.064, 297.000], ["M9", 137.064, 299.000], ["M9", 137.064, 301.000], ["M9", 137.064, 303.000], ["M9", 137.064, 305.000],
-    ["M9", 23.064, 335.000], ["M9", 23.064, 337.000], ["M9", 23.064, 339.000], ["M9", 23.064, 341.000], ["M9", 23.064, 343.000], ["M9", 23.064, 345.000], ["M9", 17.064, 335.000], ["M9", 17.064, 337.000], ["M9", 17.064, 339.000], ["M9", 17.064, 341.000], ["M9", 17.064, 343.000], ["M9", 17.064, 345.000],
-    ["M9", 101.064, 335.000], ["M9", 101.064, 337.000], ["M9", 101.064, 339.000], ["M9", 101.064, 341.000], ["M9", 101.064, 343.000], ["M9", 101.064, 345.000], ["M9", 95.064, 335.000], ["M9", 95.064, 337.000], ["M9", 95.064, 339.000], ["M9", 95.064, 341.000], ["M9", 95.064, 343.000], ["M9", 95.064, 345.000],
-    ["M9", 59.064, 375.000], ["M9", 59.064, 377.000], ["M9", 59.064, 379.000], ["M9", 59.064, 381.000], ["M9", 59.064, 383.000], ["M9", 59.064, 385.000],
-    ["M9", 143.064, 375.000], ["M9", 143.064, 377.000], ["M9", 143.064, 379.000], ["M9", 143.064, 381.000], ["M9", 143.064, 383.000], ["M9", 143.064, 385.000], ["M9", 137.064, 375.000], ["M9", 137.064, 377.000], ["M9", 137.064, 379.000], ["M9", 137.064, 381.000], ["M9", 137.064, 383.000], ["M9", 137.064, 385.000],
-    ["M9", 23.064, 415.000], ["M9", 23.064, 417.000], ["M9", 23.064, 419.000], ["M9", 23.064, 421.000], ["M9", 23.064, 423.000], ["M9", 23.064, 425.000], ["M9", 17.064, 415.000], ["M9", 17.064, 417.000], ["M9", 17.064, 419.000], ["M9", 17.064, 421.000], ["M9", 17.064, 423.000], ["M9", 17.064, 425.000],
-    ["M9", 101.064, 415.000], ["M9", 101.064, 417.000], ["M9", 101.064, 419.000], ["M9", 101.064, 421.000], ["M9", 101.064, 423.000], ["M9", 101.064, 425.000], ["M9", 95.064, 415.000], ["M9", 95.064, 417.000], ["M9", 95.064, 419.000], ["M9", 95.064, 421.000], ["M9", 95.064, 423.000], ["M9", 95.064, 425.000],
-    ["M9", 59.064, 455.000], ["M9", 59.064, 457.000], ["M9", 59.064, 459.000], ["M9", 59.064, 461.000], ["M9", 59.064, 463.000], ["M9", 59.064, 465.000],
-    ["M9", 143.064, 455.000], ["M9", 143.064, 457.000], ["M9", 143.064, 459.000], ["M9", 143.064, 461.000], ["M9", 143.064, 463.000], ["M9", 143.064, 465.000], ["M9", 137.064, 455.000], ["M9", 137.064, 457.000], ["M9", 137.064, 459.000], ["M9", 137.064, 461.000], ["M9", 137.064, 463.000], ["M9", 137.064, 465.000],
+    ["M9", 22.864, 15.000], ["M9", 22.864, 17.000], ["M9", 22.864, 19.000], ["M9", 22.864, 21.000], ["M9", 22.864, 23.000], ["M9", 22.864, 25.000], ["M9", 16.864, 15.000], ["M9", 16.864, 17.000], ["M9", 16.864, 19.000], ["M9", 16.864, 21.000], ["M9", 16.864, 23.000], ["M9", 16.864, 25.000],
+    ["M9", 100.864, 15.000], ["M9", 100.864, 17.000], ["M9", 100.864, 19.000], ["M9", 100.864, 21.000], ["M9", 100.864, 23.000], ["M9", 100.864, 25.000],
+    ["M9", 64.864, 55.000], ["M9", 64.864, 57.000], ["M9", 64.864, 59.000], ["M9", 64.864, 61.000], ["M9", 64.864, 63.000], ["M9", 64.864, 65.000], ["M9", 58.864, 55.000], ["M9", 58.864, 57.000], ["M9", 58.864, 59.000], ["M9", 58.864, 61.000], ["M9", 58.864, 63.000], ["M9", 58.864, 65.000],
+    ["M9", 142.864, 55.000], ["M9", 142.864, 57.000], ["M9", 142.864, 59.000], ["M9", 142.864, 61.000], ["M9", 142.864, 63.000], ["M9", 142.864, 65.000], ["M9", 136.864, 55.000], ["M9", 136.864, 57.000], ["M9", 136.864, 59.000], ["M9", 136.864, 61.000], ["M9", 136.864, 63.000], ["M9", 136.864, 65.000],
+    ["M9", 22.864, 95.000], ["M9", 22.864, 97.000], ["M9", 22.864, 99.000], ["M9", 22.864, 101.000], ["M9", 22.864, 103.000], ["M9", 22.864, 105.000], ["M9", 16.864, 95.000], ["M9", 16.864, 97.000], ["M9", 16.864, 99.000], ["M9", 16.864, 101.000], ["M9", 16.864, 103.000], ["M9", 16.864, 105.000],
+    ["M9", 100.864, 95.000], ["M9", 100.864, 97.000], ["M9", 100.864, 99.000], ["M9", 100.864, 101.000], ["M9", 100.864, 103.000], ["M9", 100.864, 105.000],
+    ["M9", 64.864, 135.000], ["M9", 64.864, 137.000], ["M9", 64.864, 139.000], ["M9", 64.864, 141.000], ["M9", 64.864, 143.000], ["M9", 64.864, 145.000], ["M9", 58.864, 135.000], ["M9", 58.864, 137.000], ["M9", 58.864, 139.000], ["M9", 58.864, 141.000], ["M9", 58.864, 143.000], ["M9", 58.864, 145.000],
+    ["M9", 142.864, 135.000], ["M9", 142.864, 137.000], ["M9", 142.864, 139.000], ["M9", 142.864, 141.000], ["M9", 142.864, 143.000], ["M9", 142.864, 145.000], ["M9", 136.864, 135.000], ["M9", 136.864, 137.000], ["M9", 136.864, 139.000], ["M9", 136.864, 141.000], ["M9", 136.864, 143.000], ["M9", 136.864, 145.000],
+    ["M9", 22.864, 175.000], ["M9", 22.864, 177.000], ["M9", 22.864, 179.000], ["M9", 22.864, 181.000], ["M9", 22.864, 183.000], ["M9", 22.864, 185.000], ["M9", 16.864, 175.000], ["M9", 16.864, 177.000], ["M9", 16.864, 179.000], ["M9", 16.864, 181.000], ["M9", 16.864, 183.000], ["M9", 16.864, 185.000],
+    ["M9", 100.864, 175.000], ["M9", 100.864, 177.000], ["M9", 100.864, 179.000], ["M9", 100.864, 181.000], ["M9", 100.864, 183.000], ["M9", 100.864, 185.000],
+    ["M9", 64.864, 215.000], ["M9", 64.864, 217.000], ["M9", 64.864, 219.000], ["M9", 64.864, 221.000], ["M9", 64.864, 223.000], ["M9", 64.864, 225.000], ["M9", 58.864, 215.000], ["M9", 58.864, 217.000], ["M9", 58.864, 219.000], ["M9", 58.864, 221.000], ["M9", 58.864, 223.000], ["M9", 58.864, 225.000],
+    ["M9", 142.864, 215.000], ["M9", 142.864, 217.000], ["M9", 142.864, 219.000], ["M9", 142.864, 221.000], ["M9", 142.864, 223.000], ["M9", 142.864, 225.000], ["M9", 136.864, 215.000], ["M9", 136.864, 217.000], ["M9", 136.864, 219.000], ["M9", 136.864, 221.000], ["M9", 136.864, 223.000], ["M9", 136.864, 225.000],
+    ["M9", 22.864, 255.000], ["M9", 22.864, 257.000], ["M9", 22.864, 259.000], ["M9", 22.864, 261.000], ["M9", 22.864, 263.000], ["M9", 22.864, 265.000], ["M9", 16.864, 255.000], ["M9", 16.864, 257.000], ["M9", 16.864, 259.000], ["M9", 16.864, 261.000], ["M9", 16.864, 263.000], ["M9", 16.864, 265.000],
+    ["M9", 100.864, 255.000], ["M9", 100.864, 257.000], ["M9", 100.864, 259.000], ["M9", 100.864, 261.000], ["M9", 100.864, 263.000], ["M9", 100.864, 265.000],
+    ["M9", 64.864, 295.000], ["M9", 64.864, 297.000], ["M9", 64.864, 299.000], ["M9", 64.864, 301.000], ["M9", 64.864, 303.000], ["M9", 64.864, 305.000], ["M9", 58.864, 295.000], ["M9", 58.864, 297.000], ["M9", 58.864, 299.000], ["M9", 58.864, 301.000], ["M9", 58.864, 303.000], ["M9", 58.864, 305.000],
+    ["M9", 142.864, 295.000], ["M9", 142.864, 297.000], ["M9", 142.864, 299.000], ["M9", 142.864, 301.000], ["M9", 142.864, 303.000], ["M9", 142.864, 305.000], ["M9", 136.864, 295.000], ["M9", 136.864, 297.000], ["M9", 136.864, 299.000], ["M9", 136.864, 301.000], ["M9", 136.864, 303.000], ["M9", 136.864, 305.000],
+    ["M9", 22.864, 335.000], ["M9", 22.864, 337.000], ["M9", 22.864, 339.000], ["M9", 22.864, 341.000], ["M9", 22.864, 343.000], ["M9", 22.864, 345.000], ["M9", 16.864, 335.000], ["M9", 16.864, 337.000], ["M9", 16.864, 339.000], ["M9", 16.864, 341.000], ["M9", 16.864, 343.000], ["M9", 16.864, 345.000],
+    ["M9", 100.864, 335.000], ["M9", 100.864, 337.000], ["M9", 100.864, 339.000], ["M9", 100.864, 341.000], ["M9", 100.864, 343.000], ["M9", 100.864, 345.000],
+    ["M9", 64.864, 375.000], ["M9", 64.864, 377.000], ["M9", 64.864, 379.000], ["M9", 64.864, 381.000], ["M9", 64.864, 383.000], ["M9", 64.864, 385.000], ["M9", 58.864, 375.000], ["M9", 58.864, 377.000], ["M9", 58.864, 379.000], ["M9", 58.864, 381.000], ["M9", 58.864, 383.000], ["M9", 58.864, 385.000],
+    ["M9", 142.864, 375.000], ["M9", 142.864, 377.000], ["M9", 142.864, 379.000], ["M9", 142.864, 381.000], ["M9", 142.864, 383.000], ["M9", 142.864, 385.000], ["M9", 136.864, 375.000], ["M9", 136.864, 377.000], ["M9", 136.864, 379.000], ["M9", 136.864, 381.000], ["M9", 136.864, 383.000], ["M9", 136.864, 385.000],
+    ["M9", 22.864, 415.000], ["M9", 22.864, 417.000], ["M9", 22.864, 419.000], ["M9", 22.864, 421.000], ["M9", 22.864, 423.000], ["M9", 22.864, 425.000], ["M9", 16.864, 415.000], ["M9", 16.864, 417.000], ["M9", 16.864, 419.000], ["M9", 16.864, 421.000], ["M9", 16.864, 423.000], ["M9", 16.864, 425.000],
+    ["M9", 100.864, 415.000], ["M9", 100.864, 417.000], ["M9", 100.864, 419.000], ["M9", 100.864, 421.000], ["M9", 100.864, 423.000], ["M9", 100.864, 425.000],
+    ["M9", 64.864, 455.000], ["M9", 64.864, 457.000], ["M9", 64.864, 459.000], ["M9", 64.864, 461.000], ["M9", 64.864, 463.000], ["M9", 64.864, 465.000], ["M9", 58.864, 455.000], ["M9", 58.864, 457.000], ["M9", 58.864, 459.000], ["M9", 58.864, 461.000], ["M9", 58.864, 463.000], ["M9", 58.864, 465.000],
+    ["M9", 142.864, 455.000], ["M9", 142.864, 457.000], ["M9", 142.864, 459.000], ["M9", 142.864, 461.000], ["M9", 142.864, 463.000], ["M9", 142.864, 465.000], ["M9", 136.864, 455.000], ["M9", 136.864, 457.000], ["M9", 136.864, 459.000], ["M9", 136.864, 461.000], ["M9", 136.864, 463.000], ["M9", 136.864, 465.000],
 ]
 sources.VSS = [
-    ["M9", 62.064, 15.000], ["M9", 62.064, 17.000], ["M9", 62.064, 19.000], ["M9", 62.064, 21.000], ["M9", 62.064, 23.000], ["M9", 62.064, 25.000], ["M9", 56.064, 15.000], ["M9", 56.064, 17.000], ["M9", 56.064, 19.000], ["M9", 56.064, 21.000], ["M9", 56.064, 23.000], ["M9", 56.064, 25.000],
-    ["M9", 140.064, 15.000], ["M9", 140.064, 17.000], ["M9", 140.064, 19.000], ["M9", 140.064, 21.000], ["M9", 140.064, 23.000], ["M9", 140.064, 25.000],
-    ["M9", 20.064, 55.000], ["M9", 20.064, 57.000], ["M9", 20.064, 59.000], ["M9", 20.064, 61.000], ["M9", 20.064, 63.000], ["M9", 20.064, 65.000],
-    ["M9", 104.064, 55.000], ["M9", 104.064, 57.000], ["M9", 104.064, 59.000], ["M9", 104.064, 61.000], ["M9", 104.064, 63.000], ["M9", 104.064, 65.000], ["M9", 98.064, 55.000], ["M9", 98.064, 57.000], ["M9", 98.064, 59.000], ["M9", 98.064, 61.000], ["M9", 98.064, 63.000], ["M9", 98.064, 65.000],
-    ["M9", 62.064, 95.000], ["M9", 62.064, 97.000], ["M9", 62.064, 99.000], ["M9", 62.064, 101.000], ["M9", 62.064, 103.000], ["M9", 62.064, 105.000], ["M9", 56.064, 95.000], ["M9", 56.064, 97.000], ["M9", 56.064, 99.000], ["M9", 56.064, 101.000], ["M9", 56.064, 103.000], ["M9", 56.064, 105.000],
-    ["M9", 140.064, 95.000], ["M9", 140.064, 97.000], ["M9", 140.064, 99.000], ["M9", 140.064, 101.000], ["M9", 140.064, 103.000], ["M9", 140.064, 105.000],
-    ["M9", 20.064, 135.000], ["M9", 20.064, 137.000], ["M9", 20.064, 139.000], ["M9", 20.064, 141.000], ["M9", 20.064, 143.000], ["M9", 20.064, 145.000],
-    ["M9", 104.064, 135.000], ["M9", 104.064, 137.000], ["M9", 104.064, 139.000], ["M9", 104.064, 141.000], ["M9", 104.064, 143.000], ["M9", 104.064, 145.000], ["M9", 98.064, 135.000], ["M9", 98.064, 137.000], ["M9", 98.064, 139.000], ["M9", 98.064, 141.000], ["M9", 98.064, 143.000], ["M9", 98.064, 145.000],
-    ["M9", 62.064, 175.000], ["M9", 62.064, 177.000], ["M9", 62.064, 179.000], ["M9", 62.064, 181.000], ["M9", 62.064, 183.000], ["M9", 62.064, 185.000], ["M9", 56.064, 175.000], ["M9", 56.064, 177.000], ["M9", 56.064, 179.000], ["M9", 56.064, 181.000], ["M9", 56.064, 183.000], ["M9", 56.064, 185.000],
-    ["M9", 140.064, 175.000], ["M9", 140.064, 177.000], ["M9", 140.064, 179.000], ["M9", 140.064, 181.000], ["M9", 140.064, 183.000], ["M9", 140.064, 185.000],
-    ["M9", 20.064, 215.000], ["M9", 20.064, 217.000], ["M9", 20.064, 219.000], ["M9", 20.064, 221.000], ["M9", 20.064, 223.000], ["M9", 20.064, 225.000],
-    ["M9", 104.064, 215.000], ["M9", 104.064, 217.000], ["M9", 104.064, 219.000], ["M9", 104.064, 221.000], ["M9", 104.064, 223.000], ["M9", 104.064, 225.000], ["M9", 98.064, 215.000], ["M9", 98.064, 217.000], ["M9", 98.064, 219.000], ["M9", 98.064, 221.000], ["M9", 98.064, 223.000], ["M9", 98.064, 225.000],
-    ["M9", 62.064, 255.000], ["M9", 62.064, 257.000], ["M9", 62.064, 259.000], ["M9", 62.064, 261.000], ["M9", 62.064, 263.000], ["M9", 62.064, 265.000], ["M9", 56.064, 255.000], ["M9", 56.064, 257.000], ["M9", 56.064, 259.000], ["M9", 56.064, 261.000], ["M9", 56.064, 263.000], ["M9", 56.064, 265.000],
-    ["M9", 140.064, 255.000], ["M9", 140.064, 257.000], ["M9", 140.064, 259.000], ["M9", 140.064, 261.000], ["M9", 140.064, 263.000], ["M9", 140.064, 265.000],
-    ["M9", 20.064, 295.000], ["M9", 20.064, 297.000], ["M9", 20.064, 299.000], ["M9", 20.064, 301.000], ["M9", 20.064, 303.000], ["M9", 20.064, 305.000],
-    ["M9", 104.064, 295.000], ["M9", 104.064, 297.000], ["M9", 104.064, 299.000], ["M9", 104.064, 301.000], ["M9", 104.064, 303.000], ["M9", 104.064, 305.000], ["M9", 98.064, 295.000], ["M9", 98.064, 297.000], ["M9", 98.064, 299.000], ["M9", 98.064, 301.000], ["M9", 98.064, 303.000], ["M9", 98.064, 305.000],
-    ["M9", 62.064, 335.000], ["M9", 62.064, 337.000], ["M9", 62.064, 339.000], ["M9", 62.064, 341.000], ["M9", 62.064, 343.000], ["M9", 62.064, 345.000], ["M9", 56.064, 335.000], ["M9", 56.064, 337.000], ["M9", 56.064, 339.000], ["M9", 56.064, 341.000], ["M9", 56.064, 343.000], ["M9", 56.064, 345.000],
-    ["M9", 140.064, 335.000], ["M9", 140.064, 337.000], ["M9", 140.064, 339.000], ["M9", 140.064, 341.000], ["M9", 140.064, 343.000], ["M9", 140.064, 345.000],
-    ["M9", 20.064, 375.000], ["M9", 20.064, 377.000], ["M9", 20.064, 379.000], ["M9", 20.064, 381.000], ["M9", 20.064, 383.000], ["M9", 20.064, 385.000],
-    ["M9", 104.064, 375.000], ["M9", 104.064, 377.000], ["M9", 104.064, 379.000], ["M9", 104.064, 381.000], ["M9", 104.064, 383.000], ["M9", 104.064, 385.000], ["M9", 98.064, 375.000], ["M9", 98.064, 377.000], ["M9", 98.064, 379.000], ["M9", 98.064, 381.000], ["M9", 98.064, 383.000], ["M9", 98.064, 385.000],
-    ["M9", 62.064, 415.000], ["M9", 62.064, 417.000], ["M9", 62.064, 419.000], ["M9", 62.064, 421.000], ["M9", 62.064, 423.000], ["M9", 62.064, 425.000], ["M9", 56.064, 415.000], ["M9", 56.064, 417.000], ["M9", 56.064, 419.000], ["M9", 56.064, 421.000], ["M9", 56.064, 423.000], ["M9", 56.064, 425.000],
-    ["M9", 140.064, 415.000], ["M9", 140.064, 417.000], ["M9", 140.064, 419.000], ["M9", 140.064, 421.000], ["M9", 140.064, 423.000], ["M9", 140.064, 425.000],
-    ["M9", 20.064, 455.000], ["M9", 20.064, 457.000], ["M9", 20.064, 459.000], ["M9", 20.064, 461.000], ["M9", 20.064, 463.000], ["M9", 20.064, 465.000],
-    ["M9", 104.064, 455.000], ["M9", 104.064, 457.000], ["M9", 104.064, 459.000], ["M9", 104.064, 461.000], ["M9", 104.064, 463.000], ["M9", 104.064, 465.000], ["M9", 98.064, 455.000], ["M9", 98.064, 457.000], ["M9", 98.064, 459.000], ["M9", 98.064, 461.000], ["M9", 98.064, 463.000], ["M9", 98.064, 465.000],
+    ["M9", 61.864, 15.000], ["M9", 61.864, 17.000], ["M9", 61.864, 19.000], ["M9", 61.864, 21.000], ["M9", 61.864, 23.000], ["M9", 61.864, 25.000], ["M9", 55.864, 15.000], ["M9", 55.864, 17.000], ["M9", 55.864, 19.000], ["M9", 55.864, 21.000], ["M9", 55.864, 23.000], ["M9", 55.864, 25.000],
+    ["M9", 139.864, 15.000], ["M9", 139.864, 17.000], ["M9", 139.864, 19.000], ["M9", 139.864, 21.000], ["M9", 139.864, 23.000], ["M9", 139.864, 25.000],
+    ["M9", 19.864, 55.000], ["M9", 19.864, 57.000], ["M9", 19.864, 59.000], ["M9", 19.864, 61.000], ["M9", 19.864, 63.000], ["M9", 19.864, 65.000],
+    ["M9", 103.864, 55.000], ["M9", 103.864, 57.000], ["M9", 103.864, 59.000], ["M9", 103.864, 61.000], ["M9", 103.864, 63.000], ["M9", 103.864, 65.000], ["M9", 97.864, 55.000], ["M9", 97.864, 57.000], ["M9", 97.864, 59.000], ["M9", 97.864, 61.000], ["M9", 97.864, 63.000], ["M9", 97.864, 65.000],
+    ["M9", 61.864, 95.000], ["M9", 61.864, 97.000], ["M9", 61.864, 99.000], ["M9", 61.864, 101.000], ["M9", 61.864, 103.000], ["M9", 61.864, 105.000], ["M9", 55.864, 95.000], ["M9", 55.864, 97.000], ["M9", 55.864, 99.000], ["M9", 55.864, 101.000], ["M9", 55.864, 103.000], ["M9", 55.864, 105.000],
+    ["M9", 139.864, 95.000], ["M9", 139.864, 97.000], ["M9", 139.864, 99.000], ["M9", 139.864, 101.000], ["M9", 139.864, 103.000], ["M9", 139.864, 105.000],
+    ["M9", 19.864, 135.000], ["M9", 19.864, 137.000], ["M9", 19.864, 139.000], ["M9", 19.864, 141.000], ["M9", 19.864, 143.000], ["M9", 19.864, 145.000],
+    ["M9", 103.864, 135.000], ["M9", 103.864, 137.000], ["M9", 103.864, 139.000], ["M9", 103.864, 141.000], ["M9", 103.864, 143.000], ["M9", 103.864, 145.000], ["M9", 97.864, 135.000], ["M9", 97.864, 137.000], ["M9", 97.864, 139.000], ["M9", 97.864, 141.000], ["M9", 97.864, 143.000], ["M9", 97.864, 145.000],
+    ["M9", 61.864, 175.000], ["M9", 61.864, 177.000], ["M9", 61.864, 179.000], ["M9", 61.864, 181.000], ["M9", 61.864, 183.000], ["M9", 61.864, 185.000], ["M9", 55.864, 175.000], ["M9", 55.864, 177.000], ["M9", 55.864, 179.000], ["M9", 55.864, 181.000], ["M9", 55.864, 183.000], ["M9", 55.864, 185.000],
+    ["M9", 139.864, 175.000], ["M9", 139.864, 177.000], ["M9", 139.864, 179.000], ["M9", 139.864, 181.000], ["M9", 139.864, 183.000], ["M9", 139.864, 185.000],
+    ["M9", 19.864, 215.000], ["M9", 19.864, 217.000], ["M9", 19.864, 219.000], ["M9", 19.864, 221.000], ["M9", 19.864, 223.000], ["M9", 19.864, 225.000],
+    ["M9", 103.864, 215.000], ["M9", 103.864, 217.000], ["M9", 103.864, 219.000], ["M9", 103.864, 221.000], ["M9", 103.864, 223.000], ["M9", 103.864, 225.000], ["M9", 97.864, 215.000], ["M9", 97.864, 217.000], ["M9", 97.864, 219.000], ["M9", 97.864, 221.000], ["M9", 97.864, 223.000], ["M9", 97.864, 225.000],
+    ["M9", 61.864, 255.000], ["M9", 61.864, 257.000], ["M9", 61.864, 259.000], ["M9", 61.864, 261.000], ["M9", 61.864, 263.000], ["M9", 61.864, 265.000], ["M9", 55.864, 255.000], ["M9", 55.864, 257.000], ["M9", 55.864, 259.000], ["M9", 55.864, 261.000], ["M9", 55.864, 263.000], ["M9", 55.864, 265.000],
+    ["M9", 139.864, 255.000], ["M9", 139.864, 257.000], ["M9", 139.864, 259.000], ["M9", 139.864, 261.000], ["M9", 139.864, 263.000], ["M9", 139.864, 265.000],
+    ["M9", 19.864, 295.000], ["M9", 19.864, 297.000], ["M9", 19.864, 299.000], ["M9", 19.864, 301.000], ["M9", 19.864, 303.000], ["M9", 19.864, 305.000],
+    ["M9", 103.864, 295.000], ["M9", 103.864, 297.000], ["M9", 103.864, 299.000], ["M9", 103.864, 301.000], ["M9", 103.864, 303.000], ["M9", 103.864, 305.000], ["M9", 97.864, 295.000], ["M9", 97.864, 297.000], ["M9", 97.864, 299.000], ["M9", 97.864, 301.000], ["M9", 97.864, 303.000], ["M9", 97.864, 305.000],
+    ["M9", 61.864, 335.000], ["M9", 61.864, 337.000], ["M9", 61.864, 339.000], ["M9", 61.864, 341.000], ["M9", 61.864, 343.000], ["M9", 61.864, 345.000], ["M9", 55.864, 335.000], ["M9", 55.864, 337.000], ["M9", 55.864, 339.000], ["M9", 55.864, 341.000], ["M9", 55.864, 343.000], ["M9", 55.864, 345.000],
+    ["M9", 139.864, 335.000], ["M9", 139.864, 337.000], ["M9", 139.864, 339.000], ["M9", 139.864, 341.000], ["M9", 139.864, 343.000], ["M9", 139.864, 345.000],
+    ["M9", 19.864, 375.000], ["M9", 19.864, 377.000], ["M9", 19.864, 379.000], ["M9", 19.864, 381.000], ["M9", 19.864, 383.000], ["M9", 19.864, 385.000],
+    ["M9", 103.864, 375.000], ["M9", 103.864, 377.000], ["M9", 103.864, 379.000], ["M9", 103.864, 381.000], ["M9", 103.864, 383.000], ["M9", 103.864, 385.000], ["M9", 97.864, 375.000], ["M9", 97.864, 377.000], ["M9", 97.864, 379.000], ["M9", 97.864, 381.000], ["M9", 97.864, 383.000], ["M9", 97.864, 385.000],
+    ["M9", 61.864, 415.000], ["M9", 61.864, 417.000], ["M9", 61.864, 419.000], ["M9", 61.864, 421.000], ["M9", 61.864, 423.000], ["M9", 61.864, 425.000], ["M9", 55.864, 415.000], ["M9", 55.864, 417.000], ["M9", 55.864, 419.000], ["M9", 55.864, 421.000], ["M9", 55.864, 423.000], ["M9", 55.864, 425.000],
+    ["M9", 139.864, 415.000], ["M9", 139.864, 417.000], ["M9", 139.864, 419.000], ["M9", 139.864, 421.000], ["M9", 139.864, 423.000], ["M9", 139.864, 425.000],
+    ["M9", 19.864, 455.000], ["M9", 19.864, 457.000], ["M9", 19.864, 459.000], ["M9", 19.864, 461.000], ["M9", 19.864, 463.000], ["M9", 19.864, 465.000],
+    ["M9", 103.864, 455.000], ["M9", 103.864, 457.000], ["M9", 103.864, 459.000], ["M9", 103.864, 461.000], ["M9", 103.864, 463.000], ["M9", 103.864, 465.000], ["M9", 97.864, 455.000], ["M9", 97.864, 457.000], ["M9", 97.864, 459.000], ["M9", 97.864, 461.000], ["M9", 97.864, 463.000], ["M9", 97.864, 465.000],
 ]
 
 # ---------------------------------------------------------------------
