@@ -16,8 +16,10 @@ BUILD   ?= $(if $(filter narrow,$(OUTLINE)),build/narrow,build)
 export OUTLINE
 
 # The tile's stages read the slice's views of their own outline; a stage
-# that takes other views sets this on its command line
-SLICE_VIEW_DIR ?= $(BUILD)/slice/abstract
+# that takes other views sets this on its command line. It is assigned,
+# not defaulted, since a make for the narrow outline started from one for
+# the standard outline would otherwise inherit the standard's folder.
+SLICE_VIEW_DIR = $(BUILD)/slice/abstract
 export SLICE_VIEW_DIR
 
 # Sign-off configurations of the narrow outline carry its name
