@@ -1,35 +1,47 @@
 ..
    =====================================================================
-   handoff.rst          Checks run and not run on release 1.4
+   handoff.rst          Checks run and not run on release 1.5
    =====================================================================
 
 ########################################
-Tupungato-WSI hand-off note, release 1.4
+Tupungato-WSI hand-off note, release 1.5
 ########################################
 
 1 Release build
 ===============
 
-Release 1.4 of ``wsi_slice`` and ``wsi_tile`` was built from a clean
-checkout of commit 1eab609 with an empty build folder, by ``make
-signoff`` and then ``make handoff`` in the same tree. ``make signoff``
-built both levels from the RTL to GDS with core_clk at 909 ps, then both
-drills of the metal-only stage on those layouts, and judged all four
-with the release bars, under which an open item fails, and with the
-record check against ``runs/signoff.csv``. ``make timing-1ghz`` then
-timed the same layouts at 1,000 ps in the same tree. The run, its stage
-times, verdicts and the SHA256SUMS of both hand-off folders are
-recorded in Release 1.4 under ``runs/``. The hand-off items and what
-each assumes are given in the Tupungato-WSI integration notes (Views),
-and what changed for the integrator in their section 9.
+Release 1.5 of ``wsi_slice`` and ``wsi_tile`` comes in two outlines,
+each with its own hand-off. The standard outline was built from a clean
+checkout of commit 1c1f71a with an empty build folder, by ``make
+signoff`` and then ``make handoff`` in the same tree: both levels from
+the RTL to GDS with core_clk at 909 ps, both drills of the metal-only
+stage on those layouts, and all four sign-off runs with the release
+bars, under which an open item fails, and with the record check
+against ``runs/signoff.csv``. Its hand-off equals release 1.4's byte for
+byte (the SHA256SUMS of both records), so for the integrator the
+standard outline is release 1.4 unchanged.
 
-For the integrator, release 1.4 changes no pin, pin order, outline or
-supply: both LEF files and both pin files are release 1.3's byte for
-byte. The SDC files are the 909 ps set, and the 1,000 ps set is read
-from the same files with ``CORE_PERIOD_PS`` at 1000 (integration notes,
-section 9.1). The GDS, netlist, SPEF and timing views of each level are
-new. The drills are not part of the hand-off. Both levels and both
-drills gave SIGNOFF PASS, and flat timing and every own check passed.
+The narrow outline was built from a clean checkout of commit d5f6509,
+which adds to 1c1f71a its sign-off record and configuration, documents,
+and a fix by which ``make narrow`` passes the narrow slice's views to
+the tile's stages, by ``make narrow`` and then ``make narrow-handoff``: both
+levels to GDS in ``build/narrow``, the ``slice-narrow`` and
+``tile-narrow`` sign-off runs under the release bars and with the record
+check, and the own checks. ``make OUTLINE=narrow timing-1ghz`` then
+timed the narrow layouts at 1,000 ps in the same tree. No drill was
+built on the narrow outline and no metal-only change was run on it; it
+carries the same spares, and the metal-only stage applies to it
+unchanged.
+
+The runs, stage times, verdicts and the SHA256SUMS of all four hand-off
+folders are recorded in Release 1.5 under ``runs/``. The hand-off items
+and what each assumes are given in the Tupungato-WSI integration notes
+(Views), and what the narrow outline changes for the integrator in
+their section 9.1. Both levels and both drills of the standard
+outline and both levels of the narrow outline gave SIGNOFF PASS, and
+every own check passed but the narrow outline's flat timing, which met
+setup and hold and missed the arrival spread at SS, 15.4 ps against
+15 ps: the narrow outline is not signed off in full.
 
 2 Checks run
 ============
@@ -37,10 +49,12 @@ drills gave SIGNOFF PASS, and flat timing and every own check passed.
 2.1 Sign-off command
 --------------------
 
-The sign-off command judged each level and each drill in one whole run.
-Its checks are given in the following table, with the tool that ran each
-and its result on the release build. Every check passed in all four
-runs, and the drills' figures are in the Spare cells and drills record.
+The sign-off command judged each level and each drill of the standard
+outline, and each level of the narrow outline, in one whole run. Its
+checks are given in the following table, with the tool that ran each
+and its result on the release builds, standard first and narrow after
+it where they differ. Every check passed in all six runs, and the
+drills' figures are in the Spare cells and drills record.
 
 ============  ==================  ===================  =================  ====================================
 Check         Tool                Modes                Corners            Result, slice and tile
@@ -65,13 +79,17 @@ macros, grid
 routing       OpenROAD            None                 None               No open, short or rule fault
 power, ir     OpenROAD            func, workload       TT                 At 909 ps: slice 26.64 mW, 0.36%
                                                                           VDD, 0.39% VSS; tile 217.5 mW,
-                                                                          2.17% VDD, 2.34% VSS
+                                                                          2.17% VDD, 2.34% VSS. Narrow:
+                                                                          slice 26.64 mW, 0.28% and 0.32%;
+                                                                          tile 217.5 mW, 1.72% and 2.43%
 drc           KLayout deck        None                 None               On a sample of windows (section 3)
 lvs           Sign-off command    None                 None               Connectivity only (section 3)
 parasitics    OpenROAD            None                 SS, TT, FF         Every loaded net annotated
 slack         OpenSTA             func, shift, mbist   SS, TT, FF         At 909 ps: slice setup +99.4 ps,
                                                                           hold +7.0 ps; tile setup +67.3 ps,
-                                                                          hold +8.0 ps
+                                                                          hold +8.0 ps. Narrow: slice +85.7
+                                                                          and +6.4 ps, tile +69.3 and
+                                                                          +7.3 ps
 clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port registers near
                                                                           the mean
 electrical    OpenSTA             func, shift, mbist   SS, TT, FF         Slew and capacitance in limits
@@ -86,25 +104,33 @@ faults        Sign-off command    None                 None               Tile o
                                                                           fails the bench
 frozen        Sign-off command    None                 None               Drills only: base layers, pins, pin
                                                                           order, outline and the held layers
-                                                                          as in the released layout
+                                                                          as in the released layout; not
+                                                                          applicable to the narrow runs
 record        Sign-off command    None                 None               Figures within 2% of the record
 ============  ==================  ===================  =================  ====================================
 
 2.2 Own checks
 --------------
 
-The project's own checks are given in the following table. ``make
-signoff`` runs the first ten, and CI runs the two after them on every
-landing. The last three ran outside both, in the working tree on the
-same layouts, which the release run rebuilt byte for byte; the DRC draws
-were not run on release 1.4's layouts.
+The project's own checks are given in the following table, with the
+standard outline's results first. ``make signoff`` runs the first ten
+on the standard outline, and ``make narrow`` all of them but the depth
+check, the drill cases and the metal-only check on the narrow outline.
+CI runs the two after them on every landing, for both outlines. The
+last three ran outside these, in working trees on the same layouts,
+which the release runs rebuilt byte for byte; the DRC draws were not
+run on release 1.5's layouts.
 
 ====================  =================  ==================  ========  ====================================
 Check                 Tool               Modes               Corners   Result
 ====================  =================  ==================  ========  ====================================
 Flat timing           sta, one session   func, shift, mbist  SS, FF    At 909 ps: setup +64.2 ps (SS), hold
                       a corner                                         +8.6 ps (FF); arrival spread 11.7 ps
-                                                                       (SS) and 10.5 ps (FF)
+                                                                       (SS) and 10.5 ps (FF). Narrow:
+                                                                       setup +65.6 ps (SS), hold
+                                                                       +7.8 ps (FF); arrival spread
+                                                                       15.4 ps at SS, over the 15 ps
+                                                                       bound, and 11.0 ps at FF
 Scan shift            Verilator          Shift, no delays    None      113 chains shift through; the
                                                                        slice's 14 of 343 flops
 Targets               Script             None                None      Utilization, SLVT, chains and
@@ -129,9 +155,12 @@ Early sign-off        Sign-off command   func, shift, mbist  None      Taps, con
                                                                        the placed slice and tile, with
                                                                        ideal clocks
 Hold buffers          Script             None                None      Slice 497, tile level 192, spares
-                                                                       apart
+                                                                       apart. Narrow: 391 and 136
 Setup by class        Router's timer     func, mbist         SS        Every class of both levels positive
-                                                                       at 909 ps (Release 1.4 record)
+                                                                       at 909 ps (Release 1.4 record).
+                                                                       Narrow: at placement only, every
+                                                                       class positive (narrow trial
+                                                                       record)
 Drill pictures        Script             None                None      The changed nets of each drill
 ====================  =================  ==================  ========  ====================================
 
@@ -145,16 +174,23 @@ in the following table with the reason.
 Item                                Extent and reason
 ==================================  ==============================================================
 DRC                                 The deck runs on a sample of 10 um windows: 36 of the slice's
-                                    96 and 170 of the tile's 850 in a run. ASAP7 has no sign-off
-                                    deck, and markers in the rules that stock blocks break are
-                                    not judged. The further draws (``make drc-draws``) were not
-                                    run on release 1.4's layouts; on release 1.3's, all draws of
-                                    a level together covered 85.8% of the slice's die and 43.6%
-                                    of the tile's. The rest of each die was not checked.
-Metal-only drills                   Signed off as changes of the released layouts. No timing or
+                                    96 and 170 of the tile's 850 in a run (narrow: 36 of 84 and
+                                    150 of 750). ASAP7 has no sign-off deck, and markers in the
+                                    rules that stock blocks break are not judged. The further
+                                    draws (``make drc-draws``) were not run on release 1.4's or
+                                    1.5's layouts; on release 1.3's, all draws of a level
+                                    together covered 85.8% of the slice's die and 43.6% of the
+                                    tile's. The rest of each die was not checked.
+Metal-only drills                   Signed off as changes of the standard layouts. No timing or
                                     drop analysis was run on the whole tile with the drilled
                                     slice, since no drill is released. M1 is not held, because
-                                    every pin that a change connects takes a new VIA12.
+                                    every pin that a change connects takes a new VIA12. No drill
+                                    was built on the narrow outline and no metal-only change was
+                                    run on it; it carries the same spares.
+Narrow outline, final classes       Setup by class (``make timing-classes``) was not run on the
+                                    narrow final layouts; it was read at placement, and sign-off
+                                    timed every path. The elastic buffer depth check ran in the
+                                    standard build alone, on the same RTL.
 LVS                                 The GDS's metal and vias are traced to the cells' pins. No
                                     device is extracted, since ASAP7 has no LVS deck, and the
                                     slices are traced to their pins at the tile.

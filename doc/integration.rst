@@ -24,7 +24,9 @@ Item                     Value
 Top module               wsi_tile
 Hardened partition       wsi_slice, placed eight times (four mirrored)
 Macros                   40 x fakeregfile_128x64
-Outline                  162.864 x 496.8 um, fixed at RTL freeze
+Outline                  162.864 x 496.8 um, fixed at RTL freeze (standard);
+                         145.584 x 496.8 um (narrow outline, from release
+                         1.5, section 9.1)
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
 Cells                    135,323 over both levels (release 1.1)
@@ -39,9 +41,11 @@ are given in the Tupungato-WSI design specification.
 
 The hand-off of each level is built by ``make handoff`` after ``make
 signoff``, into ``build/handoff/slice`` and ``build/handoff/tile``, with a
-``SHA256SUMS`` file in each folder. It holds release 1.3 (section 9).
-Its items are given in the following table. TOP is ``wsi_slice`` or
-``wsi_tile``.
+``SHA256SUMS`` file in each folder; ``make narrow-handoff`` after ``make
+narrow`` writes the narrow outline's into ``build/narrow/handoff``. Both
+hold the same items, given in the following table. TOP is ``wsi_slice``
+or ``wsi_tile``; the two outlines share these cell names, so one library
+holds only one of them.
 
 ==============  =========================  ====================================  ================================
 Item            File                       Made by                               Assumes
@@ -148,7 +152,7 @@ cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
 
 ``core_clk`` must run during a core reset. From release 1.4 the tile is
 closed at 909 ps (1.1 GHz), and the same layouts serve 1.0 GHz parts at
-1,000 ps (section 9.1).
+1,000 ps (section 9.2).
 
 ``core_clk`` enters at the spine on the west edge. The tile's tree brings
 the spine's registers and all eight slices to one mean arrival at SS and
@@ -339,7 +343,57 @@ workload the tile draws 208.1 mW, about 2.6 W/mm2, and its drop reads
 9 Changes
 =========
 
-9.1 Release 1.4
+9.1 Release 1.5
+---------------
+
+Release 1.5 adds the narrow outline beside the standard one. The
+standard outline is release 1.4's layout: its hand-off equals release
+1.4's byte for byte (Release 1.5 record), so nothing changes for an
+integrator who takes it. The narrow outline is a derivative at 60% slice utilization and the same
+height (Tupungato-WSI design specification, Narrow outline), from the
+same RTL, netlists, constraints, grade and flow. For an integrator who
+takes the narrow outline it changes the following against the standard
+one.
+
+- Cell names: the narrow views keep ``wsi_slice`` and ``wsi_tile``, so
+  one library holds either the standard or the narrow views, not both.
+- Die: the slice is 133.488 x 50.760 um (standard 150.768 x 50.760 um)
+  and the tile 145.584 x 496.8 um (162.864 x 496.8 um). The tile keeps
+  its height and its west edge; its east edge moves 17.28 um west.
+- West edge: unchanged, pin for pin, at both levels. The tile's link,
+  register, scan, BIST, clock and reset pins and the slice's link pins
+  stand where they stood.
+- East edge: every row pin stands at the same y on the new edge, 17.28 um
+  further west, at both levels.
+- South edge of the slice: the groups keep their order and their shares
+  of the edge, so each pin moves west, by up to 15 um (merge pins at
+  113.5 to 116.1 um against 128.2 to 131.1 um; design specification,
+  Narrow outline, Pins). The tile has no pins on its north and south
+  edges.
+- Power and drop: in the sustained workload at 909 ps each narrow slice
+  draws 26.64 mW, of which 11.57 mW logic, and the narrow tile 217.5 mW,
+  with 96.88 mW of logic in all, as the standard outline does within
+  0.02 mW. The narrow tile's drop reads 1.72% on VDD and 2.43% on VSS
+  against its 2.5% share (standard 2.17% and 2.34%), and the narrow
+  slice's 0.28% and 0.32% against 0.5% (standard 0.36% and 0.39%). The
+  narrow tile's VSS drop peaks at slice 0's load point, (72.8, 470.1) um.
+- Grid and pads: the pad model follows the same rule (10 um pads, VDD
+  and VSS alternating on a 40 um grid starting half a pitch inside the
+  die) and gives the same 4 x 12 pads, centres at x 20, 60, 100 and
+  140 um. The narrow tile's M8 and M9 straps are 2.0 um wide with 1.0 um
+  spacing (standard 1.8 and 1.2 um), on the same 6 um pitch.
+- Timing: the same SDC files, the same port budgets and the same grade;
+  the mean register arrival and the timing views are the narrow layout's
+  own (the tile's mean register arrival is 381.1 ps at SS, against the
+  standard's 370.5 ps). Flat timing reads the means of the spine and the
+  eight slices 15.4 ps apart at SS, over the 15 ps that the narrow
+  outline is held to, and 11.0 ps apart at FF; setup and hold are met
+  flat. The narrow outline is therefore not signed off in full (Release
+  1.5 record, section 4.1).
+- No metal-only change was run on the narrow outline. It carries the
+  same spares, and the metal-only stage applies to it unchanged.
+
+9.2 Release 1.4
 ---------------
 
 Release 1.4 is the 1.1 GHz grade: both levels are closed with core_clk
@@ -377,7 +431,7 @@ following.
 - The GDS, netlists, SPEF and timing views are new. The tile's mean
   register arrival is 370.5 ps at SS, as sign-off measures it.
 
-9.2 Release 1.3
+9.3 Release 1.3
 ---------------
 
 Release 1.3 holds the function of release 1.2 and lays out both levels
@@ -411,7 +465,7 @@ For the integrator it changes the following.
   The two drills of the release, which are not released, changed V1 to
   M5 of the slice and V1 to M6 of the tile.
 
-9.3 Release 1.2
+9.4 Release 1.2
 ---------------
 
 Release 1.2 holds the function of release 1.1, with the overrun rule now
@@ -436,7 +490,7 @@ changes the following.
   the mean register arrival at SS (26 to 30 ps at FF). This is inside
   the hardened slice and changes no port budget.
 
-9.4 Release 1.1
+9.5 Release 1.1
 ---------------
 
 Release 1.1 discards a flit that a link partner sends without credit

@@ -1571,6 +1571,8 @@ Slice spare clusters, east band      c11, c12 at x 114.0;         c11, c12 at x 
                                      c13, c14 at x 138.0          c13, c14 at x 123.6
 Tile spine spare groups (x)          65, 105, 145                 65, 105, 135
 Tile channel spare groups (x)        25, 65, 105, 145             25, 65, 105, 135
+Tile M8 and M9 straps, width and     1.8 and 1.2 um               2.0 and 1.0 um
+spacing (pitch 6 um a pair)
 ===================================  ===========================  ===========================
 
 The west band clusters stand at y 12.7 and 38.1 um in both outlines, as
@@ -1653,13 +1655,23 @@ at about 12%. The channels stay 10.8 um, inside the limit of 12 um.
 17.6 Pads and power plan
 ------------------------
 
-The grid is that of section 10.1 on the narrower die, and the pad model
-follows the same rule: pads of 10 um, VDD and VSS alternating on a 40 um
-grid starting half a pitch inside the die, each fed along its net's M9
-straps. On the 145.584 um die the rule gives the same 4 x 12 pads as on
-the standard's 162.864 um die, with centres at x 20, 60, 100 and 140 um,
-and the east column's straps inside the core (``scripts/pad_sources.py``
-prints the same feed points for both). The IR shares (section 10.2),
+The grid is that of section 10.1 on the narrower die, but for the tile's
+M8 and M9 straps, which take the widest that the rules allow, 2.0 um
+with 1.0 um spacing, on the same 6 um pitch. With the standard's 1.8 um
+straps the narrow tile's first sign-off run read 2.516% static drop on
+VSS at slice 0's load point (72.8, 470.1) um, over the tile's 2.5%
+share: the slice's middle, where the analysis takes its current as
+entering, stands 27 um from the nearest VSS pad column (x 100 um)
+against the standard's 19 um, and the pad array ends at y 460 um, south
+of slice 0's load. The wider straps read 2.43% there (Release 1.5
+record). The pad model follows the same rule: pads of 10 um, VDD and VSS
+alternating on a 40 um grid starting half a pitch inside the die, each
+fed along its net's M9 straps. On the 145.584 um die the rule gives the
+same 4 x 12 pads as on the standard's 162.864 um die, with centres at x
+20, 60, 100 and 140 um, and the east column's straps inside the core
+(``scripts/pad_sources.py`` prints the same feed points for both with
+the same straps; with the narrow tile's straps the points under each pad
+move 0.2 um west with the strap centres). The IR shares (section 10.2),
 the 3 mW of each macro and the logic power bounds of release 1.4 stand.
 A narrow slice holds the same logic at higher density, so its power and
 drop are expected at the standard's; the Release 1.5 record gives them.

@@ -7,10 +7,105 @@
 Tupungato-WSI release notes
 #################################################
 
-Release 1.4
+Release 1.5
 ###########
 
 1 Contents
+==========
+
+Release 1.5 adds the narrow outline beside the standard one: a
+derivative at 60% slice utilization and the same height, from the same
+RTL, synthesized netlists, constraints, 909 ps grade and flow scripts
+(Tupungato-WSI design specification, Narrow outline). The standard
+outline stays the product that the requirements specify, at 53%.
+The standard outline was built from a clean checkout of commit 1c1f71a
+by ``make signoff`` and ``make handoff``, and its hand-off equals
+release 1.4's byte for byte. The narrow outline was built from a clean
+checkout of commit d5f6509, which adds its sign-off record and
+configuration, documents, and a fix by which ``make narrow`` passes the
+narrow slice's views to the tile, by ``make narrow`` and ``make
+narrow-handoff`` (runs/release-1.5.rst). The standard build
+gave SIGNOFF PASS for both levels and both drills, with every own check
+passing. The narrow build gave SIGNOFF PASS for both levels under the
+release bars, and every own check passed but flat timing, whose arrival
+spread at SS read 15.4 ps against 15 ps; the narrow outline is not
+signed off in full.
+
+The changes are given in the following list.
+
+- Outline table: every value that differs between the outlines stands
+  in ``flow/lib/outlines.tcl``, one row each; ``OUTLINE`` chooses the
+  row and the build folder (``build/`` or ``build/narrow/``). The
+  standard row keeps release 1.4's values.
+- Narrow slice: die 133.488 x 50.760 um, macro row 22.4 um from the
+  core's west edge with the standard's 6.0 um channels, spare clusters
+  placed again by the plan's rule, south-edge pins along the shorter
+  edge and east-edge pins at the same y on the new edge.
+- Narrow tile: die 145.584 x 496.8 um, the spine's fence, spare groups
+  and pin columns on the narrower core, and M8 and M9 straps of 2.0 um
+  at the same 6 um pitch, since its VSS drop read 2.52% with the
+  standard's 1.8 um straps (Release 1.5 record).
+- ``make narrow`` and ``make narrow-handoff`` build, sign off and hand
+  off the narrow outline; ``signoff/slice-narrow.toml`` and
+  ``signoff/tile-narrow.toml`` include its locked limits.
+- The floorplan and target checks hold each outline to its own
+  utilization (53% standard, 60% narrow).
+- CI no longer runs the elastic buffer depth check, which ``make
+  signoff`` keeps; it runs the narrow slice's placement, its early and
+  floorplan checks, and the narrow tile's early check on its
+  synthesized netlist.
+
+The main figures of release 1.5 are given in the following table.
+
+============================  ==================  ==================
+Figure                        Narrow slice        Narrow tile
+============================  ==================  ==================
+Outline (um)                  133.488 x 50.760    145.584 x 496.800
+Die area                      6,775.9 um2         72,326 um2
+core_clk                      909 ps              909 ps
+Utilization as placed         61.9% (target 60%)
+Hold buffers                  391                 136 at the tile level
+Setup WNS, SS                 +85.7 ps            +69.3 ps
+Hold WNS, FF                  +6.4 ps             +7.3 ps
+Mean clock arrival, SS        196.3 ps            381.1 ps
+Arrival spread, SS / FF                           15.4 ps (missed) / 11.0 ps
+Static IR drop, VDD / VSS     0.28% / 0.32%       1.72% / 2.43%
+Power, workload at TT         26.64 mW            217.5 mW
+Logic power, without macros   11.57 mW            4.34 mW, 96.88 mW in all
+Flat setup / hold                                 +65.6 ps SS / +7.8 ps FF
+============================  ==================  ==================
+
+The standard outline's figures are release 1.4's (section 3 below).
+
+2 Known weak points
+===================
+
+- The narrow outline is not signed off in full: flat timing reads the
+  clock arrival spread at SS as 15.4 ps against 15 ps (11.0 ps at FF),
+  and ``make narrow`` ends with one miss, ``flat-timing``. Both sign-off
+  runs passed under the release bars, and setup and hold are met flat.
+- The narrow tile's VSS drop reads 2.43% against 2.5%, reached with M8
+  and M9 straps of 2.0 um, the widest that the rules allow; with the
+  standard's 1.8 um straps it read 2.52%.
+- The narrow slice's logic power reads 11.57 mW against 11.66 mW, as
+  the standard's does.
+- The narrow slice's east band is 36.76 um, 0.14 um under the width that
+  its logic needs at the placer's density of 0.65; it places at 60.8%.
+- No drill is built on the narrow outline, and no metal-only change was
+  run on it.
+- ``make OUTLINE=narrow early-tile`` on the synthesized netlist fails in
+  a tree that holds the narrow slice's final views: with the slices'
+  timing views read, the two chain-entry exceptions match no path before
+  the chains are stitched. CI, which builds no slice views, passes it.
+- The standard and the narrow outline were built from two commits. The
+  later one's makefile change gives the standard build the same slice
+  views as before; the standard build was not run from it.
+- The weak points of release 1.4 below stand for both outlines.
+
+Release 1.4
+###########
+
+3 Contents
 ==========
 
 Release 1.4 is the 1.1 GHz grade: both levels are closed with core_clk
@@ -64,7 +159,7 @@ Logic power, without macros   11.57 mW            4.36 mW, 96.90 mW in all
 Flat setup / hold                                 +64.2 ps SS / +8.6 ps FF
 ============================  ==================  ==================
 
-2 Known weak points
+4 Known weak points
 ===================
 
 - Synthesis runs at the 1.0 GHz set to keep release 1.3's netlists; the
@@ -84,7 +179,7 @@ Flat setup / hold                                 +64.2 ps SS / +8.6 ps FF
 Release 1.3
 ###########
 
-3 Contents
+5 Contents
 ==========
 
 Release 1.3 holds the function of release 1.2 and lays out both levels
@@ -135,7 +230,7 @@ Logic power, without macros   10.45 mW            3.90 mW, 87.5 mW in all
 Flat setup / hold                                 +85.3 ps SS / +10.1 ps FF
 ============================  ==================  ==================
 
-4 Known weak points
+6 Known weak points
 ===================
 
 - The tile level's hold buffers rose from 54 to 235, 185 of them at the
@@ -154,7 +249,7 @@ Flat setup / hold                                 +85.3 ps SS / +10.1 ps FF
 Release 1.2
 ###########
 
-5 Contents
+7 Contents
 ==========
 
 Release 1.2 holds the same function as release 1.1, with the overrun
@@ -199,7 +294,7 @@ Logic power, without macros   10.46 mW            3.90 mW, 87.5 mW in all
 Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 ============================  ==================  ==================
 
-6 Known weak points
+8 Known weak points
 ===================
 
 - Hold is tight at FF: +3.8 ps at the slice's first flop of a chain and
@@ -214,7 +309,7 @@ Flat setup / hold                                 +90.9 ps SS / +8.5 ps FF
 Release 1.1
 ###########
 
-7 Contents
+9 Contents
 ==========
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
@@ -272,8 +367,8 @@ Power, workload at TT         26.0 mW             211.9 mW
 Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 ============================  ==================  ==================
 
-8 Known weak points
-===================
+10 Known weak points
+====================
 
 - The tile's sign-off is open on its frozen check alone, a fault of the
   sign-off command (section 3).
@@ -292,8 +387,8 @@ Flat setup / hold                                 +44.1 ps SS / +7.0 ps FF
 Release 1.0
 ###########
 
-9 Contents
-==========
+11 Contents
+===========
 
 Release 1.0 holds the hardened slice ``wsi_slice`` and the tile
 ``wsi_tile`` with its eight slices, the spine and 40 staging macros, in
@@ -317,7 +412,7 @@ Static IR drop, VDD / VSS     0.49% / 0.33%       2.11% / 2.28%
 Power, workload at TT         26.0 mW             211.9 mW
 ============================  ==================  ==================
 
-10 Changes since the first sign-off
+12 Changes since the first sign-off
 ===================================
 
 The first sign-off of both levels (slice run 5, tile run 4) was followed
@@ -339,7 +434,7 @@ by these changes, each recorded under ``runs/``:
 - The design specification gives the corrected planned size with its
   counts by unit.
 
-11 Known weak points
+13 Known weak points
 ====================
 
 - The slice's static drop on VDD, 0.49%, is within 0.01% of its share.

@@ -24,7 +24,10 @@ figures of the last full run of each level are also kept in
 ``runs/signoff.csv``, which ``signoff run`` writes with ``--record``.
 The baseline row is release 1.3's layouts timed at 909 ps in the
 router's timer at SS alone, func mode, its TNS summed over the failing
-classes. Tile run 11 failed on the exceptions check alone, two chain
+classes. The narrow outline's runs are named n-slice and n-tile; n-tile
+1 failed on the tile's static drop alone (2.516% on VSS against 2.5%),
+and n-tile 2 is the same flow with the narrow tile's wider M8 and M9
+straps. Tile run 11 failed on the exceptions check alone, two chain
 bounds without a comment above them, which commit 4b82889 added; the
 layout did not change.
 
@@ -76,4 +79,10 @@ tile 11   d1efae7  Sign-off, fail  +67.3     0         +8.0       0         0   
 crc-seen  c50f4a3  Sign-off, pass  +99.4     0         +6.9       0         0        2,692.0     Release 1.4, section 6
 map-lock  662d554  Sign-off, pass  +66.9     0         +8.0       0         0        1,035.5     Release 1.4, section 6
 1.4       1eab609  Release, pass   +67.3     0         +8.0       0         0        1,035.5     Release 1.4
+n-slice   12e6be7  Sign-off, pass  +85.7     0         +6.4       0         0        2,683.5     Narrow trial; Release 1.5,
+                                                                                                    section 4
+n-tile 1  12e6be7  Sign-off, fail  +71.9     0         +6.7       0         0        975.1       Narrow trial, section 7
+n-tile 2  f7f3620  Sign-off, pass  +69.3     0         +7.3       0         0        975.5       Release 1.5, section 4
+1.5       1c1f71a  Release, pass   +67.3     0         +8.0       0         0        1,035.5     Release 1.5 (standard)
+1.5 n     d5f6509  Release, pass   +69.3     0         +7.3       0         0        975.5       Release 1.5 (narrow)
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
