@@ -27,8 +27,8 @@ folder and a copy of the locked files beside the tree.
   ``tile-narrow`` under the release bars with the record check, and the
   own checks but the drills' and the depth check.
 
-Commit d5f6509 adds to 1c1f71a the narrow outline's sign-off record
-(its rows of ``runs/signoff.csv`` and the tile's pad feed points in
+Commit d5f6509 adds to 1c1f71a the narrow outline's sign-off record (its
+rows of ``runs/signoff.csv`` and the tile's pad feed points in
 ``signoff/tile-narrow.toml``), its trial record, documents, and one
 makefile change: ``SLICE_VIEW_DIR`` is assigned from the outline's build
 folder instead of defaulted, since a first ``make narrow`` from commit
@@ -36,8 +36,13 @@ folder instead of defaulted, since a first ``make narrow`` from commit
 floorplan, which stopped on the missing ``build/slice/abstract`` after
 143 s. The standard build reads the same ``SLICE_VIEW_DIR`` from both
 commits and none of the other files but ``runs/signoff.csv``, whose
-standard rows are unchanged; it was not run again from d5f6509. Both ran side by side on a machine of
-15 cores, each stage at 8 threads and each sign-off run at 8 cores.
+standard rows are unchanged; it was not run again from d5f6509. Both ran
+side by side on a machine of 15 cores, each stage at 8 threads and each
+sign-off run at 8 cores. A first ``make signoff`` of the standard
+outline, from commit f7f3620, had stopped after 572 s at the tile
+drill's metal-only stage, which the outline table's default sent to
+``build/map-lock/slice`` for the slice's views; commit 1c1f71a restored
+that default, and the standard build above was started afresh from it.
 
 The verdict lines are these.
 
