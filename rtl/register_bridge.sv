@@ -7,6 +7,7 @@ module register_bridge
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          cfg_rst_n,
 
   // Register port
   input  logic                          request,
@@ -31,10 +32,16 @@ module register_bridge
 
   // Targets 9 to 15 have no registers
   localparam logic [3:0] TARGET_SPINE = 4'd8;
+  localparam int         SETTLE_W     = 4;
 
   logic                      request_sync;
+  logic                      cfg_released;
+  logic [SETTLE_W-1:0]       cfg_settle_q;
+  logic                      cfg_settled;
   logic                      ack_q;
   logic                      pending_q;
+  logic                      issued_q;
+  logic                      orphan_q;
   logic [3:0]                target_q;
   logic [SLICES-1:0]         csr_valid_q;
   logic                      write_q;
@@ -43,9 +50,14 @@ module register_bridge
   logic [31:0]               read_data_q;
 
   logic                      start;
+  logic                      discard;
   logic                      target_ready;
   logic                      complete;
   logic [31:0]               target_rdata;
+
+  function automatic logic [SLICES-1:0] slice_select(input logic [3:0] target);
+    return target[3] ? '0 : SLICES'(1) << target[2:0];
+  endfunction
 
   synchronizer u_request_sync (
     .clk        (clk),
@@ -53,24 +65,73 @@ module register_bridge
     .level_sync (request_sync)
   );
 
-  assign start = request_sync & ~ack_q & ~pending_q;
+  // ===================================================================
+  // Release of the cfg reset
+  // ===================================================================
+
+  synchronizer u_cfg_reset_sync (
+    .clk        (clk),
+    .level      (cfg_rst_n),
+    .level_sync (cfg_released)
+  );
+
+  // A held request was captured before power-up or before a cfg reset
+  // that ended together with the core reset. The count tells such a
+  // release from one well before the core reset ends, which must keep
+  // the request.
+  always_ff @(posedge clk) begin
+    if (!cfg_released) begin
+      cfg_settle_q <= '0;
+    end else if (!cfg_settled) begin
+      cfg_settle_q <= cfg_settle_q + 1'b1;
+    end
+  end
+
+  assign cfg_settled = &cfg_settle_q;
 
   // ===================================================================
   // Access
   // ===================================================================
 
+  // A request is captured during a core reset too, and is issued once
+  // the reset ends. The pending flag therefore has no reset.
+  assign start   = request_sync & ~ack_q & ~pending_q;
+  assign discard = ~issued_q & ~cfg_settled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_q   <= 1'b0;
+      issued_q    <= 1'b0;
       csr_valid_q <= '0;
+      if (start) begin
+        pending_q <= 1'b1;
+      end
     end else if (start) begin
       pending_q   <= 1'b1;
-      csr_valid_q <= (hold_addr[15] == 1'b0) ? SLICES'(1) << hold_addr[14:12] : '0;
+      issued_q    <= 1'b1;
+      csr_valid_q <= slice_select(hold_addr[15:12]);
+    end else if (discard) begin
+      pending_q   <= 1'b0;
+      csr_valid_q <= '0;
+    end else if (pending_q & ~issued_q) begin
+      issued_q    <= 1'b1;
+      csr_valid_q <= slice_select(target_q);
     end else begin
       csr_valid_q <= '0;
       if (complete) begin
         pending_q <= 1'b0;
+        issued_q  <= 1'b0;
       end
+    end
+  end
+
+  // A request whose level fell before it completed was cut by a cfg
+  // reset. It is still performed, but the level seen at its completion
+  // belongs to a later request and must not be acknowledged.
+  always_ff @(posedge clk) begin
+    if (start | ~pending_q) begin
+      orphan_q <= 1'b0;
+    end else if (!request_sync) begin
+      orphan_q <= 1'b1;
     end
   end
 
@@ -95,8 +156,8 @@ module register_bridge
     end
   end
 
-  assign complete     = pending_q & target_ready & ~rst;
-  assign spine_access = pending_q & (target_q == TARGET_SPINE) & ~rst;
+  assign complete     = pending_q & issued_q & target_ready & ~rst;
+  assign spine_access = pending_q & issued_q & (target_q == TARGET_SPINE) & ~rst;
 
   // ===================================================================
   // Acknowledge and read data
@@ -104,9 +165,9 @@ module register_bridge
 
   // Neither register is cleared by a core reset. An acknowledge already
   // raised survives with the data read before the reset, and one not yet
-  // raised is raised by the repeated access after it.
+  // raised is raised by the access held through it.
   always_ff @(posedge clk) begin
-    ack_q <= request_sync & (ack_q | complete);
+    ack_q <= request_sync & (ack_q | (complete & ~orphan_q));
   end
 
   always_ff @(posedge clk) begin

@@ -143,6 +143,7 @@ module wsi_spine
   register_bridge u_register_bridge (
     .clk          (core_clk),
     .rst          (spine_rst_q),
+    .cfg_rst_n    (cfg_rst_n),
     .request      (request),
     .hold_write   (hold_write),
     .hold_addr    (hold_addr),

@@ -1471,6 +1471,42 @@ module tb_tile;
     expect_read(spine_address(SPINE_GROUP_MAP), GROUP_MAP_RESET, "read in the first cfg_clk cycle after a core reset");
     wait_running();
 
+    // A write made during a core reset and cut by a cfg reset before the
+    // core reset ends is in flight, so it is performed once after the
+    // core reset and not undone
+    begin
+      logic [23:0] held_map;
+      held_map = permuted_map(6);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      wait_cycles(8);
+      @(posedge cfg_clk);
+      reg_write <= 1'b1;
+      reg_addr  <= spine_address(SPINE_GROUP_MAP);
+      reg_wdata <= {8'h0, held_map};
+      reg_req   <= 1'b1;
+      repeat (4) @(posedge cfg_clk);
+      #1.0;
+      cfg_rst_n = 1'b0;
+      cfg_reset_active = 1;
+      reg_req <= 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      #1.0;
+      cfg_rst_n = 1'b1;
+      cfg_reset_active = 0;
+      wait_cycles(20);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait (core_state != IN_RESET);
+      spine_model.map_write_requested(held_map);
+      wait_running();
+      repeat (6) @(posedge core_clk);
+      spine_model.map_write_settled();
+      expect_read(spine_address(SPINE_GROUP_MAP), {8'h0, held_map},
+                  "write made during a core reset and cut by a cfg reset before the core reset ended");
+      write_group_map(GROUP_MAP_RESET[23:0]);
+    end
+
     // The shortest core reset, in mid-traffic
     set_traffic(100, 10, 3);
     wait_cycles(100);
