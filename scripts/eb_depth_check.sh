@@ -25,7 +25,7 @@ design=${DESIGN_JSON:-design.json}
 bench_dir=${BENCH_DIR:-build/bench/depth}
 depths=("$@")
 if [ ${#depths[@]} -eq 0 ]; then
-    depths=(2 4 6)
+    depths=(2 3 4 5 6)
 fi
 icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 for needed in "$icg_model" model/fakeregfile_128x64.sv "$design"; do
@@ -106,4 +106,4 @@ if [ $misses -gt 0 ]; then
     echo "eb_depth_check: $misses misses"
     exit 1
 fi
-echo "eb_depth_check: every depth holds one flit a cycle within 12 cycles"
+echo "eb_depth_check: depths ${depths[*]} each hold one flit a cycle within 12 cycles"
