@@ -4,10 +4,12 @@
 
 # A change folder holds the RTL patch, the bench patch and one change
 # file per level (slice.tcl or tile.tcl) that maps each new gate onto a
-# named spare. The drills of the release run on the final layouts of
-# both levels; make may be given another folder with METAL_ECO.
+# named spare. The release's drill runs on the final slice. The tile has
+# no drill on its present layout, so its stage runs only when
+# METAL_ECO_tile names a folder. Either level takes another folder
+# through METAL_ECO_slice or METAL_ECO_tile.
 DRILL_slice := eco/crc-seen
-DRILL_tile  := eco/map-lock
+DRILL_tile  :=
 
 METAL_ECO_FILES := flow/lib/metal_eco.tcl scripts/splice_nets.py scripts/metal_only_check.py
 
@@ -88,8 +90,12 @@ metal-eco-$(1): $$(METAL_FINAL_$(1)) $$(METAL_$(1))/1_synth.v $$(METAL_$(1))/6_f
 
 endef
 
+METAL_ECO_tile ?= $(DRILL_tile)
+
 $(eval $(call metal_eco_level,slice,wsi_slice,$(SLICE_SDC)))
+ifneq ($(METAL_ECO_tile),)
 $(eval $(call metal_eco_level,tile,wsi_tile,$(TILE_SDC)))
+endif
 
 # ---------------------------------------------------------------------
 # GDS
@@ -102,13 +108,17 @@ $(METAL_slice)/6_final.gds: $(METAL_slice)/6_final.def $(SLICE_GDS_LEFS) $(SLICE
 	    || { tail -20 $(METAL_slice)/logs/gds.log; exit 1; }
 	@grep '^gds:' $(METAL_slice)/logs/gds.log
 
-# The tile drill keeps the released slices
+ifneq ($(METAL_ECO_tile),)
+
+# The tile's change keeps the released slices
 $(METAL_tile)/6_final.gds: $(METAL_tile)/6_final.def $(TILE_GDS_CELLS) flow/lib/merge_gds.py
 	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd top=wsi_tile -rd def_file=$(METAL_tile)/6_final.def -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
 	    -rd cell_gds="$(TILE_GDS_CELLS)" -rd black_boxes=fakeregfile_128x64 > $(METAL_tile)/logs/gds.log 2>&1 \
 	    || { tail -20 $(METAL_tile)/logs/gds.log; exit 1; }
 	@grep '^gds:' $(METAL_tile)/logs/gds.log
+
+endif
 
 # ---------------------------------------------------------------------
 # Views
@@ -129,6 +139,10 @@ $(METAL_slice)/abstract/wsi_slice_%.lib: $(METAL_FINAL_slice) flow/slice/abstrac
 	    VIEW_LATENCY=$(METAL_slice)/abstract/wsi_slice_$*.latency \
 	    $(PNR) -exit flow/slice/abstract.tcl > $(METAL_slice)/logs/abstract_$*.log 2>&1
 
+metal-eco-slice: $(METAL_VIEWS_slice)
+
+ifneq ($(METAL_ECO_tile),)
+
 METAL_VIEWS_tile := $(METAL_tile)/abstract/wsi_tile.lef \
                     $(foreach corner,SS FF TT,$(METAL_tile)/abstract/wsi_tile_$(corner).lib)
 
@@ -145,13 +159,18 @@ $(METAL_tile)/abstract/wsi_tile_%.lib: $(METAL_FINAL_tile) scripts/tile_abstract
 	@mkdir -p $(@D)
 	$(call metal_tile_view,VIEW_LIB,$@,$*)
 
-metal-eco-slice: $(METAL_VIEWS_slice)
-
 metal-eco-tile: $(METAL_VIEWS_tile)
 
-drills: metal-eco-slice metal-eco-tile
+else
 
-# Each drill's test fails on the released sources and passes on the
+metal-eco-tile:
+	@echo "metal-eco-tile: name a change folder with METAL_ECO_tile" >&2; exit 2
+
+endif
+
+drills: metal-eco-slice
+
+# The drill's test fails on the released sources and passes on the
 # drilled ones
 drill-cases:
 	@status=0; for drill in $(notdir $(DRILL_slice) $(DRILL_tile)); do \
@@ -171,4 +190,3 @@ drill_picture = QT_QPA_PLATFORM=offscreen $(PYTHON_LAYOUT) scripts/metal_eco_pic
 # because a picture must never start the metal-only stage again.
 drill-pictures:
 	$(call drill_picture,slice,$(SLICE_GDS_LEFS))
-	$(call drill_picture,tile,$(TILE_GDS_LEFS))

@@ -103,7 +103,7 @@ SIGNOFF_CHECKS := signoff-run-slice-narrow signoff-run-tile-narrow scan-shift te
                   xprop-check floorplan-check spare-report
 else
 SIGNOFF_BUILD  := macro-view final-slice gds-slice abstract-slice final-tile gds-tile drills
-SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen signoff-run-tile-map-lock \
+SIGNOFF_CHECKS := signoff-run-slice signoff-run-tile signoff-run-slice-crc-seen \
                   scan-shift test-map target-check flat-timing xprop-check depth-check floorplan-check \
                   drill-cases spare-report
 endif
