@@ -18,8 +18,10 @@ set hold_floor  3
 
 # Widest spread in ps of the mean register arrivals of the spine and the
 # slices, at SS or FF, that the stage leaves alone. Flat timing fails
-# above 15 ps.
-set balance_spread 6.0
+# above 15 ps. The balance leaves each group up to about 9 ps from its
+# target, and the new pads' nets add up to 5 ps more once extracted, so
+# a spread that is already within 13 ps is kept as it is.
+set balance_spread 13.0
 
 set route_layers {M2 M7}
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
