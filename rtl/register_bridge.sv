@@ -38,10 +38,12 @@ module register_bridge
   logic                      cfg_released;
   logic [SETTLE_W-1:0]       cfg_settle_q;
   logic                      cfg_settled;
+  logic                      done_q;
   logic                      ack_q;
   logic                      pending_q;
   logic                      issued_q;
   logic                      orphan_q;
+  logic                      stale_q;
   logic [3:0]                target_q;
   logic [SLICES-1:0]         csr_valid_q;
   logic                      write_q;
@@ -51,6 +53,8 @@ module register_bridge
 
   logic                      start;
   logic                      discard;
+  logic                      dropped;
+  logic                      done_next;
   logic                      target_ready;
   logic                      complete;
   logic [31:0]               target_rdata;
@@ -95,8 +99,9 @@ module register_bridge
 
   // A request is captured during a core reset too, and is issued once
   // the reset ends. The pending flag therefore has no reset.
-  assign start   = request_sync & ~ack_q & ~pending_q;
+  assign start   = request_sync & ~done_q & ~pending_q & ~stale_q;
   assign discard = ~issued_q & ~cfg_settled;
+  assign dropped = ~rst & ~start & discard & pending_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,13 +130,24 @@ module register_bridge
   end
 
   // A request whose level fell before it completed was cut by a cfg
-  // reset. It is still performed, but the level seen at its completion
-  // belongs to a later request and must not be acknowledged.
+  // reset. It is still performed, and the acknowledge level stays high
+  // until then, so that the port accepts no new request before it.
   always_ff @(posedge clk) begin
     if (start | ~pending_q) begin
       orphan_q <= 1'b0;
     end else if (!request_sync) begin
       orphan_q <= 1'b1;
+    end
+  end
+
+  // The level of a discarded request can still stand for a few cycles,
+  // until the cfg reset that caused the discard clears it, and must not
+  // be captured again
+  always_ff @(posedge clk) begin
+    if (dropped) begin
+      stale_q <= 1'b1;
+    end else if (!request_sync) begin
+      stale_q <= 1'b0;
     end
   end
 
@@ -163,11 +179,15 @@ module register_bridge
   // Acknowledge and read data
   // ===================================================================
 
-  // Neither register is cleared by a core reset. An acknowledge already
-  // raised survives with the data read before the reset, and one not yet
-  // raised is raised by the access held through it.
+  // None of these registers is cleared by a core reset. An acknowledge
+  // already raised survives with the data read before the reset, and one
+  // not yet raised is raised by the access held through it. A request
+  // cut by a cfg reset raises none, since its level has fallen.
+  assign done_next = request_sync & (done_q | complete);
+
   always_ff @(posedge clk) begin
-    ack_q <= request_sync & (ack_q | (complete & ~orphan_q));
+    done_q <= done_next;
+    ack_q  <= done_next | (pending_q & orphan_q);
   end
 
   always_ff @(posedge clk) begin
