@@ -72,8 +72,8 @@ R6    A core reset near an acknowledge  Serious   The read data register has no 
       returns zero.
 R7    At depth 2 a spine that counts    Serious   The spine decides on the same       eb_depth_check.sh,
       announces a cycle before                    cycle's announce and credit, and a  make model
-      deciding, or a read rule that               script runs the workload at depths
-      ignores the present pop, gives              2, 4 and 6.
+      deciding, or a read rule that               script runs the workload at each
+      ignores the present pop, gives              depth from 2 to 6.
       666 flits in 1,000 cycles. The
       planned depth of 4 hides it.
 R8    With ``reg_req`` still high       Minor     The requester holds ``reg_req``     cfg_reset
@@ -144,8 +144,8 @@ S4    A register write meeting a stamp  Minor     The write wins. The flit keeps
 The names in the last column are runs of the tile testbench (selected by
 ``+test=NAME``), scripts, the protocol models (``make model``), the
 planted fault of the sign-off configuration, or sign-off runs recorded
-under ``runs/``. ``scripts/eb_depth_check.sh`` runs the workload at depths
-2, 4 and 6, ``scripts/xprop_check.sh`` is a four-state simulation in which
+under ``runs/``. ``scripts/eb_depth_check.sh`` runs the workload at each
+depth from 2 to 6, ``scripts/xprop_check.sh`` is a four-state simulation in which
 no control output may be unknown after reset, the chain report and scan
 shift simulation are ``make scan-chains scan-shift``, and
 ``scripts/check_targets.py`` gives the placed cell counts against the

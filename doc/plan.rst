@@ -1255,8 +1255,8 @@ bist_cycles           <= 3,000   From the sampled rising edge of bist_start to
 ====================  =========  ==============================================
 
 Because the bench cannot override parameters, a project script runs the
-workload at ``EB_DEPTH`` 2, 4 and 6 and holds each depth to the first two
-limits. The link and release rules are model-checked, and the covering
+workload at each ``EB_DEPTH`` from 2 to 6 and holds each depth to the
+first two limits. The link and release rules are model-checked, and the covering
 test of each review finding is given in the Tupungato-WSI design review.
 
 The two drills of section 16 have a bench run each (``crc_seen`` and
