@@ -174,9 +174,10 @@ the following table.
 Sequence           Steps
 =================  ===================================================
 Power-up           Assert both resets with both clocks running for at
-                   least 16 core_clk cycles. Release them, and wait for
-                   link_ready and row_ready before any link or row
-                   traffic.
+                   least 16 core_clk cycles. Release them together,
+                   core_rst_n less than 12 core_clk cycles after
+                   cfg_rst_n or before it, and wait for link_ready and
+                   row_ready before any link or row traffic.
 Core reset alone   Assert core_rst_n for at least 16 core_clk cycles
                    and reset the link partners and rows with it,
                    because their credits are lost. All staged flits are
@@ -186,8 +187,9 @@ cfg reset alone    Hold reg_req low while cfg_rst_n is asserted. A
                    request in flight is performed once and its
                    acknowledge is discarded. Core traffic continues.
 Memory test entry  Assert core_rst_n, set bist_mode high, release the
-                   reset, then raise bist_start for at least 3 core_clk
-                   cycles. link_ready and row_ready stay low.
+                   reset, wait 6 core_clk cycles, then raise bist_start
+                   for at least 3 core_clk cycles. link_ready and
+                   row_ready stay low.
 Memory test exit   Assert core_rst_n, set bist_mode low and release the
                    reset. Functional traffic starts once the ready
                    outputs rise.
@@ -302,8 +304,8 @@ polarity of each chain.
 ---------------
 
 The memory test runs March C- on all 40 macros in parallel and finishes
-within 3,000 ``core_clk`` cycles of the sampled rising edge of
-``bist_start``, about 1,300 as planned. ``bist_done`` then stays high
+within 3,000 ``core_clk`` cycles of the first rising edge of
+``core_clk`` at which ``bist_start`` is high, about 1,300 as planned. ``bist_done`` then stays high
 until the next start or a core reset, and ``bist_fail`` is valid while
 ``bist_done`` is high. The map from fail flags to macros is given in the
 following table.

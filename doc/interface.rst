@@ -92,7 +92,11 @@ staging entry is discarded and flagged, as section 2.4 gives.
 The slice returns one credit for each flit whose staging read the macros
 sample and for each flit it drops. Returns that fall in one cycle are
 queued, so ``link_credit[s]`` pulses high for one cycle for each credit,
-at most one a cycle, possibly in consecutive cycles. No credit is returned
+at most one a cycle, possibly in consecutive cycles. With no earlier
+credit queued, ``link_credit[s]`` rises at the second edge after the edge
+at which the macros sample the read or the drop is decided, so a flit on
+the west pins in cycle t that meets an empty staging buffer returns its
+credit in cycle t + 8, or t + 6 if it is dropped. No credit is returned
 for any other reason. In particular, reset loads no credit into the sender
 by pulses.
 
@@ -214,7 +218,8 @@ The register port uses a four-phase handshake on ``cfg_clk``.
    ``reg_ack``.
 
 While the core domain is out of reset, ``reg_ack`` rises at most 8
-``cfg_clk`` cycles after ``reg_req`` is sampled high.
+``cfg_clk`` cycles after ``reg_req`` is sampled high. ``reg_ack`` falls at
+most 8 ``cfg_clk`` cycles after ``reg_req`` is sampled low.
 
 4.2 Address map
 ---------------
@@ -273,8 +278,8 @@ the same edge                                  value, its increment is discarded
                                                stream's next flit carries the written value.
 DROP_COUNT write and a drop at the same edge   The write wins and the increment is
                                                discarded.
-SEQ[n] or DROP_COUNT read and an update at     Either order. The read returns the value from
-the same edge                                  before or after the update.
+A register read and an update of that          Either order. The read returns the value from
+register at the same edge                      before or after the update.
 GROUP_MAP write and a release decision at      The decision at that edge uses the old map.
 the same edge                                  Every later decision uses the new one.
 GROUP_MAP change during traffic                Counts and waiting flits are kept. No flit is
@@ -306,23 +311,28 @@ domain is in reset. In memory test mode every slice ignores
 low, returns no credit and loses its staged flits. A core reset with
 ``bist_mode`` low returns the tile to functional operation.
 
-``bist_start`` is asynchronous and is synchronized inside the tile. It must
-stay high for at least 3 ``core_clk`` cycles, and low for at least 3
-between starts. Its rising edge starts a March C- test on all 40 macros in
-parallel. Each read and each write takes a cycle of its own, and both
-operations on an address finish before the next address is read. The
-test clears ``bist_done`` and ``bist_fail`` at its start. ``bist_done``
-rises after the last comparison has reached the fail flags, at most 3,000
-cycles after the rising edge of ``bist_start`` is sampled, and stays high
-until the next start or a core reset. ``bist_fail`` is valid while
-``bist_done`` is high and is the OR of the 40 fail flags, which
-``BIST_FAIL[s]`` gives by macro.
+``bist_start`` is asynchronous and is synchronized inside the tile. It
+must stay high for at least 3 ``core_clk`` cycles, and low for at least 3
+between starts. ``bist_start`` must not rise during a core reset or in the
+6 ``core_clk`` cycles after ``core_rst_n`` rises. Its rising edge starts a
+March C- test on all 40 macros in parallel. Each read and each write takes
+a cycle of its own, and both operations on an address finish before the
+next address is read. The test clears ``bist_done`` and ``bist_fail`` at
+its start. ``bist_done`` rises after the last comparison has reached the
+fail flags, at most 3,000 cycles after the first rising edge of
+``core_clk`` at which ``bist_start`` is high, and stays high until the
+next start or a core reset. ``bist_fail`` is valid while ``bist_done`` is
+high and is the OR of the 40 fail flags, which ``BIST_FAIL[s]`` gives by
+macro.
 
 6 Resets
 ========
 
 Both resets are asserted together at power-up, with both clocks running,
-for at least 16 ``core_clk`` cycles.
+for at least 16 ``core_clk`` cycles. They are also released together:
+``core_rst_n`` rises before ``cfg_rst_n`` or less than 12 ``core_clk``
+cycles after it, so that the tile discards any register request that it
+holds from before power-up.
 
 ``core_rst_n`` is asserted asynchronously and released through a
 synchronizer. It must stay low for at least 4 ``core_clk`` cycles with the
@@ -346,12 +356,23 @@ has these effects:
   acknowledge was not sent is performed after the reset ends. A request
   made during the reset is held and completes after it ends. A write
   performed before the reset is undone by it.
+- A held request is performed once after the reset even where a cfg
+  reset cuts it during the core reset, if ``cfg_rst_n`` rises at least 16
+  ``core_clk`` cycles before ``core_rst_n``. If ``cfg_rst_n`` rises less
+  than 12 cycles before ``core_rst_n``, or after it, the held request is
+  discarded, as at power-up. Between these bounds either outcome can
+  occur.
 
-``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port. The
-requester must hold ``reg_req`` low while it is asserted. A request in
-flight is performed once and its acknowledge is discarded. ``reg_ack`` is
-low during the reset and the port accepts a new request once it ends. The
-core domain and its traffic are not affected.
+``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port. It
+must stay low for at least 2 ``cfg_clk`` cycles, and the requester must
+hold ``reg_req`` low while it is asserted. ``reg_ack`` is low from the
+first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The port
+samples ``reg_req`` from the third rising edge of ``cfg_clk`` after
+``cfg_rst_n`` rises, and a request is in flight once the port has
+sampled it. A request in flight is performed once and its acknowledge is
+discarded. While the core side still holds such a request, the port
+samples no new request, so a new request waits until the held one has
+been performed. The core domain and its traffic are not affected.
 
 7 Scan
 ======
@@ -382,7 +403,9 @@ csr_valid          in    1      One-cycle register request
 csr_write          in    1      Write (1) or read (0)
 csr_addr           in    10     Register word, reg_addr bits 11:2
 csr_wdata          in    32     Write data
-csr_ready          out   1      Registered. One-cycle completion
+csr_ready          out   1      Registered. High for one cycle, the second cycle
+                                 after the one with csr_valid, with csr_rdata valid
+                                 in that cycle
 csr_rdata          out   32     Registered. Read data, zero for a write
 bist_mode          in    1      Registered memory test mode
 bist_run           in    1      The memory test owns the macros

@@ -485,14 +485,44 @@ the slice's registered ``csr_ready``. An access takes about five
 of the Tupungato-WSI interface specification, section 4.1.
 
 The bridge's read data register has no reset. Its acknowledge level is
-not cleared by a core reset outright. During the reset it falls only when
+not cleared by a core reset either. During the reset it falls only when
 the synchronized request level is low, and otherwise it follows the
-handshake. The access state machine is reset by core reset. With this
-scheme an acknowledge already sent survives a core reset with the data
-read before it, a request not yet acknowledged is performed after the
-reset ends, and a request made during the reset waits. A core reset that
-clears the read data while the acknowledge is in its synchronizer would
-return zero for a read (Tupungato-WSI design review, row R6).
+handshake. The bridge's pending flag and the held request have no reset,
+and the bridge captures a request during a core reset as at any other
+time. The reset only withdraws an access that was issued, and the held
+request is issued again once the reset ends. With this scheme an
+acknowledge already sent survives a core reset with the data read before
+it, a request not yet acknowledged is performed after the reset, and a
+request made during the reset is held and performed after it, also when
+a cfg reset withdraws its request level before the core reset ends. A
+core reset that cleared the read data while the acknowledge is in its
+synchronizer would return zero for a read (Tupungato-WSI design review,
+row R6).
+
+A request whose level falls before it completes has been cut by a cfg
+reset. It is still performed, and its completion raises no acknowledge
+since its level has fallen. Until it completes the bridge holds its
+acknowledge level high, so the port, which accepts a request only while
+the synchronized acknowledge level is low, takes no new request before
+the held one is performed. That level reaches the port's synchronizer
+about 5 ns after the cfg reset clears the request level, and the port
+accepts nothing for at least the two ``cfg_clk`` cycles of the shortest
+cfg reset and two more after it.
+
+Since the pending flag has no reset, it must be cleared at power-up in
+another way. The bridge takes ``cfg_rst_n`` through a synchronizer of
+its own and counts 15 ``core_clk`` cycles from its release. A held
+request that has not been issued is discarded when the core reset ends
+before that count is complete, as it does when both resets are released
+together at power-up. A request that a cfg reset cut earlier in a core
+reset is kept, since its count is complete by the time the core reset
+ends. When the discard comes while the cfg reset is still to clear the
+port's request level, that level stands for a few more cycles, and the
+bridge captures no request until it has fallen. A new request cannot
+reach the bridge within the count, since the port accepts one no sooner
+than the third ``cfg_clk`` edge after the release, about 22
+``core_clk`` cycles at 909 ps. The bounds that follow for the requester
+are given in the Tupungato-WSI interface specification, section 6.
 
 5.3 Ready outputs
 -----------------
