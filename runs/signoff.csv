@@ -47,19 +47,19 @@ slice-narrow,wire_length_um,118458
 tile,bench_bist_cycles,1299
 tile,bench_flits_per_kcycle,1000
 tile,bench_latency_cycles,9
-tile,cell_area_um2,1035.47
+tile,cell_area_um2,993.671
 tile,core_area_um2,79704.3
 tile,die_area_um2,80910.8
-tile,excepted_endpoints,642
+tile,excepted_endpoints,648
 tile,exceptions,20
-tile,hold_slack_ns,0.008042
+tile,hold_slack_ns,0.008937
 tile,max_delays_ns,0.909
 tile,period_ns,0.909
-tile,power_mw,217.488
-tile,setup_slack_ns,0.067251
-tile,synth_cells,1907
-tile,timed_endpoints,19428
-tile,wire_length_um,158663
+tile,power_mw,217.522
+tile,setup_slack_ns,0.031586
+tile,synth_cells,1933
+tile,timed_endpoints,19485
+tile,wire_length_um,148850
 tile-map-lock,bench_bist_cycles,1299
 tile-map-lock,bench_flits_per_kcycle,1000
 tile-map-lock,bench_latency_cycles,9
@@ -79,16 +79,16 @@ tile-map-lock,wire_length_um,158759
 tile-narrow,bench_bist_cycles,1299
 tile-narrow,bench_flits_per_kcycle,1000
 tile-narrow,bench_latency_cycles,9
-tile-narrow,cell_area_um2,975.489
+tile-narrow,cell_area_um2,957.571
 tile-narrow,core_area_um2,71156.9
 tile-narrow,die_area_um2,72326.1
-tile-narrow,excepted_endpoints,642
+tile-narrow,excepted_endpoints,648
 tile-narrow,exceptions,20
-tile-narrow,hold_slack_ns,0.007278
+tile-narrow,hold_slack_ns,0.005878
 tile-narrow,max_delays_ns,0.909
 tile-narrow,period_ns,0.909
-tile-narrow,power_mw,217.481
-tile-narrow,setup_slack_ns,0.069284
-tile-narrow,synth_cells,1907
-tile-narrow,timed_endpoints,19428
-tile-narrow,wire_length_um,148403
+tile-narrow,power_mw,217.547
+tile-narrow,setup_slack_ns,0.072148
+tile-narrow,synth_cells,1933
+tile-narrow,timed_endpoints,19485
+tile-narrow,wire_length_um,145850
