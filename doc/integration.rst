@@ -175,7 +175,7 @@ Sequence           Steps
 =================  ===================================================
 Power-up           Assert both resets with both clocks running for at
                    least 16 core_clk cycles. Release them together,
-                   core_rst_n less than 12 core_clk cycles after
+                   core_rst_n less than 11 core_clk cycles after
                    cfg_rst_n or before it, and wait for link_ready and
                    row_ready before any link or row traffic.
 Core reset alone   Assert core_rst_n for at least 16 core_clk cycles

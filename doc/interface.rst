@@ -330,7 +330,7 @@ macro.
 
 Both resets are asserted together at power-up, with both clocks running,
 for at least 16 ``core_clk`` cycles. They are also released together:
-``core_rst_n`` rises before ``cfg_rst_n`` or less than 12 ``core_clk``
+``core_rst_n`` rises before ``cfg_rst_n`` or less than 11 ``core_clk``
 cycles after it, so that the tile discards any register request that it
 holds from before power-up.
 
@@ -359,9 +359,9 @@ has these effects:
 - A held request is performed once after the reset even where a cfg
   reset cuts it during the core reset, if ``cfg_rst_n`` rises at least 16
   ``core_clk`` cycles before ``core_rst_n``. If ``cfg_rst_n`` rises less
-  than 12 cycles before ``core_rst_n``, or after it, the held request is
-  discarded, as at power-up. Between these bounds either outcome can
-  occur.
+  than 11 cycles before ``core_rst_n``, or after it, the held request is
+  discarded, as at power-up, also where it was in flight at that cfg
+  reset. Between these bounds either outcome can occur.
 
 ``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port. It
 must stay low for at least 2 ``cfg_clk`` cycles, and the requester must
@@ -369,10 +369,11 @@ hold ``reg_req`` low while it is asserted. ``reg_ack`` is low from the
 first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The port
 samples ``reg_req`` from the third rising edge of ``cfg_clk`` after
 ``cfg_rst_n`` rises, and a request is in flight once the port has
-sampled it. A request in flight is performed once and its acknowledge is
-discarded. While the core side still holds such a request, the port
-samples no new request, so a new request waits until the held one has
-been performed. The core domain and its traffic are not affected.
+accepted it. A request in flight is performed once and its acknowledge
+is discarded, unless the discard above applies. While the core side
+still holds such a request, the port accepts no new request, so a new
+request waits until the held one has been performed or discarded. The
+core domain and its traffic are not affected.
 
 7 Scan
 ======

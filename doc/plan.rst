@@ -1292,7 +1292,8 @@ test of each review finding is given in the Tupungato-WSI design review.
 The two drills of section 16 have a bench run each (``crc_seen`` and
 ``map_lock``), which the drills' patches add to copies of the bench and
 the reference model. Each run fails on the released sources and passes
-on the drilled ones.
+on the drilled ones. ``make drill-cases`` runs the slice drill's, since
+the tile drill is not built on the present tile (section 16).
 
 From release 1.1 the bench and the reference model also hold the
 overrun rule of section 3.5. A twelfth run reads the case files of
@@ -1303,16 +1304,17 @@ register access or a meeting of the interface specification, section
 14 RTL freeze
 =============
 
-The RTL is frozen at commit c8f13a6, the last change to the RTL sources,
-with ``EB_DEPTH`` 6 and fourteen scan chains a slice. Release 1.1 leaves
-the frozen sources as they are. Its overrun change is a patch under
-``eco/overrun``, which make applies to a copy, and a change file on the
-released slice layout, so the outlines below hold for both releases.
-Releases 1.2 and 1.3 keep the outlines, and the drills of release 1.3
-are patches under ``eco/crc-seen`` and ``eco/map-lock`` on copies of
-the sources. Later changes to the
-RTL need a reason from a report, a review or a failing test. The measured
-outlines that follow from it are given in the following table.
+The RTL was frozen at commit c8f13a6, with ``EB_DEPTH`` 6 and fourteen
+scan chains a slice, and the outlines below were fixed from it. Release
+1.1 left the frozen sources as they were. Its overrun change was a patch
+under ``eco/overrun``, which make applied to a copy, and a change file
+on the released slice layout. Later releases keep the outlines. The
+drills of release 1.3 are patches under ``eco/crc-seen`` and
+``eco/map-lock`` on copies of the sources. Later changes to the RTL
+need a reason from a report, a review or a failing test, and the
+register bridge of release 1.6 (section 5.2) is spine logic, placed at
+the tile level, so it leaves the slice as it was. The measured outlines
+are given in the following table.
 
 ===============  ===============  ===============  ===========  =====================================
 Level            Die (um)         Core (um)        Area (um2)   Basis
@@ -1467,6 +1469,10 @@ level. Each is a real change with a test of its own, made on a copy of
 the sources, and neither is function of any release. Each changes only
 metal and via layers, adds, moves and removes no cell, and is signed
 off against its level's released layout as the start of a frozen check.
+The tile drill names cells of the tile laid out for releases 1.3 to 1.5
+and is built on that layout alone, at commit 1c1f71a, since the tile of
+release 1.6 was laid out again for the register bridge of section 5.2.
+The slice drill is built on every release's slice.
 
 16.1 CRC_SEEN
 -------------
