@@ -86,6 +86,39 @@ foreach offset {-6.0 6.0} {
         incr index
     }
 }
+# Timing-driven placement can draw a spine register far east, towards
+# the slices' merge and reset pins, out of the clusters' reach. Each
+# register further than the reach from every cluster centre, in the
+# Manhattan distance that the floorplan check measures, moves along the
+# line to the nearest centre until it is within the reach, which leaves
+# room for the cluster's own spread and legalization within the check's
+# 30 um. Timing repair follows.
+set spine_reach 20.0
+foreach inst [[[block] findGroup spine] getInsts] {
+    if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lassign [center $inst] x y
+    set best ""
+    foreach cluster $spine_clusters {
+        lassign $cluster name cluster_x cluster_y
+        set dx [expr {double($x) / $dbu - $cluster_x}]
+        set dy [expr {double($y) / $dbu - $cluster_y}]
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cluster_x $cluster_y $dx $dy]
+        }
+    }
+    lassign $best distance cluster_x cluster_y dx dy
+    if {$distance <= $spine_reach} continue
+    set scale [expr {$spine_reach / $distance}]
+    set box [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    $inst setLocation [expr {round(($cluster_x + $dx * $scale) * $dbu - $width / 2.0)}] \
+        [expr {round(($cluster_y + $dy * $scale) * $dbu - $height / 2.0)}]
+    puts [format "place: %s moved %.1f um towards the cluster at (%.1f, %.1f)" [$inst getName] \
+        [expr {$distance - $spine_reach}] $cluster_x $cluster_y]
+}
+
 place_spares $spine_clusters [[block] findGroup spine] \
     [dict create flop [port_net core_clk] cfgflop [port_net cfg_clk]]
 
