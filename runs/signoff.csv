@@ -79,16 +79,16 @@ tile-map-lock,wire_length_um,158759
 tile-narrow,bench_bist_cycles,1299
 tile-narrow,bench_flits_per_kcycle,1000
 tile-narrow,bench_latency_cycles,9
-tile-narrow,cell_area_um2,957.571
+tile-narrow,cell_area_um2,968.87
 tile-narrow,core_area_um2,71156.9
 tile-narrow,die_area_um2,72326.1
 tile-narrow,excepted_endpoints,648
 tile-narrow,exceptions,20
-tile-narrow,hold_slack_ns,0.005878
+tile-narrow,hold_slack_ns,0.003745
 tile-narrow,max_delays_ns,0.909
 tile-narrow,period_ns,0.909
-tile-narrow,power_mw,217.547
-tile-narrow,setup_slack_ns,0.072148
+tile-narrow,power_mw,217.526
+tile-narrow,setup_slack_ns,0.069571
 tile-narrow,synth_cells,1933
 tile-narrow,timed_endpoints,19485
-tile-narrow,wire_length_um,145850
+tile-narrow,wire_length_um,147238
