@@ -150,8 +150,8 @@ no control output may be unknown after reset, the chain report and scan
 shift simulation are ``make scan-chains scan-shift``, and
 ``scripts/check_targets.py`` gives the placed cell counts against the
 estimates. Every run and check named here passed on the build of release
-1.0 (commit 802c03d), in its own ``make signoff`` or in the bench and
-CI run of that commit.
+1.6 (commit 2f2b6e6), in its own ``make signoff`` or in the bench and CI
+run of that commit, and the protocol models in ``make model``.
 
 2 Review of the credit overrun change
 =====================================

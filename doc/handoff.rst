@@ -1,47 +1,40 @@
 ..
    =====================================================================
-   handoff.rst          Checks run and not run on release 1.5
+   handoff.rst          Checks run and not run on release 1.6
    =====================================================================
 
 ########################################
-Tupungato-WSI hand-off note, release 1.5
+Tupungato-WSI hand-off note, release 1.6
 ########################################
 
 1 Release build
 ===============
 
-Release 1.5 of ``wsi_slice`` and ``wsi_tile`` comes in two outlines,
-each with its own hand-off. The standard outline was built from a clean
-checkout of commit 1c1f71a with an empty build folder, by ``make
-signoff`` and then ``make handoff`` in the same tree: both levels from
-the RTL to GDS with core_clk at 909 ps, both drills of the metal-only
-stage on those layouts, and all four sign-off runs with the release
-bars, under which an open item fails, and with the record check
-against ``runs/signoff.csv``. Its hand-off equals release 1.4's byte for
-byte (the SHA256SUMS of both records), so for the integrator the
-standard outline is release 1.4 unchanged.
+Release 1.6 of ``wsi_slice`` and ``wsi_tile`` comes in two outlines,
+each with its own hand-off, both built from clean checkouts of commit
+2f2b6e6 with empty build folders. The standard outline was built by
+``make signoff`` and then ``make handoff`` in one tree: both levels from
+the RTL to GDS with core_clk at 909 ps, the slice drill of the
+metal-only stage on that slice, and the three sign-off runs with the
+release bars, under which an open item fails, and with the record check
+against ``runs/signoff.csv``. The narrow outline was built by ``make
+narrow`` and then ``make narrow-handoff``: both levels to GDS in
+``build/narrow``, the ``slice-narrow`` and ``tile-narrow`` sign-off
+runs under the same bars, and the own checks. ``make timing-1ghz``
+then timed each outline's layouts at 1,000 ps in its tree.
 
-The narrow outline was built from a clean checkout of commit d5f6509,
-which adds to 1c1f71a its sign-off record and configuration, documents,
-and a fix by which ``make narrow`` passes the narrow slice's views to
-the tile's stages, by ``make narrow`` and then ``make narrow-handoff``: both
-levels to GDS in ``build/narrow``, the ``slice-narrow`` and
-``tile-narrow`` sign-off runs under the release bars and with the record
-check, and the own checks. ``make OUTLINE=narrow timing-1ghz`` then
-timed the narrow layouts at 1,000 ps in the same tree. No drill was
-built on the narrow outline and no metal-only change was run on it; it
-carries the same spares, and the metal-only stage applies to it
-unchanged.
+Release 1.6 changes the register bridge, which is spine logic placed at
+the tile level, so both tiles were laid out again and the slices were
+not. The slices' layouts and views equal release 1.5's byte for byte
+(Release 1.6 record, section 5). The tile drill is not built on the new
+tile (Tupungato-WSI design specification, section 16).
 
 The runs, stage times, verdicts and the SHA256SUMS of all four hand-off
-folders are recorded in Release 1.5 under ``runs/``. The hand-off items
+folders are recorded in Release 1.6 under ``runs/``. The hand-off items
 and what each assumes are given in the Tupungato-WSI integration notes
-(Views), and what the narrow outline changes for the integrator in
-their section 9.1. Both levels and both drills of the standard
-outline and both levels of the narrow outline gave SIGNOFF PASS, and
-every own check passed but the narrow outline's flat timing, which met
-setup and hold and missed the arrival spread at SS, 15.4 ps against
-15 ps: the narrow outline is not signed off in full.
+(Views), and what release 1.6 changes for the integrator in their
+section 9.1. Every level of both outlines and the slice drill gave
+SIGNOFF PASS, and every own check passed in both builds.
 
 2 Checks run
 ============
@@ -49,12 +42,11 @@ setup and hold and missed the arrival spread at SS, 15.4 ps against
 2.1 Sign-off command
 --------------------
 
-The sign-off command judged each level and each drill of the standard
-outline, and each level of the narrow outline, in one whole run. Its
-checks are given in the following table, with the tool that ran each
-and its result on the release builds, standard first and narrow after
-it where they differ. Every check passed in all six runs, and the
-drills' figures are in the Spare cells and drills record.
+The sign-off command judged each level and the slice drill of the
+standard outline, and each level of the narrow outline, in one whole
+run. Its checks are given in the following table, with the tool that
+ran each and its result on the release builds, standard first and
+narrow after it where they differ. Every check passed in all five runs.
 
 ============  ==================  ===================  =================  ====================================
 Check         Tool                Modes                Corners            Result, slice and tile
@@ -86,10 +78,10 @@ drc           KLayout deck        None                 None               On a s
 lvs           Sign-off command    None                 None               Connectivity only (section 3)
 parasitics    OpenROAD            None                 SS, TT, FF         Every loaded net annotated
 slack         OpenSTA             func, shift, mbist   SS, TT, FF         At 909 ps: slice setup +99.4 ps,
-                                                                          hold +7.0 ps; tile setup +67.3 ps,
-                                                                          hold +8.0 ps. Narrow: slice +85.7
-                                                                          and +6.4 ps, tile +69.3 and
-                                                                          +7.3 ps
+                                                                          hold +7.0 ps; tile setup +31.6 ps,
+                                                                          hold +8.9 ps. Narrow: slice +85.7
+                                                                          and +6.4 ps, tile +69.6 and
+                                                                          +3.7 ps
 clocks        OpenSTA             func, shift, mbist   SS, TT, FF         Built trees, port registers near
                                                                           the mean
 electrical    OpenSTA             func, shift, mbist   SS, TT, FF         Slew and capacitance in limits
@@ -102,10 +94,10 @@ goals         Sign-off command    None                 None               Outlin
                                                                           bench figures within the targets
 faults        Sign-off command    None                 None               Tile only: the planted stuck bit
                                                                           fails the bench
-frozen        Sign-off command    None                 None               Drills only: base layers, pins, pin
-                                                                          order, outline and the held layers
-                                                                          as in the released layout; not
-                                                                          applicable to the narrow runs
+frozen        Sign-off command    None                 None               Slice drill only: base layers, pins,
+                                                                          pin order, outline and the held
+                                                                          layers as in the released layout;
+                                                                          not applicable to the other runs
 record        Sign-off command    None                 None               Figures within 2% of the record
 ============  ==================  ===================  =================  ====================================
 
@@ -119,49 +111,46 @@ check, the drill cases and the metal-only check on the narrow outline.
 CI runs the two after them on every landing, for both outlines. The
 last three ran outside these, in working trees on the same layouts,
 which the release runs rebuilt byte for byte; the DRC draws were not
-run on release 1.5's layouts.
+run on release 1.6's layouts.
 
 ====================  =================  ==================  ========  ====================================
 Check                 Tool               Modes               Corners   Result
 ====================  =================  ==================  ========  ====================================
-Flat timing           sta, one session   func, shift, mbist  SS, FF    At 909 ps: setup +64.2 ps (SS), hold
-                      a corner                                         +8.6 ps (FF); arrival spread 11.7 ps
-                                                                       (SS) and 10.5 ps (FF). Narrow:
-                                                                       setup +65.6 ps (SS), hold
-                                                                       +7.8 ps (FF); arrival spread
-                                                                       15.4 ps at SS, over the 15 ps
-                                                                       bound, and 11.0 ps at FF
-Scan shift            Verilator          Shift, no delays    None      113 chains shift through; the
-                                                                       slice's 14 of 343 flops
+Flat timing           sta, one session   func, shift, mbist  SS, FF    At 909 ps: setup +25.3 ps (SS), hold
+                      a corner                                         +9.8 ps (FF); arrival spread 14.2 ps
+                                                                       (SS) and 12.6 ps (FF). Narrow:
+                                                                       setup +64.9 ps (SS), hold
+                                                                       +6.6 ps (FF); arrival spread
+                                                                       11.6 ps (SS) and 12.0 ps (FF)
+Scan shift            Verilator          Shift, no delays    None      113 chains of 343 to 358 flops
+                                                                       shift through; the slice's 14 of
+                                                                       343 flops
 Targets               Script             None                None      Utilization, SLVT, chains and
                                                                        channels, 7 passed
 Four-state reset      Four-state         Reset, then idle    None      No control output unknown
                       simulator
-Elastic buffer        Verilator          Workload            None      1,000 flits in 1,000 cycles at
-depths                                                                 depths 2, 4 and 6
+Elastic buffer        Verilator          Workload            None      1,000 flits in 1,000 cycles and 9
+depths                                                                 cycles of latency at each depth
+                                                                       from 2 to 6
 Floorplan             Script             None                None      Pins, macros, layers, chains and
                                                                        the spare plan on the placed and
                                                                        final layouts, 81 passed
-Drill cases           Four-state         Each drill's test   None      Fails on the released sources and
-                      simulator                                        passes on the drilled ones, both
-Metal-only check      Script             None                None      Each drill's DEF equals its start
-                                                                       but for the changed nets
+Drill cases           Four-state         The slice drill's   None      Fails on the released sources and
+                      simulator          test                          passes on the drilled ones
+Metal-only check      Script             None                None      The slice drill's DEF equals its
+                                                                       start but for its 24 changed nets
 Spare report          Script             None                None      Spare lists of the hand-off, counts,
                                                                        clusters and distances
 Test map              Script             None                None      Collars within 5.2 um of their
-                                                                       macros
+                                                                       macros (narrow 5.3 um)
 Equivalence, slice    Equivalence tool   scan_enable at 0    None      Placed netlist equal to the RTL
 Early sign-off        Sign-off command   func, shift, mbist  None      Taps, constraints and exceptions of
                                                                        the placed slice and tile, with
                                                                        ideal clocks
-Hold buffers          Script             None                None      Slice 497, tile level 192, spares
-                                                                       apart. Narrow: 391 and 136
-Setup by class        Router's timer     func, mbist         SS        Every class of both levels positive
-                                                                       at 909 ps (Release 1.4 record).
-                                                                       Narrow: at placement only, every
-                                                                       class positive (narrow trial
-                                                                       record)
-Drill pictures        Script             None                None      The changed nets of each drill
+Hold buffers          Script             None                None      Slice 497, tile level 339, spares
+                                                                       apart. Narrow: 391 and 54
+Setup by class        Router's timer     func, mbist         SS        Not run on release 1.6's tiles
+                                                                       (section 3)
 ====================  =================  ==================  ========  ====================================
 
 3 Not run, or run in part
@@ -177,20 +166,25 @@ DRC                                 The deck runs on a sample of 10 um windows: 
                                     96 and 170 of the tile's 850 in a run (narrow: 36 of 84 and
                                     150 of 750). ASAP7 has no sign-off deck, and markers in the
                                     rules that stock blocks break are not judged. The further
-                                    draws (``make drc-draws``) were not run on release 1.4's or
-                                    1.5's layouts; on release 1.3's, all draws of a level
+                                    draws (``make drc-draws``) were not run on the layouts of
+                                    releases 1.4 to 1.6; on release 1.3's, all draws of a level
                                     together covered 85.8% of the slice's die and 43.6% of the
                                     tile's. The rest of each die was not checked.
-Metal-only drills                   Signed off as changes of the standard layouts. No timing or
+Metal-only drills                   The slice drill was signed off as a change of the standard
+                                    slice. The tile drill names cells of the tile of releases 1.3
+                                    to 1.5 and was not built on release 1.6's tile. No timing or
                                     drop analysis was run on the whole tile with the drilled
                                     slice, since no drill is released. M1 is not held, because
                                     every pin that a change connects takes a new VIA12. No drill
                                     was built on the narrow outline and no metal-only change was
                                     run on it; it carries the same spares.
-Narrow outline, final classes       Setup by class (``make timing-classes``) was not run on the
-                                    narrow final layouts; it was read at placement, and sign-off
-                                    timed every path. The elastic buffer depth check ran in the
-                                    standard build alone, on the same RTL.
+Setup by class                      ``make timing-classes`` was not run on release 1.6's tiles;
+                                    sign-off timed every path. The elastic buffer depth check
+                                    ran in the standard build alone, on the same RTL.
+Register port stress                A directed and random simulation of the register crossing
+                                    across core and cfg resets ran on the RTL alone and is not
+                                    part of the project (Release 1.6 record, section 2). No
+                                    netlist simulation of those cases was run.
 LVS                                 The GDS's metal and vias are traced to the cells' pins. No
                                     device is extracted, since ASAP7 has no LVS deck, and the
                                     slices are traced to their pins at the tile.

@@ -26,7 +26,7 @@ Hardened partition       wsi_slice, placed eight times (four mirrored)
 Macros                   40 x fakeregfile_128x64
 Outline                  162.864 x 496.8 um, fixed at RTL freeze (standard);
                          145.584 x 496.8 um (narrow outline, from release
-                         1.5, section 9.1)
+                         1.5, section 9.2)
 Routing layers           M1 to M7, with M8 and M9 for power
 Supplies                 VDD and VSS
 Cells                    135,323 over both levels (release 1.1)
@@ -152,16 +152,15 @@ cfg_clk     100 MHz       100 MHz           In phase with core_clk in shift
 
 ``core_clk`` must run during a core reset. From release 1.4 the tile is
 closed at 909 ps (1.1 GHz), and the same layouts serve 1.0 GHz parts at
-1,000 ps (section 9.2).
+1,000 ps (section 9.3).
 
 ``core_clk`` enters at the spine on the west edge. The tile's tree brings
 the spine's registers and all eight slices to one mean arrival at SS and
 at FF, from which the port budgets of section 5.2 count. Flat timing
 holds the means of the nine groups within 15 ps of one another, and the
-release 1.4 build reads 11.7 ps at SS and 10.5 ps at FF. The mean arrival
-is 370.5 ps after the tile's clock pin at SS, 262.7 ps at TT and
-201.7 ps at FF (release 1.4), and the tile's timing views give its clock
-latency.
+release 1.6 build reads 14.2 ps at SS and 12.6 ps at FF (narrow outline 11.6 and 12.0 ps). The mean arrival is 388.4 ps
+after the tile's clock pin at SS (release 1.6; narrow outline 382.8 ps),
+and the tile's timing views give its clock latency at each corner.
 
 4.2 Sequencing
 --------------
@@ -345,7 +344,41 @@ workload the tile draws 208.1 mW, about 2.6 W/mm2, and its drop reads
 9 Changes
 =========
 
-9.1 Release 1.5
+9.1 Release 1.6
+---------------
+
+Release 1.6 changes the register bridge, so that a register request
+captured during a core reset is held through it and performed once after
+it, also when a cfg reset cuts it (Tupungato-WSI interface
+specification, section 6). The bridge is spine logic at the tile level,
+so the slices' hand-off is release 1.5's byte for byte in each outline,
+and both tiles were laid out again. For the integrator it changes the
+following.
+
+- Resets: both resets are released together at power-up, ``core_rst_n``
+  less than 11 ``core_clk`` cycles after ``cfg_rst_n`` or before it, so
+  that the tile discards a request held from before power-up.
+  ``cfg_rst_n`` stays low for at least 2 ``cfg_clk`` cycles. A request
+  held through a core reset is performed if ``cfg_rst_n`` rises at least
+  16 cycles before ``core_rst_n`` and discarded if less than 11.
+- Register port: while the tile holds a request that a cfg reset cut,
+  the port accepts no new request, which waits until the held one has
+  been performed or discarded.
+- ``bist_start`` must not rise during a core reset or in the 6
+  ``core_clk`` cycles after ``core_rst_n`` rises (section 4.2).
+- Tile views: new GDS, netlist, SPEF, timing views and spare list of
+  each outline's tile. The tile's LEF, pin order and SDC files are
+  release 1.5's.
+- Timing: the same SDC files, budgets and grade. The tile's mean
+  register arrival at SS is 388.4 ps (release 1.5: 370.5 ps), and the
+  narrow tile's 403.8 ps (381.1 ps). The tile's worst setup path is
+  slice 7's scan output at +31.6 ps; its hold is +8.9 ps, and the narrow
+  tile's +3.7 ps. Power and drop are release 1.5's within 0.05 mW and
+  0.01 points.
+- The tile's MAP_LOCK drill, which no release carries, is not built on
+  the new tile.
+
+9.2 Release 1.5
 ---------------
 
 Release 1.5 adds the narrow outline beside the standard one. The
@@ -395,7 +428,7 @@ one.
 - No metal-only change was run on the narrow outline. It carries the
   same spares, and the metal-only stage applies to it unchanged.
 
-9.2 Release 1.4
+9.3 Release 1.4
 ---------------
 
 Release 1.4 is the 1.1 GHz grade: both levels are closed with core_clk
@@ -433,7 +466,7 @@ following.
 - The GDS, netlists, SPEF and timing views are new. The tile's mean
   register arrival is 370.5 ps at SS, as sign-off measures it.
 
-9.3 Release 1.3
+9.4 Release 1.3
 ---------------
 
 Release 1.3 holds the function of release 1.2 and lays out both levels
@@ -467,7 +500,7 @@ For the integrator it changes the following.
   The two drills of the release, which are not released, changed V1 to
   M5 of the slice and V1 to M6 of the tile.
 
-9.4 Release 1.2
+9.5 Release 1.2
 ---------------
 
 Release 1.2 holds the function of release 1.1, with the overrun rule now
@@ -492,7 +525,7 @@ changes the following.
   the mean register arrival at SS (26 to 30 ps at FF). This is inside
   the hardened slice and changes no port budget.
 
-9.5 Release 1.1
+9.6 Release 1.1
 ---------------
 
 Release 1.1 discards a flit that a link partner sends without credit

@@ -29,7 +29,12 @@ classes. The narrow outline's runs are named n-slice and n-tile; n-tile
 and n-tile 2 is the same flow with the narrow tile's wider M8 and M9
 straps. Tile run 11 failed on the exceptions check alone, two chain
 bounds without a comment above them, which commit 4b82889 added; the
-layout did not change.
+layout did not change. Tile run 12 and n-tile 3 were the first layouts
+of the register bridge change, whose flat timing missed the arrival
+spread at SS; their sign-off runs were stopped. Runs 1.6 t and 1.6 tn
+were clean builds of commit df7e9c2: the standard passed all 12 steps,
+and the narrow failed its floorplan check's spare reach (56.4 um against
+30 um), which n-tile 5 and the narrow release met.
 
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
 Run       Commit   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Record
@@ -85,4 +90,13 @@ n-tile 1  12e6be7  Sign-off, fail  +71.9     0         +6.7       0         0   
 n-tile 2  f7f3620  Sign-off, pass  +69.3     0         +7.3       0         0        975.5       Release 1.5, section 4
 1.5       1c1f71a  Release, pass   +67.3     0         +8.0       0         0        1,035.5     Release 1.5 (standard)
 1.5 n     d5f6509  Release, pass   +69.3     0         +7.3       0         0        975.5       Release 1.5 (narrow)
+tile 12   dfd79f7  Flat, fail      +30.9     0         +9.9       0         0        not kept    Release 1.6, section 3
+n-tile 3  dfd79f7  Flat, fail      +58.6     0         +8.7       0         0        not kept    Release 1.6, section 3
+tile 13   093a79f  Sign-off, pass  +31.6     0         +8.9       0         0        993.7       Release 1.6, section 4
+n-tile 4  093a79f  Sign-off, pass  +72.1     0         +5.9       0         0        957.6       Release 1.6, section 3
+1.6 t     df7e9c2  Release, pass   +31.6     0         +8.9       0         0        993.7       Release 1.6, section 6
+1.6 tn    df7e9c2  Release, fail   +72.1     0         +5.9       0         0        957.6       Release 1.6, section 3
+n-tile 5  2871577  Sign-off, pass  +69.6     0         +3.7       0         0        968.9       Release 1.6, section 4
+1.6       2f2b6e6  Release, pass   +31.6     0         +8.9       0         0        993.7       Release 1.6 (standard)
+1.6 n     2f2b6e6  Release, pass   +69.6     0         +3.7       0         0        968.9       Release 1.6 (narrow)
 ========  =======  ==============  ========  ========  =========  ========  =======  ==========  ========================
