@@ -26,8 +26,7 @@ an empty build folder and a copy of the locked files beside the tree.
   drill and the depth check.
 
 Both ran side by side on a machine of 15 cores, each stage at 8 threads
-and each sign-off run at 8 cores, with a CI run beside them for its
-first 573 s. The verdict lines are these.
+and each sign-off run at 8 cores. The verdict lines are these.
 
 .. code-block:: text
 
@@ -97,7 +96,7 @@ release of ``cfg_rst_n``, which clears the flag at power-up. The bench
 passed all 16 runs, with coverage, mutants and the four-state check.
 
 A directed and random simulation of the spine with the eight slices'
-register blocks and a requester on cfg_clk, written for this review and
+register blocks and a requester on cfg_clk, written for this change and
 kept outside the project, then showed two faults of that mend.
 
 - A request accepted by the port while the bridge held a cut one could
@@ -270,9 +269,10 @@ Hand-off                                    26              18              19
 The build of commit df7e9c2 gave the same layouts, netlists, views and
 hand-off of the standard outline as the release build, byte for byte;
 its narrow build differed, since commit 2871577 changed the narrow
-tile's placement (section 3). CI on commit df7e9c2, from a clean clone
-with an empty home folder, passed all 14 steps in 573 s beside the
-first release builds.
+tile's placement (section 3). CI from a clean clone with an empty home
+folder passed all 14 steps on commit df7e9c2 in 573 s, beside the
+first release builds, and on commit 3b7a214, which adds this record to
+the release commit, in 427 s.
 
 7 The 1.0 GHz parts
 ===================
